@@ -1,0 +1,161 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the plan alone, and reviewed again once the team's decisions had filled its gaps. The reviewers worked concrete cases through it and reported only faults that they could show. The tables below keep each fault with its failing case, its severity, the fix that the design now takes, and the testbench run or other run that covers it. Runs marked "not run yet" have no result so far.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 26 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After a core reset in mid-traffic, the state and deadline macros keep their old rows while the free lists restart. A send reads a stale tail and links into a record that now belongs to another connection. At power-up the rows are unknown and the first sweep drives ``lrq_valid`` unknown.
+     - serious
+     - A clearing sweep after every core reset writes every state row and every deadline row. The ports stay not ready until it ends.
+     - core_reset, resets (from a random start state)
+   * - R2
+     - With all 4,096 records outstanding the scheduler cannot send and holds ``lrq_ready`` low. Walkers waiting to declare losses fill up, ``ack_ready`` falls, and no record is ever freed.
+     - serious
+     - Walkers never wait on the request FIFO. When it is full they skip their declarations and set loss recheck.
+     - full
+   * - R3
+     - A fabric reset leaves a written reorder window in place, because the register's clock gate is closed during the reset. Counters and idle walkers keep stale state the same way.
+     - serious
+     - Every clock-gate enable is ORed with its domain's reset, and the minimum reset length counts the gate's latency.
+     - fab_reset, resets
+   * - R4
+     - Acknowledgments for one hot connection arrive faster than its walks end. The third finds the follow-on entry full and stops the dispatcher for every connection.
+     - serious
+     - Later acknowledgments merge into the follow-on entry. S4 narrowed the merge.
+     - hot, the message model
+   * - R5
+     - A lost tail packet is probed and resent, and the acknowledgment retires the original with a sample of several RTTs, so SRTT creeps up after every tail loss. Earlier selective acknowledgments give wrong samples too.
+     - serious
+     - Samples come only from records that this acknowledgment newly acknowledges and that are neither RTT-ineligible nor lost. The resend carries the retransmission flag (S1 and S6).
+     - rtt
+   * - R6
+     - Two rearms of one deadline macro in one cycle meet at its single write port and one is lost, about 60 times per 1,000 cycles in the workload. A probe then fires early or for an empty list.
+     - serious
+     - A write queue per deadline macro merges masked writes to one row, applies the sweep's cancel rule and holds the pipeline when full.
+     - deadline, workload
+   * - R7
+     - The first send of a connection rearms with an SRTT that has no value yet, so probes fire within 256 cycles and repeat until the first acknowledgment.
+     - serious
+     - Rearms use INIT_TIMEOUT while RTT valid is clear.
+     - rtt
+   * - R8
+     - After an idle gap longer than half the time range, the stored newest acknowledged time compares as newer than the new sends. The loss pass never runs, and a loss goes unseen for about 4 ms.
+     - serious
+     - A send to an empty list sets the newest acknowledged time to its own send time.
+     - rtt
+   * - R9
+     - A lone acknowledgment that retires a record with a successor took 12 cycles, over the bound of 10.
+     - serious
+     - START from the input register, a second pass only when needed and from the first unacknowledged record, and the release as a plain write as early as possible. The specification tabulates both lone cases.
+     - lone
+   * - R10
+     - A 100 um hub holds about 26,500 instances beside four 84 um macros, about 120% density with halos, while the bank groups are under 6% dense.
+     - serious
+     - A hub of about 250 um and bank groups of about 100 um.
+     - First placement, density map of the hub
+   * - R11
+     - A send stream that keeps to one state macro never lets its write buffer drain and gets 500 sends per 1,000 cycles. The uniform workload also loses sends with a shallow buffer.
+     - serious
+     - Bypass, merged writes, a full buffer takes the port, and a buffer depth sized by the queue model. The remaining limitation is stated in the specification.
+     - workload (sends_per_kcycle), burst
+   * - R12
+     - The unit estimates summed to 38,300 instances, not 48,000, so the sizing rule would always pick eight walkers.
+     - serious
+     - The estimate counts the write buffers, deadline queues, clearing sweep and synthesis buffers (about 47,600). The walker count follows the first synthesis.
+     - First synthesis, cell count by unit
+   * - R13
+     - Kit-update exposure was counted at synthesis only. About 1,700 hold cells below x2 on SRAM inputs, and four-input AOI and OAI cells in the return multiplexers, could use up the 8% ECO allowance before any repair.
+     - serious
+     - Exposure is counted at the first synthesis and on every routed database, hold cells included. SRAM hold is met first by clocking the macros early, and return selects are one-hot AND-OR logic.
+     - First synthesis exposure report, routed-database exposure report (not run yet)
+   * - M1
+     - Ready outputs come from flops with a synchronous reset, so one transfer completes at the first edge after the reset is asserted and is then dropped.
+     - minor
+     - Ready and valid outputs are gated by the asynchronously asserted reset.
+     - core_reset (reset asserted with ``snd_valid`` high)
+   * - M2
+     - After a core reset alone nothing restarts the configuration handshake, and an AHB read of a core value waits for the whole reset.
+     - minor
+     - The fabric side sees the core come back and sends the configuration again. Core accesses answer ERROR while the core is not active.
+     - core_reset
+   * - M3
+     - The walker's re-read under the tail rule can come before the set-next, because a busy bank delayed the new record's write.
+     - minor
+     - The walker repeats the read while the next pointer is still null.
+     - The pipeline model, burst
+   * - M4
+     - Rounding a deadline down, with the sweep phase, let a probe fire up to 43% early.
+     - minor
+     - Round up and add one unit.
+     - deadline
+   * - M5
+     - The connection-state fields summed to 127 bits.
+     - minor
+     - The field list was corrected with loss recheck, and S5 added retx_on_list (128 bits).
+     - The package's state layout
+   * - M6
+     - The reason given for the utilization definition read as cells alone over the whole core.
+     - minor
+     - Reworded.
+     - None needed
+   * - M7
+     - The farthest bank pair is about 260 um from a walker, not 200 um.
+     - minor
+     - The chase budget was redone at 260 um and keeps slack.
+     - Placed timing of the chase paths (not run yet)
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 26 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A full scoreboard still hangs, because a retransmission or a probe needs a free record. One connection holds all 4,096 records and loses PSN 0, or after an outage every connection has fired its probe once.
+     - serious
+     - Loss and probe requests free their record when queued. A probe names the PSN and tag of the head record.
+     - full, the message model
+   * - S2
+     - Both pipeline lanes present one connection in one cycle, both compute from the same old state, and the later write drops the other's update.
+     - serious
+     - The walker lane is held for one cycle when both lanes present one connection.
+     - burst, random (seed 1), the pipeline model (fails with the hold switched off)
+   * - S3
+     - A 12-bit next pointer has no spare code for null, so null collides with a real record index.
+     - serious
+     - Null is a record that points to itself.
+     - burst (record 4,095 as a tail and in mid-list)
+   * - S4
+     - Merging acknowledgments kept only the newer range, so packets that the older range reported delivered were declared lost.
+     - serious
+     - Merge only when the union is exact, else hold the acknowledgment at the input until the follow-on entry is free. This can hold other connections' acknowledgments briefly, as the specification states.
+     - hot, the message model
+   * - S5
+     - The first pass had no stop rule. A walk either ran every list to its tail, which breaks the latency bound, or stopped early and missed a resent packet whose old PSN sits behind newer records.
+     - serious
+     - A retx_on_list state bit. Without it and without a range the pass stops at the first unacknowledged record, with a range it stops past the range, and with it the pass runs to the tail.
+     - stop_rule, lone (long list)
+   * - S6
+     - A send that overtakes the probe request lets the retransmitted packet give an RTT sample.
+     - minor
+     - Taken care of by S1. The probe names the PSN that is resent, and the resend carries the retransmission flag, which makes it RTT-ineligible.
+     - stop_rule (send and probe ordering), rtt

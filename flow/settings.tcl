@@ -1,0 +1,122 @@
+# KIT
+set design boninite_scb
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+
+# Unzipped run-time copies of the kit's Liberty, made by the Makefile.
+set lib_dir $build_dir/lib
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+
+set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_64x64}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+# LVT comes first, so flops, clock gates and clock buffers are LVT.
+set vt_tags {LVT SLVT RVT}
+
+proc corner_libs {corner vt_list} {
+  global lib_dir
+  set libs {}
+  foreach vt $vt_list {
+    lappend libs \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib
+  }
+  return $libs
+}
+
+set slow_libs [corner_libs SS $vt_tags]
+set fast_libs [corner_libs FF $vt_tags]
+
+# The kit's own dont-use list, plus DFFHQx4, which has no scan twin.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Cells withdrawn by the kit update, counted from the first synthesis on.
+# Four-input AOI and OAI are the AOI/OAI cells with exactly four inputs in
+# the kit (211, 22, 31). A2O1A1I and O2A1O1I are not named AOI or OAI and
+# stay allowed.
+set banned_cells {
+  INVx1_ASAP7_* INVxp33_ASAP7_* INVxp67_ASAP7_*
+  HB1xp67_ASAP7_* HB2xp67_ASAP7_* HB3xp67_ASAP7_* HB4xp67_ASAP7_*
+  XOR2*_ASAP7_75t_SL XNOR2*_ASAP7_75t_SL
+  AOI211x*_ASAP7_* AOI22x*_ASAP7_* AOI31x*_ASAP7_*
+  OAI211x*_ASAP7_* OAI22x*_ASAP7_* OAI31x*_ASAP7_*
+}
+
+# SYNTHESIS
+set synth_logic_lib $lib_dir/logic_LVT_SS.lib
+set synth_flop_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+set clock_period 1111
+set clock_gate_cell ICGx1_ASAP7_75t_L
+set reset_sync_cell DFFASRHQNx1_ASAP7_75t_L
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set buffer_cell {BUFx2_ASAP7_75t_L A Y}
+
+# FLOORPLAN
+set target_utilization 48.0
+set utilization_tolerance 1.0
+set aspect_ratio 5.0
+set site asap7sc7p5t
+set core_margin 2.16
+set outline_grid 2.16
+set west_end_width 50.0
+set bank_channel 12.0
+set state_channel 20.0
+set state_pair_gap 30.0
+set deadline_channel 10.0
+set macro_halo 2.0
+set macro_orientations {R0 MY}
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pin edges by port pattern, in the order the floorplan applies them.
+set pin_edges {
+  snd_*      top
+  lrq_*      top
+  ack_*      bottom
+  ahb_*      left
+  core_clk   left
+  fab_clk    left
+  core_rst_n left
+  fab_rst_n  left
+  scan_*     left
+  test_mode  left
+}
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5 M7}
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# POWER GRID
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 21.6
+set m7_width 0.544
+set m7_pitch 21.6
+set mesh_width 1.6
+set mesh_pitch 10.0
+set bump_pitch 50.0
+set bump_size 16.0
+set vss_bump_offset 25.0
+
+# PLACEMENT
+set place_density 0.60
+set thread_count 4

@@ -1,0 +1,318 @@
+// Acknowledgment intake that assigns walkers, merges follow-on acknowledgments and takes probe jobs.
+module scb_ack_dispatch
+  import scb_pkg::*;
+#(
+  parameter int NUM_WALKERS = 6
+) (
+  input  logic                               clk,
+  input  logic                               rst,
+  input  logic                               test_en,
+  input  logic                               core_active,
+
+  // ACKNOWLEDGMENTS
+  input  logic                               ack_valid,
+  output logic                               ack_ready,
+  input  logic [63:0]                        ack_data,
+
+  // PROBE JOBS
+  input  logic                               pj_valid,
+  input  logic [CONN_W-1:0]                  pj_conn,
+  output logic                               pj_ready,
+
+  // START ON THE WALKER LANE
+  output logic                               ds_valid,
+  output logic [WID_W-1:0]                   ds_id,
+  output logic [CONN_W-1:0]                  ds_conn,
+  input  logic                               ds_gnt,
+
+  // WALKERS
+  input  logic [NUM_WALKERS-1:0]             wk_busy,
+  input  logic [NUM_WALKERS-1:0][CONN_W-1:0] wk_conn,
+  input  logic [NUM_WALKERS-1:0]             wk_done,
+  output logic [NUM_WALKERS-1:0]             job_load,
+  output logic                               job_probe,
+  output logic [CONN_W-1:0]                  job_conn,
+  output logic [PSN_W-1:0]                   job_cum,
+  output logic [PSN_W-1:0]                   job_sel_start,
+  output logic [SEL_LEN_W-1:0]               job_sel_len,
+  output logic                               job_start_issued,
+  output logic                               ack_pulse
+);
+
+  localparam int ACK_W = CONN_W + 2 * PSN_W + SEL_LEN_W;
+
+  typedef struct packed {
+    logic [CONN_W-1:0]    conn;
+    logic [PSN_W-1:0]     cum;
+    logic [PSN_W-1:0]     start;
+    logic [SEL_LEN_W-1:0] len;
+  } ack_t;
+
+  function automatic logic [NUM_WALKERS-1:0] lowest(input logic [NUM_WALKERS-1:0] candidates);
+    return candidates & (~candidates + 1'b1);
+  endfunction
+
+  // A range ends at or before a cumulative PSN when that PSN lies at least its length past the start.
+  function automatic logic range_passed(input logic [PSN_W-1:0] distance, input logic [SEL_LEN_W-1:0] len);
+    return ~distance[PSN_W-1] & ((distance[PSN_W-2:SEL_LEN_W] != '0) | (distance[SEL_LEN_W-1:0] >= len));
+  endfunction
+
+  // INPUT REGISTERS
+  logic in_valid;
+  ack_t in_ack;
+  logic skid_valid;
+  ack_t skid_ack;
+  logic ack_ready_q;
+
+  // FOLLOW-ON ENTRIES
+  logic [NUM_WALKERS-1:0] follow_valid;
+  ack_t [NUM_WALKERS-1:0] follow;
+
+  // PROBE REGISTER
+  logic              probe_valid;
+  logic [CONN_W-1:0] probe_conn;
+
+  // OWNERSHIP
+  logic [NUM_WALKERS-1:0] ack_owner;
+  logic [NUM_WALKERS-1:0] probe_owner;
+  logic [NUM_WALKERS-1:0] handover_ready;
+  logic [NUM_WALKERS-1:0] walker_free;
+
+  for (genvar k = 0; k < NUM_WALKERS; k++) begin : g_own
+    assign ack_owner[k] = (wk_busy[k] & (wk_conn[k] == in_ack.conn)) | (follow_valid[k] & (follow[k].conn == in_ack.conn));
+    assign probe_owner[k] = (wk_busy[k] & (wk_conn[k] == probe_conn)) | (follow_valid[k] & (follow[k].conn == probe_conn));
+    assign handover_ready[k] = follow_valid[k] & (wk_done[k] | ~wk_busy[k]);
+    assign walker_free[k] = ~wk_busy[k] & ~follow_valid[k];
+  end
+
+  logic [NUM_WALKERS-1:0] handover_select;
+  logic [NUM_WALKERS-1:0] free_select;
+  logic                   handover;
+  logic                   any_free;
+  logic [WID_W-1:0]       free_id;
+  ack_t                   handover_entry;
+  ack_t                   owner_entry;
+
+  assign handover_select = lowest(handover_ready);
+  assign free_select = lowest(walker_free);
+  assign handover = |handover_ready;
+  assign any_free = |walker_free;
+
+  always_comb begin
+    free_id = '0;
+    handover_entry = '0;
+    owner_entry = '0;
+    for (int k = 0; k < NUM_WALKERS; k++) begin
+      free_id = free_id | (WID_W'(k) & {WID_W{free_select[k]}});
+      handover_entry = handover_entry | (follow[k] & {ACK_W{handover_select[k]}});
+      owner_entry = owner_entry | (follow[k] & {ACK_W{ack_owner[k]}});
+    end
+  end
+
+  // MERGE
+  logic              newer_later;
+  logic [PSN_W-1:0]  merged_cum;
+  logic              older_passed;
+  logic              newer_passed;
+  logic              older_keep;
+  logic              newer_keep;
+  logic [PSN_W-1:0]  forward;
+  logic [PSN_W-1:0]  backward;
+  logic              older_first;
+  logic [PSN_W-1:0]  lead_gap;
+  logic [SEL_LEN_W-1:0] lead_len;
+  logic [SEL_LEN_W-1:0] trail_len;
+  logic              touching;
+  logic [SEL_LEN_W:0] reach;
+  logic [SEL_LEN_W:0] union_len;
+  logic              union_fits;
+  logic              merge_ok;
+  ack_t              merged;
+
+  assign newer_later = psn_lt(owner_entry.cum, in_ack.cum);
+  assign merged_cum = newer_later ? in_ack.cum : owner_entry.cum;
+  assign older_passed = newer_later ? range_passed(in_ack.cum - owner_entry.start, owner_entry.len)
+                                    : range_passed(owner_entry.cum - owner_entry.start, owner_entry.len);
+  assign newer_passed = newer_later ? range_passed(in_ack.cum - in_ack.start, in_ack.len)
+                                    : range_passed(owner_entry.cum - in_ack.start, in_ack.len);
+  assign older_keep = (owner_entry.len != '0) & ~older_passed;
+  assign newer_keep = (in_ack.len != '0) & ~newer_passed;
+
+  assign forward = in_ack.start - owner_entry.start;
+  assign backward = owner_entry.start - in_ack.start;
+  assign older_first = ~forward[PSN_W-1];
+  assign lead_gap = older_first ? forward : backward;
+  assign lead_len = older_first ? owner_entry.len : in_ack.len;
+  assign trail_len = older_first ? in_ack.len : owner_entry.len;
+  assign touching = (lead_gap[PSN_W-1:SEL_LEN_W] == '0) & (lead_gap[SEL_LEN_W-1:0] <= lead_len);
+  assign reach = {1'b0, lead_gap[SEL_LEN_W-1:0]} + {1'b0, trail_len};
+  assign union_len = (reach > {1'b0, lead_len}) ? reach : {1'b0, lead_len};
+  assign union_fits = touching & ~union_len[SEL_LEN_W];
+  assign merge_ok = ~(older_keep & newer_keep) | union_fits;
+
+  always_comb begin
+    merged.conn = in_ack.conn;
+    merged.cum = merged_cum;
+    merged.start = in_ack.start;
+    merged.len = '0;
+    if (older_keep & newer_keep) begin
+      merged.start = older_first ? owner_entry.start : in_ack.start;
+      merged.len = union_len[SEL_LEN_W-1:0];
+    end else if (older_keep) begin
+      merged.start = owner_entry.start;
+      merged.len = owner_entry.len;
+    end else if (newer_keep) begin
+      merged.len = in_ack.len;
+    end
+  end
+
+  // DISPATCH
+  logic                   owned;
+  logic [NUM_WALKERS-1:0] insert;
+  logic [NUM_WALKERS-1:0] merge;
+  logic                   ack_fresh;
+  logic                   probe_drop;
+  logic                   probe_fresh;
+  logic                   in_taken;
+  logic                   probe_taken;
+
+  assign owned = |ack_owner;
+  assign insert = {NUM_WALKERS{in_valid}} & ack_owner & (~follow_valid | handover_select);
+  assign merge = {NUM_WALKERS{in_valid & merge_ok}} & ack_owner & follow_valid & ~handover_select;
+  assign ack_fresh = in_valid & ~owned & any_free & ~handover;
+  assign probe_drop = probe_valid & (|probe_owner);
+  assign probe_fresh = probe_valid & ~(|probe_owner) & any_free & ~handover & ~ack_fresh;
+  assign in_taken = (|insert) | (|merge) | (ack_fresh & ds_gnt);
+  assign probe_taken = probe_drop | (probe_fresh & ds_gnt);
+
+  assign ds_valid = ack_fresh | probe_fresh;
+  assign ds_id = free_id;
+  assign ds_conn = ack_fresh ? in_ack.conn : probe_conn;
+
+  // A follow-on job is handed to its walker in the walker's done cycle, or later while it is idle.
+  ack_t job_fields;
+
+  always_comb begin
+    job_load = '0;
+    job_fields = '0;
+    job_fields.conn = probe_conn;
+    if (handover) begin
+      job_load = handover_select;
+      job_fields = handover_entry;
+    end else if (ds_valid & ds_gnt) begin
+      job_load = free_select;
+      if (ack_fresh) begin
+        job_fields = in_ack;
+      end
+    end
+  end
+
+  assign job_probe = ~handover & ~ack_fresh;
+  assign job_conn = job_fields.conn;
+  assign job_cum = job_fields.cum;
+  assign job_sel_start = job_fields.start;
+  assign job_sel_len = job_fields.len;
+  assign job_start_issued = ~handover;
+
+  // INPUT QUEUE
+  logic accept;
+  logic in_open;
+  logic in_load;
+  logic skid_load;
+  logic in_valid_next;
+  logic skid_valid_next;
+
+  assign accept = ack_valid & ack_ready_q;
+  assign in_open = ~in_valid | in_taken;
+  assign in_load = in_open & (skid_valid | accept);
+  assign skid_load = accept & (~in_open | skid_valid);
+  assign in_valid_next = in_open ? (skid_valid | accept) : 1'b1;
+  assign skid_valid_next = (skid_valid & ~in_open) | skid_load;
+
+  assign ack_ready = ack_ready_q;
+  assign ack_pulse = accept;
+  assign pj_ready = ~probe_valid;
+
+  // CONTROL REGISTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      ack_ready_q <= 1'b0;
+      follow_valid <= '0;
+      probe_valid <= 1'b0;
+    end else begin
+      in_valid <= in_valid_next;
+      skid_valid <= skid_valid_next;
+      ack_ready_q <= core_active & ~(in_valid_next & skid_valid_next);
+      follow_valid <= (follow_valid & ~handover_select) | insert | merge;
+      probe_valid <= (probe_valid & ~probe_taken) | (pj_valid & ~probe_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~probe_valid) begin
+      probe_conn <= pj_conn;
+    end
+  end
+
+  // CLOCK GATES
+  logic in_clock;
+  logic skid_clock;
+
+  scb_clock_gate u_in_gate (
+    .clk     (clk),
+    .en      (in_load | rst),
+    .test_en (test_en),
+    .gclk    (in_clock)
+  );
+
+  scb_clock_gate u_skid_gate (
+    .clk     (clk),
+    .en      (skid_load | rst),
+    .test_en (test_en),
+    .gclk    (skid_clock)
+  );
+
+  always_ff @(posedge in_clock) begin
+    in_ack <= skid_valid ? skid_ack : ack_t'(ack_data);
+  end
+
+  always_ff @(posedge skid_clock) begin
+    skid_ack <= ack_t'(ack_data);
+  end
+
+  // At most one entry is written in a cycle, so every entry loads from one shared value.
+  ack_t follow_next;
+
+  assign follow_next = (|insert) ? in_ack : merged;
+
+  for (genvar k = 0; k < NUM_WALKERS; k++) begin : g_follow
+    logic follow_clock;
+    ack_t entry;
+
+    scb_clock_gate u_follow_gate (
+      .clk     (clk),
+      .en      (insert[k] | merge[k] | rst),
+      .test_en (test_en),
+      .gclk    (follow_clock)
+    );
+
+    always_ff @(posedge follow_clock) begin
+      entry <= follow_next;
+    end
+
+    assign follow[k] = entry;
+  end
+
+  // ASSERTIONS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      // At most one walker owns the connection of the waiting acknowledgment.
+      if (in_valid) begin
+        assert ((ack_owner & (ack_owner - 1'b1)) == '0);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,345 @@
+// Send path: record allocation, new-record writes, appends and list links.
+module scb_send_path
+  import scb_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst,
+  input  logic                            test_en,
+  input  logic                            core_active,
+  input  logic [TIME_W-1:0]               now,
+
+  // SEND DESCRIPTORS
+  input  logic                            snd_valid,
+  output logic                            snd_ready,
+  input  logic [47:0]                     snd_data,
+
+  // FREE RECORDS
+  input  logic [NUM_BANKS-1:0]            free_valid,
+  input  logic [NUM_BANKS-1:0][ROW_W-1:0] free_row,
+  output logic [NUM_BANKS-1:0]            free_pop,
+  input  logic [NUM_BANKS-1:0]            released,
+
+  // NEW-RECORD WRITE, BANK PORT 0
+  output logic                            wr_valid,
+  output logic [BANK_W-1:0]               wr_bank,
+  output logic [ROW_W-1:0]                wr_row,
+  output record_t                         wr_data,
+  input  logic                            wr_gnt,
+
+  // LINK, BANK PORT 1
+  output logic                            ln_valid,
+  output logic [BANK_W-1:0]               ln_bank,
+  output logic [ROW_W-1:0]                ln_row,
+  output logic [REC_W-1:0]                ln_next,
+  input  logic                            ln_gnt,
+
+  // SEND LANE
+  output logic                            s_valid,
+  input  logic                            s_ready,
+  output logic [CONN_W-1:0]               s_conn,
+  output logic [REC_W-1:0]                s_rec,
+  output logic [TIME_W-1:0]               s_stime,
+  output logic                            s_retx,
+  input  logic                            s_rsp_valid,
+  input  logic                            s_rsp_was_empty,
+  input  logic [REC_W-1:0]                s_rsp_old_tail,
+
+  // COUNTS
+  output logic [12:0]                     free_count,
+  output logic                            send_pulse,
+  output logic                            stall_pulse
+);
+
+  localparam int QUEUE_DEPTH = 4;
+  localparam int PTR_W = 2;
+
+  typedef struct packed {
+    logic [CONN_W-1:0] conn;
+    logic [PSN_W-1:0]  psn;
+    logic [TAG_W-1:0]  tag;
+    logic              retx;
+    logic [REC_W-1:0]  rec;
+    logic [TIME_W-1:0] stime;
+  } descriptor_t;
+
+  typedef struct packed {
+    logic [REC_W-1:0] target;    // old tail
+    logic [REC_W-1:0] next;      // new record
+  } link_t;
+
+  logic accept;
+
+  assign accept = snd_valid && snd_ready;
+
+  // LINK QUEUE
+  logic [QUEUE_DEPTH-1:0][REC_W-1:0] pending;    // new records of appends awaiting a response
+  logic [PTR_W-1:0]                  pending_head;
+  logic [PTR_W-1:0]                  pending_tail;
+  logic [REC_W-1:0]                  rsp_rec;
+  logic                              rsp_link;
+  logic                              rsp_empty;
+
+  link_t [QUEUE_DEPTH-1:0] links;
+  logic [PTR_W-1:0]        link_head;
+  logic [PTR_W-1:0]        link_tail;
+  logic [PTR_W:0]          link_count;
+  logic [PTR_W:0]          link_slots;    // pending responses plus queued links
+  logic                    link_queued;
+  logic                    link_avail;
+  logic                    link_shown;
+  logic                    link_clash;
+  link_t                   link_now;
+  logic                    linked;
+  logic                    link_push;
+  logic                    link_pop;
+
+  assign rsp_rec = pending[pending_head];
+  assign rsp_link = s_rsp_valid && !s_rsp_was_empty;
+  assign rsp_empty = s_rsp_valid && s_rsp_was_empty;
+
+  assign link_queued = link_count != '0;
+  assign link_avail = link_queued || rsp_link;
+
+  always_comb begin
+    if (link_queued) begin
+      link_now = links[link_head];
+    end else begin
+      link_now.target = s_rsp_old_tail;
+      link_now.next = rsp_rec;
+    end
+  end
+
+  // A granted link keeps its bank busy in the next cycle, so a fresh link is held back from the
+  // bank of the write queued after the current one. A link already shown stays up until granted.
+  assign ln_valid = link_avail && (link_shown || !link_clash);
+  assign ln_bank = link_now.target[BANK_W-1:0];
+  assign ln_row = link_now.target[REC_W-1:BANK_W];
+  assign ln_next = link_now.next;
+
+  assign linked = ln_valid && ln_gnt;
+  assign link_push = rsp_link && (link_queued || !linked);
+  assign link_pop = link_queued && linked;
+
+  always_ff @(posedge clk) begin
+    if (link_push) begin
+      links[link_tail].target <= s_rsp_old_tail;
+      links[link_tail].next <= rsp_rec;
+    end
+  end
+
+  // ALLOCATOR
+  logic [NUM_BANKS-1:0] link_banks;
+  logic [NUM_BANKS-1:0] spread;
+  logic [NUM_BANKS-1:0] candidates;
+  logic [NUM_BANKS-1:0] rotation;    // banks after the one used last
+  logic [NUM_BANKS-1:0] after;
+  logic [NUM_BANKS-1:0] pool;
+  logic [NUM_BANKS-1:0] chosen;
+  logic [NUM_BANKS-1:0] beyond;
+  logic [BANK_W-1:0]    chosen_bank;
+  logic [ROW_W-1:0]     chosen_row;
+
+  always_comb begin
+    link_banks = '0;
+    if (link_avail) begin
+      link_banks[link_now.target[BANK_W-1:0]] = 1'b1;
+    end
+    if (rsp_link) begin
+      link_banks[s_rsp_old_tail[BANK_W-1:0]] = 1'b1;
+    end
+  end
+
+  // New records avoid the banks that links are about to make busy, unless no other bank is free.
+  assign spread = free_valid & ~link_banks;
+  assign candidates = (|spread) ? spread : free_valid;
+  assign after = candidates & rotation;
+  assign pool = (|after) ? after : candidates;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    chosen_bank = '0;
+    chosen_row = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      chosen[b] = pool[b] & ~seen;
+      beyond[b] = seen;
+      seen = seen | pool[b];
+      chosen_bank = chosen_bank | ({BANK_W{chosen[b]}} & BANK_W'(b));
+      chosen_row = chosen_row | ({ROW_W{chosen[b]}} & free_row[b]);
+    end
+  end
+
+  assign free_pop = {NUM_BANKS{accept}} & chosen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rotation <= '0;
+    end else if (accept) begin
+      rotation <= beyond;
+    end
+  end
+
+  // DESCRIPTOR QUEUE
+  descriptor_t                      incoming;
+  descriptor_t [QUEUE_DEPTH-1:0]    queue;
+  logic [PTR_W-1:0]                 tail_ptr;
+  logic [PTR_W-1:0]                 append_ptr;
+  logic [PTR_W-1:0]                 wr_ptr;
+  logic [PTR_W:0]                   append_count;    // entries not yet appended
+  logic [PTR_W:0]                   wr_count;     // entries not yet written
+
+  assign incoming.conn = snd_data[47:38];
+  assign incoming.psn = snd_data[37:14];
+  assign incoming.tag = snd_data[4:1];
+  assign incoming.retx = snd_data[0];
+  assign incoming.rec = {chosen_row, chosen_bank};
+  assign incoming.stime = now;
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic        entry_clk;
+    descriptor_t entry;
+
+    scb_clock_gate u_gate (
+      .clk     (clk),
+      .en      ((accept && tail_ptr == PTR_W'(i)) || rst),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= incoming;
+    end
+
+    assign queue[i] = entry;
+  end
+
+  // NEW-RECORD WRITE
+  descriptor_t wr_entry;
+  descriptor_t wr_following;
+  logic        written;
+
+  assign wr_entry = queue[wr_ptr];
+  assign wr_following = queue[wr_ptr + 1'b1];
+
+  assign wr_valid = wr_count != '0;
+  assign wr_bank = wr_entry.rec[BANK_W-1:0];
+  assign wr_row = wr_entry.rec[REC_W-1:BANK_W];
+  assign wr_data.next = wr_entry.rec;
+  assign wr_data.psn = wr_entry.psn;
+  assign wr_data.stime = wr_entry.stime;
+  assign wr_data.tag = wr_entry.tag;
+  assign wr_data.rtt_inel = wr_entry.retx;
+  assign wr_data.sacked = 1'b0;
+  assign wr_data.lost = 1'b0;
+
+  assign written = wr_valid && wr_gnt;
+
+  assign link_clash = (wr_count > 3'd1) && (wr_following.rec[BANK_W-1:0] == link_now.target[BANK_W-1:0]);
+
+  // APPEND
+  descriptor_t append_entry;
+  logic        appended;
+
+  assign append_entry = queue[append_ptr];
+
+  // An append waits until its record's write is on port 0 or done. Only a busy bank refuses port 0,
+  // and never twice in a row, so the write lands before the response and before any link to it.
+  assign s_valid = (append_count != '0) && (append_count >= wr_count) && (link_slots != 3'(QUEUE_DEPTH));
+  assign s_conn = append_entry.conn;
+  assign s_rec = append_entry.rec;
+  assign s_stime = append_entry.stime;
+  assign s_retx = append_entry.retx;
+
+  assign appended = s_valid && s_ready;
+
+  always_ff @(posedge clk) begin
+    if (appended) begin
+      pending[pending_tail] <= append_entry.rec;
+    end
+  end
+
+  // POINTERS AND COUNTS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail_ptr <= '0;
+      append_ptr <= '0;
+      wr_ptr <= '0;
+      append_count <= '0;
+      wr_count <= '0;
+      pending_head <= '0;
+      pending_tail <= '0;
+      link_head <= '0;
+      link_tail <= '0;
+      link_count <= '0;
+      link_slots <= '0;
+      link_shown <= 1'b0;
+    end else begin
+      tail_ptr <= tail_ptr + PTR_W'(accept);
+      append_ptr <= append_ptr + PTR_W'(appended);
+      wr_ptr <= wr_ptr + PTR_W'(written);
+      append_count <= append_count + 3'(accept) - 3'(appended);
+      wr_count <= wr_count + 3'(accept) - 3'(written);
+      pending_head <= pending_head + PTR_W'(s_rsp_valid);
+      pending_tail <= pending_tail + PTR_W'(appended);
+      link_head <= link_head + PTR_W'(link_pop);
+      link_tail <= link_tail + PTR_W'(link_push);
+      link_count <= link_count + 3'(link_push) - 3'(link_pop);
+      link_slots <= link_slots + 3'(appended) - 3'(rsp_empty) - 3'(linked);
+      link_shown <= ln_valid && !ln_gnt;
+    end
+  end
+
+  // SEND READY
+  logic [PTR_W:0] occupancy;
+  logic           room;
+  logic           spare_bank;
+
+  assign occupancy = (wr_count > append_count) ? wr_count : append_count;
+
+  // The ready flop decides for the next cycle, so it counts the descriptor that may arrive now and
+  // no departure, and it keeps a second free bank in reserve while a pop may be under way.
+  assign room = (occupancy + 3'(snd_ready)) < 3'(QUEUE_DEPTH);
+  assign spare_bank = |(free_valid & ~({NUM_BANKS{snd_ready}} & chosen));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snd_ready <= 1'b0;
+    end else begin
+      snd_ready <= core_active && room && spare_bank;
+    end
+  end
+
+  // FREE COUNT AND PULSES
+  logic [BANK_W:0] released_total;
+
+  always_comb begin
+    released_total = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      released_total = released_total + BANK_W'(released[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_count <= 13'(NUM_RECORDS);
+      send_pulse <= 1'b0;
+      stall_pulse <= 1'b0;
+    end else begin
+      free_count <= free_count + 13'(released_total) - 13'(send_pulse);
+      send_pulse <= accept;
+      stall_pulse <= snd_valid && !snd_ready;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!link_push || link_count != 3'(QUEUE_DEPTH));
+      assert (!s_rsp_valid || link_slots != link_count);
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        assert (!ln_valid || 3'(PTR_W'(i - wr_ptr)) >= wr_count || queue[i].rec != ln_next);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,414 @@
+// Connection-state pipeline with a send lane, a walker lane and one write buffer per macro.
+module scb_state_pipe
+  import scb_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   test_en,
+  output logic                   clear_done,
+
+  // SEND LANE
+  input  logic                   s_valid,
+  output logic                   s_ready,
+  input  logic [CONN_W-1:0]      s_conn,
+  input  logic [REC_W-1:0]       s_rec,
+  input  logic [TIME_W-1:0]      s_stime,
+  input  logic                   s_retx,
+  output logic                   s_rsp_valid,
+  output logic                   s_rsp_was_empty,
+  output logic [REC_W-1:0]       s_rsp_old_tail,
+
+  // WALKER LANE
+  input  logic                   w_valid,
+  output logic                   w_ready,
+  input  wlane_op_t              w_op,
+  input  logic [WID_W-1:0]       w_id,
+  input  logic [CONN_W-1:0]      w_conn,
+  input  commit_t                w_commit,
+  output logic                   w_rsp_valid,
+  output logic [WID_W-1:0]       w_rsp_id,
+  output conn_state_t            w_rsp_state,
+  output logic                   w_rsp_empty,
+
+  // DEADLINE EVENTS
+  output logic [1:0]             dl_valid,
+  output logic [1:0][CONN_W-1:0] dl_conn,
+  output logic [1:0]             dl_arm,
+  output logic [1:0]             dl_rtt_valid,
+  output logic [1:0][SRTT_W-1:0] dl_srtt,
+  input  logic                   dl_ready
+);
+
+  localparam int NUM_MACROS = 4;
+  localparam int WB_DEPTH = 8;
+  localparam int STORE_W = 120;    // the state without its spare byte, which is always written 0
+
+  // CLEARING
+  logic [ROW_W-1:0] clear_row;
+  logic             clearing;
+
+  assign clearing = ~clear_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_row <= '0;
+      clear_done <= 1'b0;
+    end else if (clearing) begin
+      clear_row <= clear_row + 1'b1;
+      if (clear_row == '1) begin
+        clear_done <= 1'b1;
+      end
+    end
+  end
+
+  // STAGE 2 REGISTERS
+  logic              s2_valid;
+  logic [CONN_W-1:0] s2_conn;
+  logic [REC_W-1:0]  s2_rec;
+  logic [TIME_W-1:0] s2_stime;
+  logic              s2_retx;
+  logic                  s2_bypass;
+  logic [WB_DEPTH-1:0]   s2_entry;
+  logic [NUM_MACROS-1:0] s2_from_sram;     // operand source, one hot over SRAMs and buffers
+  logic [NUM_MACROS-1:0] s2_from_buffer;
+
+  logic              w2_valid;
+  wlane_op_t         w2_op;
+  logic [WID_W-1:0]  w2_id;
+  logic [CONN_W-1:0] w2_conn;
+  commit_t           w2_commit;
+  logic                  w2_bypass;
+  logic [WB_DEPTH-1:0]   w2_entry;
+  logic [NUM_MACROS-1:0] w2_from_sram;
+  logic [NUM_MACROS-1:0] w2_from_buffer;
+  logic              w2_writes;
+
+  assign w2_writes = w2_valid & (w2_op == WOP_COMMIT);
+
+  // WRITE BUFFERS
+  logic [NUM_MACROS-1:0][1:0][WB_DEPTH-1:0] wb_look_match;
+  logic [NUM_MACROS-1:0][1:0][WB_DEPTH-1:0] wb_write_target;
+  logic [NUM_MACROS-1:0][STORE_W-1:0]      wb_op_data;
+  logic [NUM_MACROS-1:0]                   wb_drain;
+  logic [NUM_MACROS-1:0]                   wb_drain_valid;
+  logic [NUM_MACROS-1:0][ROW_W-1:0]        wb_drain_row;
+  logic [NUM_MACROS-1:0][STORE_W-1:0]      wb_drain_data;
+  logic [NUM_MACROS-1:0]                   wb_full;
+  logic [STORE_W-1:0]                      s_new_store;
+  logic [STORE_W-1:0]                      w_new_store;
+
+  for (genvar m = 0; m < NUM_MACROS; m++) begin : g_buffer
+    logic [1:0] op_sel;
+    logic [1:0] ins_valid;
+
+    assign op_sel[0] = s2_valid & (s2_conn[1:0] == m);
+    assign op_sel[1] = w2_valid & (w2_conn[1:0] == m);
+    assign ins_valid[0] = op_sel[0];
+    assign ins_valid[1] = op_sel[1] & (w2_op == WOP_COMMIT);
+
+    scb_write_buffer #(
+      .DEPTH (WB_DEPTH),
+      .WIDTH (STORE_W)
+    ) u_buffer (
+      .clk          (clk),
+      .rst          (rst),
+      .test_en      (test_en),
+      .look_row     ({w_conn[9:2], s_conn[9:2]}),
+      .look_match   (wb_look_match[m]),
+      .write_target (wb_write_target[m]),
+      .op_sel       (op_sel),
+      .op_row       ({w2_conn[9:2], s2_conn[9:2]}),
+      .op_bypass    ({w2_bypass, s2_bypass}),
+      .op_entry     ({w2_entry, s2_entry}),
+      .op_data      (wb_op_data[m]),
+      .ins_valid    (ins_valid),
+      .ins_data     ({w_new_store, s_new_store}),
+      .drain        (wb_drain[m]),
+      .drain_valid  (wb_drain_valid[m]),
+      .drain_row    (wb_drain_row[m]),
+      .drain_data   (wb_drain_data[m]),
+      .full         (wb_full[m])
+    );
+  end
+
+  // STAGE 1 BYPASS CHECK
+  // An op skips the SRAM read when a dirty buffer entry or a writing op in stage 2 holds its connection.
+  // The entry it will read in stage 2 is found here, so stage 2 needs no lookup.
+  logic [1:0]          s_macro;
+  logic [1:0]          w_macro;
+  logic                s_after_send;
+  logic                s_after_walker;
+  logic                w_after_send;
+  logic                w_after_walker;
+  logic [WB_DEPTH-1:0] s_entry;
+  logic [WB_DEPTH-1:0] w_entry;
+  logic                s_hit;
+  logic                w_hit;
+
+  assign s_macro = s_conn[1:0];
+  assign w_macro = w_conn[1:0];
+
+  assign s_after_send = s2_valid & (s2_conn == s_conn);
+  assign s_after_walker = w2_writes & (w2_conn == s_conn);
+  assign w_after_send = s2_valid & (s2_conn == w_conn);
+  assign w_after_walker = w2_writes & (w2_conn == w_conn);
+
+  assign s_entry = wb_look_match[s_macro][0]
+                 | (s_after_send ? wb_write_target[s_macro][0] : '0)
+                 | (s_after_walker ? wb_write_target[s_macro][1] : '0);
+  assign w_entry = wb_look_match[w_macro][1]
+                 | (w_after_send ? wb_write_target[w_macro][0] : '0)
+                 | (w_after_walker ? wb_write_target[w_macro][1] : '0);
+
+  assign s_hit = (|wb_look_match[s_macro][0]) | s_after_send | s_after_walker;
+  assign w_hit = (|wb_look_match[w_macro][1]) | w_after_send | w_after_walker;
+
+  // STAGE 1 ACCEPTANCE
+  // The walker lane waits a cycle when the send lane presents the same connection, so it sees the send's result.
+  // It also waits when both lanes would bypass from one write buffer, which has a single read port.
+  logic lanes_open;
+  logic s_fire;
+  logic s_read;
+  logic w_port_free;
+  logic w_fire;
+  logic w_read;
+
+  assign lanes_open = clear_done & dl_ready;
+
+  assign s_ready = lanes_open & (s_hit | ~wb_full[s_macro]);
+  assign s_fire = s_valid & s_ready;
+  assign s_read = s_fire & ~s_hit;
+
+  assign w_port_free = ~wb_full[w_macro] & ~(s_read & (s_macro == w_macro));
+  assign w_ready = lanes_open
+                 & ~(s_valid & (s_conn == w_conn))
+                 & ~(s_valid & s_hit & w_hit & (s_macro == w_macro))
+                 & (w_hit | w_port_free);
+  assign w_fire = w_valid & w_ready;
+  assign w_read = w_fire & ~w_hit;
+
+  // SRAM PORTS
+  // Port order is send read, walker read, drain. A full buffer wins the port because neither lane may read then.
+  logic [NUM_MACROS-1:0][127:0] sram_rdata;
+
+  for (genvar m = 0; m < NUM_MACROS; m++) begin : g_macro
+    logic             s_port;
+    logic             w_port;
+    logic             ce;
+    logic             we;
+    logic [ROW_W-1:0] addr;
+
+    assign s_port = s_read & (s_macro == m);
+    assign w_port = w_read & (w_macro == m);
+    assign wb_drain[m] = wb_drain_valid[m] & ~s_port & ~w_port;
+
+    assign ce = clearing | s_port | w_port | wb_drain[m];
+    assign we = clearing | wb_drain[m];
+    assign addr = (clearing ? clear_row : '0)
+                | (s_port ? s_conn[9:2] : '0)
+                | (w_port ? w_conn[9:2] : '0)
+                | (wb_drain[m] ? wb_drain_row[m] : '0);
+
+    // The drain data is zero while clearing, because no entry is dirty then.
+    scb_sram_state u_sram (
+      .clk   (clk),
+      .ce    (ce),
+      .we    (we),
+      .addr  (addr),
+      .wdata ({wb_drain_data[m], 8'h00}),
+      .rdata (sram_rdata[m])
+    );
+  end
+
+  // STAGE 2 LOAD
+  logic                  s2_clk;
+  logic                  w2_clk;
+  logic [NUM_MACROS-1:0] s_macro_pick;
+  logic [NUM_MACROS-1:0] w_macro_pick;
+
+  assign s_macro_pick = NUM_MACROS'(1) << s_macro;
+  assign w_macro_pick = NUM_MACROS'(1) << w_macro;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_valid <= 1'b0;
+      w2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s_fire;
+      w2_valid <= w_fire;
+    end
+  end
+
+  scb_clock_gate u_s2_gate (
+    .clk     (clk),
+    .en      (s_fire | rst),
+    .test_en (test_en),
+    .gclk    (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    s2_conn <= s_conn;
+    s2_rec <= s_rec;
+    s2_stime <= s_stime;
+    s2_retx <= s_retx;
+    s2_bypass <= s_hit;
+    s2_entry <= s_entry;
+    s2_from_sram <= s_hit ? '0 : s_macro_pick;
+    s2_from_buffer <= s_hit ? s_macro_pick : '0;
+  end
+
+  scb_clock_gate u_w2_gate (
+    .clk     (clk),
+    .en      (w_fire | rst),
+    .test_en (test_en),
+    .gclk    (w2_clk)
+  );
+
+  always_ff @(posedge w2_clk) begin
+    w2_op <= w_op;
+    w2_id <= w_id;
+    w2_conn <= w_conn;
+    w2_commit <= w_commit;
+    w2_bypass <= w_hit;
+    w2_entry <= w_entry;
+    w2_from_sram <= w_hit ? '0 : w_macro_pick;
+    w2_from_buffer <= w_hit ? w_macro_pick : '0;
+  end
+
+  // STAGE 2 OPERANDS
+  logic [STORE_W-1:0] s_cur_store;
+  logic [STORE_W-1:0] w_cur_store;
+  conn_state_t        s_cur;
+  conn_state_t        w_cur;
+
+  always_comb begin
+    s_cur_store = '0;
+    w_cur_store = '0;
+    for (int m = 0; m < NUM_MACROS; m++) begin
+      s_cur_store = s_cur_store
+                  | (s2_from_buffer[m] ? wb_op_data[m] : '0)
+                  | (s2_from_sram[m] ? sram_rdata[m][127:8] : '0);
+      w_cur_store = w_cur_store
+                  | (w2_from_buffer[m] ? wb_op_data[m] : '0)
+                  | (w2_from_sram[m] ? sram_rdata[m][127:8] : '0);
+    end
+  end
+
+  assign s_cur = {s_cur_store, 8'h00};
+  assign w_cur = {w_cur_store, 8'h00};
+
+  // APPEND
+  conn_state_t s_new;
+
+  always_comb begin
+    s_new = s_cur;
+    if (s_cur.list_valid) begin
+      s_new.tail = s2_rec;
+      s_new.retx_on_list = s_cur.retx_on_list | s2_retx;
+    end else begin
+      s_new.head = s2_rec;
+      s_new.tail = s2_rec;
+      s_new.list_valid = 1'b1;
+      s_new.nat = s2_stime;
+      s_new.retx_on_list = s2_retx;
+    end
+  end
+
+  assign s_new_store = s_new[127:8];
+
+  // COMMIT
+  // The walker owns head, times, RTT and loss recheck. Tail and list valid stay as the send lane left them.
+  conn_state_t w_new;
+  logic        tail_same;
+
+  assign tail_same = w2_commit.tail_check & (w_cur.tail == w2_commit.tail_rec);
+
+  always_comb begin
+    w_new = w_cur;
+    w_new.head = w2_commit.head;
+    w_new.nat = w2_commit.nat;
+    w_new.nap = w2_commit.nap;
+    w_new.srtt = w2_commit.srtt;
+    w_new.rttvar = w2_commit.rttvar;
+    w_new.rtt_valid = w2_commit.rtt_valid;
+    w_new.loss_recheck = w2_commit.loss_recheck;
+    w_new.list_valid = w_cur.list_valid & ~tail_same;
+    w_new.retx_on_list = w_cur.retx_on_list & ~w2_commit.clear_retx;
+  end
+
+  assign w_new_store = w_new[127:8];
+
+  // RESPONSES AND DEADLINE EVENTS
+  logic              s_out_clk;
+  logic              w_out_clk;
+  logic              dl_send_valid;
+  logic              dl_walker_valid;
+  logic [CONN_W-1:0] dl_send_conn;
+  logic [CONN_W-1:0] dl_walker_conn;
+  logic              dl_walker_arm;
+  logic              dl_send_rtt_valid;
+  logic              dl_walker_rtt_valid;
+  logic [SRTT_W-1:0] dl_send_srtt;
+  logic [SRTT_W-1:0] dl_walker_srtt;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s_rsp_valid <= 1'b0;
+      w_rsp_valid <= 1'b0;
+      dl_send_valid <= 1'b0;
+      dl_walker_valid <= 1'b0;
+    end else begin
+      s_rsp_valid <= s2_valid;
+      w_rsp_valid <= w2_valid;
+      dl_send_valid <= s2_valid;
+      dl_walker_valid <= w2_writes;
+    end
+  end
+
+  scb_clock_gate u_s_out_gate (
+    .clk     (clk),
+    .en      (s2_valid | rst),
+    .test_en (test_en),
+    .gclk    (s_out_clk)
+  );
+
+  always_ff @(posedge s_out_clk) begin
+    s_rsp_was_empty <= ~s_cur.list_valid;
+    s_rsp_old_tail <= s_cur.tail;
+    dl_send_conn <= s2_conn;
+    dl_send_rtt_valid <= s_new.rtt_valid;
+    dl_send_srtt <= s_new.srtt;
+  end
+
+  scb_clock_gate u_w_out_gate (
+    .clk     (clk),
+    .en      (w2_valid | rst),
+    .test_en (test_en),
+    .gclk    (w_out_clk)
+  );
+
+  always_ff @(posedge w_out_clk) begin
+    w_rsp_id <= w2_id;
+    w_rsp_state <= w_cur;
+    w_rsp_empty <= tail_same;
+    dl_walker_conn <= w2_conn;
+    dl_walker_arm <= ~tail_same;
+    dl_walker_rtt_valid <= w_new.rtt_valid;
+    dl_walker_srtt <= w_new.srtt;
+  end
+
+  assign dl_valid = {dl_walker_valid, dl_send_valid};
+  assign dl_conn = {dl_walker_conn, dl_send_conn};
+  assign dl_arm = {dl_walker_arm, 1'b1};
+  assign dl_rtt_valid = {dl_walker_rtt_valid, dl_send_rtt_valid};
+  assign dl_srtt = {dl_walker_srtt, dl_send_srtt};
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(s2_valid && w2_valid && (s2_conn == w2_conn)));
+      assert (!(w2_writes && !w_cur.list_valid));
+    end
+  end
+
+endmodule

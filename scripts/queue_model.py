@@ -1,0 +1,182 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import random
+
+# SIZES
+NUM_MACROS = 4
+NUM_CONNECTIONS = 1024
+ACKED_FRACTION = 4          # one acknowledgment for every four sends
+ROUND_TRIP = 300            # cycles from a send to its acknowledgment
+WALK = 9                    # cycles from START to COMMIT of one walk
+
+APPEND = "append"
+START = "start"
+COMMIT = "commit"
+
+
+def macro_of(conn):
+    return conn & 3
+
+
+def row_of(conn):
+    return conn >> 2
+
+
+class Macro:
+    def __init__(self, depth):
+        self.depth = depth
+        self.entries = collections.OrderedDict()   # row to dirty, oldest first
+
+    def dirty(self, row):
+        return self.entries.get(row, False)
+
+    def drain(self):
+        for row, dirty in self.entries.items():
+            if dirty:
+                self.entries[row] = False
+                return
+
+    def insert(self, row):
+        self.entries[row] = True
+
+    def retire_clean(self, clean_rows, written_rows):
+        # A drained entry stays readable for one cycle, then frees its place.
+        for row in clean_rows:
+            if row not in written_rows and row in self.entries:
+                del self.entries[row]
+
+
+def run(depth, cycles, warmup, seed, full_rule="next", send_conns=None, walker_load=True):
+    rng = random.Random(seed)
+    macros = [Macro(depth) for _ in range(NUM_MACROS)]
+    stage2 = []                                 # (lane, op, conn, read) accepted last cycle
+    send_op = None
+    walker_queue = collections.deque()
+    pending = collections.defaultdict(list)     # cycle to walker-lane ops that become due
+    accepted = 0
+    stream_index = 0
+
+    for cycle in range(warmup + cycles):
+        # OFFERED WORK
+        if send_op is None:
+            if send_conns is None:
+                conn = rng.randrange(NUM_CONNECTIONS)
+            else:
+                conn = send_conns[stream_index % len(send_conns)]
+                stream_index += 1
+            send_op = (APPEND, conn)
+        for op in pending.pop(cycle, []):
+            walker_queue.append(op)
+        walker_op = walker_queue[0] if walker_queue else None
+
+        # The walker lane is held when both lanes present one connection.
+        if walker_op is not None and walker_op[1] == send_op[1]:
+            walker_op = None
+
+        requests = [("send", send_op)]
+        if walker_op is not None:
+            requests.append(("walker", walker_op))
+
+        # BYPASS
+        stage2_writes = {conn for lane, op, conn, read in stage2 if op != START}
+
+        hit = {}
+        for lane, (op, conn) in requests:
+            hit[lane] = conn in stage2_writes or macros[macro_of(conn)].dirty(row_of(conn))
+
+        # PORT OF EACH MACRO
+        clean = [[row for row, dirty in macro.entries.items() if not dirty] for macro in macros]
+        granted = set()
+        for index, macro in enumerate(macros):
+            new_rows = sum(1 for lane, op, conn, read in stage2
+                           if macro_of(conn) == index and op != START and read)
+            # The buffer is full when the entries it will hold next cycle leave no room
+            # for the row that a read granted now would add. The simpler rule counts
+            # every valid entry, including one drained in the cycle before.
+            if full_rule == "next":
+                kept = sum(1 for row, dirty in macro.entries.items()
+                           if dirty or any(macro_of(conn) == index and row_of(conn) == row and op != START
+                                           for lane, op, conn, read in stage2))
+            else:
+                kept = len(macro.entries)
+            full = kept + new_rows >= macro.depth
+            port_free = True
+            if not full:
+                for lane, (op, conn) in requests:
+                    if macro_of(conn) == index and not hit[lane] and port_free:
+                        granted.add(lane)
+                        port_free = False
+            if port_free:
+                macro.drain()
+
+        # STAGE 1
+        next_stage2 = []
+        for lane, (op, conn) in requests:
+            if hit[lane]:
+                next_stage2.append((lane, op, conn, False))
+            elif lane in granted:
+                next_stage2.append((lane, op, conn, True))
+            else:
+                continue
+            if lane == "send":
+                send_op = None
+                if cycle >= warmup:
+                    accepted += 1
+                if walker_load and rng.randrange(ACKED_FRACTION) == 0:
+                    pending[cycle + ROUND_TRIP].append((START, conn))
+            else:
+                walker_queue.popleft()
+                if op == START:
+                    pending[cycle + WALK].append((COMMIT, conn))
+
+        # STAGE 2 INSERTS
+        written = [set() for _ in macros]
+        for lane, op, conn, read in stage2:
+            if op == START:
+                continue
+            macros[macro_of(conn)].insert(row_of(conn))
+            written[macro_of(conn)].add(row_of(conn))
+        for index, macro in enumerate(macros):
+            macro.retire_clean(clean[index], written[index])
+            assert len(macro.entries) <= macro.depth
+        stage2 = next_stage2
+
+    return accepted * 1000 / cycles
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--cycles", type=int, default=50000)
+    parser.add_argument("--warmup", type=int, default=2000)
+    parser.add_argument("--seeds", type=int, default=3)
+    parser.add_argument("--depth", type=int, default=8)
+    args = parser.parse_args()
+
+    # UNIFORM WORKLOAD
+    print("Uniform workload: a send offered every cycle to a uniformly drawn connection,")
+    print("a START and a COMMIT for every fourth send.")
+    print(f"{args.cycles} cycles after {args.warmup} of warm-up, worst of {args.seeds} seeds.")
+    print()
+    print("        sends per 1,000 cycles")
+    print("depth   full on next entries   full on valid entries")
+    for depth in range(2, 11):
+        line = f"{depth:5d}"
+        for rule in ("next", "valid"):
+            results = [run(depth, args.cycles, args.warmup, seed, rule) for seed in range(1, args.seeds + 1)]
+            line += f"   {min(results):20.1f}"
+        print(line)
+    print()
+
+    # ONE MACRO, CYCLING STREAM
+    print(f"Sends cycling over K connections of one macro, depth {args.depth}, walker lane idle.")
+    print()
+    print("    K  sends per 1,000 cycles")
+    for count in (1, 2, 4, 8, 9, 16, 64):
+        conns = [4 * index for index in range(count)]
+        result = run(args.depth, args.cycles // 5, args.warmup, 1, send_conns=conns, walker_load=False)
+        print(f"{count:5d}  {result:7.1f}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,1994 @@
+module boninite_scb_tb;
+
+  import scb_pkg::*;
+  import scb_ref_model::*;
+  import scb_traffic::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_STATUS = 12'h000;
+  localparam logic [11:0] ADDR_WINDOW = 12'h004;
+  localparam logic [11:0] ADDR_MULT = 12'h008;
+  localparam logic [11:0] ADDR_INIT = 12'h00C;
+  localparam logic [11:0] ADDR_FREE = 12'h010;
+  localparam logic [11:0] ADDR_SENDS = 12'h020;
+  localparam logic [11:0] ADDR_ACKS = 12'h024;
+  localparam logic [11:0] ADDR_RETIRED = 12'h028;
+  localparam logic [11:0] ADDR_LOSSES = 12'h02C;
+  localparam logic [11:0] ADDR_PROBES = 12'h030;
+  localparam logic [11:0] ADDR_STALLS = 12'h034;
+  localparam logic [11:0] ADDR_DBG_ADDR = 12'h040;
+  localparam logic [11:0] ADDR_DBG_DATA0 = 12'h044;
+
+  localparam int RESET_WINDOW = 32'h40;
+  localparam int RESET_MULT = 2;
+  localparam int RESET_INIT = 32'h4000;
+
+  localparam int DEBUG_RECORD = 0;
+  localparam int DEBUG_STATE = 1;
+  localparam int DEBUG_DEADLINE = 2;
+
+  localparam int AHB_OKAY = 0;
+  localparam int AHB_ERROR = 1;
+  localparam int AHB_ABORTED = 2;
+  localparam int AHB_HUNG = 3;
+
+  localparam int KIND_LOSS_CODE = 1;
+  localparam int KIND_PROBE_CODE = 2;
+
+  // Minimum reset length: 8 core cycles, which also covers the 4 fabric cycles.
+  localparam int RESET_MIN_CORE_EDGES = 8;
+
+  // The clearing sweep writes 256 rows, so no port may be ready sooner after a core reset.
+  localparam int CLEARING_CYCLES = 256;
+
+  // Port view of the lone-acknowledgment bound: the 10 cycles of the target, then the refill of
+  // the bank's free slot from its chain (two cycles), the allocator, the snd_ready flop and the
+  // accepting edge.
+  localparam int LONE_PORT_BOUND = 16;
+
+  localparam int CALIBRATION_BASE = 1019;
+
+  // CLOCKS AND RESETS
+  logic core_clk = 1'b0;
+  logic fab_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic fab_rst_n = 1'b0;
+  real  core_period = 1.111;
+  real  fab_period = 2.000;
+  real  fab_phase = 0.37;
+
+  initial begin : core_clock
+    real requested;
+    requested = 0.0;
+    if ($value$plusargs("period_ns=%f", requested)) core_period = requested;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin : fabric_clock
+    #(fab_phase);
+    forever begin
+      fab_clk = ~fab_clk;
+      #(fab_period / 2.0);
+    end
+  end
+
+  // PORTS
+  logic        snd_valid = 1'b0;
+  logic        snd_ready;
+  logic [47:0] snd_data = '0;
+  logic        lrq_valid;
+  logic        lrq_ready = 1'b0;
+  logic [39:0] lrq_data;
+  logic        ack_valid = 1'b0;
+  logic        ack_ready;
+  logic [63:0] ack_data = '0;
+  logic        ahb_sel = 1'b0;
+  logic [11:0] ahb_addr = '0;
+  logic [1:0]  ahb_trans = 2'b00;
+  logic        ahb_write = 1'b0;
+  logic [2:0]  ahb_size = 3'b010;
+  logic [31:0] ahb_wdata = '0;
+  logic        ahb_ready;
+  logic        ahb_readyout;
+  logic        ahb_resp;
+  logic [31:0] ahb_rdata;
+  logic [7:0]  scan_out;
+
+  // single slave, so the bus ready is the slave's own
+  assign ahb_ready = ahb_readyout;
+
+  boninite_scb dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .fab_clk      (fab_clk),
+    .fab_rst_n    (fab_rst_n),
+    .snd_valid    (snd_valid),
+    .snd_ready    (snd_ready),
+    .snd_data     (snd_data),
+    .lrq_valid    (lrq_valid),
+    .lrq_ready    (lrq_ready),
+    .lrq_data     (lrq_data),
+    .ack_valid    (ack_valid),
+    .ack_ready    (ack_ready),
+    .ack_data     (ack_data),
+    .ahb_sel      (ahb_sel),
+    .ahb_addr     (ahb_addr),
+    .ahb_trans    (ahb_trans),
+    .ahb_write    (ahb_write),
+    .ahb_size     (ahb_size),
+    .ahb_wdata    (ahb_wdata),
+    .ahb_ready    (ahb_ready),
+    .ahb_readyout (ahb_readyout),
+    .ahb_resp     (ahb_resp),
+    .ahb_rdata    (ahb_rdata),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (8'h00),
+    .scan_out     (scan_out)
+  );
+
+  // BENCH STATE
+  scb_ref_model::scoreboard_model model = new();
+  scb_traffic::traffic_source   traffic = null;
+  scb_ref_model::bench_random     random = null;
+  string           test_name = "workload";
+  longint unsigned seed = 1;
+  longint          cycle = 0;
+  longint          watchdog_cycles = 400000;
+  bit              judging = 0;
+
+  typedef struct {
+    int          kind;
+    int          id;
+    int unsigned psn;
+    int unsigned tag;
+    longint      cycle;
+  } request_t;
+
+  request_t    request_log[$];
+
+  // send driver
+  scb_traffic::descriptor_t directed_sends[$];
+  int          directed_send_tickets[$];
+  scb_traffic::descriptor_t offered_send = '{id: 0, psn: 0, retx: 0, tag: 0};
+  int          offered_send_ticket = 0;
+  bit          offering_send = 0;
+  longint      send_accepted[int];
+
+  // acknowledgment driver
+  scb_traffic::ack_t        directed_acks[$];
+  int          directed_ack_tickets[$];
+  scb_traffic::ack_t        offered_ack = '{id: 0, cum: 0, sel_start: 0, sel_len: 0, due: 0};
+  int          offered_ack_ticket = 0;
+  bit          offering_ack = 0;
+  longint      ack_accepted[int];
+  int          next_ticket = 1;
+
+  // request port
+  int          lrq_mode = 0;              // 0 ready, 1 held low, 2 random
+  int          lrq_low_per_mille = 0;
+  int          lrq_low_left = 0;
+  longint      lrq_low_since = 0;
+  bit          lrq_stalled = 0;
+  logic [39:0] lrq_stalled_data = '0;
+
+  // counts at the ports
+  longint      sends_accepted = 0;
+  longint      acks_accepted = 0;
+  longint      stalls_since_release = 0;
+  longint      stalls_since_ready = 0;
+  bit          ready_seen_since_release = 0;
+  longint      core_release_cycle = -1000000;
+
+  // acknowledgment watch
+  bit          ack_watch = 0;
+  int          ack_low_streak = 0;
+  int          ack_low_longest = 0;
+  localparam int ACK_LOW_LIMIT = 3;
+
+  // CORE SIDE: MONITOR AND DRIVERS
+  always @(posedge core_clk) begin : core_side
+    bit send_done;
+    bit ack_done;
+    bit request_done;
+    bit next_lrq_ready;
+    scb_traffic::descriptor_t d;
+    scb_traffic::ack_t a;
+
+    cycle = cycle + 1;
+    bench_cycle = cycle;
+
+    if (!core_rst_n) begin
+
+      // no transfer completes while the core is in reset
+      if (judging) begin
+        if (snd_ready !== 1'b0) bench_fail("snd_ready is high during a core reset");
+        if (ack_ready !== 1'b0) bench_fail("ack_ready is high during a core reset");
+        if (lrq_valid !== 1'b0) bench_fail("lrq_valid is high during a core reset");
+      end
+      lrq_stalled = 0;
+    end else if (judging) begin
+      send_done = snd_valid && (snd_ready === 1'b1);
+      ack_done = ack_valid && (ack_ready === 1'b1);
+      request_done = (lrq_valid === 1'b1) && lrq_ready;
+
+      // ports stay closed through the clearing sweep
+      if (cycle - core_release_cycle <= CLEARING_CYCLES) begin
+        if (snd_ready === 1'b1) bench_fail("snd_ready rose before the clearing sweep could end");
+        if (ack_ready === 1'b1) bench_fail("ack_ready rose before the clearing sweep could end");
+        if (lrq_valid === 1'b1) bench_fail("lrq_valid rose before the clearing sweep could end");
+      end
+      if ($isunknown({snd_ready, ack_ready, lrq_valid})) bench_fail("a port handshake output is unknown");
+
+      // request port holds a stalled request
+      if (lrq_stalled) begin
+        if (lrq_valid !== 1'b1) bench_fail("lrq_valid fell before lrq_ready");
+        else if (lrq_data !== lrq_stalled_data) bench_fail("lrq_data changed while stalled");
+      end
+      lrq_stalled = (lrq_valid === 1'b1) && !lrq_ready;
+      lrq_stalled_data = lrq_data;
+
+      // stall count as the counter defines it
+      if (snd_ready === 1'b1) ready_seen_since_release = 1;
+      if (snd_valid && snd_ready !== 1'b1) begin
+        stalls_since_release++;
+        if (ready_seen_since_release) stalls_since_ready++;
+      end
+
+      // accepted transfers, sends ahead of acknowledgments within one cycle
+      if (send_done) begin
+        model.send(offered_send.id, offered_send.psn, offered_send.retx, offered_send.tag, cycle);
+        if (traffic != null) traffic.accepted(offered_send, cycle);
+        if (offered_send_ticket != 0) send_accepted[offered_send_ticket] = cycle;
+        sends_accepted++;
+        offering_send = 0;
+      end
+      if (ack_done) begin
+        model.ack(offered_ack.id, offered_ack.cum, offered_ack.sel_start, offered_ack.sel_len, cycle);
+        if (offered_ack_ticket != 0) ack_accepted[offered_ack_ticket] = cycle;
+        acks_accepted++;
+        offering_ack = 0;
+      end
+      if (request_done) take_request(lrq_data);
+      if (!lrq_ready) model.lrq_last_low_cycle = cycle;
+      model.lrq_held_low = (lrq_mode == 1) && (cycle - lrq_low_since > 64);
+
+      // acknowledgments are not held back while a walker is free
+      if (ack_watch && ack_valid && ack_ready !== 1'b1 && walkers_surely_free()) begin
+        ack_low_streak++;
+        if (ack_low_streak > ack_low_longest) ack_low_longest = ack_low_streak;
+        if (ack_low_streak == ACK_LOW_LIMIT + 1) begin
+          bench_fail($sformatf("ack_ready low for more than %0d cycles while walkers were free", ACK_LOW_LIMIT));
+        end
+      end else begin
+        ack_low_streak = 0;
+      end
+
+      if (traffic != null) traffic.step(cycle);
+      if (cycle % 64 == 0) model.check_overdue(cycle, 1);
+    end
+
+    // next send
+    if (!offering_send) begin
+      if (directed_sends.size() != 0) begin
+        offered_send = directed_sends.pop_front();
+        offered_send_ticket = directed_send_tickets.pop_front();
+        offering_send = 1;
+      end else if (traffic != null && core_rst_n && judging) begin
+        if (traffic.next_send(cycle, d)) begin
+          offered_send = d;
+          offered_send_ticket = 0;
+          offering_send = 1;
+        end
+      end
+    end
+    snd_valid <= offering_send;
+    snd_data <= {offered_send.id[9:0], offered_send.psn[23:0], 9'd0, offered_send.tag[3:0], offered_send.retx};
+
+    // next acknowledgment
+    if (!offering_ack) begin
+      if (directed_acks.size() != 0) begin
+        offered_ack = directed_acks.pop_front();
+        offered_ack_ticket = directed_ack_tickets.pop_front();
+        offering_ack = 1;
+      end else if (traffic != null && core_rst_n && judging) begin
+        if (traffic.next_ack(cycle, a)) begin
+          offered_ack = a;
+          offered_ack_ticket = 0;
+          offering_ack = 1;
+        end
+      end
+    end
+    ack_valid <= offering_ack;
+    ack_data <= {offered_ack.id[9:0], offered_ack.cum[23:0], offered_ack.sel_start[23:0], offered_ack.sel_len[5:0]};
+
+    // request port ready
+    case (lrq_mode)
+      0: next_lrq_ready = 1;
+      1: next_lrq_ready = 0;
+      default: begin
+        if (lrq_low_left > 0) begin
+          lrq_low_left--;
+          next_lrq_ready = 0;
+        end else if (random != null && random.chance(lrq_low_per_mille)) begin
+          lrq_low_left = random.below(6);
+          next_lrq_ready = 0;
+        end else begin
+          next_lrq_ready = 1;
+        end
+      end
+    endcase
+    if (next_lrq_ready && !lrq_ready) lrq_low_since = cycle;
+    if (!next_lrq_ready && lrq_ready) lrq_low_since = cycle;
+    lrq_ready <= next_lrq_ready;
+
+    if (cycle > watchdog_cycles) begin
+      bench_fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  function automatic void take_request(logic [39:0] data);
+    request_t r;
+    r.kind = int'(data[39:38]);
+    r.id = int'(data[37:28]);
+    r.psn = int'(data[27:4]);
+    r.tag = int'(data[3:0]);
+    r.cycle = cycle;
+    request_log.push_back(r);
+    if (r.kind == KIND_LOSS_CODE) begin
+      model.loss_seen(r.id, r.psn, r.tag, cycle);
+      if (traffic != null) traffic.on_request(r.id, r.psn);
+    end else if (r.kind == KIND_PROBE_CODE) begin
+      model.probe_seen(r.id, r.psn, r.tag, cycle, model.lrq_last_low_cycle < cycle - SWEEP_CYCLES * 2);
+      if (traffic != null) traffic.on_request(r.id, r.psn);
+    end else begin
+      bench_fail($sformatf("request of unknown kind %0d", r.kind));
+    end
+  endfunction
+
+  // Connections with a walk that may still run; when fewer than the planned six, a walker is free.
+  function automatic bit walkers_surely_free();
+    int busy;
+    busy = 0;
+    for (int i = 0; i < NUM_CONNECTIONS; i++) begin
+      if (model.connection[i].busy_until >= cycle) busy++;
+    end
+    return busy < 6;
+  endfunction
+
+  task automatic finish_run();
+    if (bench_errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors in test %s", bench_errors, test_name);
+    $finish;
+  endtask
+
+  // DIRECTED TRANSFERS
+  // Tests queue work on a falling edge, so the driver takes it at the next rising edge.
+  task automatic to_falling_edge();
+    @(negedge core_clk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_until_cycle(longint target);
+    while (cycle < target) @(negedge core_clk);
+  endtask
+
+  function automatic int queue_send(int id, int unsigned psn, bit retx, int unsigned tag);
+    scb_traffic::descriptor_t d;
+    d.id = id;
+    d.psn = psn & PSN_MASK;
+    d.retx = retx;
+    d.tag = tag & 4'hF;
+    directed_sends.push_back(d);
+    directed_send_tickets.push_back(next_ticket);
+    next_ticket++;
+    return next_ticket - 1;
+  endfunction
+
+  function automatic int queue_ack(int id, int unsigned cum, int unsigned sel_start, int unsigned sel_len);
+    scb_traffic::ack_t a;
+    a.id = id;
+    a.cum = cum & PSN_MASK;
+    a.sel_start = sel_start & PSN_MASK;
+    a.sel_len = sel_len;
+    a.due = 0;
+    directed_acks.push_back(a);
+    directed_ack_tickets.push_back(next_ticket);
+    next_ticket++;
+    return next_ticket - 1;
+  endfunction
+
+  task automatic wait_send(int ticket, output longint accepted, input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!send_accepted.exists(ticket) && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!send_accepted.exists(ticket)) begin
+      bench_fail($sformatf("a send was not accepted within %0d cycles", limit));
+      accepted = -1;
+    end else begin
+      accepted = send_accepted[ticket];
+    end
+  endtask
+
+  task automatic wait_ack(int ticket, output longint accepted, input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!ack_accepted.exists(ticket) && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!ack_accepted.exists(ticket)) begin
+      bench_fail($sformatf("an acknowledgment was not accepted within %0d cycles", limit));
+      accepted = -1;
+    end else begin
+      accepted = ack_accepted[ticket];
+    end
+  endtask
+
+  task automatic send_packet(int id, int unsigned psn, bit retx, int unsigned tag, output longint accepted);
+    int ticket;
+    to_falling_edge();
+    ticket = queue_send(id, psn, retx, tag);
+    wait_send(ticket, accepted);
+  endtask
+
+  task automatic send_ack(int id, int unsigned cum, int unsigned sel_start, int unsigned sel_len,
+                          output longint accepted);
+    int ticket;
+    to_falling_edge();
+    ticket = queue_ack(id, cum, sel_start, sel_len);
+    wait_ack(ticket, accepted);
+  endtask
+
+  // Wait until no walk, request or probe is pending for the connection.
+  task automatic wait_settled(int id, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!model.settled(id, cycle) && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= limit) bench_fail($sformatf("connection %0d did not settle", id));
+  endtask
+
+  // Wait until the network is empty and every predicted request has been seen.
+  task automatic wait_quiet(int limit = 30000);
+    int waited;
+    waited = 0;
+    while (waited < limit) begin
+      if ((traffic == null || traffic.idle()) && directed_sends.size() == 0 && directed_acks.size() == 0
+          && !offering_send && !offering_ack && model.pending_losses() == 0 && !walk_in_progress()) break;
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= limit) bench_fail("traffic did not drain");
+    wait_cycles(64);
+  endtask
+
+  function automatic bit walk_in_progress();
+    for (int i = 0; i < NUM_CONNECTIONS; i++) begin
+      if (model.connection[i].busy_until + 32 >= cycle) return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic wait_probe_clear(int id, int limit = 40000);
+    int waited;
+    waited = 0;
+    while (model.probe_near(id, cycle, 1024) && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+  endtask
+
+  function automatic int count_requests(int kind, int id, int unsigned psn);
+    int count;
+    count = 0;
+    foreach (request_log[i]) begin
+      if (request_log[i].kind == kind && request_log[i].id == id && request_log[i].psn == psn) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic wait_request(int kind, int id, int unsigned psn, int limit, output longint seen);
+    int waited;
+    seen = -1;
+    waited = 0;
+    while (waited < limit) begin
+      foreach (request_log[i]) begin
+        if (request_log[i].kind == kind && request_log[i].id == id && request_log[i].psn == psn) begin
+          seen = request_log[i].cycle;
+        end
+      end
+      if (seen >= 0) break;
+      @(negedge core_clk);
+      waited++;
+    end
+    if (seen < 0) begin
+      bench_fail($sformatf("no %s request for connection %0d PSN %06h within %0d cycles",
+                           (kind == KIND_LOSS_CODE) ? "loss" : "probe", id, psn, limit));
+    end
+  endtask
+
+  // AHB MASTER
+  bit ahb_busy = 0;
+
+  // One single transfer. With immediate set, the address phase is driven at once (the caller is
+  // between fabric edges), else from the next rising edge.
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output int status, input bit immediate = 0);
+    int waits;
+    bit error_first;
+    while (ahb_busy) @(posedge fab_clk);
+    ahb_busy = 1;
+    rdata = '0;
+    if (immediate) begin
+      ahb_sel = 1'b1;
+      ahb_trans = 2'b10;
+      ahb_addr = address;
+      ahb_write = write;
+      ahb_size = 3'b010;
+    end else begin
+      @(posedge fab_clk);
+      ahb_sel <= 1'b1;
+      ahb_trans <= 2'b10;
+      ahb_addr <= address;
+      ahb_write <= write;
+      ahb_size <= 3'b010;
+    end
+
+    // address phase
+    waits = 0;
+    status = AHB_OKAY;
+    do begin
+      @(posedge fab_clk);
+      waits++;
+      if (!fab_rst_n) status = AHB_ABORTED;
+    end while (status == AHB_OKAY && ahb_ready !== 1'b1 && waits < 4000);
+    if (status == AHB_OKAY && waits >= 4000) status = AHB_HUNG;
+
+    // data phase
+    ahb_sel <= 1'b0;
+    ahb_trans <= 2'b00;
+    if (write) ahb_wdata <= wdata;
+    error_first = 0;
+    waits = 0;
+    if (status == AHB_OKAY) begin
+      do begin
+        @(posedge fab_clk);
+        waits++;
+        if (!fab_rst_n) status = AHB_ABORTED;
+        else if (ahb_resp === 1'b1 && ahb_readyout !== 1'b1) error_first = 1;
+      end while (status == AHB_OKAY && ahb_readyout !== 1'b1 && waits < 4000);
+      if (status == AHB_OKAY && waits >= 4000) status = AHB_HUNG;
+      if (status == AHB_OKAY) begin
+        rdata = ahb_rdata;
+        if (ahb_resp === 1'b1) begin
+          status = AHB_ERROR;
+          if (!error_first) bench_fail($sformatf("ERROR response at %03h without its first wait cycle", address));
+        end else if (ahb_resp !== 1'b0) begin
+          bench_fail($sformatf("HRESP unknown at %03h", address));
+        end
+        if (!write && $isunknown(rdata)) bench_fail($sformatf("read data unknown at %03h", address));
+      end
+    end
+    if (status == AHB_HUNG) bench_fail($sformatf("AHB transfer at %03h hung", address));
+    if (status == AHB_ABORTED) begin
+      ahb_sel <= 1'b0;
+      ahb_trans <= 2'b00;
+    end
+    ahb_busy = 0;
+  endtask
+
+  task automatic ahb_read_word(input logic [11:0] address, output logic [31:0] data, output int status);
+    ahb_transfer(1'b0, address, '0, data, status);
+  endtask
+
+  task automatic ahb_write_word(input logic [11:0] address, input logic [31:0] data, output int status);
+    logic [31:0] unused;
+    ahb_transfer(1'b1, address, data, unused, status);
+  endtask
+
+  task automatic read_ok(input logic [11:0] address, output logic [31:0] data);
+    int status;
+    ahb_read_word(address, data, status);
+    if (status != AHB_OKAY) bench_fail($sformatf("read of %03h got status %0d", address, status));
+  endtask
+
+  task automatic write_ok(input logic [11:0] address, input logic [31:0] data);
+    int status;
+    ahb_write_word(address, data, status);
+    if (status != AHB_OKAY) bench_fail($sformatf("write of %03h got status %0d", address, status));
+  endtask
+
+  task automatic expect_read(logic [11:0] address, logic [31:0] expected, string name);
+    logic [31:0] data;
+    read_ok(address, data);
+    if (data !== expected) bench_fail($sformatf("%s reads %08h, expected %08h", name, data, expected));
+  endtask
+
+  task automatic expect_error(logic [11:0] address, string name);
+    logic [31:0] data;
+    int status;
+    ahb_read_word(address, data, status);
+    if (status != AHB_ERROR) bench_fail($sformatf("%s gave status %0d, expected an ERROR response", name, status));
+  endtask
+
+  task automatic debug_read(int kind, int index, output logic [127:0] data);
+    logic [31:0] word;
+    int words;
+    data = '0;
+    write_ok(ADDR_DBG_ADDR, {18'd0, kind[1:0], index[11:0]});
+    words = (kind == DEBUG_STATE) ? 4 : 2;
+    for (int w = 0; w < words; w++) begin
+      read_ok(ADDR_DBG_DATA0 + 12'(4 * w), word);
+      data[32*w +: 32] = word;
+    end
+  endtask
+
+  task automatic read_state(int id, output conn_state_t state);
+    logic [127:0] data;
+    debug_read(DEBUG_STATE, id, data);
+    state = conn_state_t'(data);
+  endtask
+
+  task automatic read_record(int index, output record_t record);
+    logic [127:0] data;
+    debug_read(DEBUG_RECORD, index, data);
+    record = record_t'(data[63:0]);
+  endtask
+
+  // STATUS AND CONFIGURATION
+  task automatic wait_core_active(int limit_polls = 400);
+    logic [31:0] status_word;
+    int polls;
+    polls = 0;
+    status_word = '0;
+    while (polls < limit_polls) begin
+      read_ok(ADDR_STATUS, status_word);
+      if (status_word[0] === 1'b1 && status_word[1] === 1'b0) break;
+      repeat (8) @(posedge fab_clk);
+      polls++;
+    end
+    if (polls >= limit_polls) bench_fail($sformatf("core not active after a reset (STATUS %08h)", status_word));
+  endtask
+
+  task automatic wait_config_idle(int limit_polls = 400);
+    logic [31:0] status_word;
+    int polls;
+    polls = 0;
+    status_word = '0;
+    while (polls < limit_polls) begin
+      read_ok(ADDR_STATUS, status_word);
+      if (status_word[1] === 1'b0 && status_word[0] === 1'b1) break;
+      repeat (2) @(posedge fab_clk);
+      polls++;
+    end
+    if (polls >= limit_polls) bench_fail($sformatf("configuration handshake never finished (STATUS %08h)", status_word));
+  endtask
+
+  task automatic configure(int window, int mult, int init);
+    model.widen_config(mult, init);
+    write_ok(ADDR_WINDOW, window);
+    write_ok(ADDR_MULT, mult);
+    write_ok(ADDR_INIT, init);
+    wait_config_idle();
+    model.set_config(window, mult, init);
+    expect_read(ADDR_WINDOW, window, "REORDER_WINDOW");
+    expect_read(ADDR_MULT, mult, "PROBE_MULT");
+    expect_read(ADDR_INIT, init, "INIT_TIMEOUT");
+  endtask
+
+  task automatic check_config_reset_values(string where);
+    expect_read(ADDR_WINDOW, RESET_WINDOW, {where, " REORDER_WINDOW"});
+    expect_read(ADDR_MULT, RESET_MULT, {where, " PROBE_MULT"});
+    expect_read(ADDR_INIT, RESET_INIT, {where, " INIT_TIMEOUT"});
+    expect_read(ADDR_DBG_ADDR, 0, {where, " DBG_ADDR"});
+    for (int w = 0; w < 4; w++) expect_read(ADDR_DBG_DATA0 + 12'(4 * w), 0, $sformatf("%s DBG_DATA%0d", where, w));
+  endtask
+
+  task automatic check_counters(string where, bit stalls_exact = 1);
+    logic [31:0] value;
+    expect_read(ADDR_SENDS, 32'(model.sends), {where, " CNT_SENDS"});
+    expect_read(ADDR_ACKS, 32'(model.acks), {where, " CNT_ACKS"});
+    expect_read(ADDR_RETIRED, 32'(model.retired), {where, " CNT_RETIRED"});
+    expect_read(ADDR_LOSSES, 32'(model.losses), {where, " CNT_LOSSES"});
+    expect_read(ADDR_PROBES, 32'(model.probes), {where, " CNT_PROBES"});
+    expect_read(ADDR_FREE, 32'(NUM_RECORDS - model.outstanding), {where, " FREE_COUNT"});
+    read_ok(ADDR_STALLS, value);
+    if (stalls_exact && value != 32'(stalls_since_release)) begin
+      bench_fail($sformatf("%s CNT_STALLS reads %0d, expected %0d", where, value, stalls_since_release));
+    end
+    if (!stalls_exact && (value < 32'(stalls_since_ready) || value > 32'(stalls_since_release))) begin
+      bench_fail($sformatf("%s CNT_STALLS reads %0d, expected %0d..%0d", where, value, stalls_since_ready,
+                           stalls_since_release));
+    end
+  endtask
+
+  // CONNECTION CHECKS BY DEBUG READ
+  task automatic check_connection(int id, int walk_limit, string where);
+    conn_state_t state;
+    record_t record;
+    scb_ref_model::connection_model c;
+    scb_ref_model::model_record_t expected;
+    int index;
+    int count;
+    wait_settled(id);
+    c = model.connection[id];
+    read_state(id, state);
+    count = c.records.size();
+    if (state.list_valid !== (count != 0)) begin
+      bench_fail($sformatf("%s: connection %0d list_valid %0b, model holds %0d records", where, id, state.list_valid, count));
+      return;
+    end
+    if (state.spare !== 8'd0) bench_fail($sformatf("%s: connection %0d spare bits %02h", where, id, state.spare));
+    if (state.rtt_valid !== c.rtt.valid) begin
+      bench_fail($sformatf("%s: connection %0d rtt_valid %0b, expected %0b", where, id, state.rtt_valid, c.rtt.valid));
+    end else if (c.rtt.valid) begin
+      if (longint'(state.srtt) < c.rtt.srtt_lo || longint'(state.srtt) > c.rtt.srtt_hi) begin
+        bench_fail($sformatf("%s: connection %0d srtt %0d outside %0d..%0d", where, id, state.srtt, c.rtt.srtt_lo,
+                             c.rtt.srtt_hi));
+      end
+      if (longint'(state.rttvar) < c.rtt.rttvar_lo || longint'(state.rttvar) > c.rtt.rttvar_hi) begin
+        bench_fail($sformatf("%s: connection %0d rttvar %0d outside %0d..%0d", where, id, state.rttvar,
+                             c.rtt.rttvar_lo, c.rtt.rttvar_hi));
+      end
+    end
+    if (c.recheck_known && state.loss_recheck !== c.loss_recheck) begin
+      bench_fail($sformatf("%s: connection %0d loss_recheck %0b, expected %0b", where, id, state.loss_recheck,
+                           c.loss_recheck));
+    end
+    if (count == 0) return;
+    if (model.calibrated && c.nat_known && state.nat !== c.nat[20:0]) begin
+      bench_fail($sformatf("%s: connection %0d nat %0d, expected %0d", where, id, state.nat, c.nat));
+    end
+    if (c.nap_known && state.nap !== c.nap[23:0]) begin
+      bench_fail($sformatf("%s: connection %0d nap %06h, expected %06h", where, id, state.nap, c.nap));
+    end
+    if (c.retx_known && state.retx_on_list !== c.retx_on_list) begin
+      bench_fail($sformatf("%s: connection %0d retx_on_list %0b, expected %0b", where, id, state.retx_on_list,
+                           c.retx_on_list));
+    end
+
+    // list order from the head
+    index = state.head;
+    for (int j = 0; j < count && j < walk_limit; j++) begin
+      read_record(index, record);
+      expected = c.records[j];
+      if (record.psn !== expected.psn[23:0] || record.tag !== expected.tag[3:0]
+          || (model.calibrated && record.stime !== expected.stime[20:0])
+          || record.rtt_inel !== expected.rtt_inel || record.sacked !== expected.sacked
+          || record.lost !== expected.lost) begin
+        bench_fail($sformatf("%s: connection %0d record %0d (index %0d) holds PSN %06h time %0d tag %0h flags %0b%0b%0b, expected PSN %06h time %0d tag %0h flags %0b%0b%0b",
+                             where, id, j, index, record.psn, record.stime, record.tag, record.rtt_inel,
+                             record.sacked, record.lost, expected.psn, expected.stime, expected.tag,
+                             expected.rtt_inel, expected.sacked, expected.lost));
+        return;
+      end
+      if (j == count - 1) begin
+        if (record.next != 12'(index)) bench_fail($sformatf("%s: connection %0d tail %0d does not point to itself", where, id, index));
+        if (state.tail != 12'(index)) bench_fail($sformatf("%s: connection %0d tail field %0d, list ends at %0d", where, id, state.tail, index));
+      end else if (record.next == 12'(index)) begin
+        bench_fail($sformatf("%s: connection %0d list ends after %0d of %0d records", where, id, j + 1, count));
+        return;
+      end
+      index = record.next;
+    end
+
+    // the tail, when the walk stopped short of it
+    if (count > walk_limit) begin
+      read_record(state.tail, record);
+      expected = c.records[count - 1];
+      if (record.psn !== expected.psn[23:0] || record.next !== state.tail) begin
+        bench_fail($sformatf("%s: connection %0d tail record PSN %06h next %0d, expected PSN %06h", where, id,
+                             record.psn, record.next, expected.psn));
+      end
+    end
+  endtask
+
+  task automatic check_deadline_word(int word, string where);
+    logic [127:0] data;
+    scb_ref_model::connection_model c;
+    int id;
+    logic [15:0] lane;
+    longint units;
+    for (int l = 0; l < 4; l++) begin
+      id = (word / 64) * 256 + (word % 64) * 4 + l;
+      if (!model.settled(id, cycle)) return;
+    end
+    debug_read(DEBUG_DEADLINE, word, data);
+    for (int l = 0; l < 4; l++) begin
+      id = (word / 64) * 256 + (word % 64) * 4 + l;
+      c = model.connection[id];
+      lane = data[16*l +: 16];
+      if (lane[15] !== (c.armed && c.records.size() != 0)) begin
+        bench_fail($sformatf("%s: deadline of connection %0d armed %0b, expected %0b", where, id, lane[15],
+                             c.armed && c.records.size() != 0));
+      end else if (lane[15]) begin
+        units = longint'(lane[14:0]);
+        if (((units - c.units_lo) & 64'h7FFF) > ((c.units_hi - c.units_lo) & 64'h7FFF)) begin
+          bench_fail($sformatf("%s: deadline of connection %0d is unit %0d, expected %0d..%0d", where, id,
+                               units, c.units_lo & 64'h7FFF, c.units_hi & 64'h7FFF));
+        end
+      end
+    end
+  endtask
+
+  // RESETS
+  // Core reset: asserted just after a rising edge, so the next edge sees it, and released after
+  // the given number of edges.
+  task automatic core_reset_pulse(int edges);
+    @(posedge core_clk);
+    #(0.3);
+    core_rst_n = 1'b0;
+    model.core_reset(cycle);
+    if (traffic != null) traffic.core_reset();
+    repeat (edges) @(posedge core_clk);
+    #(0.3);
+    release_core();
+  endtask
+
+  function automatic void release_core();
+    core_rst_n = 1'b1;
+    core_release_cycle = cycle;
+    model.tick_origin = cycle;
+    stalls_since_release = 0;
+    stalls_since_ready = 0;
+    ready_seen_since_release = 0;
+    lrq_stalled = 0;
+  endfunction
+
+  // Keep immediate AHB drives off a fabric rising edge.
+  task automatic away_from_fabric_edge();
+    real phase;
+    phase = $realtime - fab_phase;
+    while (phase >= fab_period) phase = phase - fab_period;
+    if (phase < 0.1 || phase > fab_period - 0.1) #(0.2);
+  endtask
+
+  task automatic power_up(int edges);
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    repeat (4) @(posedge core_clk);
+    judging = 1;
+    repeat ((edges > 4) ? edges - 4 : 0) @(posedge core_clk);
+    #(0.3);
+    fab_rst_n = 1'b1;
+    model.core_reset(cycle);
+    release_core();
+  endtask
+
+  // TIME BASE
+  // Five sends on consecutive cycles cross one tick boundary; the stored send times then give
+  // the cycle at which the core's tick counter started.
+  task automatic calibrate_time();
+    int tickets[5];
+    longint accepted[$];
+    int unsigned stimes[$];
+    conn_state_t state;
+    record_t record;
+    longint when;
+    int unsigned psn;
+    for (int attempt = 0; attempt < 3 && !model.calibrated; attempt++) begin
+      to_falling_edge();
+      for (int k = 0; k < 5; k++) tickets[k] = queue_send(CALIBRATION_BASE + k, 24'hCA0000 + attempt * 16 + k, 0, k);
+      for (int k = 0; k < 5; k++) begin
+        wait_send(tickets[k], when);
+        accepted.push_back(when);
+      end
+      wait_cycles(40);
+      for (int k = 0; k < 5; k++) begin
+        read_state(CALIBRATION_BASE + k, state);
+        read_record(state.head, record);
+        stimes.push_back(record.stime);
+      end
+      if (!model.calibrate(accepted, stimes) && attempt == 2) bench_fail("the tick counter could not be located");
+      for (int k = 0; k < 5; k++) begin
+        psn = 24'hCA0000 + attempt * 16 + k;
+        to_falling_edge();
+        tickets[k] = queue_ack(CALIBRATION_BASE + k, psn + 1, 0, 0);
+      end
+      for (int k = 0; k < 5; k++) wait_ack(tickets[k], when);
+    end
+    for (int k = 0; k < 5; k++) wait_settled(CALIBRATION_BASE + k);
+  endtask
+
+  task automatic bring_up(int window, int mult, int init, int edges = 32);
+    power_up(edges);
+    wait_core_active();
+    check_config_reset_values("after power-up");
+    check_counters("after power-up");
+    configure(window, mult, init);
+    calibrate_time();
+  endtask
+
+  // Two sends gap_ticks apart and an acknowledgment of the second alone: the first is lost
+  // exactly when the gap exceeds the reorder window the core holds.
+  task automatic gap_check(int id, int unsigned psn, int gap_ticks, bit expect_loss, string where);
+    longint first;
+    longint second;
+    longint when;
+    int ticket;
+    int earlier;
+    send_packet(id, psn, 0, 4'h5, first);
+    wait_until_cycle(first + TICK_CYCLES * gap_ticks - 1);
+    ticket = queue_send(id, psn + 1, 0, 4'h6);
+    wait_send(ticket, second);
+    wait_cycles(16);
+    earlier = count_requests(KIND_LOSS_CODE, id, psn);
+    send_ack(id, psn, psn + 1, 1, when);
+    wait_cycles(200);
+    if ((count_requests(KIND_LOSS_CODE, id, psn) != earlier) != expect_loss) begin
+      bench_fail($sformatf("%s: gap of %0d ticks %s a loss", where, (second - first) / TICK_CYCLES,
+                           expect_loss ? "did not give" : "gave"));
+    end
+    send_ack(id, psn + 2, 0, 0, when);
+    wait_settled(id);
+  endtask
+
+  // TRAFFIC SET-UP
+  function automatic void start_traffic(int count, int first_id, int stride, int delay, int loss, int per_mille,
+                                        int packets_per_ack);
+    int id;
+    traffic = new(seed * 7919 + 17, model);
+    traffic.loss_per_mille = loss;
+    traffic.send_per_mille = per_mille;
+    for (int k = 0; k < count; k++) begin
+      id = (first_id + k * stride) % CALIBRATION_BASE;
+      traffic.add_connection(id, delay, random.below(32'h0100_0000), packets_per_ack);
+    end
+    traffic.sending = 1;
+  endfunction
+
+  task automatic stop_traffic();
+    if (traffic != null) traffic.sending = 0;
+    wait_quiet();
+  endtask
+
+  // RUN SELECTION
+  initial begin : main
+    int unsigned seed_value;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    seed_value = 1;
+    if ($value$plusargs("seed=%d", seed_value)) seed = seed_value;
+    random = new(seed);
+    case (test_name)
+      "workload": test_workload();
+      "lone": test_lone();
+      "core_reset": test_core_reset();
+      "fab_reset": test_fab_reset();
+      "resets": test_resets();
+      "full": test_full();
+      "hot": test_hot();
+      "rtt": test_rtt();
+      "deadline": test_deadline();
+      "burst": test_burst();
+      "stop_rule": test_stop_rule();
+      "random": test_random();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // WORKLOAD
+  task automatic test_workload();
+    int chosen[$];
+    bit taken[int];
+    int id;
+    longint window_start;
+    longint window_end;
+    longint sends_start;
+    longint acks_start;
+    longint retired_start;
+    longint losses_start;
+    longint span;
+
+    watchdog_cycles = 60000;
+    bring_up(RESET_WINDOW, 15, RESET_INIT);
+    model.contention_cycles = 64;
+
+    // 256 active connections drawn uniformly, so four packets of one connection arrive within a
+    // round trip or two and the outstanding count stays far below 4,096
+    traffic = new(seed * 7919 + 17, model);
+    traffic.loss_per_mille = 10;
+    traffic.send_per_mille = 1000;
+    traffic.ack_timeout = 600;
+    while (chosen.size() < 256) begin
+      id = random.below(CALIBRATION_BASE);
+      if (taken.exists(id)) continue;
+      taken[id] = 1;
+      chosen.push_back(id);
+      traffic.add_connection(id, 200, (chosen.size() % 8 == 0) ? 24'hFFFFE0 : random.below(32'h0100_0000), 4);
+    end
+    traffic.sending = 1;
+
+    // measurement window after the lists have filled
+    wait_cycles(1500);
+    window_start = cycle;
+    sends_start = sends_accepted;
+    acks_start = acks_accepted;
+    retired_start = model.retired;
+    losses_start = model.losses;
+    wait_cycles(8000);
+    window_end = cycle;
+    span = window_end - window_start;
+    $display("FIGURE sends_per_kcycle %0d", (sends_accepted - sends_start) * 1000 / span);
+    $display("FIGURE acks_per_kcycle %0d", (acks_accepted - acks_start) * 1000 / span);
+    $display("FIGURE retired_per_kcycle %0d", (model.retired - retired_start) * 1000 / span);
+    $display("FIGURE losses_per_kcycle %0d", (model.losses - losses_start) * 1000 / span);
+
+    stop_traffic();
+    check_counters("workload end");
+    for (int k = 0; k < 12; k++) begin
+      id = chosen[random.below(chosen.size())];
+      if (model.settled(id, cycle)) check_connection(id, 12, "workload end");
+    end
+    for (int k = 0; k < 4; k++) check_deadline_word(random.below(256), "workload end");
+  endtask
+
+  // LONE ACKNOWLEDGMENTS
+  task automatic lone_measure(int id, int unsigned cum, int waiting_id, int unsigned waiting_psn, string figure);
+    int ticket;
+    longint acked;
+    longint sent;
+    to_falling_edge();
+    ticket = queue_send(waiting_id, waiting_psn, 0, 4'h9);
+    wait_cycles(48);
+    if (send_accepted.exists(ticket)) bench_fail("a send was accepted with every record outstanding");
+    send_ack(id, cum, 0, 0, acked);
+    wait_send(ticket, sent, 200);
+    $display("FIGURE %s %0d", figure, sent - acked);
+    if (sent - acked > LONE_PORT_BOUND) begin
+      bench_fail($sformatf("%s: send accepted %0d cycles after the lone acknowledgment, bound %0d", figure,
+                           sent - acked, LONE_PORT_BOUND));
+    end
+  endtask
+
+  task automatic test_lone();
+    localparam int ALONE = 100;
+    localparam int PAIR = 101;
+    localparam int LONG = 102;
+    localparam int WAITING = 103;
+    int ticket;
+    int id;
+    int unsigned filler_psn;
+    longint when;
+
+    watchdog_cycles = 40000;
+    bring_up(RESET_WINDOW, RESET_MULT, RESET_INIT);
+
+    // fill every record: one alone, a pair, a list of 100, then filler
+    to_falling_edge();
+    void'(queue_send(ALONE, 24'h001000, 0, 4'h1));
+    void'(queue_send(PAIR, 24'h002000, 0, 4'h2));
+    void'(queue_send(PAIR, 24'h002001, 0, 4'h3));
+    for (int k = 0; k < 100; k++) void'(queue_send(LONG, 24'h003000 + k, 0, k));
+    id = 200;
+    filler_psn = 24'h100000;
+    for (int k = 0; k < NUM_RECORDS - 103; k++) begin
+      ticket = queue_send(id, filler_psn, 0, k);
+      id = (id == 1000) ? 200 : id + 1;
+      if (id == 200) filler_psn++;
+    end
+    wait_send(ticket, when, 10000);
+    wait_cycles(32);
+    expect_read(ADDR_FREE, 0, "FREE_COUNT with every record outstanding");
+
+    // each lone acknowledgment frees one record for the waiting send
+    lone_measure(ALONE, 24'h001001, WAITING, 24'h004000, "lone_alone_ack_to_send_cycles");
+    lone_measure(PAIR, 24'h002001, WAITING, 24'h004001, "lone_pair_ack_to_send_cycles");
+    lone_measure(LONG, 24'h003001, WAITING, 24'h004002, "lone_long_ack_to_send_cycles");
+
+    wait_cycles(64);
+    check_connection(ALONE, 4, "lone");
+    check_connection(PAIR, 4, "lone");
+    check_connection(LONG, 100, "lone");
+    check_connection(WAITING, 4, "lone");
+    check_counters("lone", 0);
+  endtask
+
+  // CORE RESET ALONE
+  task automatic test_core_reset();
+    localparam int GAP = 1010;
+    watchdog_cycles = 60000;
+    bring_up(48, 3, RESET_INIT);
+    model.contention_cycles = 32;
+    start_traffic(32, 3, 31, 120, 20, 600, 4);
+    wait_cycles(2500);
+
+    // assert in the middle of a cycle in which a send and an acknowledgment are offered
+    @(negedge core_clk);
+    while (!(snd_valid && ack_valid)) @(negedge core_clk);
+    core_rst_n = 1'b0;
+    model.core_reset(cycle);
+    traffic.core_reset();
+    traffic.sending = 0;
+    repeat (4) @(posedge core_clk);
+    expect_error(ADDR_SENDS, "CNT_SENDS read during a core reset");
+    expect_read(ADDR_WINDOW, 48, "REORDER_WINDOW during a core reset");
+    expect_error(ADDR_FREE, "FREE_COUNT read during a core reset");
+    repeat (8) @(posedge core_clk);
+    @(posedge fab_clk);
+    #(0.4);
+    release_core();
+
+    // the first fabric cycle after the reset: core values are not there yet
+    begin
+      logic [31:0] unused;
+      int status;
+      ahb_transfer(1'b0, ADDR_ACKS, '0, unused, status, 1'b1);
+      if (status != AHB_ERROR) bench_fail($sformatf("CNT_ACKS read in the first cycle after a core reset: status %0d", status));
+    end
+    if (!snd_valid) bench_fail("the send offered at the reset disappeared");
+
+    wait_core_active();
+    expect_read(ADDR_WINDOW, 48, "REORDER_WINDOW after a core reset");
+    expect_read(ADDR_MULT, 3, "PROBE_MULT after a core reset");
+    wait_cycles(32);
+    check_counters("after a core reset", 0);
+    calibrate_time();
+
+    // same connections again
+    traffic.sending = 1;
+    wait_cycles(2500);
+    stop_traffic();
+    gap_check(GAP, 24'h777000, 56, 1, "window after a core reset");
+    check_counters("core_reset end", 0);
+    foreach (traffic.active[k]) begin
+      if (k % 4 == 0 && model.settled(traffic.active[k], cycle)) check_connection(traffic.active[k], 8, "core_reset end");
+    end
+  endtask
+
+  // FABRIC RESET ALONE
+  task automatic test_fab_reset();
+    localparam int GAP_BEFORE = 1011;
+    localparam int GAP_AFTER = 1012;
+    localparam int PROBE_BEFORE = 1013;
+    localparam int PROBE_AFTER = 1014;
+    longint when;
+    longint sends_before;
+    logic [31:0] value;
+    int status;
+
+    watchdog_cycles = 60000;
+    bring_up(40, 5, 300);
+    model.contention_cycles = 32;
+
+    // the values the core holds before
+    gap_check(GAP_BEFORE, 24'h123000, 52, 1, "window 40 before the fabric reset");
+    send_packet(PROBE_BEFORE, 24'h222000, 0, 4'h7, when);
+    wait_request(KIND_PROBE_CODE, PROBE_BEFORE, 24'h222000, 3000, when);
+
+    // lossless traffic, so the change of window cannot move a loss decision
+    start_traffic(32, 5, 29, 100, 0, 500, 4);
+    wait_cycles(1500);
+    sends_before = sends_accepted;
+
+    @(posedge fab_clk);
+    #(0.4);
+    fab_rst_n = 1'b0;
+    model.widen_config(RESET_MULT, RESET_INIT);
+    repeat (10) @(posedge fab_clk);
+    #(0.4);
+    fab_rst_n = 1'b1;
+
+    // the first fabric cycle after the reset
+    begin
+      logic [31:0] first_read;
+      ahb_transfer(1'b0, ADDR_WINDOW, '0, first_read, status, 1'b1);
+      if (status != AHB_OKAY || first_read !== RESET_WINDOW) begin
+        bench_fail($sformatf("REORDER_WINDOW in the first cycle after a fabric reset: status %0d data %08h",
+                             status, first_read));
+      end
+    end
+    check_config_reset_values("after a fabric reset");
+    if (sends_accepted - sends_before < 10) bench_fail("sends stopped during the fabric reset");
+    read_ok(ADDR_SENDS, value);
+    if (value > 32'(model.sends) || value < 32'(sends_before)) bench_fail("CNT_SENDS disturbed by the fabric reset");
+    wait_config_idle();
+    model.set_config(RESET_WINDOW, RESET_MULT, RESET_INIT);
+
+    // the core took the reset values
+    send_packet(PROBE_AFTER, 24'h333000, 0, 4'h8, when);
+    gap_check(GAP_AFTER, 24'h124000, 52, 0, "window 64 after the fabric reset");
+    wait_cycles(1500);
+    stop_traffic();
+    if (count_requests(KIND_PROBE_CODE, PROBE_AFTER, 24'h333000) != 0) bench_fail("probe with the old initial timeout");
+    check_counters("fab_reset end", 1);
+    check_connection(PROBE_AFTER, 4, "fab_reset end");
+  endtask
+
+  // RESETS AT MINIMUM LENGTH
+  task automatic fab_reset_pulse(int edges);
+    @(posedge core_clk);
+    #(0.3);
+    fab_rst_n = 1'b0;
+    model.widen_config(RESET_MULT, RESET_INIT);
+    repeat (edges) @(posedge core_clk);
+    #(0.3);
+    fab_rst_n = 1'b1;
+  endtask
+
+  task automatic both_reset_pulse(int edges);
+    @(posedge core_clk);
+    #(0.3);
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    model.core_reset(cycle);
+    if (traffic != null) traffic.core_reset();
+    repeat (edges) @(posedge core_clk);
+    #(0.3);
+    fab_rst_n = 1'b1;
+    release_core();
+  endtask
+
+  task automatic after_core_reset(string where);
+    bit was_sending;
+    was_sending = (traffic != null) && traffic.sending;
+    if (traffic != null) traffic.sending = 0;
+    wait_core_active();
+    wait_cycles(16);
+    check_counters(where, 0);
+    calibrate_time();
+    if (traffic != null) traffic.sending = was_sending;
+  endtask
+
+  task automatic test_resets();
+    localparam int GAP_BASE = 900;
+    logic [31:0] value;
+    logic [31:0] written;
+    int status;
+    int gap_id;
+    int unsigned gap_psn;
+    longint when;
+
+    watchdog_cycles = 150000;
+
+    // both resets together at minimum length from power-up
+    power_up(RESET_MIN_CORE_EDGES);
+    wait_core_active();
+    check_config_reset_values("after a minimum power-up reset");
+    check_counters("after a minimum power-up reset");
+    calibrate_time();
+    model.contention_cycles = 32;
+
+    // random state, then the core reset alone
+    start_traffic(32, 11, 37, 90, 0, 700, 3);
+    lrq_mode = 2;
+    lrq_low_per_mille = 50;
+    wait_cycles(1200);
+    core_reset_pulse(RESET_MIN_CORE_EDGES);
+    after_core_reset("after a minimum core reset");
+    wait_cycles(600);
+
+    // fabric reset alone, traffic running
+    write_ok(ADDR_WINDOW, 48);
+    wait_config_idle();
+    fab_reset_pulse(RESET_MIN_CORE_EDGES);
+    away_from_fabric_edge();
+    ahb_transfer(1'b0, ADDR_WINDOW, '0, value, status, 1'b1);
+    if (status != AHB_OKAY || value !== RESET_WINDOW) bench_fail("REORDER_WINDOW not back to its reset value");
+    check_config_reset_values("after a minimum fabric reset");
+    wait_config_idle();
+    model.set_config(RESET_WINDOW, RESET_MULT, RESET_INIT);
+    wait_cycles(600);
+
+    // both together, traffic running
+    both_reset_pulse(RESET_MIN_CORE_EDGES);
+    after_core_reset("after both minimum resets");
+    check_config_reset_values("after both minimum resets");
+    wait_cycles(600);
+    stop_traffic();
+    lrq_mode = 0;
+    check_counters("after traffic", 0);
+
+    // a core reset in each core cycle of a configuration transfer
+    gap_id = GAP_BASE;
+    gap_psn = 24'h400000;
+    for (int offset = 0; offset < 24; offset++) begin
+      written = (offset % 2 == 0) ? 8 : 20;
+      write_ok(ADDR_WINDOW, written);
+      repeat (offset) @(posedge core_clk);
+      core_reset_pulse(RESET_MIN_CORE_EDGES);
+      wait_core_active();
+      wait_config_idle();
+      expect_read(ADDR_WINDOW, written, $sformatf("REORDER_WINDOW after a core reset at offset %0d", offset));
+      model.set_config(written, RESET_MULT, RESET_INIT);
+      gap_check(gap_id, gap_psn, 32, 1, $sformatf("core reset at offset %0d of a transfer", offset));
+      gap_psn += 16;
+    end
+
+    // a fabric reset in each fabric cycle of a configuration transfer
+    calibrate_time();
+    for (int offset = 0; offset < 14; offset++) begin
+      written = (offset % 2 == 0) ? 8 : 20;
+      write_ok(ADDR_WINDOW, written);
+      model.set_config(written, RESET_MULT, RESET_INIT);
+      repeat (offset) @(posedge fab_clk);
+      fab_reset_pulse(RESET_MIN_CORE_EDGES);
+      wait_config_idle();
+      expect_read(ADDR_WINDOW, RESET_WINDOW, $sformatf("REORDER_WINDOW after a fabric reset at offset %0d", offset));
+      model.set_config(RESET_WINDOW, RESET_MULT, RESET_INIT);
+      gap_check(gap_id + 1, gap_psn, 32, 0, $sformatf("fabric reset at offset %0d of a transfer", offset));
+      gap_psn += 16;
+    end
+
+    // a core reset in each cycle of a counter read, which may end either way but never hangs
+    for (int offset = 0; offset < 16; offset++) begin
+      fork
+        begin
+          ahb_read_word(ADDR_SENDS, value, status);
+          if (status != AHB_OKAY && status != AHB_ERROR) bench_fail("counter read lost in a core reset");
+        end
+        begin
+          repeat (offset) @(posedge core_clk);
+          core_reset_pulse(RESET_MIN_CORE_EDGES);
+        end
+      join
+      wait_core_active();
+      expect_read(ADDR_SENDS, 0, "CNT_SENDS after a core reset");
+    end
+    calibrate_time();
+    gap_check(gap_id + 2, gap_psn, 32, 0, "window after the read sweep");
+    check_counters("resets end");
+  endtask
+
+  // FULL SCOREBOARD
+  task automatic test_full();
+    localparam int LOSSY = 24;
+    localparam int FIRST_ZERO = 1005;
+    localparam int OUTAGE = 1001;
+    int ids[$];
+    int ticket;
+    int extra_tickets[$];
+    int ack_tickets[$];
+    longint when;
+    int unsigned base;
+    conn_state_t state;
+
+    watchdog_cycles = 90000;
+    bring_up(RESET_WINDOW, RESET_MULT, RESET_INIT);
+    model.contention_cycles = 64;
+
+    // every record outstanding with the request port closed
+    lrq_mode = 1;
+    for (int k = 0; k < 512; k++) ids.push_back(2 * k);
+    to_falling_edge();
+    for (int j = 0; j < 8; j++) begin
+      foreach (ids[k]) ticket = queue_send(ids[k], 24'h010000 * (k % 200) + j, 0, j + k);
+    end
+    wait_send(ticket, when, 10000);
+    for (int k = 0; k < 200; k++) extra_tickets.push_back(queue_send(1 + 2 * k, 24'h500000, 0, k));
+    wait_cycles(64);
+    if (send_accepted.exists(extra_tickets[0])) bench_fail("a send was accepted with every record outstanding");
+    expect_read(ADDR_FREE, 0, "FREE_COUNT with every record outstanding");
+
+    // lossy connections lose their third packet; the others are acknowledged whole
+    for (int k = 0; k < 512; k++) begin
+      base = 24'h010000 * (k % 200);
+      to_falling_edge();
+      if (k < LOSSY) begin
+        wait_cycles(100);
+        ack_tickets.push_back(queue_ack(ids[k], base + 2, base + 3, 5));
+      end else begin
+        ack_tickets.push_back(queue_ack(ids[k], base + 8, 0, 0));
+      end
+    end
+    foreach (ack_tickets[k]) wait_ack(ack_tickets[k], when, 2000);
+    foreach (extra_tickets[k]) wait_send(extra_tickets[k], when, 2000);
+    wait_cycles(200);
+    if (model.losses != FIFO_DEPTH) bench_fail($sformatf("model queued %0d losses, expected %0d", model.losses, FIFO_DEPTH));
+    check_counters("full with the request port closed", 1);
+    read_state(ids[LOSSY - 1], state);
+    if (state.loss_recheck !== 1'b1) bench_fail("loss_recheck not set after a skipped declaration");
+
+    // open the request port; resend what was declared and repeat the skipped acknowledgments
+    lrq_mode = 0;
+    wait_cycles(100);
+    for (int k = 0; k < LOSSY; k++) begin
+      base = 24'h010000 * (k % 200);
+      if (count_requests(KIND_LOSS_CODE, ids[k], base + 2) == 0) begin
+        send_ack(ids[k], base + 2, base + 3, 5, when);
+        wait_request(KIND_LOSS_CODE, ids[k], base + 2, 500, when);
+      end
+      send_packet(ids[k], base + 2, 1, 4'hE, when);
+    end
+    wait_cycles(100);
+    for (int k = 0; k < LOSSY; k++) begin
+      base = 24'h010000 * (k % 200);
+      send_ack(ids[k], base + 8, 0, 0, when);
+    end
+    for (int k = 0; k < 200; k++) send_ack(1 + 2 * k, 24'h500001, 0, 0, when);
+    wait_quiet();
+    check_counters("full after recovery", 1);
+    check_connection(ids[LOSSY - 1], 4, "full after recovery");
+    check_connection(ids[0], 4, "full after recovery");
+
+    // PSN 0 lost on a new connection, and an outage answered by probes
+    configure(RESET_WINDOW, RESET_MULT, 300);
+    fork
+      begin
+        for (int k = 0; k < 6; k++) begin
+          if (k != 0) send_packet(FIRST_ZERO, k, 0, k, when);
+          else send_packet(FIRST_ZERO, 0, 0, 4'hA, when);
+          wait_cycles(100);
+        end
+        send_ack(FIRST_ZERO, 0, 1, 3, when);
+        wait_request(KIND_LOSS_CODE, FIRST_ZERO, 0, 500, when);
+        send_packet(FIRST_ZERO, 0, 1, 4'hB, when);
+        wait_cycles(200);
+        send_ack(FIRST_ZERO, 6, 0, 0, when);
+      end
+      begin
+        for (int k = 0; k < 5; k++) begin
+          send_packet(OUTAGE, 24'h000100 + k, 0, k, when);
+          wait_cycles(40);
+        end
+        wait_request(KIND_PROBE_CODE, OUTAGE, 24'h000100, 4000, when);
+        send_packet(OUTAGE, 24'h000100, 1, 4'hC, when);
+        wait_request(KIND_PROBE_CODE, OUTAGE, 24'h000101, 4000, when);
+        send_packet(OUTAGE, 24'h000101, 1, 4'hD, when);
+        wait_cycles(100);
+        wait_probe_clear(OUTAGE);
+        send_ack(OUTAGE, 24'h000100, 24'h000101, 1, when);
+        for (int k = 2; k < 5; k++) begin
+          wait_request(KIND_LOSS_CODE, OUTAGE, 24'h000100 + k, 500, when);
+          send_packet(OUTAGE, 24'h000100 + k, 1, k, when);
+        end
+        wait_request(KIND_LOSS_CODE, OUTAGE, 24'h000100, 500, when);
+        send_packet(OUTAGE, 24'h000100, 1, 4'hF, when);
+        wait_cycles(200);
+        wait_probe_clear(OUTAGE);
+        send_ack(OUTAGE, 24'h000105, 0, 0, when);
+      end
+    join
+    wait_quiet();
+    check_connection(FIRST_ZERO, 4, "PSN 0 lost");
+    check_connection(OUTAGE, 4, "outage");
+    check_counters("full end", 1);
+  endtask
+
+  // HOT CONNECTION
+  task automatic test_hot();
+    localparam int HOT = 7;
+    localparam int MERGED = 301;
+    longint when;
+    int tickets[$];
+
+    watchdog_cycles = 60000;
+    bring_up(RESET_WINDOW, 15, RESET_INIT);
+    model.contention_cycles = 64;
+
+    // every second send to one connection, acknowledged every fourth packet
+    start_traffic(200, 20, 5, 100, 5, 1000, 4);
+    traffic.add_connection(HOT, 100, 24'hFFFF00, 4);
+    traffic.lossless[HOT] = 1;
+    traffic.hot_id = HOT;
+    wait_cycles(500);
+    ack_watch = 1;
+    wait_cycles(3000);
+    ack_watch = 0;
+    $display("FIGURE hot_ack_ready_longest_low %0d", ack_low_longest);
+    stop_traffic();
+
+    // merge rule: acknowledgments wait behind a long walk of one connection
+    configure(2000, 15, RESET_INIT);
+    to_falling_edge();
+    for (int k = 0; k < 48; k++) tickets.push_back(queue_send(MERGED, k, 0, k));
+    foreach (tickets[k]) wait_send(tickets[k], when);
+    wait_cycles(64);
+    tickets.delete();
+    to_falling_edge();
+    tickets.push_back(queue_ack(MERGED, 0, 40, 2));
+    tickets.push_back(queue_ack(MERGED, 0, 5, 3));
+    tickets.push_back(queue_ack(MERGED, 0, 10, 3));
+    tickets.push_back(queue_ack(MERGED, 0, 13, 2));
+    tickets.push_back(queue_ack(MERGED, 3, 1, 2));
+    foreach (tickets[k]) wait_ack(tickets[k], when);
+    wait_settled(MERGED);
+    check_connection(MERGED, 48, "merge rule");
+    send_ack(MERGED, 48, 0, 0, when);
+    wait_settled(MERGED);
+    check_connection(MERGED, 4, "merge rule end");
+    check_counters("hot end", 0);
+  endtask
+
+  // RTT AND PROBES
+  task automatic test_rtt();
+    localparam int LONG_TRIP = 40;
+    localparam int SILENT = 41;
+    localparam int STEADY = 42;
+    localparam int IDLE = 43;
+    longint when;
+    longint sent;
+    longint probed;
+    conn_state_t earlier;
+    conn_state_t later;
+    int unsigned psn;
+
+    watchdog_cycles = 80000;
+    bring_up(RESET_WINDOW, RESET_MULT, 600);
+    model.contention_cycles = 4;
+
+    send_packet(IDLE, 24'h900000, 0, 4'h1, when);
+    wait_cycles(400);
+    send_ack(IDLE, 24'h900001, 0, 0, when);
+    fork
+      // first sample on a long round trip, well inside the initial timeout
+      begin
+        send_packet(LONG_TRIP, 24'h100000, 0, 4'h3, sent);
+        wait_until_cycle(sent + 1600);
+        send_ack(LONG_TRIP, 24'h100001, 0, 0, when);
+        wait_settled(LONG_TRIP);
+        check_connection(LONG_TRIP, 4, "first RTT sample");
+      end
+
+      // no acknowledgment: the probe waits for the initial timeout
+      begin
+        send_packet(SILENT, 24'h200000, 0, 4'h4, sent);
+        wait_request(KIND_PROBE_CODE, SILENT, 24'h200000, 6000, probed);
+        $display("FIGURE initial_probe_ticks %0d", (probed - sent) / TICK_CYCLES);
+        if (probed - sent < TICK_CYCLES * 600) bench_fail("probe before the initial timeout");
+        wait_settled(SILENT);
+        check_connection(SILENT, 4, "initial timeout probe");
+      end
+
+      // steady round trips of 100 ticks, then tail loss and an earlier selective acknowledgment
+      begin
+        psn = 24'h300000;
+        for (int k = 0; k < 4; k++) begin
+          send_packet(STEADY, psn, 0, k, sent);
+          wait_until_cycle(sent + 400);
+          send_ack(STEADY, psn + 1, 0, 0, when);
+          psn++;
+          wait_settled(STEADY);
+          check_connection(STEADY, 4, $sformatf("round trip %0d", k));
+        end
+
+        // tail loss: the last of four is lost and found by a probe
+        for (int k = 0; k < 4; k++) begin
+          send_packet(STEADY, psn + k, 0, 4 + k, sent);
+          wait_cycles(8);
+        end
+        wait_until_cycle(sent + 400);
+        send_ack(STEADY, psn + 3, 0, 0, when);
+        wait_cycles(60);
+        read_state(STEADY, earlier);
+        wait_request(KIND_PROBE_CODE, STEADY, psn + 3, 6000, probed);
+        send_packet(STEADY, psn + 3, 1, 4'hD, sent);
+        wait_until_cycle(sent + 400);
+        wait_probe_clear(STEADY);
+        send_ack(STEADY, psn + 4, 0, 0, when);
+        wait_settled(STEADY);
+        read_state(STEADY, later);
+        if (later.srtt !== earlier.srtt || later.rttvar !== earlier.rttvar) begin
+          bench_fail($sformatf("RTT moved by the resend after a probe: srtt %0d to %0d", earlier.srtt, later.srtt));
+        end
+        check_connection(STEADY, 4, "after tail loss");
+        psn = psn + 4;
+
+        // earlier selective acknowledgment: the first of four is lost
+        for (int k = 0; k < 4; k++) begin
+          send_packet(STEADY, psn + k, 0, 8 + k, sent);
+          wait_cycles(8);
+        end
+        wait_until_cycle(sent + 400);
+        send_ack(STEADY, psn, psn + 1, 3, when);
+        wait_cycles(60);
+        read_state(STEADY, earlier);
+        wait_request(KIND_PROBE_CODE, STEADY, psn, 6000, probed);
+        send_packet(STEADY, psn, 1, 4'hE, sent);
+        wait_until_cycle(sent + 400);
+        wait_probe_clear(STEADY);
+        send_ack(STEADY, psn + 4, 0, 0, when);
+        wait_settled(STEADY);
+        read_state(STEADY, later);
+        if (later.srtt !== earlier.srtt || later.rttvar !== earlier.rttvar) begin
+          bench_fail($sformatf("RTT sampled from records acknowledged selectively before: srtt %0d to %0d",
+                               earlier.srtt, later.srtt));
+        end
+        check_connection(STEADY, 4, "after earlier selective acknowledgment");
+      end
+    join
+
+    // A gap beyond half the 21-bit time range (4.7 ms) is too long to simulate. The idle
+    // connection has waited some 2,000 ticks; the check is that its first send sets nat.
+    psn = 24'h900001;
+    send_packet(IDLE, psn, 0, 0, sent);
+    wait_cycles(40);
+    read_state(IDLE, later);
+    if (later.nat !== model.tick_at(sent)) begin
+      bench_fail($sformatf("send to an empty list left nat at %0d, send time %0d", later.nat, model.tick_at(sent)));
+    end
+    for (int k = 1; k < 10; k++) begin
+      wait_until_cycle(sent + 48 * k);
+      send_packet(IDLE, psn + k, 0, k, when);
+      if (k == 3) send_ack(IDLE, psn + 2, psn + 3, 1, when);
+      if (k == 5) send_ack(IDLE, psn + 2, psn + 3, 3, when);
+    end
+    send_ack(IDLE, psn + 2, psn + 3, 7, when);
+    wait_request(KIND_LOSS_CODE, IDLE, psn + 2, 500, when);
+    send_packet(IDLE, psn + 2, 1, 4'hF, when);
+    wait_cycles(100);
+    send_ack(IDLE, psn + 10, 0, 0, when);
+    wait_settled(IDLE);
+    check_connection(IDLE, 4, "after idle gap");
+    check_counters("rtt end", 1);
+  endtask
+
+  // PROBE DEADLINES
+  task automatic test_deadline();
+    int xs[$];
+    int ys[$];
+    int all_ids[$];
+    longint when;
+    longint start;
+    longint acked;
+    int id;
+    int offset;
+    int rows[4] = '{30, 40, 55, 60};
+
+    watchdog_cycles = 60000;
+    bring_up(RESET_WINDOW, RESET_MULT, 256);
+    model.contention_cycles = 8;
+
+    // pairs on deadline macro 0: a commit rearms one while a send arms the other
+    for (int k = 0; k < 12; k++) begin
+      xs.push_back(4 * (2 * k + 1));
+      ys.push_back(4 * (2 * k + 2));
+    end
+    xs.push_back(12'h0C8);
+    ys.push_back(12'h0C9);
+    start = cycle;
+    foreach (ys[k]) begin
+      send_packet(ys[k], 24'h600000 + 16 * k, 0, 1, when);
+      send_packet(ys[k], 24'h600001 + 16 * k, 0, 2, when);
+      wait_cycles(38);
+    end
+    foreach (ys[k]) begin
+      wait_until_cycle(start + 800 + 40 * k);
+      offset = k - 2;
+      to_falling_edge();
+      if (offset < 0) begin
+        void'(queue_send(xs[k], 24'h700000 + 16 * k, 0, 3));
+        wait_cycles(-offset);
+        void'(queue_ack(ys[k], 24'h600001 + 16 * k, 0, 0));
+      end else begin
+        void'(queue_ack(ys[k], 24'h600001 + 16 * k, 0, 0));
+        wait_cycles(offset);
+        void'(queue_send(xs[k], 24'h700000 + 16 * k, 0, 3));
+      end
+    end
+
+    // one record on 64 connections over every macro and lane
+    for (int m = 0; m < 4; m++) begin
+      for (int r = 0; r < 4; r++) begin
+        for (int l = 0; l < 4; l++) begin
+          id = m * 256 + rows[r] * 4 + l;
+          all_ids.push_back(id);
+          send_packet(id, 24'h800000 + id, 0, l, when);
+          wait_cycles(3);
+        end
+      end
+    end
+
+    // an armed deadline cleared by an acknowledgment never probes
+    send_packet(12'h3E0, 24'h810000, 0, 0, when);
+    wait_cycles(100);
+    send_ack(12'h3E0, 24'h810001, 0, 0, when);
+
+    // every probe must come in its window
+    foreach (xs[k]) wait_request(KIND_PROBE_CODE, xs[k], 24'h700000 + 16 * k, 6000, when);
+    foreach (ys[k]) wait_request(KIND_PROBE_CODE, ys[k], 24'h600001 + 16 * k, 6000, when);
+    foreach (all_ids[k]) wait_request(KIND_PROBE_CODE, all_ids[k], 24'h800000 + all_ids[k], 6000, when);
+    wait_quiet();
+    for (int m = 0; m < 4; m++) begin
+      for (int r = 0; r < 4; r++) check_deadline_word(m * 64 + rows[r], "after probes");
+    end
+    for (int w = 0; w <= 24; w++) check_deadline_word(w, "after probes");
+    check_deadline_word(50, "after probes");
+    check_deadline_word(3 * 64 + 56, "after probes");
+    check_counters("deadline end", 1);
+  endtask
+
+  // BURSTS AND RECORD 4095
+  task automatic test_burst();
+    localparam int BURST = 77;
+    int tickets[$];
+    longint first;
+    longint last;
+    longint when;
+    longint stalls;
+    int racing;
+    int offset;
+    record_t record;
+    conn_state_t state;
+    int owner;
+    int position;
+    int spare_owner;
+    int target;
+    bit found;
+    int unsigned target_psn;
+
+    watchdog_cycles = 80000;
+    bring_up(RESET_WINDOW, 15, RESET_INIT);
+    model.contention_cycles = 16;
+
+    // one connection at one send per cycle
+    to_falling_edge();
+    for (int k = 0; k < 512; k++) tickets.push_back(queue_send(BURST, 24'hA00000 + k, 0, k));
+    wait_send(tickets[0], first);
+    wait_send(tickets[511], last);
+    stalls = last - first + 1 - 512;
+    $display("FIGURE burst_sends_per_kcycle %0d", 512 * 1000 / (last - first + 1));
+    if (stalls > 2) bench_fail($sformatf("one-connection burst stalled %0d cycles", stalls));
+    wait_cycles(64);
+    check_connection(BURST, 32, "burst");
+    for (int k = 1; k <= 8; k++) begin
+      send_ack(BURST, 24'hA00000 + 64 * k, 0, 0, when);
+      wait_cycles(100);
+    end
+    wait_settled(BURST);
+    check_connection(BURST, 4, "burst acknowledged");
+
+    // both lanes on one connection: an acknowledgment empties the list as a send arrives
+    for (int k = 0; k < 16; k++) begin
+      racing = 400 + k;
+      offset = k - 3;
+      send_packet(racing, 24'hB00000, 0, 1, when);
+      wait_cycles(60);
+      to_falling_edge();
+      if (offset < 0) begin
+        void'(queue_send(racing, 24'hB00001, 0, 2));
+        wait_cycles(-offset);
+        void'(queue_ack(racing, 24'hB00001, 0, 0));
+      end else begin
+        void'(queue_ack(racing, 24'hB00001, 0, 0));
+        wait_cycles(offset);
+        void'(queue_send(racing, 24'hB00001, 0, 2));
+      end
+      wait_cycles(40);
+      wait_settled(racing);
+      check_connection(racing, 4, $sformatf("send %0d cycles after the acknowledgment", offset));
+      send_ack(racing, 24'hB00002, 0, 0, when);
+    end
+    wait_quiet();
+
+    // every record outstanding, then record 4095 found and reused
+    tickets.delete();
+    to_falling_edge();
+    for (int j = 0; j < 4; j++) begin
+      for (int id = 0; id < NUM_CONNECTIONS; id++) tickets.push_back(queue_send(id, 24'hC00000 + 4 * id + j, 0, id + j));
+    end
+    wait_send(tickets[tickets.size() - 1], when, 10000);
+    wait_cycles(64);
+    expect_read(ADDR_FREE, 0, "FREE_COUNT with every record outstanding");
+    read_record(4095, record);
+    owner = model.find_record(record.psn, record.stime, record.tag, position);
+    if (owner < 0) begin
+      bench_fail($sformatf("record 4095 holds PSN %06h, which no list has", record.psn));
+      return;
+    end
+    target = (owner + 3) % NUM_CONNECTIONS;
+    for (int k = 0; k < 3; k++) begin
+      spare_owner = (owner + k) % NUM_CONNECTIONS;
+      send_ack(spare_owner, 24'hC00000 + 4 * spare_owner + 4, 0, 0, when);
+    end
+    for (int k = 0; k < 3; k++) wait_settled((owner + k) % NUM_CONNECTIONS);
+    expect_read(ADDR_FREE, 12, "FREE_COUNT after freeing three lists");
+
+    // append until record 4095 is the tail of the target list
+    found = 0;
+    target_psn = 24'hC00000 + 4 * target + 4;
+    for (int k = 0; k < 11 && !found; k++) begin
+      send_packet(target, target_psn, 0, k, when);
+      target_psn++;
+      wait_cycles(40);
+      read_state(target, state);
+      found = (state.tail == 12'd4095);
+    end
+    if (!found) begin
+      bench_fail("record 4095 was never handed out again");
+      return;
+    end
+    wait_settled(target);
+    check_connection(target, 16, "record 4095 as the tail");
+
+    // one more append puts it in the middle; walk over it, then retire it
+    send_packet(target, target_psn, 0, 4'hF, when);
+    wait_settled(target);
+    check_connection(target, 16, "record 4095 in the middle");
+    send_ack(target, 24'hC00000 + 4 * target, target_psn, 1, when);
+    wait_settled(target);
+    check_connection(target, 16, "walk over record 4095");
+    send_ack(target, target_psn + 1, 0, 0, when);
+    wait_settled(target);
+    check_connection(target, 4, "record 4095 retired");
+    check_counters("burst end", 0);
+  endtask
+
+  // FIRST-PASS STOP RULE AND PROBE ORDER
+  task automatic test_stop_rule();
+    localparam int RETX_PLAIN = 500;
+    localparam int RETX_RANGE = 501;
+    localparam int NO_RETX = 502;
+    longint when;
+    longint fire;
+    logic [31:0] retired_before;
+    logic [31:0] retired_after;
+    int tickets[$];
+    int id;
+
+    watchdog_cycles = 60000;
+    bring_up(RESET_WINDOW, 15, RESET_INIT);
+    model.contention_cycles = 8;
+
+    // a resent packet behind an unacknowledged one is still retired
+    send_packet(RETX_PLAIN, 20, 0, 1, when);
+    send_packet(RETX_PLAIN, 15, 1, 2, when);
+    send_packet(RETX_PLAIN, 21, 0, 3, when);
+    wait_cycles(40);
+    read_ok(ADDR_RETIRED, retired_before);
+    send_ack(RETX_PLAIN, 16, 0, 0, when);
+    wait_settled(RETX_PLAIN);
+    read_ok(ADDR_RETIRED, retired_after);
+    if (retired_after != retired_before + 1) bench_fail("resent record behind the first unacknowledged one not retired");
+    check_connection(RETX_PLAIN, 4, "resend behind the first unacknowledged record");
+
+    send_packet(RETX_RANGE, 30, 0, 1, when);
+    send_packet(RETX_RANGE, 25, 1, 2, when);
+    send_packet(RETX_RANGE, 31, 0, 3, when);
+    send_packet(RETX_RANGE, 32, 0, 4, when);
+    wait_cycles(40);
+    send_ack(RETX_RANGE, 26, 32, 1, when);
+    wait_settled(RETX_RANGE);
+    check_connection(RETX_RANGE, 4, "resend with a selective range");
+
+    // without resends the pass stops early, with the same outcome
+    for (int k = 0; k < 10; k++) begin
+      send_packet(NO_RETX, 40 + k, 0, k, when);
+      wait_cycles(8);
+    end
+    wait_cycles(40);
+    send_ack(NO_RETX, 40, 42, 2, when);
+    wait_settled(NO_RETX);
+    check_connection(NO_RETX, 10, "stop after the selective range");
+    send_ack(NO_RETX, 45, 0, 0, when);
+    wait_settled(NO_RETX);
+    check_connection(NO_RETX, 10, "stop at the first unacknowledged record");
+
+    // the resend flag goes with the list
+    send_ack(RETX_PLAIN, 22, 0, 0, when);
+    send_ack(RETX_RANGE, 33, 0, 0, when);
+    send_ack(NO_RETX, 50, 0, 0, when);
+    wait_settled(RETX_PLAIN);
+    check_connection(RETX_PLAIN, 4, "emptied");
+    send_packet(RETX_PLAIN, 22, 0, 5, when);
+    wait_settled(RETX_PLAIN);
+    check_connection(RETX_PLAIN, 4, "new list without resends");
+    send_ack(RETX_PLAIN, 23, 0, 0, when);
+
+    // a probe and a send on one connection: the probe names the old head whichever comes first
+    configure(RESET_WINDOW, 15, 200);
+    for (int k = 0; k < 12; k++) begin
+      send_packet(600 + k, 24'hD00000 + k, 0, k, when);
+      wait_cycles(4);
+    end
+    for (int k = 0; k < 12; k++) begin
+      id = 600 + k;
+      fire = model.connection[id].fire_lo;
+      wait_until_cycle(fire - 32 + 24 * k);
+      void'(queue_send(id, 24'hD00100 + k, 0, 4'hF - k));
+    end
+    for (int k = 0; k < 12; k++) wait_request(KIND_PROBE_CODE, 600 + k, 24'hD00000 + k, 4000, when);
+    for (int k = 0; k < 12; k++) begin
+      wait_probe_clear(600 + k);
+      wait_settled(600 + k);
+      check_connection(600 + k, 4, "after the probe and send");
+      send_ack(600 + k, 24'hD00101 + k, 0, 0, when);
+    end
+    wait_quiet();
+    check_counters("stop_rule end", 1);
+  endtask
+
+  // RANDOM MIXED TRAFFIC
+  task automatic test_random();
+    int window;
+    int mult;
+    int init;
+    int choice;
+    int id;
+    int address;
+    logic [31:0] value;
+    longint low;
+    longint stop_at;
+    bit running;
+
+    watchdog_cycles = 60000;
+    window = random.between(40, 96);
+    mult = random.between(3, 8);
+    init = random.between(400, 900);
+    bring_up(window, mult, init);
+    model.contention_cycles = 48;
+
+    start_traffic(48, random.below(1000), 1 + 2 * random.below(200), 150, 30, 700, 4);
+    foreach (traffic.active[k]) begin
+      traffic.one_way[traffic.active[k]] = random.between(60, 300);
+      traffic.coalesce[traffic.active[k]] = random.between(1, 5);
+    end
+    traffic.duplicate_per_mille = 20;
+    traffic.ack_timeout = 200;
+    lrq_mode = 2;
+    lrq_low_per_mille = 60;
+
+    stop_at = cycle + 7000;
+    while (cycle < stop_at) begin
+      choice = random.below(10);
+      case (choice)
+        0, 1: begin
+          low = sends_accepted;
+          read_ok(ADDR_SENDS, value);
+          if (value < 32'(low) || value > 32'(sends_accepted)) begin
+            bench_fail($sformatf("CNT_SENDS %0d outside %0d..%0d", value, low, sends_accepted));
+          end
+        end
+        2: begin
+          low = acks_accepted;
+          read_ok(ADDR_ACKS, value);
+          if (value < 32'(low) || value > 32'(acks_accepted)) begin
+            bench_fail($sformatf("CNT_ACKS %0d outside %0d..%0d", value, low, acks_accepted));
+          end
+        end
+        3: begin
+          mult = random.between(3, 8);
+          model.widen_config(mult, init);
+          write_ok(ADDR_MULT, mult);
+          wait_config_idle();
+          model.set_config(window, mult, init);
+          expect_read(ADDR_MULT, mult, "PROBE_MULT");
+        end
+        4: begin
+          init = random.between(400, 900);
+          model.widen_config(mult, init);
+          write_ok(ADDR_INIT, init);
+          wait_config_idle();
+          model.set_config(window, mult, init);
+          expect_read(ADDR_INIT, init, "INIT_TIMEOUT");
+        end
+        5: begin
+          write_ok(ADDR_WINDOW, window);
+          expect_read(ADDR_WINDOW, window, "REORDER_WINDOW");
+        end
+        6: begin
+          address = 12'h100 + 4 * random.below(900);
+          write_ok(12'(address), 32'hDEAD_BEEF);
+          expect_read(12'(address), 0, $sformatf("unmapped address %03h", address));
+        end
+        7, 8: begin
+          id = traffic.active[random.below(traffic.active.size())];
+          if (model.settled(id, cycle)) check_connection(id, 6, "random");
+        end
+        default: begin
+          id = traffic.active[random.below(traffic.active.size())];
+          check_deadline_word((id / 256) * 64 + (id % 256) / 4, "random");
+        end
+      endcase
+      wait_cycles(random.between(10, 80));
+    end
+    lrq_mode = 0;
+    stop_traffic();
+    check_counters("random end", 1);
+    expect_read(ADDR_STATUS, 1, "STATUS");
+  endtask
+
+endmodule
