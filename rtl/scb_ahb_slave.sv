@@ -141,7 +141,7 @@ module scb_ahb_slave
   assign phase_waiting = phase_active & ~readyout_q;
   assign complete = phase_active & readyout_q;
 
-  // A config write in its data phase holds off the next handshake, so its own value goes out in the one after it.
+  // No handshake starts during a config write's data phase, so the write never lands while one is in flight.
   assign cfg_idle = ~cfg_req_q & ~cfg_ack_sync;
   assign cfg_start = cfg_dirty & core_alive_sync & cfg_idle & ~(phase_active & phase_class == PHASE_CONFIG);
   assign cfg_done = cfg_req_q & cfg_ack_sync & core_alive_sync;
@@ -154,22 +154,19 @@ module scb_ahb_slave
   assign read_debug = rd_kind != RD_COUNTER && rd_kind != RD_FREE;
 
   // DATA PHASE CONTROL
+  // The bus leaves reset two edges before this slave, so a transfer may start while rst is still high.
+  // Such a transfer is taken with no wait state, because ahb_readyout is forced high until rst falls.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      phase_active <= 1'b0;
-      phase_write <= 1'b0;
-      phase_word <= '0;
-      phase_first <= 1'b0;
-      phase_class <= PHASE_LOCAL;
-      readyout_q <= 1'b1;
-      resp_q <= 1'b0;
-    end else if (address_valid) begin
+    if (address_valid) begin
       phase_active <= 1'b1;
       phase_write <= ahb_write;
       phase_word <= word;
       phase_first <= 1'b1;
       resp_q <= 1'b0;
-      if (address_core && !core_active) begin
+      if (rst) begin
+        phase_class <= PHASE_LOCAL;
+        readyout_q <= 1'b1;
+      end else if (address_core && !core_active) begin
         phase_class <= PHASE_ERROR;
         readyout_q <= 1'b0;
         resp_q <= 1'b1;
@@ -186,6 +183,14 @@ module scb_ahb_slave
         phase_class <= PHASE_LOCAL;
         readyout_q <= 1'b1;
       end
+    end else if (rst) begin
+      phase_active <= 1'b0;
+      phase_write <= 1'b0;
+      phase_word <= '0;
+      phase_first <= 1'b0;
+      phase_class <= PHASE_LOCAL;
+      readyout_q <= 1'b1;
+      resp_q <= 1'b0;
     end else if (complete) begin
       phase_active <= 1'b0;
       resp_q <= 1'b0;
@@ -227,6 +232,7 @@ module scb_ahb_slave
   assign ahb_resp = resp_q & ~rst;
 
   // REGISTER WRITES
+  // A write that completes in the last reset cycle wins over the reset, so a write in the first cycle after a fabric reset is kept.
   logic write_now;
   logic window_write;
   logic mult_write;
@@ -254,10 +260,10 @@ module scb_ahb_slave
   );
 
   always_ff @(posedge window_clk) begin
-    if (rst) begin
-      window <= WINDOW_RESET;
-    end else begin
+    if (window_write) begin
       window <= ahb_wdata[TIME_W-1:0];
+    end else begin
+      window <= WINDOW_RESET;
     end
   end
 
@@ -269,10 +275,10 @@ module scb_ahb_slave
   );
 
   always_ff @(posedge mult_clk) begin
-    if (rst) begin
-      mult <= MULT_RESET;
-    end else begin
+    if (mult_write) begin
       mult <= ahb_wdata[MULT_W-1:0];
+    end else begin
+      mult <= MULT_RESET;
     end
   end
 
@@ -284,10 +290,10 @@ module scb_ahb_slave
   );
 
   always_ff @(posedge init_timeout_clk) begin
-    if (rst) begin
-      init_timeout <= INIT_TIMEOUT_RESET;
-    end else begin
+    if (init_timeout_write) begin
       init_timeout <= ahb_wdata[TIME_W-1:0];
+    end else begin
+      init_timeout <= INIT_TIMEOUT_RESET;
     end
   end
 

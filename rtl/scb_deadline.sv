@@ -123,7 +123,6 @@ module scb_deadline
   logic [3:0] probe_mask;
   logic [7:0] probe_ptr;
   logic       disarm_valid;
-  logic [3:0] disarm_lanes;
   logic [1:0] read_macro;
 
   // QUEUES
@@ -140,6 +139,7 @@ module scb_deadline
 
   for (genvar q = 0; q < NUM_MACROS; q++) begin : g_queue
     logic [2:0]       in_valid;
+    logic [3:0]       staying;
     logic [2:0]       incoming;
     logic             wr_en;
     logic [5:0]       wr_addr;
@@ -151,11 +151,13 @@ module scb_deadline
     assign in_valid[2] = disarm_valid & (probe_ptr[1:0] == q);
 
     // Count every event already past the pipeline as a new entry, since merging cannot be known ahead.
+    // The head entry leaves in this cycle whenever the queue holds one.
+    assign staying = queue_count[q] - 4'(queue_count[q] != 4'd0);
     assign incoming = 3'(in_valid[0]) + 3'(in_valid[1]) + 3'(in_valid[2])
                     + 3'(dl_valid[0] & (dl_conn[0][9:8] == q))
                     + 3'(dl_valid[1] & (dl_conn[1][9:8] == q));
-    assign room_event[q] = (5'(queue_count[q]) + 5'(incoming)) <= 5'(DQ_DEPTH - DQ_RESERVE);
-    assign room_disarm[q] = (5'(queue_count[q]) + 5'(incoming)) < 5'(DQ_DEPTH - DQ_RESERVE);
+    assign room_event[q] = (5'(staying) + 5'(incoming)) <= 5'(DQ_DEPTH - DQ_RESERVE);
+    assign room_disarm[q] = (5'(staying) + 5'(incoming)) < 5'(DQ_DEPTH - DQ_RESERVE);
 
     scb_deadline_queue u_queue (
       .clk          (clk),
@@ -165,7 +167,7 @@ module scb_deadline
       .clear_row    (clear_count[5:0]),
       .in_valid     (in_valid),
       .in_row       ({probe_ptr[7:2], r1_conn[1][7:2], r1_conn[0][7:2]}),
-      .in_lanes     ({disarm_lanes, 4'b0001 << r1_conn[1][1:0], 4'b0001 << r1_conn[0][1:0]}),
+      .in_lane      ({probe_lane, r1_conn[1][1:0], r1_conn[0][1:0]}),
       .in_value     (lane_value),
       .count        (queue_count[q]),
       .read_row     (sweep_ptr[7:2]),
@@ -242,13 +244,17 @@ module scb_deadline
   assign found = |found_lanes;
 
   // SWEEP CONTROL
+  // One expired lane is taken per judgement. When others remain, the word is read again, and the lane just taken
+  // is then held in the queue or already disarmed, so it is never judged twice.
   // When a word has expired lanes the read already issued for the next word is dropped and repeated later.
   // Without room in the queue for the disarm, the same word is read again instead.
   logic       take;
-  logic [3:0] probe_pick;
+  logic [3:0] take_lane;
+  logic       more;
 
   assign take = found & room_disarm[judge_ptr[1:0]];
-  assign probe_pick = probe_mask & (~probe_mask + 1'b1);
+  assign take_lane = found_lanes & (~found_lanes + 1'b1);
+  assign more = |(found_lanes & ~take_lane);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -259,16 +265,16 @@ module scb_deadline
       dbg_rsp_valid <= 1'b0;
     end else begin
       if (found) begin
-        sweep_ptr <= take ? judge_ptr + 1'b1 : judge_ptr;
+        sweep_ptr <= (take && !more) ? judge_ptr + 1'b1 : judge_ptr;
       end else if (sweep_read) begin
         sweep_ptr <= sweep_ptr + 1'b1;
       end
       judge_valid <= sweep_read & ~found;
       disarm_valid <= take;
       if (take) begin
-        probe_mask <= found_lanes;
+        probe_mask <= take_lane;
       end else if (pj_ready) begin
-        probe_mask <= probe_mask & ~probe_pick;
+        probe_mask <= '0;
       end
       dbg_rsp_valid <= dbg_gnt;
     end
@@ -281,7 +287,6 @@ module scb_deadline
     end
     if (take) begin
       probe_ptr <= judge_ptr;
-      disarm_lanes <= found_lanes;
     end
     if (read_now) begin
       read_macro <= rd_macro;
@@ -293,7 +298,7 @@ module scb_deadline
 
   always_comb begin
     probe_lane = '0;
-    for (int lane = 3; lane >= 0; lane--) begin
+    for (int lane = 0; lane < 4; lane++) begin
       if (probe_mask[lane]) begin
         probe_lane = 2'(lane);
       end

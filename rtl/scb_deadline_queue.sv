@@ -1,4 +1,4 @@
-// Merging write queue and output register in front of one deadline macro.
+// Merging write queue of single lanes and output register in front of one deadline macro.
 module scb_deadline_queue (
   input  logic             clk,
   input  logic             rst,
@@ -11,7 +11,7 @@ module scb_deadline_queue (
   // INSERTS
   input  logic [2:0]       in_valid,
   input  logic [2:0][5:0]  in_row,
-  input  logic [2:0][3:0]  in_lanes,
+  input  logic [2:0][1:0]  in_lane,
   input  logic [1:0][15:0] in_value,       // rearm values, the disarm writes zero
   output logic [3:0]       count,
 
@@ -32,18 +32,19 @@ module scb_deadline_queue (
   localparam int PORTS = 3;
 
   // ENTRIES
+  // An entry holds one lane, and a write to a lane already queued merges into its entry.
   logic [DEPTH-1:0]       entry_valid;
   logic [DEPTH-1:0][5:0]  entry_row;
-  logic [DEPTH-1:0][3:0]  entry_lanes;
-  logic [DEPTH-1:0][63:0] entry_data;
+  logic [DEPTH-1:0][1:0]  entry_lane;
+  logic [DEPTH-1:0][15:0] entry_value;
   logic [DEPTH-1:0]       head_pick;   // one hot
   logic [DEPTH-1:0]       tail_pick;   // one hot
   logic                   pop;
 
   assign pop = ~clearing & (count != 4'd0);
 
-  // MERGE INTO QUEUED ROWS
-  // The entry leaving this cycle takes no merge. A write to its row starts a new entry behind it.
+  // MERGE INTO QUEUED LANES
+  // The entry leaving this cycle takes no merge. A write to its lane starts a new entry behind it.
   logic [PORTS-1:0][DEPTH-1:0] merge_hit;
   logic [PORTS-1:0]            merged;
   logic [PORTS-1:0]            fresh;
@@ -51,7 +52,10 @@ module scb_deadline_queue (
   always_comb begin
     for (int k = 0; k < PORTS; k++) begin
       for (int e = 0; e < DEPTH; e++) begin
-        merge_hit[k][e] = in_valid[k] & entry_valid[e] & (entry_row[e] == in_row[k]) & ~(pop & head_pick[e]);
+        merge_hit[k][e] = in_valid[k]
+                        & entry_valid[e]
+                        & ({entry_row[e], entry_lane[e]} == {in_row[k], in_lane[k]})
+                        & ~(pop & head_pick[e]);
       end
       merged[k] = |merge_hit[k];
     end
@@ -60,10 +64,10 @@ module scb_deadline_queue (
   assign fresh = in_valid & ~merged;
 
   // NEW ENTRIES AT THE TAIL
-  // Inserts of one cycle that share a row and find no queued entry share one new entry.
-  logic                        same_row_01;
-  logic                        same_row_02;
-  logic                        same_row_12;
+  // Inserts of one cycle that share a lane and find no queued entry share one new entry.
+  logic                        same_lane_01;
+  logic                        same_lane_02;
+  logic                        same_lane_12;
   logic                        join_1_to_0;
   logic                        join_2_to_0;
   logic                        join_2_to_1;
@@ -73,12 +77,12 @@ module scb_deadline_queue (
   logic [PORTS-1:0][DEPTH-1:0] target;
   logic [1:0]                  allocations;
 
-  assign same_row_01 = in_row[0] == in_row[1];
-  assign same_row_02 = in_row[0] == in_row[2];
-  assign same_row_12 = in_row[1] == in_row[2];
-  assign join_1_to_0 = fresh[1] & fresh[0] & same_row_01;
-  assign join_2_to_0 = fresh[2] & fresh[0] & same_row_02;
-  assign join_2_to_1 = fresh[2] & fresh[1] & same_row_12;
+  assign same_lane_01 = {in_row[0], in_lane[0]} == {in_row[1], in_lane[1]};
+  assign same_lane_02 = {in_row[0], in_lane[0]} == {in_row[2], in_lane[2]};
+  assign same_lane_12 = {in_row[1], in_lane[1]} == {in_row[2], in_lane[2]};
+  assign join_1_to_0 = fresh[1] & fresh[0] & same_lane_01;
+  assign join_2_to_0 = fresh[2] & fresh[0] & same_lane_02;
+  assign join_2_to_1 = fresh[2] & fresh[1] & same_lane_12;
 
   assign leader[0] = fresh[0];
   assign leader[1] = fresh[1] & ~join_1_to_0;
@@ -115,33 +119,29 @@ module scb_deadline_queue (
   end
 
   // ENTRY UPDATE
-  // Only the two rearm ports carry a value, and they never meet on one lane, so a lane's new value is an AND-OR of the two.
+  // Only the two rearm ports carry a value, and they never meet on one lane, so the new value is an AND-OR of the two.
+  // A disarm that meets a rearm on one lane leaves the rearm's value.
   logic [DEPTH-1:0]      entry_write;
   logic [DEPTH-1:0]      entry_new;
   logic [DEPTH-1:0][5:0] row_next;
-  logic [DEPTH-1:0][3:0] lanes_next;
-  logic [DEPTH-1:0][3:0] lane_write;
-  logic [DEPTH-1:0][3:0] lane_from_first;
-  logic [DEPTH-1:0][3:0] lane_from_second;
+  logic [DEPTH-1:0][1:0] lane_next;
+  logic [DEPTH-1:0]      from_first;
+  logic [DEPTH-1:0]      from_second;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       entry_write[e] = 1'b0;
       entry_new[e] = 1'b0;
       row_next[e] = '0;
-      lane_write[e] = '0;
+      lane_next[e] = '0;
       for (int k = 0; k < PORTS; k++) begin
         entry_write[e] = entry_write[e] | target[k][e];
         entry_new[e] = entry_new[e] | (leader[k] & target[k][e]);
         row_next[e] = row_next[e] | ((leader[k] & target[k][e]) ? in_row[k] : 6'd0);
-        lane_write[e] = lane_write[e] | (target[k][e] ? in_lanes[k] : 4'b0000);
+        lane_next[e] = lane_next[e] | ((leader[k] & target[k][e]) ? in_lane[k] : 2'd0);
       end
-      if (!entry_new[e]) begin
-        row_next[e] = entry_row[e];
-      end
-      lanes_next[e] = (entry_new[e] ? 4'b0000 : entry_lanes[e]) | lane_write[e];
-      lane_from_first[e] = target[0][e] ? in_lanes[0] : 4'b0000;
-      lane_from_second[e] = (target[1][e] ? in_lanes[1] : 4'b0000) & ~lane_from_first[e];
+      from_first[e] = target[0][e];
+      from_second[e] = target[1][e] & ~target[0][e];
     end
   end
 
@@ -162,9 +162,10 @@ module scb_deadline_queue (
   end
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic       entry_clk;
-    logic [5:0] row_q;
-    logic [3:0] lanes_q;
+    logic        entry_clk;
+    logic [5:0]  row_q;
+    logic [1:0]  lane_q;
+    logic [15:0] value_q;
 
     scb_clock_gate u_gate (
       .clk     (clk),
@@ -173,32 +174,19 @@ module scb_deadline_queue (
       .gclk    (entry_clk)
     );
 
+    // A merge keeps the row and lane and takes the newer value.
     always_ff @(posedge entry_clk) begin
-      row_q <= row_next[e];
-      lanes_q <= lanes_next[e];
+      if (entry_new[e]) begin
+        row_q <= row_next[e];
+        lane_q <= lane_next[e];
+      end
+      value_q <= (from_first[e] ? in_value[0] : 16'h0000)
+               | (from_second[e] ? in_value[1] : 16'h0000);
     end
 
     assign entry_row[e] = row_q;
-    assign entry_lanes[e] = lanes_q;
-
-    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-      logic        lane_clk;
-      logic [15:0] value_q;
-
-      scb_clock_gate u_gate (
-        .clk     (clk),
-        .en      (lane_write[e][lane] | rst),
-        .test_en (test_en),
-        .gclk    (lane_clk)
-      );
-
-      always_ff @(posedge lane_clk) begin
-        value_q <= (lane_from_first[e][lane] ? in_value[0] : 16'h0000)
-                 | (lane_from_second[e][lane] ? in_value[1] : 16'h0000);
-      end
-
-      assign entry_data[e][16*lane +: 16] = value_q;
-    end
+    assign entry_lane[e] = lane_q;
+    assign entry_value[e] = value_q;
   end
 
   // OUTPUT REGISTER
@@ -206,20 +194,20 @@ module scb_deadline_queue (
   logic        out_valid;
   logic [5:0]  out_row;
   logic [3:0]  out_lanes;
-  logic [63:0] out_data;
+  logic [15:0] out_value;
   logic        out_clk;
   logic [5:0]  head_row;
-  logic [3:0]  head_lanes;
-  logic [63:0] head_data;
+  logic [1:0]  head_lane;
+  logic [15:0] head_value;
 
   always_comb begin
     head_row = '0;
-    head_lanes = '0;
-    head_data = '0;
+    head_lane = '0;
+    head_value = '0;
     for (int e = 0; e < DEPTH; e++) begin
       head_row = head_row | (head_pick[e] ? entry_row[e] : '0);
-      head_lanes = head_lanes | (head_pick[e] ? entry_lanes[e] : '0);
-      head_data = head_data | (head_pick[e] ? entry_data[e] : '0);
+      head_lane = head_lane | (head_pick[e] ? entry_lane[e] : '0);
+      head_value = head_value | (head_pick[e] ? entry_value[e] : '0);
     end
   end
 
@@ -240,13 +228,13 @@ module scb_deadline_queue (
 
   always_ff @(posedge out_clk) begin
     out_row <= clearing ? clear_row : head_row;
-    out_lanes <= clearing ? 4'b1111 : head_lanes;
-    out_data <= clearing ? 64'h0 : head_data;
+    out_lanes <= clearing ? 4'b1111 : 4'b0001 << head_lane;
+    out_value <= clearing ? 16'h0000 : head_value;
   end
 
   assign wr_en = out_valid;
   assign wr_addr = out_row;
-  assign wr_data = out_data;
+  assign wr_data = {4{out_value}};
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_mask
     assign wr_mask[16*lane +: 16] = {16{out_lanes[lane]}};
@@ -259,7 +247,7 @@ module scb_deadline_queue (
     judge_held = (out_valid && (out_row == judge_row)) ? out_lanes : 4'b0000;
     for (int e = 0; e < DEPTH; e++) begin
       if (entry_valid[e] && (entry_row[e] == judge_row)) begin
-        judge_held = judge_held | entry_lanes[e];
+        judge_held[entry_lane[e]] = 1'b1;
       end
     end
   end

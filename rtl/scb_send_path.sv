@@ -128,14 +128,20 @@ module scb_send_path
   end
 
   // ALLOCATOR
+  // The bank for the next descriptor is picked a cycle ahead, so free_pop and the new record come from flops.
+  // The following pick leaves out the current one, which may be popped now, and every other bank keeps its free slot
+  // because only this allocator pops.
   logic [NUM_BANKS-1:0] link_banks;
+  logic [NUM_BANKS-1:0] others;
   logic [NUM_BANKS-1:0] spread;
   logic [NUM_BANKS-1:0] candidates;
-  logic [NUM_BANKS-1:0] rotation;    // banks after the one used last
+  logic [NUM_BANKS-1:0] rotation;    // banks after the current pick
   logic [NUM_BANKS-1:0] after;
   logic [NUM_BANKS-1:0] pool;
-  logic [NUM_BANKS-1:0] chosen;
-  logic [NUM_BANKS-1:0] beyond;
+  logic [NUM_BANKS-1:0] following;
+  logic                 following_valid;
+  logic [NUM_BANKS-1:0] pick;
+  logic                 pick_valid;
   logic [BANK_W-1:0]    chosen_bank;
   logic [ROW_W-1:0]     chosen_row;
 
@@ -150,34 +156,35 @@ module scb_send_path
   end
 
   // New records avoid the banks that links are about to make busy, unless no other bank is free.
-  assign spread = free_valid & ~link_banks;
-  assign candidates = (|spread) ? spread : free_valid;
+  assign others = free_valid & ~pick;
+  assign spread = others & ~link_banks;
+  assign candidates = (|spread) ? spread : others;
+  assign rotation = ~((pick << 1) - 1'b1);
   assign after = candidates & rotation;
   assign pool = (|after) ? after : candidates;
-
-  always_comb begin
-    logic seen;
-    seen = 1'b0;
-    chosen_bank = '0;
-    chosen_row = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      chosen[b] = pool[b] & ~seen;
-      beyond[b] = seen;
-      seen = seen | pool[b];
-      chosen_bank = chosen_bank | ({BANK_W{chosen[b]}} & BANK_W'(b));
-      chosen_row = chosen_row | ({ROW_W{chosen[b]}} & free_row[b]);
-    end
-  end
-
-  assign free_pop = {NUM_BANKS{accept}} & chosen;
+  assign following = pool & (~pool + 1'b1);
+  assign following_valid = |pool;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rotation <= '0;
-    end else if (accept) begin
-      rotation <= beyond;
+      pick <= '0;
+      pick_valid <= 1'b0;
+    end else if (accept || !pick_valid) begin
+      pick <= following;
+      pick_valid <= following_valid;
     end
   end
+
+  always_comb begin
+    chosen_bank = '0;
+    chosen_row = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      chosen_bank = chosen_bank | ({BANK_W{pick[b]}} & BANK_W'(b));
+      chosen_row = chosen_row | ({ROW_W{pick[b]}} & free_row[b]);
+    end
+  end
+
+  assign free_pop = {NUM_BANKS{accept}} & pick;
 
   // DESCRIPTOR QUEUE
   descriptor_t                      incoming;
@@ -292,20 +299,20 @@ module scb_send_path
   // SEND READY
   logic [PTR_W:0] occupancy;
   logic           room;
-  logic           spare_bank;
+  logic           bank_next;
 
   assign occupancy = (wr_count > append_count) ? wr_count : append_count;
 
   // The ready flop decides for the next cycle, so it counts the descriptor that may arrive now and
-  // no departure, and it keeps a second free bank in reserve while a pop may be under way.
+  // no departure, and while a pop may be under way it needs a bank other than the current pick.
   assign room = (occupancy + 3'(snd_ready)) < 3'(QUEUE_DEPTH);
-  assign spare_bank = |(free_valid & ~({NUM_BANKS{snd_ready}} & chosen));
+  assign bank_next = following_valid || (pick_valid && !snd_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       snd_ready <= 1'b0;
     end else begin
-      snd_ready <= core_active && room && spare_bank;
+      snd_ready <= core_active && room && bank_next;
     end
   end
 
@@ -334,6 +341,7 @@ module scb_send_path
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst) begin
+      assert (!accept || (pick_valid && (|(pick & free_valid))));
       assert (!link_push || link_count != 3'(QUEUE_DEPTH));
       assert (!s_rsp_valid || link_slots != link_count);
       for (int i = 0; i < QUEUE_DEPTH; i++) begin

@@ -62,28 +62,37 @@ module scb_state_pipe
   end
 
   // STAGE 2 REGISTERS
-  logic              s2_valid;
-  logic [CONN_W-1:0] s2_conn;
-  logic [REC_W-1:0]  s2_rec;
-  logic [TIME_W-1:0] s2_stime;
-  logic              s2_retx;
-  logic                  s2_bypass;
+  logic                  s2_valid;
+  logic [CONN_W-1:0]     s2_conn;
+  logic [REC_W-1:0]      s2_rec;
+  logic [TIME_W-1:0]     s2_stime;
+  logic                  s2_retx;
   logic [WB_DEPTH-1:0]   s2_entry;
   logic [NUM_MACROS-1:0] s2_from_sram;     // operand source, one hot over SRAMs and buffers
   logic [NUM_MACROS-1:0] s2_from_buffer;
 
-  logic              w2_valid;
-  wlane_op_t         w2_op;
-  logic [WID_W-1:0]  w2_id;
-  logic [CONN_W-1:0] w2_conn;
-  commit_t           w2_commit;
-  logic                  w2_bypass;
+  logic                  w2_valid;
+  wlane_op_t             w2_op;
+  logic [WID_W-1:0]      w2_id;
+  logic [CONN_W-1:0]     w2_conn;
+  commit_t               w2_commit;
   logic [WB_DEPTH-1:0]   w2_entry;
   logic [NUM_MACROS-1:0] w2_from_sram;
   logic [NUM_MACROS-1:0] w2_from_buffer;
-  logic              w2_writes;
+  logic                  w2_writes;
 
   assign w2_writes = w2_valid & (w2_op == WOP_COMMIT);
+
+  // WALKER LANE HOLD
+  // The stage 2 walker registers take every op the lane accepts, so w_ready can come from a flop.
+  // An op that cannot enter stage 2 waits in them, and the lane takes nothing while one waits,
+  // so an op in stage 2 also still finds its fields there.
+  logic              hold_valid;
+  logic              w1_valid;
+  logic [CONN_W-1:0] w1_conn;
+
+  assign w1_valid = hold_valid | (w_valid & w_ready);
+  assign w1_conn = hold_valid ? w2_conn : w_conn;
 
   // WRITE BUFFERS
   logic [NUM_MACROS-1:0][1:0][WB_DEPTH-1:0] wb_look_match;
@@ -94,6 +103,7 @@ module scb_state_pipe
   logic [NUM_MACROS-1:0][ROW_W-1:0]        wb_drain_row;
   logic [NUM_MACROS-1:0][STORE_W-1:0]      wb_drain_data;
   logic [NUM_MACROS-1:0]                   wb_full;
+  logic [NUM_MACROS-1:0]                   wb_nearly_full;
   logic [STORE_W-1:0]                      s_new_store;
   logic [STORE_W-1:0]                      w_new_store;
 
@@ -113,12 +123,12 @@ module scb_state_pipe
       .clk          (clk),
       .rst          (rst),
       .test_en      (test_en),
-      .look_row     ({w_conn[9:2], s_conn[9:2]}),
+      .look_row     ({w1_conn[9:2], s_conn[9:2]}),
       .look_match   (wb_look_match[m]),
       .write_target (wb_write_target[m]),
       .op_sel       (op_sel),
       .op_row       ({w2_conn[9:2], s2_conn[9:2]}),
-      .op_bypass    ({w2_bypass, s2_bypass}),
+      .op_bypass    ({w2_from_buffer[m], s2_from_buffer[m]}),
       .op_entry     ({w2_entry, s2_entry}),
       .op_data      (wb_op_data[m]),
       .ins_valid    (ins_valid),
@@ -127,12 +137,13 @@ module scb_state_pipe
       .drain_valid  (wb_drain_valid[m]),
       .drain_row    (wb_drain_row[m]),
       .drain_data   (wb_drain_data[m]),
-      .full         (wb_full[m])
+      .full         (wb_full[m]),
+      .nearly_full  (wb_nearly_full[m])
     );
   end
 
   // STAGE 1 BYPASS CHECK
-  // An op skips the SRAM read when a dirty buffer entry or a writing op in stage 2 holds its connection.
+  // An op needs no SRAM read when a dirty buffer entry or a writing op in stage 2 holds its connection.
   // The entry it will read in stage 2 is found here, so stage 2 needs no lookup.
   logic [1:0]          s_macro;
   logic [1:0]          w_macro;
@@ -146,12 +157,12 @@ module scb_state_pipe
   logic                w_hit;
 
   assign s_macro = s_conn[1:0];
-  assign w_macro = w_conn[1:0];
+  assign w_macro = w1_conn[1:0];
 
   assign s_after_send = s2_valid & (s2_conn == s_conn);
   assign s_after_walker = w2_writes & (w2_conn == s_conn);
-  assign w_after_send = s2_valid & (s2_conn == w_conn);
-  assign w_after_walker = w2_writes & (w2_conn == w_conn);
+  assign w_after_send = s2_valid & (s2_conn == w1_conn);
+  assign w_after_walker = w2_writes & (w2_conn == w1_conn);
 
   assign s_entry = wb_look_match[s_macro][0]
                  | (s_after_send ? wb_write_target[s_macro][0] : '0)
@@ -164,31 +175,57 @@ module scb_state_pipe
   assign w_hit = (|wb_look_match[w_macro][1]) | w_after_send | w_after_walker;
 
   // STAGE 1 ACCEPTANCE
-  // The walker lane waits a cycle when the send lane presents the same connection, so it sees the send's result.
-  // It also waits when both lanes would bypass from one write buffer, which has a single read port.
+  // The walker lane waits when the send lane takes the SRAM port of its macro, and when both lanes would bypass from one write buffer, which has a single read port.
+  // Two ops on one connection meet one of these two cases, so the walker lane waits a cycle and then sees the send's result.
+  // A send that would hit a full buffer waits too, which keeps the lookup out of s_ready.
   logic lanes_open;
   logic s_fire;
   logic s_read;
   logic w_port_free;
   logic w_fire;
-  logic w_read;
 
   assign lanes_open = clear_done & dl_ready;
 
-  assign s_ready = lanes_open & (s_hit | ~wb_full[s_macro]);
+  assign s_ready = lanes_open & ~wb_full[s_macro];
   assign s_fire = s_valid & s_ready;
   assign s_read = s_fire & ~s_hit;
 
-  assign w_port_free = ~wb_full[w_macro] & ~(s_read & (s_macro == w_macro));
-  assign w_ready = lanes_open
-                 & ~(s_valid & (s_conn == w_conn))
-                 & ~(s_valid & s_hit & w_hit & (s_macro == w_macro))
-                 & (w_hit | w_port_free);
-  assign w_fire = w_valid & w_ready;
-  assign w_read = w_fire & ~w_hit;
+  assign w_port_free = ~wb_nearly_full[w_macro] & ~(s_read & (s_macro == w_macro));
+  assign w_fire = w1_valid
+                & lanes_open
+                & ~(s_fire & s_hit & w_hit & (s_macro == w_macro))
+                & (w_hit | w_port_free);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_valid <= 1'b0;
+      w_ready <= 1'b0;
+    end else begin
+      hold_valid <= w1_valid & ~w_fire;
+      w_ready <= clear_done & ~(w1_valid & ~w_fire);
+    end
+  end
+
+  logic w_take_clk;
+
+  scb_clock_gate u_w_take_gate (
+    .clk     (clk),
+    .en      ((w_valid & w_ready) | rst),
+    .test_en (test_en),
+    .gclk    (w_take_clk)
+  );
+
+  always_ff @(posedge w_take_clk) begin
+    w2_op <= w_op;
+    w2_id <= w_id;
+    w2_conn <= w_conn;
+    w2_commit <= w_commit;
+  end
 
   // SRAM PORTS
   // Port order is send read, walker read, drain. A full buffer wins the port because neither lane may read then.
+  // A buffer with two or fewer free entries already wins it from the walker lane, so that sends seldom find it full.
+  // The walker lane reads whenever the port is left to it, before its hit and hold checks are known, to keep the lookup off the SRAM input path. Such a read is unused when the op hits or waits.
   logic [NUM_MACROS-1:0][127:0] sram_rdata;
 
   for (genvar m = 0; m < NUM_MACROS; m++) begin : g_macro
@@ -199,15 +236,16 @@ module scb_state_pipe
     logic [ROW_W-1:0] addr;
 
     assign s_port = s_read & (s_macro == m);
-    assign w_port = w_read & (w_macro == m);
+    assign w_port = w1_valid & lanes_open & (w_macro == m) & ~wb_nearly_full[m] & ~s_port;
     assign wb_drain[m] = wb_drain_valid[m] & ~s_port & ~w_port;
 
+    // The walker row is the default address, so the late walker-lane select only reaches ce.
     assign ce = clearing | s_port | w_port | wb_drain[m];
     assign we = clearing | wb_drain[m];
-    assign addr = (clearing ? clear_row : '0)
-                | (s_port ? s_conn[9:2] : '0)
-                | (w_port ? w_conn[9:2] : '0)
-                | (wb_drain[m] ? wb_drain_row[m] : '0);
+    assign addr = clearing ? clear_row
+                : s_port ? s_conn[9:2]
+                : wb_drain[m] ? wb_drain_row[m]
+                : w1_conn[9:2];
 
     // The drain data is zero while clearing, because no entry is dirty then.
     scb_sram_state u_sram (
@@ -251,7 +289,6 @@ module scb_state_pipe
     s2_rec <= s_rec;
     s2_stime <= s_stime;
     s2_retx <= s_retx;
-    s2_bypass <= s_hit;
     s2_entry <= s_entry;
     s2_from_sram <= s_hit ? '0 : s_macro_pick;
     s2_from_buffer <= s_hit ? s_macro_pick : '0;
@@ -265,11 +302,6 @@ module scb_state_pipe
   );
 
   always_ff @(posedge w2_clk) begin
-    w2_op <= w_op;
-    w2_id <= w_id;
-    w2_conn <= w_conn;
-    w2_commit <= w_commit;
-    w2_bypass <= w_hit;
     w2_entry <= w_entry;
     w2_from_sram <= w_hit ? '0 : w_macro_pick;
     w2_from_buffer <= w_hit ? w_macro_pick : '0;
@@ -341,7 +373,6 @@ module scb_state_pipe
   // RESPONSES AND DEADLINE EVENTS
   logic              s_out_clk;
   logic              w_out_clk;
-  logic              dl_send_valid;
   logic              dl_walker_valid;
   logic [CONN_W-1:0] dl_send_conn;
   logic [CONN_W-1:0] dl_walker_conn;
@@ -355,12 +386,10 @@ module scb_state_pipe
     if (rst) begin
       s_rsp_valid <= 1'b0;
       w_rsp_valid <= 1'b0;
-      dl_send_valid <= 1'b0;
       dl_walker_valid <= 1'b0;
     end else begin
       s_rsp_valid <= s2_valid;
       w_rsp_valid <= w2_valid;
-      dl_send_valid <= s2_valid;
       dl_walker_valid <= w2_writes;
     end
   end
@@ -397,7 +426,7 @@ module scb_state_pipe
     dl_walker_srtt <= w_new.srtt;
   end
 
-  assign dl_valid = {dl_walker_valid, dl_send_valid};
+  assign dl_valid = {dl_walker_valid, s_rsp_valid};
   assign dl_conn = {dl_walker_conn, dl_send_conn};
   assign dl_arm = {dl_walker_arm, 1'b1};
   assign dl_rtt_valid = {dl_walker_rtt_valid, dl_send_rtt_valid};

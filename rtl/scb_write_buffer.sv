@@ -28,7 +28,8 @@ module scb_write_buffer
   output logic                  drain_valid,
   output logic [ROW_W-1:0]      drain_row,
   output logic [WIDTH-1:0]      drain_data,
-  output logic                  full
+  output logic                  full,
+  output logic                  nearly_full    // two entries or fewer free
 );
 
   // ENTRIES
@@ -115,6 +116,7 @@ module scb_write_buffer
   assign no_free = ~|entry_free;
   assign one_free = ~no_free & (free_pick[0] == free_pick[1]);
   assign full = no_free | (one_free & (|allocate));
+  assign nearly_full = ~|(entry_free & ~free_pick[0] & ~free_pick[1]);
 
   // ENTRY STATE
   // An entry drained while stage 1 looks up its row stays valid, clean, for one more cycle, so that an op which skipped its read on it still finds it in stage 2.
