@@ -64,6 +64,10 @@ module scb_ack_dispatch
   ack_t skid_ack;
   logic ack_ready_q;
 
+  // The acknowledgment in the input register may have had its START queued as it arrived.
+  logic                   early_valid;
+  logic [NUM_WALKERS-1:0] early_walker;
+
   // FOLLOW-ON ENTRIES
   logic [NUM_WALKERS-1:0] follow_valid;
   ack_t [NUM_WALKERS-1:0] follow;
@@ -72,20 +76,38 @@ module scb_ack_dispatch
   logic              probe_valid;
   logic [CONN_W-1:0] probe_conn;
 
+  // START QUEUE
+  logic [1:0]                   start_count;
+  logic [1:0][WID_W-1:0]        start_id;
+  logic [1:0][CONN_W-1:0]       start_conn;
+  logic                         start_room;
+
+  assign start_room = ~start_count[1];
+
   // OWNERSHIP
+  logic [NUM_WALKERS-1:0] early_load;
   logic [NUM_WALKERS-1:0] ack_owner;
   logic [NUM_WALKERS-1:0] probe_owner;
   logic [NUM_WALKERS-1:0] handover_ready;
   logic [NUM_WALKERS-1:0] walker_free;
 
+  assign early_load = early_walker & {NUM_WALKERS{early_valid}};
+
+  logic [NUM_WALKERS-1:0] follow_match;
+
   for (genvar k = 0; k < NUM_WALKERS; k++) begin : g_own
-    assign ack_owner[k] = (wk_busy[k] & (wk_conn[k] == in_ack.conn)) | (follow_valid[k] & (follow[k].conn == in_ack.conn));
-    assign probe_owner[k] = (wk_busy[k] & (wk_conn[k] == probe_conn)) | (follow_valid[k] & (follow[k].conn == probe_conn));
+    assign follow_match[k] = follow_valid[k] & (follow[k].conn == in_ack.conn);
+    assign ack_owner[k] = (wk_busy[k] & (wk_conn[k] == in_ack.conn)) | follow_match[k];
+    assign probe_owner[k] = (wk_busy[k] & (wk_conn[k] == probe_conn)) | (follow_valid[k] & (follow[k].conn == probe_conn))
+                          | (early_load[k] & (in_ack.conn == probe_conn));
     assign handover_ready[k] = follow_valid[k] & (wk_done[k] | ~wk_busy[k]);
-    assign walker_free[k] = ~wk_busy[k] & ~follow_valid[k];
+    assign walker_free[k] = (~wk_busy[k] | wk_done[k]) & ~follow_valid[k] & ~early_load[k];
   end
 
+  // A walker in its done cycle counts as free, because it can take a job in that cycle.
+  // The early load takes the job fields in its cycle, so a handover waits one cycle.
   logic [NUM_WALKERS-1:0] handover_select;
+  logic [NUM_WALKERS-1:0] handover_load;
   logic [NUM_WALKERS-1:0] free_select;
   logic                   handover;
   logic                   any_free;
@@ -94,8 +116,9 @@ module scb_ack_dispatch
   ack_t                   owner_entry;
 
   assign handover_select = lowest(handover_ready);
+  assign handover = (|handover_ready) & ~early_valid;
+  assign handover_load = handover_select & {NUM_WALKERS{handover}};
   assign free_select = lowest(walker_free);
-  assign handover = |handover_ready;
   assign any_free = |walker_free;
 
   always_comb begin
@@ -105,11 +128,12 @@ module scb_ack_dispatch
     for (int k = 0; k < NUM_WALKERS; k++) begin
       free_id = free_id | (WID_W'(k) & {WID_W{free_select[k]}});
       handover_entry = handover_entry | (follow[k] & {ACK_W{handover_select[k]}});
-      owner_entry = owner_entry | (follow[k] & {ACK_W{ack_owner[k]}});
+      owner_entry = owner_entry | (follow[k] & {ACK_W{follow_match[k]}});
     end
   end
 
   // MERGE
+  // The merge is judged from registers and applied in the next cycle, while the acknowledgment waits.
   logic              newer_later;
   logic [PSN_W-1:0]  merged_cum;
   logic              older_passed;
@@ -128,6 +152,9 @@ module scb_ack_dispatch
   logic              union_fits;
   logic              merge_ok;
   ack_t              merged;
+  logic              merge_checked;   // merge_fits and merge_value belong to the waiting acknowledgment
+  logic              merge_fits;
+  ack_t              merge_value;
 
   assign newer_later = psn_lt(owner_entry.cum, in_ack.cum);
   assign merged_cum = newer_later ? in_ack.cum : owner_entry.cum;
@@ -167,47 +194,45 @@ module scb_ack_dispatch
   end
 
   // DISPATCH
+  // Every decision here comes from registers, and the walker lane grant only pops the START queue.
+  logic                   waiting;
   logic                   owned;
   logic [NUM_WALKERS-1:0] insert;
   logic [NUM_WALKERS-1:0] merge;
   logic                   ack_fresh;
   logic                   probe_drop;
   logic                   probe_fresh;
+  logic                   normal_push;
   logic                   in_taken;
   logic                   probe_taken;
 
+  assign waiting = in_valid & ~early_valid;
   assign owned = |ack_owner;
-  assign insert = {NUM_WALKERS{in_valid}} & ack_owner & (~follow_valid | handover_select);
-  assign merge = {NUM_WALKERS{in_valid & merge_ok}} & ack_owner & follow_valid & ~handover_select;
-  assign ack_fresh = in_valid & ~owned & any_free & ~handover;
+  assign insert = {NUM_WALKERS{waiting}} & ack_owner & (~follow_valid | handover_load);
+  assign merge = {NUM_WALKERS{waiting & merge_checked & merge_fits}} & ack_owner & follow_valid & ~handover_load;
+  assign ack_fresh = waiting & ~owned & any_free & ~handover & start_room;
   assign probe_drop = probe_valid & (|probe_owner);
-  assign probe_fresh = probe_valid & ~(|probe_owner) & any_free & ~handover & ~ack_fresh;
-  assign in_taken = (|insert) | (|merge) | (ack_fresh & ds_gnt);
-  assign probe_taken = probe_drop | (probe_fresh & ds_gnt);
+  assign probe_fresh = probe_valid & ~(|probe_owner) & any_free & ~handover & ~early_valid & ~ack_fresh & start_room;
+  assign normal_push = ack_fresh | probe_fresh;
+  assign in_taken = early_valid | (|insert) | (|merge) | ack_fresh;
+  assign probe_taken = probe_drop | probe_fresh;
 
-  assign ds_valid = ack_fresh | probe_fresh;
-  assign ds_id = free_id;
-  assign ds_conn = ack_fresh ? in_ack.conn : probe_conn;
-
-  // A follow-on job is handed to its walker in the walker's done cycle, or later while it is idle.
+  // JOB LOAD
+  // A walker loaded with a queued START waits for its answer by id, so the grant may come in any later cycle.
   ack_t job_fields;
 
   always_comb begin
-    job_load = '0;
     job_fields = '0;
     job_fields.conn = probe_conn;
     if (handover) begin
-      job_load = handover_select;
       job_fields = handover_entry;
-    end else if (ds_valid & ds_gnt) begin
-      job_load = free_select;
-      if (ack_fresh) begin
-        job_fields = in_ack;
-      end
+    end else if (early_valid | ack_fresh) begin
+      job_fields = in_ack;
     end
   end
 
-  assign job_probe = ~handover & ~ack_fresh;
+  assign job_load = handover_load | early_load | (free_select & {NUM_WALKERS{normal_push}});
+  assign job_probe = ~handover & ~early_valid & ~ack_fresh;
   assign job_conn = job_fields.conn;
   assign job_cum = job_fields.cum;
   assign job_sel_start = job_fields.start;
@@ -233,20 +258,91 @@ module scb_ack_dispatch
   assign ack_pulse = accept;
   assign pj_ready = ~probe_valid;
 
+  // EARLY START
+  // An acknowledgment that enters an empty input register queues its START in the same cycle when no walker can own its connection by then.
+  // This keeps the START in the cycle after the handshake, as the lone acknowledgment bound needs.
+  ack_t                   arriving;
+  logic [NUM_WALKERS-1:0] arriving_follow;
+  logic [NUM_WALKERS-1:0] arriving_owner;
+  logic                   arriving_clear;
+  logic                   early_next;
+
+  assign arriving = skid_valid ? skid_ack : ack_t'(ack_data);
+
+  for (genvar k = 0; k < NUM_WALKERS; k++) begin : g_arriving
+    assign arriving_follow[k] = follow_valid[k] & (follow[k].conn == arriving.conn);
+    assign arriving_owner[k] = (wk_busy[k] & (wk_conn[k] == arriving.conn)) | arriving_follow[k];
+  end
+
+  assign arriving_clear = ~(|arriving_owner)
+                        & ~(in_valid & (in_ack.conn == arriving.conn))
+                        & ~(probe_valid & (probe_conn == arriving.conn));
+  assign early_next = (~in_valid | early_valid) & (skid_valid | accept) & arriving_clear & any_free & ~normal_push & start_room;
+
+  // READY
+  // The skid entry must not take an acknowledgment while the one ahead of it is held, so ready also drops
+  // when the input register keeps its entry or takes one that may have to merge.
+  logic hold_next;
+
+  assign hold_next = (waiting & ~in_taken)
+                   | (in_load & ((|arriving_follow) | (in_valid & (in_ack.conn == arriving.conn))));
+
+  // START QUEUE
+  logic              start_push;
+  logic              start_pop;
+  logic              start_slot;
+  logic [CONN_W-1:0] push_conn;
+
+  assign start_push = early_next | normal_push;
+  assign start_pop = ds_gnt;
+  assign start_slot = start_count[0] & ~start_pop;
+  assign push_conn = early_next ? arriving.conn : (ack_fresh ? in_ack.conn : probe_conn);
+
+  assign ds_valid = |start_count;
+  assign ds_id = start_id[0];
+  assign ds_conn = start_conn[0];
+
+  always_ff @(posedge clk) begin
+    if (start_pop) begin
+      start_id[0] <= start_id[1];
+      start_conn[0] <= start_conn[1];
+    end
+    if (start_push) begin
+      start_id[start_slot] <= free_id;
+      start_conn[start_slot] <= push_conn;
+    end
+  end
+
   // CONTROL REGISTERS
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid <= 1'b0;
       skid_valid <= 1'b0;
       ack_ready_q <= 1'b0;
+      early_valid <= 1'b0;
+      merge_checked <= 1'b0;
       follow_valid <= '0;
       probe_valid <= 1'b0;
+      start_count <= '0;
     end else begin
       in_valid <= in_valid_next;
       skid_valid <= skid_valid_next;
-      ack_ready_q <= core_active & ~(in_valid_next & skid_valid_next);
-      follow_valid <= (follow_valid & ~handover_select) | insert | merge;
+      ack_ready_q <= core_active & ~(in_valid_next & skid_valid_next) & ~hold_next;
+      early_valid <= early_next;
+      merge_checked <= waiting & ~in_taken;
+      follow_valid <= (follow_valid & ~handover_load) | insert | merge;
       probe_valid <= (probe_valid & ~probe_taken) | (pj_valid & ~probe_valid);
+      start_count <= start_count + {1'b0, start_push} - {1'b0, start_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (early_next) begin
+      early_walker <= free_select;
+    end
+    if (waiting) begin
+      merge_fits <= merge_ok;
+      merge_value <= merged;
     end
   end
 
@@ -285,7 +381,7 @@ module scb_ack_dispatch
   // At most one entry is written in a cycle, so every entry loads from one shared value.
   ack_t follow_next;
 
-  assign follow_next = (|insert) ? in_ack : merged;
+  assign follow_next = (|insert) ? in_ack : merge_value;
 
   for (genvar k = 0; k < NUM_WALKERS; k++) begin : g_follow
     logic follow_clock;
@@ -309,9 +405,14 @@ module scb_ack_dispatch
   always_ff @(posedge clk) begin
     if (!rst) begin
       // At most one walker owns the connection of the waiting acknowledgment.
-      if (in_valid) begin
+      if (waiting) begin
         assert ((ack_owner & (ack_owner - 1'b1)) == '0);
       end
+      // An early start finds its walker still free and its connection still unowned.
+      if (early_valid) begin
+        assert (((early_walker & wk_busy & ~wk_done) == '0) && !owned);
+      end
+      assert (start_count != 2'd3);
     end
   end
 

@@ -124,7 +124,8 @@ module scb_walker
   logic [CONN_W-1:0] job_conn_q;
   logic [PSN_W-1:0] cum;
   logic [PSN_W-1:0] range_start;
-  logic [PSN_W-1:0] range_end;
+  logic [SEL_LEN_W-1:0] range_length;
+  logic [PSN_W-1:0] range_end;      // summed once the state answer arrives, off the job load path
   logic             range_valid;
 
   // STATE COPY
@@ -199,6 +200,30 @@ module scb_walker
   assign second_setup = (state == SECOND_PASS_SETUP) & ~visit_pending;
   assign commit_grant = wl_valid_q & wl_gnt & (wl_op_q == WOP_COMMIT);
 
+  // MODULAR COMPARES
+  // These are the package compares written as a comparison tree, which is much shallower than the subtraction on the return path.
+  function automatic logic lower_less(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] less;
+    logic [31:0] same;
+    less = ~a & b;
+    same = ~(a ^ b);
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int i = 0; i + span < 32; i = i + 2 * span) begin
+        less[i] = less[i + span] | (same[i + span] & less[i]);
+        same[i] = same[i + span] & same[i];
+      end
+    end
+    return less[0];
+  endfunction
+
+  function automatic logic psn_before(input logic [PSN_W-1:0] a, input logic [PSN_W-1:0] b);
+    return a[PSN_W-1] ^ b[PSN_W-1] ^ lower_less(32'(a[PSN_W-2:0]), 32'(b[PSN_W-2:0]));
+  endfunction
+
+  function automatic logic time_before(input logic [TIME_W-1:0] a, input logic [TIME_W-1:0] b);
+    return a[TIME_W-1] ^ b[TIME_W-1] ^ lower_less(32'(a[TIME_W-2:0]), 32'(b[TIME_W-2:0]));
+  endfunction
+
   // CLASSIFICATION
   record_t fetched;
   logic    walking;
@@ -231,14 +256,14 @@ module scb_walker
   logic is_unacked;
 
   assign is_tail = fetched.next == read_rec;
-  assign is_acked = psn_lt(fetched.psn, cum);
-  assign before_end = psn_lt(fetched.psn, range_end);
-  assign in_range = range_valid & ~psn_lt(fetched.psn, range_start) & before_end;
+  assign is_acked = psn_before(fetched.psn, cum);
+  assign before_end = psn_before(fetched.psn, range_end);
+  assign in_range = range_valid & ~psn_before(fetched.psn, range_start) & before_end;
   assign is_mark = ~is_acked & in_range & ~fetched.sacked;
   assign is_newly = is_acked | is_mark;
-  assign not_older = ~time_lt(fetched.stime, newest_time);
-  assign is_below = time_lt(fetched.stime, threshold);
-  assign after_limit = time_lt(unacked_limit, fetched.stime);
+  assign not_older = ~time_before(fetched.stime, newest_time);
+  assign is_below = time_before(fetched.stime, threshold);
+  assign after_limit = time_before(unacked_limit, fetched.stime);
   assign is_unacked = ~is_acked & ~in_range & ~fetched.sacked & ~unacked_found;
 
   // first pass
@@ -718,7 +743,7 @@ module scb_walker
     job_conn_q <= job_conn;
     cum <= job_cum;
     range_start <= job_sel_start;
-    range_end <= job_sel_start + PSN_W'(job_sel_len);
+    range_length <= job_sel_len;
     range_valid <= job_sel_len != '0;
   end
 
@@ -726,6 +751,7 @@ module scb_walker
   assign srtt_times7 = {rsp_state.srtt, 3'b000} - {3'b000, rsp_state.srtt};
 
   always_ff @(posedge copy_clock) begin
+    range_end <= range_start + PSN_W'(range_length);
     srtt_start <= rsp_state.srtt;
     rttvar_start <= rsp_state.rttvar;
     rtt_valid_start <= rsp_state.rtt_valid;
@@ -816,7 +842,7 @@ module scb_walker
     visit_unacked <= is_unacked;
     visit_old <= visit_old_now;
     visit_newest <= is_newly & not_older;
-    visit_sample <= is_newly & ~fetched.rtt_inel & ~fetched.lost;
+    visit_sample <= is_newly & ~fetched.sacked & ~fetched.rtt_inel & ~fetched.lost;
     visit_remove <= remove_lost;
     visit_declare <= declare;
   end
