@@ -1,6 +1,6 @@
 // Loss-detection scoreboard of one transmit port.
 module boninite_scb #(
-  parameter int NUM_WALKERS = 6
+  parameter int NUM_WALKERS = 8
 ) (
   // CLOCKS AND RESETS
   input  logic        core_clk,
