@@ -23,10 +23,7 @@ include flow/Makefile.inc
 early: build/4_place/4_place.odb
 	signoff run $(CONFIG) --early build/4_place/4_place.odb
 
-check-floorplan: build/4_place/4_place.odb
-	python3 scripts/check_floorplan.py build/4_place/4_place.odb
-
-ci: test place early check-floorplan
+ci: test place early check-floorplan test-check-floorplan
 
 clean:
 	rm -rf build/*

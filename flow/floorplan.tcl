@@ -188,13 +188,14 @@ foreach inst [$block getInsts] {
 }
 
 # PLACEMENT BLOCKAGES
-# The crossbar trunk runs between the bank rows. Cells there are held to half
-# density so the trunk keeps its tracks near the channel mouths.
+# The crossbar trunk runs between the bank rows, so that channel is kept
+# free of logic. The blockages are soft, since repair buffers may still go
+# there, and a partial one would fail the placement check on its taps.
 foreach group_x [list $west_group_x $east_group_x] {
   set blockage [odb::dbBlockage_create $block \
     [expr {round($group_x * $dbu)}] [expr {round(($core_ly + $bank_height + $macro_halo) * $dbu)}] \
     [expr {round(($group_x + $group_width) * $dbu)}] [expr {round(($core_uy - $bank_height - $macro_halo) * $dbu)}]]
-  $blockage setMaxDensity 50
+  $blockage setSoft
 }
 
 # PINS

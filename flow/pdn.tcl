@@ -34,10 +34,12 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.96 -pitch $m7_pi
 # The M8 and M9 mesh puts VDD straps on multiples of the mesh pitch from the
 # die origin and VSS straps halfway between, so two straps of each rail lie
 # under every bump of the 50 um arrays.
-set mesh_offset [expr {ceil(($core_lx + $mesh_width / 2) / $mesh_pitch) * $mesh_pitch - $mesh_width / 2 - $core_lx}]
+set mesh_offset [expr {ceil($core_lx / $mesh_pitch) * $mesh_pitch - $core_lx}]
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $mesh_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $mesh_offset -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

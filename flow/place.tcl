@@ -32,8 +32,13 @@ foreach port {scan_en test_mode} {
 global_placement -timing_driven -routability_driven -density $place_density
 
 # DESIGN REPAIR
+# The repair skips nets held constant by case analysis, so scan_en, which
+# reaches every scan flop, gets its buffer tree with the case lifted.
 estimate_parasitics -placement
+set_max_fanout 32 [current_design]
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -105,7 +110,8 @@ foreach {name x0 x1} $regions {
     if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$master isEndCap]} {
       continue
     }
-    set x [[$inst getBBox] xCenter]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
     if {$x >= $x0 && $x < $x1} {
       set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
       incr cell_count
@@ -127,6 +133,7 @@ puts [exec cat $out_dir/density.rpt]
 
 # CONGESTION
 # Global routing here only measures the channels, and its routes are not
-# kept in the placement checkpoint.
+# kept in the placement checkpoint. Its overflow passes are capped, since an
+# unrepaired placement can keep them busy for an hour.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-global_route -allow_congestion -congestion_report_file $out_dir/congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $out_dir/congestion.rpt -verbose

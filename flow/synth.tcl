@@ -62,9 +62,10 @@ flatten
 opt_clean
 
 # LOGIC MAPPING
-# ABC maps for delay against the period onto LVT alone, so SLVT only comes in
-# where timing repair asks for it, which keeps the SLVT share well under its
-# limit. The delay script of the kit flow was not needed at 1111 ps.
+# ABC maps onto LVT alone with its delay-driven default script and the period
+# as target. SLVT then comes in only where timing repair asks for it, which
+# keeps its share under the limit. The kit flow's area script costs about half
+# again the area and a third of the cells in SLVT.
 set constraints [open $out_dir/abc.constr w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $constraints "set_load 3.898"
@@ -154,7 +155,7 @@ foreach unit [lsort [dict keys $units]] {
 puts $report [format "%-28s %9s %10d" total "" $total]
 puts $report ""
 puts $report "Wrappers, included in the units above:"
-puts -nonewline $report [exec cat $out_dir/wrappers.rpt]
+puts $report [exec cat $out_dir/wrappers.rpt]
 close $report
 puts [exec cat $out_dir/cells_by_unit.rpt]
 
