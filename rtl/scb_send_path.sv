@@ -52,6 +52,8 @@ module scb_send_path
 
   localparam int QUEUE_DEPTH = 4;
   localparam int PTR_W = 2;
+  localparam int LINK_DEPTH = 8;
+  localparam int LINK_PTR_W = 3;
 
   typedef struct packed {
     logic [CONN_W-1:0] conn;
@@ -71,59 +73,142 @@ module scb_send_path
 
   assign accept = snd_valid && snd_ready;
 
+  // DESCRIPTOR QUEUE
+  descriptor_t                      incoming;
+  descriptor_t [QUEUE_DEPTH-1:0]    queue;
+  logic [PTR_W-1:0]                 tail_ptr;
+  logic [PTR_W-1:0]                 append_ptr;
+  logic [PTR_W-1:0]                 wr_ptr;
+  logic [PTR_W:0]                   append_count;    // entries not yet appended
+  logic [PTR_W:0]                   wr_count;     // entries not yet written
+  descriptor_t                      wr_entry;
+  logic [NUM_BANKS-1:0]             pick;            // bank of the next new record
+  logic                             pick_valid;
+
+  assign wr_entry = queue[wr_ptr];
+
   // LINK QUEUE
-  logic [QUEUE_DEPTH-1:0][REC_W-1:0] pending;    // new records of appends awaiting a response
-  logic [PTR_W-1:0]                  pending_head;
-  logic [PTR_W-1:0]                  pending_tail;
-  logic [REC_W-1:0]                  rsp_rec;
-  logic                              rsp_link;
-  logic                              rsp_empty;
+  logic [LINK_DEPTH-1:0][REC_W-1:0] pending;    // new records of appends awaiting a response
+  logic [LINK_PTR_W-1:0]            pending_head;
+  logic [LINK_PTR_W-1:0]            pending_tail;
+  logic                             rsp_link;
+  logic                             rsp_empty;
+  link_t                            arriving;
 
-  link_t [QUEUE_DEPTH-1:0] links;
-  logic [PTR_W-1:0]        link_head;
-  logic [PTR_W-1:0]        link_tail;
-  logic [PTR_W:0]          link_count;
-  logic [PTR_W:0]          link_slots;    // pending responses plus queued links
-  logic                    link_queued;
-  logic                    link_avail;
-  logic                    link_shown;
-  logic                    link_clash;
-  link_t                   link_now;
-  logic                    linked;
-  logic                    link_push;
-  logic                    link_pop;
+  link_t [LINK_DEPTH-1:0]           links;        // oldest first
+  logic [LINK_PTR_W:0]              link_count;
+  logic [LINK_PTR_W:0]              link_slots;   // pending responses, queued links and the offered one
+  logic                             offer_valid;
+  link_t                            offer;
+  logic                             linked;
+  logic                             load;
 
-  assign rsp_rec = pending[pending_head];
   assign rsp_link = s_rsp_valid && !s_rsp_was_empty;
   assign rsp_empty = s_rsp_valid && s_rsp_was_empty;
+  assign arriving.target = s_rsp_old_tail;
+  assign arriving.next = pending[pending_head];
 
-  assign link_queued = link_count != '0;
-  assign link_avail = link_queued || rsp_link;
+  // LINK SELECTION
+  // The next link is chosen a cycle ahead and offered from a register. It skips the bank of the
+  // offered link, which an RMW will keep busy, and prefers banks that no pending write or the
+  // allocator's pick will need, because port 0 wins there and a granted link would then block it.
+  // Links of different records are independent, so any queued one may go.
+  logic [NUM_BANKS-1:0]  write_banks;
+  logic [LINK_DEPTH-1:0] held;
+  logic [LINK_DEPTH-1:0] usable;
+  logic [LINK_DEPTH-1:0] preferred;
+  logic [LINK_DEPTH-1:0] eligible;
+  logic [LINK_DEPTH-1:0] oldest;
+  logic [LINK_DEPTH-1:0] shift;
+  logic                  arriving_usable;
+  logic                  arriving_preferred;
+  logic                  from_queue;
+  logic                  chosen_valid;
+  link_t                 queued_link;
+  link_t                 chosen_link;
+  logic                  take_queued;
+  logic                  take_arriving;
+  logic                  link_push;
+  logic [LINK_PTR_W:0]   fill_index;
 
   always_comb begin
-    if (link_queued) begin
-      link_now = links[link_head];
-    end else begin
-      link_now.target = s_rsp_old_tail;
-      link_now.next = rsp_rec;
+    write_banks = pick & {NUM_BANKS{pick_valid}};
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      write_banks[queue[i].rec[BANK_W-1:0]] = write_banks[queue[i].rec[BANK_W-1:0]] | (3'(PTR_W'(i - wr_ptr)) < wr_count);
     end
   end
 
-  // A granted link keeps its bank busy in the next cycle, so a fresh link is held back from the
-  // bank of the write queued after the current one. A link already shown stays up until granted.
-  assign ln_valid = link_avail && (link_shown || !link_clash);
-  assign ln_bank = link_now.target[BANK_W-1:0];
-  assign ln_row = link_now.target[REC_W-1:BANK_W];
-  assign ln_next = link_now.next;
+  always_comb begin
+    for (int i = 0; i < LINK_DEPTH; i++) begin
+      held[i] = (LINK_PTR_W + 1)'(i) < link_count;
+      usable[i] = held[i] && !(offer_valid && links[i].target[BANK_W-1:0] == offer.target[BANK_W-1:0]);
+      preferred[i] = usable[i] && !write_banks[links[i].target[BANK_W-1:0]];
+    end
+  end
 
-  assign linked = ln_valid && ln_gnt;
-  assign link_push = rsp_link && (link_queued || !linked);
-  assign link_pop = link_queued && linked;
+  assign arriving_usable = rsp_link && !(offer_valid && arriving.target[BANK_W-1:0] == offer.target[BANK_W-1:0]);
+  assign arriving_preferred = arriving_usable && !write_banks[arriving.target[BANK_W-1:0]];
+
+  assign from_queue = (|preferred) || (!arriving_preferred && (|usable));
+  assign eligible = (|preferred) ? preferred : usable;
+  assign oldest = eligible & (~eligible + 1'b1);
+  assign chosen_valid = from_queue || arriving_usable;
+
+  always_comb begin
+    queued_link = '0;
+    for (int i = 0; i < LINK_DEPTH; i++) begin
+      queued_link = queued_link | ({$bits(link_t){oldest[i]}} & links[i]);
+    end
+  end
+
+  assign chosen_link = from_queue ? queued_link : arriving;
+
+  // LINK PORT
+  assign ln_valid = offer_valid;
+  assign ln_bank = offer.target[BANK_W-1:0];
+  assign ln_row = offer.target[REC_W-1:BANK_W];
+  assign ln_next = offer.next;
+
+  assign linked = offer_valid && ln_gnt;
+  assign load = !offer_valid || ln_gnt;
+  assign take_queued = load && from_queue;
+  assign take_arriving = load && !from_queue && arriving_usable;
+  assign link_push = rsp_link && !take_arriving;
 
   always_ff @(posedge clk) begin
-    if (link_push) begin
-      links[link_tail].target <= s_rsp_old_tail;
-      links[link_tail].next <= rsp_rec;
+    if (rst) begin
+      offer_valid <= 1'b0;
+    end else if (load) begin
+      offer_valid <= chosen_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load && chosen_valid) begin
+      offer <= chosen_link;
+    end
+  end
+
+  // QUEUE UPDATE
+  // A taken entry closes its gap, and the arriving link lands behind the last one kept.
+  always_comb begin
+    logic above;
+    above = 1'b0;
+    for (int i = 0; i < LINK_DEPTH; i++) begin
+      above = above | (take_queued && oldest[i]);
+      shift[i] = above;
+    end
+  end
+
+  assign fill_index = link_count - (LINK_PTR_W + 1)'(take_queued);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LINK_DEPTH; i++) begin
+      if (link_push && fill_index == (LINK_PTR_W + 1)'(i)) begin
+        links[i] <= arriving;
+      end else if (shift[i] && i < LINK_DEPTH - 1) begin
+        links[i] <= links[(i + 1) % LINK_DEPTH];
+      end
     end
   end
 
@@ -140,19 +225,16 @@ module scb_send_path
   logic [NUM_BANKS-1:0] pool;
   logic [NUM_BANKS-1:0] following;
   logic                 following_valid;
-  logic [NUM_BANKS-1:0] pick;
-  logic                 pick_valid;
   logic [BANK_W-1:0]    chosen_bank;
   logic [ROW_W-1:0]     chosen_row;
 
   always_comb begin
     link_banks = '0;
-    if (link_avail) begin
-      link_banks[link_now.target[BANK_W-1:0]] = 1'b1;
+    for (int i = 0; i < LINK_DEPTH; i++) begin
+      link_banks[links[i].target[BANK_W-1:0]] = link_banks[links[i].target[BANK_W-1:0]] | held[i];
     end
-    if (rsp_link) begin
-      link_banks[s_rsp_old_tail[BANK_W-1:0]] = 1'b1;
-    end
+    link_banks[offer.target[BANK_W-1:0]] = link_banks[offer.target[BANK_W-1:0]] | offer_valid;
+    link_banks[arriving.target[BANK_W-1:0]] = link_banks[arriving.target[BANK_W-1:0]] | rsp_link;
   end
 
   // New records avoid the banks that links are about to make busy, unless no other bank is free.
@@ -186,15 +268,7 @@ module scb_send_path
 
   assign free_pop = {NUM_BANKS{accept}} & pick;
 
-  // DESCRIPTOR QUEUE
-  descriptor_t                      incoming;
-  descriptor_t [QUEUE_DEPTH-1:0]    queue;
-  logic [PTR_W-1:0]                 tail_ptr;
-  logic [PTR_W-1:0]                 append_ptr;
-  logic [PTR_W-1:0]                 wr_ptr;
-  logic [PTR_W:0]                   append_count;    // entries not yet appended
-  logic [PTR_W:0]                   wr_count;     // entries not yet written
-
+  // DESCRIPTOR ENTRIES
   assign incoming.conn = snd_data[47:38];
   assign incoming.psn = snd_data[37:14];
   assign incoming.tag = snd_data[4:1];
@@ -221,12 +295,7 @@ module scb_send_path
   end
 
   // NEW-RECORD WRITE
-  descriptor_t wr_entry;
-  descriptor_t wr_following;
-  logic        written;
-
-  assign wr_entry = queue[wr_ptr];
-  assign wr_following = queue[wr_ptr + 1'b1];
+  logic written;
 
   assign wr_valid = wr_count != '0;
   assign wr_bank = wr_entry.rec[BANK_W-1:0];
@@ -241,8 +310,6 @@ module scb_send_path
 
   assign written = wr_valid && wr_gnt;
 
-  assign link_clash = (wr_count > 3'd1) && (wr_following.rec[BANK_W-1:0] == link_now.target[BANK_W-1:0]);
-
   // APPEND
   descriptor_t append_entry;
   logic        appended;
@@ -251,7 +318,7 @@ module scb_send_path
 
   // An append waits until its record's write is on port 0 or done. Only a busy bank refuses port 0,
   // and never twice in a row, so the write lands before the response and before any link to it.
-  assign s_valid = (append_count != '0) && (append_count >= wr_count) && (link_slots != 3'(QUEUE_DEPTH));
+  assign s_valid = (append_count != '0) && (append_count >= wr_count) && (link_slots != (LINK_PTR_W + 1)'(LINK_DEPTH));
   assign s_conn = append_entry.conn;
   assign s_rec = append_entry.rec;
   assign s_stime = append_entry.stime;
@@ -275,24 +342,18 @@ module scb_send_path
       wr_count <= '0;
       pending_head <= '0;
       pending_tail <= '0;
-      link_head <= '0;
-      link_tail <= '0;
       link_count <= '0;
       link_slots <= '0;
-      link_shown <= 1'b0;
     end else begin
       tail_ptr <= tail_ptr + PTR_W'(accept);
       append_ptr <= append_ptr + PTR_W'(appended);
       wr_ptr <= wr_ptr + PTR_W'(written);
       append_count <= append_count + 3'(accept) - 3'(appended);
       wr_count <= wr_count + 3'(accept) - 3'(written);
-      pending_head <= pending_head + PTR_W'(s_rsp_valid);
-      pending_tail <= pending_tail + PTR_W'(appended);
-      link_head <= link_head + PTR_W'(link_pop);
-      link_tail <= link_tail + PTR_W'(link_push);
-      link_count <= link_count + 3'(link_push) - 3'(link_pop);
-      link_slots <= link_slots + 3'(appended) - 3'(rsp_empty) - 3'(linked);
-      link_shown <= ln_valid && !ln_gnt;
+      pending_head <= pending_head + LINK_PTR_W'(s_rsp_valid);
+      pending_tail <= pending_tail + LINK_PTR_W'(appended);
+      link_count <= link_count + (LINK_PTR_W + 1)'(link_push) - (LINK_PTR_W + 1)'(take_queued);
+      link_slots <= link_slots + (LINK_PTR_W + 1)'(appended) - (LINK_PTR_W + 1)'(rsp_empty) - (LINK_PTR_W + 1)'(linked);
     end
   end
 
@@ -342,8 +403,8 @@ module scb_send_path
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!accept || (pick_valid && (|(pick & free_valid))));
-      assert (!link_push || link_count != 3'(QUEUE_DEPTH));
-      assert (!s_rsp_valid || link_slots != link_count);
+      assert (!link_push || link_count != (LINK_PTR_W + 1)'(LINK_DEPTH));
+      assert (!s_rsp_valid || link_slots > link_count + (LINK_PTR_W + 1)'(offer_valid));
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         assert (!ln_valid || 3'(PTR_W'(i - wr_ptr)) >= wr_count || queue[i].rec != ln_next);
       end

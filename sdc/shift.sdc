@@ -10,7 +10,7 @@ set_clock_uncertainty -setup 60 [get_clocks shift_clk]
 set_clock_uncertainty -hold 8 [get_clocks shift_clk]
 
 # MODE
-set_case_analysis 1 [get_ports scan_en]   ;# scan shift
+set_case_analysis 1 [get_ports scan_en]   ;# chains shift serially
 set_case_analysis 1 [get_ports test_mode] ;# reset synchronizers bypassed
 
 # DERATES

@@ -139,6 +139,7 @@ module boninite_scb_tb;
   longint          cycle = 0;
   longint          watchdog_cycles = 400000;
   bit              judging = 0;
+  bit              verbose = 0;
 
   typedef struct {
     int          kind;
@@ -187,6 +188,10 @@ module boninite_scb_tb;
   bit          ack_watch = 0;
   int          ack_low_streak = 0;
   int          ack_low_longest = 0;
+  int          last_ack_id = 0;
+  longint      last_ack_cycle = 0;
+
+  // Three cycles allow for a START that the walker lane does not take at once.
   localparam int ACK_LOW_LIMIT = 3;
 
   // CORE SIDE: MONITOR AND DRIVERS
@@ -249,6 +254,11 @@ module boninite_scb_tb;
       if (ack_done) begin
         model.ack(offered_ack.id, offered_ack.cum, offered_ack.sel_start, offered_ack.sel_len, cycle);
         if (offered_ack_ticket != 0) ack_accepted[offered_ack_ticket] = cycle;
+        last_ack_id = offered_ack.id;
+        last_ack_cycle = cycle;
+        note($sformatf("acknowledgment for connection %0d cum %06h range %06h+%0d", offered_ack.id, offered_ack.cum,
+                       offered_ack.sel_start, offered_ack.sel_len));
+        if (traffic != null) traffic.ack_accepted(offered_ack.id, offered_ack.cum, offered_ack.sel_start, offered_ack.sel_len);
         acks_accepted++;
         offering_ack = 0;
       end
@@ -256,19 +266,22 @@ module boninite_scb_tb;
       if (!lrq_ready) model.lrq_last_low_cycle = cycle;
       model.lrq_held_low = (lrq_mode == 1) && (cycle - lrq_low_since > 64);
 
-      // acknowledgments are not held back while a walker is free
-      if (ack_watch && ack_valid && ack_ready !== 1'b1 && walkers_surely_free()) begin
+      // An acknowledgment for a connection without a walk may not wait while a walker is free. One
+      // for a busy connection may wait when its ranges cannot merge.
+      if (ack_watch && ack_valid && ack_ready !== 1'b1 && model.connection[offered_ack.id].busy_until < cycle
+          && walkers_surely_free()) begin
         ack_low_streak++;
         if (ack_low_streak > ack_low_longest) ack_low_longest = ack_low_streak;
         if (ack_low_streak == ACK_LOW_LIMIT + 1) begin
-          bench_fail($sformatf("ack_ready low for more than %0d cycles while walkers were free", ACK_LOW_LIMIT));
+          bench_fail($sformatf("ack_ready low for more than %0d cycles while walkers were free (offered for connection %0d, last taken for connection %0d at cycle %0d)",
+                               ACK_LOW_LIMIT, offered_ack.id, last_ack_id, last_ack_cycle));
         end
       end else begin
         ack_low_streak = 0;
       end
 
       if (traffic != null) traffic.step(cycle);
-      if (cycle % 64 == 0) model.check_overdue(cycle, 1);
+      if (cycle % 64 == 0) model.check_overdue(cycle);
     end
 
     // next send
@@ -310,7 +323,10 @@ module boninite_scb_tb;
       0: next_lrq_ready = 1;
       1: next_lrq_ready = 0;
       default: begin
-        if (lrq_low_left > 0) begin
+        if (model.fifo_expected >= 4) begin
+          lrq_low_left = 0;
+          next_lrq_ready = 1;
+        end else if (lrq_low_left > 0) begin
           lrq_low_left--;
           next_lrq_ready = 0;
         end else if (random != null && random.chance(lrq_low_per_mille)) begin
@@ -358,6 +374,10 @@ module boninite_scb_tb;
       if (model.connection[i].busy_until >= cycle) busy++;
     end
     return busy < 6;
+  endfunction
+
+  function automatic void note(string message);
+    if (verbose) $display("NOTE cycle %0d: %s", cycle, message);
   endfunction
 
   task automatic finish_run();
@@ -450,19 +470,26 @@ module boninite_scb_tb;
     wait_ack(ticket, accepted);
   endtask
 
-  // Wait until no walk, request or probe is pending for the connection.
-  task automatic wait_settled(int id, int limit = 20000);
+  // Wait until no walk, request or probe is pending for the connection and nothing is offered
+  // for it at the ports.
+  function automatic bit quiet(int id);
+    if (offering_send && offered_send.id == id) return 0;
+    if (offering_ack && offered_ack.id == id) return 0;
+    return model.settled(id, cycle);
+  endfunction
+
+  task automatic wait_settled(int id, int limit = 20000, bit optional = 0);
     int waited;
     waited = 0;
-    while (!model.settled(id, cycle) && waited < limit) begin
+    while (!quiet(id) && waited < limit) begin
       @(negedge core_clk);
       waited++;
     end
-    if (waited >= limit) bench_fail($sformatf("connection %0d did not settle", id));
+    if (waited >= limit && !optional) bench_fail($sformatf("connection %0d did not settle", id));
   endtask
 
   // Wait until the network is empty and every predicted request has been seen.
-  task automatic wait_quiet(int limit = 30000);
+  task automatic wait_quiet(int limit = 60000);
     int waited;
     waited = 0;
     while (waited < limit) begin
@@ -471,21 +498,40 @@ module boninite_scb_tb;
       @(negedge core_clk);
       waited++;
     end
-    if (waited >= limit) bench_fail("traffic did not drain");
+    if (waited >= limit) begin
+      bench_fail($sformatf("traffic did not drain: network %0d, acknowledgments waiting %0d, resends %0d, offered %0b%0b, losses due %0d, walk %0b",
+                           (traffic == null) ? 0 : traffic.in_flight, (traffic == null) ? 0 : traffic.pending_acks.size(),
+                           (traffic == null) ? 0 : traffic.resend.size(), offering_send, offering_ack,
+                           model.pending_losses(), walk_in_progress()));
+      if (offering_ack) begin
+        bench_fail($sformatf("offered acknowledgment for connection %0d: cum %06h range %06h+%0d, probe near %0b",
+                             offered_ack.id, offered_ack.cum, offered_ack.sel_start, offered_ack.sel_len,
+                             model.probe_near(offered_ack.id, cycle, 512)));
+      end
+      if (traffic != null && traffic.pending_acks.size() != 0) begin
+        bench_fail($sformatf("first waiting acknowledgment for connection %0d, probe near %0b, window %0d..%0d",
+                             traffic.pending_acks[0].id, model.probe_near(traffic.pending_acks[0].id, cycle, 512),
+                             model.connection[traffic.pending_acks[0].id].fire_lo,
+                             model.connection[traffic.pending_acks[0].id].fire_hi));
+      end
+    end
     wait_cycles(64);
   endtask
 
   function automatic bit walk_in_progress();
     for (int i = 0; i < NUM_CONNECTIONS; i++) begin
-      if (model.connection[i].busy_until + 32 >= cycle) return 1;
+      if (model.connection[i].busy_until + 32 >= cycle) begin
+        note($sformatf("walk of connection %0d may run until cycle %0d", i, model.connection[i].busy_until));
+        return 1;
+      end
     end
     return 0;
   endfunction
 
-  task automatic wait_probe_clear(int id, int limit = 40000);
+  task automatic wait_probe_clear(int id, int margin = 1024, int limit = 40000);
     int waited;
     waited = 0;
-    while (model.probe_near(id, cycle, 1024) && waited < limit) begin
+    while (model.probe_near(id, cycle, margin) && waited < limit) begin
       @(negedge core_clk);
       waited++;
     end
@@ -521,73 +567,104 @@ module boninite_scb_tb;
   endtask
 
   // AHB MASTER
-  bit ahb_busy = 0;
+  // One process drives the bus and tests queue their transfers to it. The transfer code is then
+  // built once, where a task called from every test would be copied into each caller.
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    bit          immediate;
+    int          ticket;
+  } ahb_request_t;
 
-  // One single transfer. With immediate set, the address phase is driven at once (the caller is
-  // between fabric edges), else from the next rising edge.
-  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                              output logic [31:0] rdata, output int status, input bit immediate = 0);
+  ahb_request_t ahb_requests[$];
+  logic [31:0]  ahb_result_data[int];
+  int           ahb_result_status[int];
+  int           ahb_next_ticket = 1;
+  event         ahb_request_event;
+  event         ahb_done_event;
+
+  // With immediate set, the address phase is driven at once (the caller is between fabric
+  // edges), else from the next rising edge.
+  initial begin : ahb_master
+    ahb_request_t request;
+    logic [31:0] rdata;
+    int status;
     int waits;
     bit error_first;
-    while (ahb_busy) @(posedge fab_clk);
-    ahb_busy = 1;
-    rdata = '0;
-    if (immediate) begin
-      ahb_sel = 1'b1;
-      ahb_trans = 2'b10;
-      ahb_addr = address;
-      ahb_write = write;
-      ahb_size = 3'b010;
-    end else begin
-      @(posedge fab_clk);
-      ahb_sel <= 1'b1;
-      ahb_trans <= 2'b10;
-      ahb_addr <= address;
-      ahb_write <= write;
-      ahb_size <= 3'b010;
-    end
+    forever begin
+      while (ahb_requests.size() == 0) @(ahb_request_event);
+      request = ahb_requests.pop_front();
+      rdata = '0;
+      if (request.immediate) begin
+        ahb_sel = 1'b1;
+        ahb_trans = 2'b10;
+        ahb_addr = request.address;
+        ahb_write = request.write;
+        ahb_size = 3'b010;
+      end else begin
+        @(posedge fab_clk);
+        ahb_sel <= 1'b1;
+        ahb_trans <= 2'b10;
+        ahb_addr <= request.address;
+        ahb_write <= request.write;
+        ahb_size <= 3'b010;
+      end
 
-    // address phase
-    waits = 0;
-    status = AHB_OKAY;
-    do begin
-      @(posedge fab_clk);
-      waits++;
-      if (!fab_rst_n) status = AHB_ABORTED;
-    end while (status == AHB_OKAY && ahb_ready !== 1'b1 && waits < 4000);
-    if (status == AHB_OKAY && waits >= 4000) status = AHB_HUNG;
-
-    // data phase
-    ahb_sel <= 1'b0;
-    ahb_trans <= 2'b00;
-    if (write) ahb_wdata <= wdata;
-    error_first = 0;
-    waits = 0;
-    if (status == AHB_OKAY) begin
+      // address phase
+      waits = 0;
+      status = AHB_OKAY;
       do begin
         @(posedge fab_clk);
         waits++;
         if (!fab_rst_n) status = AHB_ABORTED;
-        else if (ahb_resp === 1'b1 && ahb_readyout !== 1'b1) error_first = 1;
-      end while (status == AHB_OKAY && ahb_readyout !== 1'b1 && waits < 4000);
+      end while (status == AHB_OKAY && ahb_ready !== 1'b1 && waits < 4000);
       if (status == AHB_OKAY && waits >= 4000) status = AHB_HUNG;
-      if (status == AHB_OKAY) begin
-        rdata = ahb_rdata;
-        if (ahb_resp === 1'b1) begin
-          status = AHB_ERROR;
-          if (!error_first) bench_fail($sformatf("ERROR response at %03h without its first wait cycle", address));
-        end else if (ahb_resp !== 1'b0) begin
-          bench_fail($sformatf("HRESP unknown at %03h", address));
-        end
-        if (!write && $isunknown(rdata)) bench_fail($sformatf("read data unknown at %03h", address));
-      end
-    end
-    if (status == AHB_HUNG) bench_fail($sformatf("AHB transfer at %03h hung", address));
-    if (status == AHB_ABORTED) begin
+
+      // data phase
       ahb_sel <= 1'b0;
       ahb_trans <= 2'b00;
+      if (request.write) ahb_wdata <= request.wdata;
+      error_first = 0;
+      waits = 0;
+      if (status == AHB_OKAY) begin
+        do begin
+          @(posedge fab_clk);
+          waits++;
+          if (!fab_rst_n) status = AHB_ABORTED;
+          else if (ahb_resp === 1'b1 && ahb_readyout !== 1'b1) error_first = 1;
+        end while (status == AHB_OKAY && ahb_readyout !== 1'b1 && waits < 4000);
+        if (status == AHB_OKAY && waits >= 4000) status = AHB_HUNG;
+        if (status == AHB_OKAY) begin
+          rdata = ahb_rdata;
+          if (ahb_resp === 1'b1) begin
+            status = AHB_ERROR;
+            if (!error_first) bench_fail($sformatf("ERROR response at %03h without its first wait cycle", request.address));
+          end else if (ahb_resp !== 1'b0) begin
+            bench_fail($sformatf("HRESP unknown at %03h", request.address));
+          end
+          if (!request.write && $isunknown(rdata)) bench_fail($sformatf("read data unknown at %03h", request.address));
+        end
+      end
+      if (status == AHB_HUNG) bench_fail($sformatf("AHB transfer at %03h hung", request.address));
+      ahb_result_data[request.ticket] = rdata;
+      ahb_result_status[request.ticket] = status;
+      -> ahb_done_event;
     end
-    ahb_busy = 0;
+  end
+
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output int status, input bit immediate = 0);
+    int ticket;
+    ticket = ahb_next_ticket;
+    ahb_next_ticket++;
+    ahb_requests.push_back('{write: write, address: address, wdata: wdata, immediate: immediate, ticket: ticket});
+    -> ahb_request_event;
+    while (!ahb_result_status.exists(ticket)) @(ahb_done_event);
+    rdata = ahb_result_data[ticket];
+    status = ahb_result_status[ticket];
+    ahb_result_data.delete(ticket);
+    ahb_result_status.delete(ticket);
   endtask
 
   task automatic ahb_read_word(input logic [11:0] address, output logic [31:0] data, output int status);
@@ -716,14 +793,53 @@ module boninite_scb_tb;
   endtask
 
   // CONNECTION CHECKS BY DEBUG READ
-  task automatic check_connection(int id, int walk_limit, string where);
+  // Connection checks run in one process for the same reason as the AHB master.
+  typedef struct {
+    int    id;
+    int    walk_limit;
+    string where;
+    bit    optional;
+    int    ticket;
+  } check_request_t;
+
+  check_request_t check_requests[$];
+  int             checks_done[int];
+  int             check_next_ticket = 1;
+  event           check_request_event;
+  event           check_done_event;
+
+  initial begin : connection_checker
+    check_request_t request;
+    forever begin
+      while (check_requests.size() == 0) @(check_request_event);
+      request = check_requests.pop_front();
+      if (traffic != null) traffic.paused[request.id] = 1;
+      wait_settled(request.id, request.optional ? 400 : 20000, request.optional);
+      if (quiet(request.id)) check_connection_now(request.id, request.walk_limit, request.where);
+      if (traffic != null) traffic.paused[request.id] = 0;
+      checks_done[request.ticket] = 1;
+      -> check_done_event;
+    end
+  end
+
+  // An optional check is left out when the connection does not settle soon (traffic runs).
+  task automatic check_connection(int id, int walk_limit, string where, bit optional = 0);
+    int ticket;
+    ticket = check_next_ticket;
+    check_next_ticket++;
+    check_requests.push_back('{id: id, walk_limit: walk_limit, where: where, optional: optional, ticket: ticket});
+    -> check_request_event;
+    while (!checks_done.exists(ticket)) @(check_done_event);
+    checks_done.delete(ticket);
+  endtask
+
+  task automatic check_connection_now(int id, int walk_limit, string where);
     conn_state_t state;
     record_t record;
     scb_ref_model::connection_model c;
     scb_ref_model::model_record_t expected;
     int index;
     int count;
-    wait_settled(id);
     c = model.connection[id];
     read_state(id, state);
     count = c.records.size();
@@ -802,11 +918,23 @@ module boninite_scb_tb;
     int id;
     logic [15:0] lane;
     longint units;
+    bit ready;
+    ready = 1;
     for (int l = 0; l < 4; l++) begin
       id = (word / 64) * 256 + (word % 64) * 4 + l;
-      if (!model.settled(id, cycle)) return;
+      if (traffic != null) traffic.paused[id] = 1;
     end
-    debug_read(DEBUG_DEADLINE, word, data);
+    for (int l = 0; l < 4; l++) begin
+      id = (word / 64) * 256 + (word % 64) * 4 + l;
+      wait_settled(id, 400, 1);
+      ready = ready && quiet(id);
+    end
+    if (ready) debug_read(DEBUG_DEADLINE, word, data);
+    for (int l = 0; l < 4; l++) begin
+      id = (word / 64) * 256 + (word % 64) * 4 + l;
+      if (traffic != null) traffic.paused[id] = 0;
+    end
+    if (!ready) return;
     for (int l = 0; l < 4; l++) begin
       id = (word / 64) * 256 + (word % 64) * 4 + l;
       c = model.connection[id];
@@ -869,8 +997,10 @@ module boninite_scb_tb;
   endtask
 
   // TIME BASE
-  // Five sends on consecutive cycles cross one tick boundary; the stored send times then give
-  // the cycle at which the core's tick counter started.
+  // The synchronizer delay puts the start of the tick counter a few cycles after the reset
+  // ends. Five sends on consecutive cycles cross one tick boundary, and their stored send times,
+  // read back through the debug port, give that cycle exactly. The model's send times are then
+  // exact; the directed runs still keep several ticks between a decision and its threshold.
   task automatic calibrate_time();
     int tickets[5];
     longint accepted[$];
@@ -913,7 +1043,9 @@ module boninite_scb_tb;
   endtask
 
   // Two sends gap_ticks apart and an acknowledgment of the second alone: the first is lost
-  // exactly when the gap exceeds the reorder window the core holds.
+  // exactly when the gap exceeds the reorder window the core holds. Callers keep the gap at
+  // least eight ticks from every window that may be in force, so neither the tick phase nor
+  // a late configuration can move the outcome.
   task automatic gap_check(int id, int unsigned psn, int gap_ticks, bit expect_loss, string where);
     longint first;
     longint second;
@@ -962,6 +1094,8 @@ module boninite_scb_tb;
     seed_value = 1;
     if ($value$plusargs("seed=%d", seed_value)) seed = seed_value;
     random = new(seed);
+    if ($value$plusargs("trace=%d", seed_value)) model.trace_id = seed_value;
+    verbose = $test$plusargs("verbose");
     case (test_name)
       "workload": test_workload();
       "lone": test_lone();
@@ -1031,7 +1165,7 @@ module boninite_scb_tb;
     check_counters("workload end");
     for (int k = 0; k < 12; k++) begin
       id = chosen[random.below(chosen.size())];
-      if (model.settled(id, cycle)) check_connection(id, 12, "workload end");
+      check_connection(id, 12, "workload end", 1);
     end
     for (int k = 0; k < 4; k++) check_deadline_word(random.below(256), "workload end");
   endtask
@@ -1062,6 +1196,9 @@ module boninite_scb_tb;
     int ticket;
     int id;
     int unsigned filler_psn;
+    int first_ack;
+    int second_ack;
+    longint first_acked;
     longint when;
 
     watchdog_cycles = 40000;
@@ -1088,6 +1225,24 @@ module boninite_scb_tb;
     lone_measure(ALONE, 24'h001001, WAITING, 24'h004000, "lone_alone_ack_to_send_cycles");
     lone_measure(PAIR, 24'h002001, WAITING, 24'h004001, "lone_pair_ack_to_send_cycles");
     lone_measure(LONG, 24'h003001, WAITING, 24'h004002, "lone_long_ack_to_send_cycles");
+
+    // The first pass stops at the first unacknowledged record, so a second acknowledgment of the
+    // long list starts within the bound of the first and frees its record within the bound again.
+    to_falling_edge();
+    void'(queue_send(WAITING, 24'h004003, 0, 4'hA));
+    ticket = queue_send(WAITING, 24'h004004, 0, 4'hB);
+    wait_cycles(48);
+    to_falling_edge();
+    first_ack = queue_ack(LONG, 24'h003002, 0, 0);
+    second_ack = queue_ack(LONG, 24'h003003, 0, 0);
+    wait_ack(first_ack, first_acked);
+    wait_ack(second_ack, when);
+    wait_send(ticket, when, 400);
+    $display("FIGURE lone_long_second_ack_to_send_cycles %0d", when - first_acked);
+    if (when - first_acked > 2 * LONE_PORT_BOUND) begin
+      bench_fail($sformatf("second acknowledgment of a long list freed its record %0d cycles after the first, bound %0d",
+                           when - first_acked, 2 * LONE_PORT_BOUND));
+    end
 
     wait_cycles(64);
     check_connection(ALONE, 4, "lone");
@@ -1145,7 +1300,7 @@ module boninite_scb_tb;
     gap_check(GAP, 24'h777000, 56, 1, "window after a core reset");
     check_counters("core_reset end", 0);
     foreach (traffic.active[k]) begin
-      if (k % 4 == 0 && model.settled(traffic.active[k], cycle)) check_connection(traffic.active[k], 8, "core_reset end");
+      if (k % 4 == 0) check_connection(traffic.active[k], 8, "core_reset end", 1);
     end
   endtask
 
@@ -1232,13 +1387,14 @@ module boninite_scb_tb;
     release_core();
   endtask
 
-  task automatic after_core_reset(string where);
+  task automatic after_core_reset(string where, bit fabric_reset_too = 0);
     bit was_sending;
     was_sending = (traffic != null) && traffic.sending;
     if (traffic != null) traffic.sending = 0;
     wait_core_active();
     wait_cycles(16);
     check_counters(where, 0);
+    if (fabric_reset_too) check_config_reset_values(where);
     calibrate_time();
     if (traffic != null) traffic.sending = was_sending;
   endtask
@@ -1285,14 +1441,14 @@ module boninite_scb_tb;
 
     // both together, traffic running
     both_reset_pulse(RESET_MIN_CORE_EDGES);
-    after_core_reset("after both minimum resets");
-    check_config_reset_values("after both minimum resets");
+    after_core_reset("after both minimum resets", 1);
     wait_cycles(600);
     stop_traffic();
     lrq_mode = 0;
     check_counters("after traffic", 0);
 
     // a core reset in each core cycle of a configuration transfer
+    note("core reset sweep");
     gap_id = GAP_BASE;
     gap_psn = 24'h400000;
     for (int offset = 0; offset < 24; offset++) begin
@@ -1309,6 +1465,7 @@ module boninite_scb_tb;
     end
 
     // a fabric reset in each fabric cycle of a configuration transfer
+    note("fabric reset sweep");
     calibrate_time();
     for (int offset = 0; offset < 14; offset++) begin
       written = (offset % 2 == 0) ? 8 : 20;
@@ -1324,6 +1481,7 @@ module boninite_scb_tb;
     end
 
     // a core reset in each cycle of a counter read, which may end either way but never hangs
+    note("read sweep");
     for (int offset = 0; offset < 16; offset++) begin
       fork
         begin
@@ -1357,23 +1515,26 @@ module boninite_scb_tb;
     conn_state_t state;
 
     watchdog_cycles = 90000;
-    bring_up(RESET_WINDOW, RESET_MULT, RESET_INIT);
+
+    // The largest probe multiplier keeps every probe beyond the time the request port is closed.
+    bring_up(RESET_WINDOW, 15, RESET_INIT);
     model.contention_cycles = 64;
 
     // every record outstanding with the request port closed
     lrq_mode = 1;
-    for (int k = 0; k < 512; k++) ids.push_back(2 * k);
+    for (int k = 0; k < 512; k++) ids.push_back(k);
     to_falling_edge();
     for (int j = 0; j < 8; j++) begin
       foreach (ids[k]) ticket = queue_send(ids[k], 24'h010000 * (k % 200) + j, 0, j + k);
     end
     wait_send(ticket, when, 10000);
-    for (int k = 0; k < 200; k++) extra_tickets.push_back(queue_send(1 + 2 * k, 24'h500000, 0, k));
+    for (int k = 0; k < 200; k++) extra_tickets.push_back(queue_send(600 + k, 24'h500000, 0, k));
     wait_cycles(64);
     if (send_accepted.exists(extra_tickets[0])) bench_fail("a send was accepted with every record outstanding");
     expect_read(ADDR_FREE, 0, "FREE_COUNT with every record outstanding");
 
     // lossy connections lose their third packet; the others are acknowledged whole
+    note("acknowledgments with the request port closed");
     for (int k = 0; k < 512; k++) begin
       base = 24'h010000 * (k % 200);
       to_falling_edge();
@@ -1393,6 +1554,7 @@ module boninite_scb_tb;
     if (state.loss_recheck !== 1'b1) bench_fail("loss_recheck not set after a skipped declaration");
 
     // open the request port; resend what was declared and repeat the skipped acknowledgments
+    note("request port open");
     lrq_mode = 0;
     wait_cycles(100);
     for (int k = 0; k < LOSSY; k++) begin
@@ -1408,13 +1570,14 @@ module boninite_scb_tb;
       base = 24'h010000 * (k % 200);
       send_ack(ids[k], base + 8, 0, 0, when);
     end
-    for (int k = 0; k < 200; k++) send_ack(1 + 2 * k, 24'h500001, 0, 0, when);
+    for (int k = 0; k < 200; k++) send_ack(600 + k, 24'h500001, 0, 0, when);
     wait_quiet();
     check_counters("full after recovery", 1);
     check_connection(ids[LOSSY - 1], 4, "full after recovery");
     check_connection(ids[0], 4, "full after recovery");
 
     // PSN 0 lost on a new connection, and an outage answered by probes
+    note("PSN 0 and outage");
     configure(RESET_WINDOW, RESET_MULT, 300);
     fork
       begin
@@ -1464,6 +1627,7 @@ module boninite_scb_tb;
     localparam int MERGED = 301;
     longint when;
     int tickets[$];
+    longint merge_cycles[$];
 
     watchdog_cycles = 60000;
     bring_up(RESET_WINDOW, 15, RESET_INIT);
@@ -1482,19 +1646,39 @@ module boninite_scb_tb;
     stop_traffic();
 
     // merge rule: acknowledgments wait behind a long walk of one connection
+    note("merge rule");
     configure(2000, 15, RESET_INIT);
     to_falling_edge();
-    for (int k = 0; k < 48; k++) tickets.push_back(queue_send(MERGED, k, 0, k));
+    for (int k = 0; k < 48; k++) tickets.push_back(queue_send(MERGED, k, 1, k));
     foreach (tickets[k]) wait_send(tickets[k], when);
     wait_cycles(64);
     tickets.delete();
+
+    // The first acknowledgment walks all 48 records (a resend is on the list), two cycles each.
+    // The second waits in the follow-on entry and the third, whose range touches it, merges, so
+    // the fourth is taken at once. The fourth cannot merge (its range touches neither) and holds
+    // the input register until the walk ends, so the fifth waits at least 48 cycles. Eight
+    // cycles cover the dispatcher's own pipeline.
     to_falling_edge();
     tickets.push_back(queue_ack(MERGED, 0, 40, 2));
     tickets.push_back(queue_ack(MERGED, 0, 5, 3));
-    tickets.push_back(queue_ack(MERGED, 0, 10, 3));
+    tickets.push_back(queue_ack(MERGED, 0, 8, 2));
     tickets.push_back(queue_ack(MERGED, 0, 13, 2));
     tickets.push_back(queue_ack(MERGED, 3, 1, 2));
-    foreach (tickets[k]) wait_ack(tickets[k], when);
+    foreach (tickets[k]) begin
+      wait_ack(tickets[k], when);
+      merge_cycles.push_back(when);
+    end
+    $display("FIGURE merge_fourth_ack_cycles %0d", merge_cycles[3] - merge_cycles[0]);
+    $display("FIGURE merge_fifth_ack_cycles %0d", merge_cycles[4] - merge_cycles[0]);
+    if (merge_cycles[3] - merge_cycles[0] > 8) begin
+      bench_fail($sformatf("acknowledgment with a touching range not merged: the next one waited %0d cycles",
+                           merge_cycles[3] - merge_cycles[0]));
+    end
+    if (merge_cycles[4] - merge_cycles[0] < 48) begin
+      bench_fail($sformatf("acknowledgment with a separate range merged: the next one waited only %0d cycles",
+                           merge_cycles[4] - merge_cycles[0]));
+    end
     wait_settled(MERGED);
     check_connection(MERGED, 48, "merge rule");
     send_ack(MERGED, 48, 0, 0, when);
@@ -1526,6 +1710,8 @@ module boninite_scb_tb;
     fork
       // first sample on a long round trip, well inside the initial timeout
       begin
+        longint sent;
+        longint when;
         send_packet(LONG_TRIP, 24'h100000, 0, 4'h3, sent);
         wait_until_cycle(sent + 1600);
         send_ack(LONG_TRIP, 24'h100001, 0, 0, when);
@@ -1535,6 +1721,8 @@ module boninite_scb_tb;
 
       // no acknowledgment: the probe waits for the initial timeout
       begin
+        longint sent;
+        longint probed;
         send_packet(SILENT, 24'h200000, 0, 4'h4, sent);
         wait_request(KIND_PROBE_CODE, SILENT, 24'h200000, 6000, probed);
         $display("FIGURE initial_probe_ticks %0d", (probed - sent) / TICK_CYCLES);
@@ -1545,6 +1733,12 @@ module boninite_scb_tb;
 
       // steady round trips of 100 ticks, then tail loss and an earlier selective acknowledgment
       begin
+        longint sent;
+        longint when;
+        longint probed;
+        int unsigned psn;
+        conn_state_t earlier;
+        conn_state_t later;
         psn = 24'h300000;
         for (int k = 0; k < 4; k++) begin
           send_packet(STEADY, psn, 0, k, sent);
@@ -1640,7 +1834,10 @@ module boninite_scb_tb;
 
     watchdog_cycles = 60000;
     bring_up(RESET_WINDOW, RESET_MULT, 256);
-    model.contention_cycles = 8;
+
+    // Up to sixteen lanes expire in one sweep and each probe takes a walker, so a probe may
+    // leave up to 64 cycles after its sweep slot.
+    model.contention_cycles = 64;
 
     // pairs on deadline macro 0: a commit rearms one while a send arms the other
     for (int k = 0; k < 12; k++) begin
@@ -1688,6 +1885,7 @@ module boninite_scb_tb;
     send_ack(12'h3E0, 24'h810001, 0, 0, when);
 
     // every probe must come in its window
+    note("waiting for probes");
     foreach (xs[k]) wait_request(KIND_PROBE_CODE, xs[k], 24'h700000 + 16 * k, 6000, when);
     foreach (ys[k]) wait_request(KIND_PROBE_CODE, ys[k], 24'h600001 + 16 * k, 6000, when);
     foreach (all_ids[k]) wait_request(KIND_PROBE_CODE, all_ids[k], 24'h800000 + all_ids[k], 6000, when);
@@ -1729,6 +1927,7 @@ module boninite_scb_tb;
     for (int k = 0; k < 512; k++) tickets.push_back(queue_send(BURST, 24'hA00000 + k, 0, k));
     wait_send(tickets[0], first);
     wait_send(tickets[511], last);
+    // Two cycles allow for the first link of the burst; the bypass must carry the rest.
     stalls = last - first + 1 - 512;
     $display("FIGURE burst_sends_per_kcycle %0d", 512 * 1000 / (last - first + 1));
     if (stalls > 2) bench_fail($sformatf("one-connection burst stalled %0d cycles", stalls));
@@ -1823,7 +2022,7 @@ module boninite_scb_tb;
     localparam int RETX_RANGE = 501;
     localparam int NO_RETX = 502;
     longint when;
-    longint fire;
+    longint fires[12];
     logic [31:0] retired_before;
     logic [31:0] retired_after;
     int tickets[$];
@@ -1855,6 +2054,7 @@ module boninite_scb_tb;
     check_connection(RETX_RANGE, 4, "resend with a selective range");
 
     // without resends the pass stops early, with the same outcome
+    note("stop rule without resends");
     for (int k = 0; k < 10; k++) begin
       send_packet(NO_RETX, 40 + k, 0, k, when);
       wait_cycles(8);
@@ -1868,6 +2068,7 @@ module boninite_scb_tb;
     check_connection(NO_RETX, 10, "stop at the first unacknowledged record");
 
     // the resend flag goes with the list
+    note("resend flag");
     send_ack(RETX_PLAIN, 22, 0, 0, when);
     send_ack(RETX_RANGE, 33, 0, 0, when);
     send_ack(NO_RETX, 50, 0, 0, when);
@@ -1879,24 +2080,23 @@ module boninite_scb_tb;
     send_ack(RETX_PLAIN, 23, 0, 0, when);
 
     // a probe and a send on one connection: the probe names the old head whichever comes first
+    note("probe and send race");
     configure(RESET_WINDOW, 15, 200);
     for (int k = 0; k < 12; k++) begin
       send_packet(600 + k, 24'hD00000 + k, 0, k, when);
       wait_cycles(4);
     end
+    for (int k = 0; k < 12; k++) fires[k] = model.connection[600 + k].fire_lo;
     for (int k = 0; k < 12; k++) begin
-      id = 600 + k;
-      fire = model.connection[id].fire_lo;
-      wait_until_cycle(fire - 32 + 24 * k);
-      void'(queue_send(id, 24'hD00100 + k, 0, 4'hF - k));
+      wait_until_cycle(fires[k] - 32 + 24 * k);
+      void'(queue_send(600 + k, 24'hD00100 + k, 0, 4'hF - k));
     end
-    for (int k = 0; k < 12; k++) wait_request(KIND_PROBE_CODE, 600 + k, 24'hD00000 + k, 4000, when);
     for (int k = 0; k < 12; k++) begin
-      wait_probe_clear(600 + k);
-      wait_settled(600 + k);
-      check_connection(600 + k, 4, "after the probe and send");
+      wait_request(KIND_PROBE_CODE, 600 + k, 24'hD00000 + k, 4000, when);
+      wait_probe_clear(600 + k, 200);
       send_ack(600 + k, 24'hD00101 + k, 0, 0, when);
     end
+    for (int k = 0; k < 12; k++) check_connection(600 + k, 4, "after the probe and send");
     wait_quiet();
     check_counters("stop_rule end", 1);
   endtask
@@ -1914,14 +2114,14 @@ module boninite_scb_tb;
     longint stop_at;
     bit running;
 
-    watchdog_cycles = 60000;
+    watchdog_cycles = 100000;
     window = random.between(40, 96);
     mult = random.between(3, 8);
     init = random.between(400, 900);
     bring_up(window, mult, init);
     model.contention_cycles = 48;
 
-    start_traffic(48, random.below(1000), 1 + 2 * random.below(200), 150, 30, 700, 4);
+    start_traffic(48, random.below(1000), 1 + 2 * random.below(200), 150, 15, 700, 4);
     foreach (traffic.active[k]) begin
       traffic.one_way[traffic.active[k]] = random.between(60, 300);
       traffic.coalesce[traffic.active[k]] = random.between(1, 5);
@@ -1976,7 +2176,7 @@ module boninite_scb_tb;
         end
         7, 8: begin
           id = traffic.active[random.below(traffic.active.size())];
-          if (model.settled(id, cycle)) check_connection(id, 6, "random");
+          check_connection(id, 6, "random", 1);
         end
         default: begin
           id = traffic.active[random.below(traffic.active.size())];

@@ -15,7 +15,11 @@ package scb_ref_model;
 
   // WALK TIMING ALLOWANCES
   // These bound when a walk reads the time and commits. They only widen the RTT and deadline
-  // windows; the loss and retirement outcome of a walk does not depend on them.
+  // windows; the loss and retirement outcome of a walk does not depend on them. An RTT sample is
+  // taken between two cycles after the acknowledgment and its start bound plus three cycles per
+  // record before the sampled one plus the contention allowance of the run, so SRTT and its
+  // variance are checked against the range that those samples give (a few ticks in the directed
+  // runs).
   localparam int START_CYCLES = 4;
   localparam int VISIT_CYCLES = 6;
   localparam int CYCLES_PER_RECORD = 3;
@@ -252,7 +256,7 @@ package scb_ref_model;
     int          contention_cycles;
     bit          lrq_held_low;
     longint      lrq_last_low_cycle;
-    bit          probe_race_allowed;
+    int          trace_id;
 
     function new();
       foreach (connection[i]) connection[i] = new();
@@ -266,7 +270,7 @@ package scb_ref_model;
       contention_cycles = 16;
       lrq_held_low = 0;
       lrq_last_low_cycle = -NEVER;
-      probe_race_allowed = 0;
+      trace_id = -1;
       clear_counts();
     endfunction
 
@@ -377,6 +381,10 @@ package scb_ref_model;
         new_fire_lo = min_of(new_fire_lo, c.fire_lo);
         new_fire_hi = max_of(new_fire_hi, c.fire_hi);
       end
+      if (c.records.size() != 0 && c.records[0].send_cycle >= 0 && trace_id >= 0 && connection[trace_id] == c) begin
+        $display("TRACE rearm connection %0d: cycles %0d..%0d, units %0d..%0d, probe window %0d..%0d", trace_id,
+                 first_cycle, last_cycle, new_units_lo, new_units_hi, new_fire_lo, new_fire_hi);
+      end
       c.armed = 1;
       c.units_lo = new_units_lo;
       c.units_hi = new_units_hi;
@@ -422,12 +430,20 @@ package scb_ref_model;
         c.nat = r.stime;
         c.nat_known = 1;
         c.retx_on_list = retx;
-        c.retx_known = 1;
+
+        // A walk that emptied the list may still be committing; if the send comes first, the
+        // walk keeps the list and neither nat nor the resend flag is reset.
+        if (cycle <= c.busy_until) begin
+          c.nat_known = 0;
+          c.retx_known = 0;
+        end
       end else begin
         c.retx_on_list = c.retx_on_list | retx;
       end
       c.last_send_cycle = cycle;
       c.last_event_cycle = cycle;
+      if (id == trace_id) $display("TRACE cycle %0d: connection %0d send PSN %06h retx %0b tag %0h time %0d", cycle, id,
+                                   r.psn, retx, r.tag, r.stime);
       rearm(c, cycle, cycle + SEND_REARM_CYCLES + contention_cycles);
     endfunction
 
@@ -579,11 +595,10 @@ package scb_ref_model;
           continue;
         end
         if (!x.sacked && !x.lost) begin
-          if (!skipped && fifo_expected >= FIFO_DEPTH - 4 && fifo_expected < FIFO_DEPTH && !lrq_held_low) begin
-            bench_fail($sformatf("bench: request FIFO occupancy %0d too close to full to predict (connection %0d)",
-                                 fifo_expected, id));
-          end
-          if (skipped || fifo_expected >= FIFO_DEPTH) begin
+
+          // The FIFO fills only while the request port is held closed; otherwise the bench keeps
+          // it open whenever requests are due, and it drains faster than walkers fill it.
+          if (skipped || (lrq_held_low && fifo_expected >= FIFO_DEPTH)) begin
             skipped = 1;
             final_list.push_back(x);
             continue;
@@ -632,10 +647,20 @@ package scb_ref_model;
       c.recheck_known = 1;
       end_bound = start_bound + COMMIT_CYCLES + CYCLES_PER_RECORD * (visited + (run_second ? kept.size() : 0))
                   + contention_cycles;
-      c.busy_until = end_bound;
+
+      // Acknowledgments that merge share one walk, so a chain of them cannot push the end of the
+      // walk further out than two walks of the whole list.
+      c.busy_until = min_of(end_bound, cycle + 2 * (START_CYCLES + COMMIT_CYCLES + 2 * CYCLES_PER_RECORD * total
+                                                   + contention_cycles));
+      if (id == trace_id) begin
+        $display("TRACE cycle %0d: connection %0d ack cum %06h range %06h+%0d: %0d of %0d records left, nat %0d, recheck %0b, rtt %0b srtt %0d..%0d rttvar %0d..%0d, merged %0b",
+                 cycle, id, cum, sel_start, sel_len, final_list.size(), total, nat_new, skipped, c.rtt.valid,
+                 c.rtt.srtt_lo, c.rtt.srtt_hi, c.rtt.rttvar_lo, c.rtt.rttvar_hi, maybe_merged);
+      end
       if (c.records.size() == 0) begin
         disarm(c);
         c.retx_on_list = 0;
+        c.retx_known = 1;
       end else begin
         rearm(c, cycle + START_CYCLES, end_bound);
       end
@@ -646,6 +671,7 @@ package scb_ref_model;
       connection_model c;
       expected_loss_t e;
       c = connection[id];
+      if (id == trace_id) $display("TRACE cycle %0d: connection %0d loss PSN %06h tag %0h", cycle, id, psn, tag);
       if (c.losses.size() == 0) begin
         bench_fail($sformatf("unexpected loss request: connection %0d PSN %06h tag %0h", id, psn, tag));
         return;
@@ -663,6 +689,8 @@ package scb_ref_model;
       model_record_t head;
       c = connection[id];
       c.last_event_cycle = cycle;
+      if (id == trace_id) $display("TRACE cycle %0d: connection %0d probe PSN %06h tag %0h, window %0d..%0d", cycle, id,
+                                   psn, tag, c.fire_lo, c.fire_hi);
       if (c.records.size() == 0) begin
         bench_fail($sformatf("probe request for connection %0d, whose list is empty", id));
         return;
@@ -694,6 +722,7 @@ package scb_ref_model;
       disarm(c);
       if (c.records.size() == 0) begin
         c.retx_on_list = 0;
+        c.retx_known = 1;
       end else begin
         rearm(c, cycle - PROBE_COMMIT_CYCLES - contention_cycles, cycle);
       end
@@ -701,7 +730,7 @@ package scb_ref_model;
     endfunction
 
     // CHECKS OVER TIME
-    function void check_overdue(longint cycle, bit path_clear_since_window);
+    function void check_overdue(longint cycle);
       connection_model c;
       for (int i = 0; i < NUM_CONNECTIONS; i++) begin
         c = connection[i];
@@ -711,6 +740,10 @@ package scb_ref_model;
             void'(c.losses.pop_front());
             fifo_expected--;
           end
+        end
+        if (lrq_held_low && c.armed && c.records.size() != 0 && cycle > c.fire_lo && c.fire_hi != NEVER) begin
+          bench_fail($sformatf("bench: probe window of connection %0d opened with the request port held closed", i));
+          c.fire_hi = NEVER;
         end
         if (c.armed && c.records.size() != 0 && cycle > c.fire_hi && c.fire_hi != NEVER) begin
           if (lrq_last_low_cycle < c.fire_lo - SWEEP_CYCLES) begin

@@ -46,6 +46,10 @@ package scb_traffic;
     bench_random     random;
     scoreboard_model model;
     bit              owned[NUM_CONNECTIONS];
+    bit              paused[NUM_CONNECTIONS];
+    int unsigned     acked_cum[NUM_CONNECTIONS];
+    bit              acked_any[NUM_CONNECTIONS];
+    ack_t            acked_ranges[NUM_CONNECTIONS][$];
     int              active[$];
     int unsigned     next_psn[NUM_CONNECTIONS];
     int              one_way[NUM_CONNECTIONS];
@@ -71,6 +75,9 @@ package scb_traffic;
       model = shared_model;
       foreach (owned[i]) begin
         owned[i] = 0;
+        paused[i] = 0;
+        acked_cum[i] = 0;
+        acked_any[i] = 0;
         next_psn[i] = 0;
         one_way[i] = 100;
         coalesce[i] = 4;
@@ -108,6 +115,8 @@ package scb_traffic;
       foreach (active[i]) begin
         next_psn[active[i]] = psn_add(next_psn[active[i]], 32'h10000);
         receiver[active[i]] = new(next_psn[active[i]]);
+        acked_any[active[i]] = 0;
+        acked_ranges[active[i]].delete();
       end
     endfunction
 
@@ -115,15 +124,22 @@ package scb_traffic;
     function bit next_send(longint cycle, output descriptor_t d);
       int id;
       d = '{id: 0, psn: 0, retx: 0, tag: 0};
-      if (resend.size() != 0) begin
-        d = resend.pop_front();
-        return 1;
+      // A PSN that an accepted acknowledgment already covers is not sent again: the walk of that
+      // acknowledgment could meet the new record or not, and the receiver has the packet anyway.
+      while (resend.size() != 0 && covered(resend[0].id, resend[0].psn)) void'(resend.pop_front());
+      foreach (resend[i]) begin
+        if (!paused[resend[i].id]) begin
+          d = resend[i];
+          resend.delete(i);
+          return 1;
+        end
       end
       if (!sending || active.size() == 0) return 0;
       if (!random.chance(send_per_mille)) return 0;
       if (hot_id >= 0 && hot_turn) id = hot_id;
       else id = active[random.below(active.size())];
       if (hot_id >= 0) hot_turn = !hot_turn;
+      if (paused[id]) return 0;
       d.id = id;
       d.psn = next_psn[id];
       d.retx = 0;
@@ -143,6 +159,25 @@ package scb_traffic;
       p.psn = d.psn;
       arrivals[(cycle + one_way[d.id]) % WHEEL].push_back(p);
       in_flight++;
+    endfunction
+
+    function void ack_accepted(int id, int unsigned cum, int unsigned sel_start, int unsigned sel_len);
+      ack_t a;
+      if (!acked_any[id] || psn_before(acked_cum[id], cum)) acked_cum[id] = cum;
+      acked_any[id] = 1;
+      if (sel_len != 0) begin
+        a = '{id: id, cum: cum, sel_start: sel_start, sel_len: sel_len, due: 0};
+        acked_ranges[id].push_back(a);
+        if (acked_ranges[id].size() > 8) void'(acked_ranges[id].pop_front());
+      end
+    endfunction
+
+    function bit covered(int id, int unsigned psn);
+      if (acked_any[id] && psn_before(psn, acked_cum[id])) return 1;
+      foreach (acked_ranges[id][k]) begin
+        if (((psn - acked_ranges[id][k].sel_start) & PSN_MASK) < acked_ranges[id][k].sel_len) return 1;
+      end
+      return 0;
     endfunction
 
     function void on_request(int id, int unsigned psn);
@@ -239,13 +274,20 @@ package scb_traffic;
     endfunction
 
     // Offer the oldest acknowledgment whose connection has no probe coming, keeping the order of
-    // acknowledgments within each connection.
+    // acknowledgments within each connection. An acknowledgment waits too while the one before it
+    // on its connection may not have started: the two could merge, and a merged range can change
+    // which records are declared lost. Only the hot connection, acknowledged cumulatively, merges.
     function bit next_ack(longint cycle, output ack_t a);
       bit blocked[int];
       a = '{id: 0, cum: 0, sel_start: 0, sel_len: 0, due: 0};
       foreach (pending_acks[i]) begin
         if (blocked.exists(pending_acks[i].id)) continue;
-        if (model.probe_near(pending_acks[i].id, cycle, 512)) begin
+        if (paused[pending_acks[i].id]) begin
+          blocked[pending_acks[i].id] = 1;
+          continue;
+        end
+        if (model.probe_near(pending_acks[i].id, cycle, 64)
+            || (pending_acks[i].id != hot_id && cycle <= model.connection[pending_acks[i].id].last_start_bound)) begin
           blocked[pending_acks[i].id] = 1;
           continue;
         end
