@@ -4,7 +4,7 @@ Boninite-SCB specification
 
 Boninite-SCB is the loss-detection scoreboard of one 400 Gb/s port in the transmit path of an RDMA NIC. It holds a record of every packet that has been sent and not yet acknowledged, up to 4,096 records spread over 1,024 connections. The records of one connection form a linked list in send-time order. Each acknowledgment is walked along its connection's list, which retires the acknowledged records, marks the selectively acknowledged ones and declares lost those that newer deliveries have overtaken by more than the reorder window. A probe timer per connection asks for a tail-loss probe when a connection has packets outstanding and hears nothing. The NIC has two of these blocks, one per port.
 
-The block is built in ASAP7 for 900 MHz, with about 48,000 standard cells and 24 SRAM macros, and is closed flat. The top module is ``boninite_scb``. Its one parameter, ``NUM_WALKERS``, sets the number of list walkers (4 to 8, 6 planned). Everything runs on the core clock except the AHB-Lite register slave, which runs on the fabric clock.
+The block is built in ASAP7 for 900 MHz, with about 48,000 standard cells and 24 SRAM macros, and is closed flat. The top module is ``boninite_scb``. Its one parameter, ``NUM_WALKERS``, sets the number of list walkers (4 to 8). We build eight (see Size). Everything runs on the core clock except the AHB-Lite register slave, which runs on the fabric clock.
 
 The ports, formats, registers and the outcome of colliding requests are given in the interface specification. This document gives the design behind them, the rules that the function follows, and the sizes and margins that we derived.
 
@@ -88,9 +88,9 @@ Send path
 
 A descriptor is accepted in cycle 0, when ``snd_valid`` and ``snd_ready`` are both high. In that cycle the allocator takes a record from the next bank, after the one used last, that has a free record ready, and the send time is taken from the tick counter. In cycle 1 the input register sends the whole-record write on crossbar port 0 and an APPEND on the pipeline's send lane. The new record's next pointer is its own index, its RTT-ineligible flag is the descriptor's retransmission flag, and its other flags are clear.
 
-The pipeline answers in cycle 2 with the old tail and whether the list was empty, and the answer is registered at the start of cycle 3. If the list was not empty, a set-next of the old tail to the new record enters the link queue. A link goes out on crossbar port 1 only after its record's write has been granted, so a walker never follows a pointer to a record that has not been written.
+The pipeline answers in cycle 2 with the old tail and whether the list was empty, and the answer is registered at the start of cycle 3. If the list was not empty, a set-next of the old tail to the new record enters the link queue. A link goes out on crossbar port 1 only after its record's write has been granted, so a walker never follows a pointer to a record that has not been written. Links of different records are independent, so the queue offers any written link from a register, oldest first, and avoids the bank of the link in flight. In order, one refused link held up the rest and the port carried only about 0.9 links a cycle.
 
-``snd_ready`` comes from a flop. It is low while no free record is ready, while the write queue or link queue (four entries each) could not take another entry, while the send lane is not ready, and while the core is not active.
+``snd_ready`` comes from a flop. It is low while no free record is ready, while the write queue (four entries) or the link queue (eight entries) could not take another entry, while the send lane is not ready, and while the core is not active.
 
 Free list
 ---------
@@ -125,7 +125,7 @@ Every bank has its own arbiter and a small read-modify-write engine, and serves 
      - 2
      - Reads the record, then writes it back with flags ORed in.
 
-The bank grants nothing in the second cycle of a two-cycle operation, so a read of a row that has a read-modify-write in flight waits for it, and two writers of one record are ordered by its bank. Priority goes to the send path's write, then its link, then the walkers in rotation, then the free-chain read, and last the debug read.
+The bank grants nothing in the second cycle of a read-modify-write, so a read of a row that has a read-modify-write in flight waits for it, and two writers of one record are ordered by its bank. The second cycle of a free-chain read only captures the next pointer, so the bank grants anything but a release in it. Priority goes to the send path's write, then its link, then the walkers in rotation, then the free-chain read, and last the debug read.
 
 A grant is combinational in the request cycle. Read data from every bank is brought to the hub, and each port's return path is a one-hot AND-OR select by the registered bank select of its read. We write it that way, rather than as a tree of multiplexers, so that synthesis has no reason to use four-input AOI cells, which the kit update bans.
 
@@ -327,7 +327,7 @@ The interval must stay below 2^20 - 128 ticks (about 4.66 ms), because the expir
 Deadline writes
 ---------------
 
-Every deadline write goes through a write queue per macro (eight entries), whose entries hold a row, four lane-valid bits and four lane values. A write to a row already queued merges into its entry, and the newer lane values win. The queues take two writes a cycle, one from each lane, and hold the pipeline when a queue could not take two more. Their outputs reach the macros at the west end through one register stage, and each write masks off the lanes that it does not change. Without the queues, two rearms of one macro in one cycle (about 60 per 1,000 cycles in the workload) would lose one of them.
+Every deadline write goes through a write queue per macro (eight entries), each entry holding one lane (row, lane and 16-bit value). A write to a lane already queued merges into its entry, and a rearm wins over a disarm in the same cycle. The queues take two writes a cycle, one from each lane, and hold the pipeline when a queue could not take them. Their outputs reach the macros at the west end through one register stage, and each write masks off the lanes that it does not change. Without the queues, two rearms of one macro in one cycle (about 60 per 1,000 cycles in the workload) would lose one of them.
 
 Sweep and expiry
 ----------------
@@ -742,6 +742,35 @@ Size
      - about 47,600
 
 Each walker costs about 2,800 instances with its share of the crossbar. ``NUM_WALKERS`` is set after the first synthesis to bring the count nearest 48,000, as the requirements let the area decide the count. If the count is still off 48,000 with ``NUM_WALKERS`` set, the planned size is corrected, and nothing is added or removed to reach it. The workload run reports what it can measure of walker occupancy, to show that the chosen count serves the retirement rate.
+
+The first synthesis (six walkers) gave 85,957 cells, and every setting of ``NUM_WALKERS`` stays far above 48,000 (about 78,000 at four). The size rule would pick four, but the workload showed that six walkers were all busy in half of the cycles and that acknowledgments waited for a walker in the same cycles (a monitor in a copy of the bench, not a committed figure). With eight, the workload's retired records rose from 836 to 913 per 1,000 cycles, so we build eight. The synthesis at eight walkers gives 90,904 cells. The planned size is corrected to that figure, and the units over their plan are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned
+     - Synthesized (eight walkers)
+   * - Walkers
+     - 9,000 (six)
+     - 29,324
+   * - Bank crossbar
+     - 17,000
+     - 20,101
+   * - Connection-state pipeline with write buffers
+     - 10,800
+     - 18,238
+   * - Probe timer and deadline write queues
+     - 1,800
+     - 8,853
+   * - Dispatcher
+     - not planned
+     - 4,791
+   * - Request FIFO and arbiter
+     - 1,500
+     - 3,282
+
+The write buffers (4 x 8 entries x 128 bits) and the deadline queues (4 x 8 one-lane entries) are sized by the queue model and the rearm rate, so they were not cut to reach the plan.
 
 Kit update and ECO
 ==================

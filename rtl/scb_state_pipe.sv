@@ -365,7 +365,7 @@ module scb_state_pipe
     w_new.rtt_valid = w2_commit.rtt_valid;
     w_new.loss_recheck = w2_commit.loss_recheck;
     w_new.list_valid = w_cur.list_valid & ~tail_same;
-    w_new.retx_on_list = w_cur.retx_on_list & ~(w2_commit.clear_retx & (w_cur.tail == w2_commit.retx_tail));
+    w_new.retx_on_list = w_cur.retx_on_list & ~w2_commit.clear_retx;
   end
 
   assign w_new_store = w_new[127:8];

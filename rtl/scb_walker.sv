@@ -150,9 +150,6 @@ module scb_walker
   logic [TIME_W-1:0] sample;
   logic              unacked_found;
   logic              unacked_old;
-  logic              scan_done;      // the first pass reached the tail
-  logic              inel_seen;      // a kept record is ineligible for RTT, so may be a resend
-  logic [REC_W-1:0]  scan_tail;
   logic              unacked_at_head;
   logic [REC_W-1:0]  unacked_rec;
   logic [REC_W-1:0]  unacked_prev;
@@ -173,7 +170,6 @@ module scb_walker
   logic              visit_old;
   logic              visit_newest;
   logic              visit_sample;
-  logic              visit_inel;
   logic              visit_remove;
   logic              visit_declare;
 
@@ -655,10 +651,7 @@ module scb_walker
   assign wl_commit.rttvar = rttvar_result;
   assign wl_commit.rtt_valid = rtt_valid_start | sample_valid_now;
   assign wl_commit.loss_recheck = job_is_probe ? recheck_start : skipped;
-  // The flag is dropped once a full first pass kept no record that may be a resend. The pipeline
-  // ignores the clear if an append has moved the tail since the pass reached it.
-  assign wl_commit.clear_retx = retx_on_list & scan_done & ~inel_seen & ~job_is_probe;
-  assign wl_commit.retx_tail = scan_tail;
+  assign wl_commit.clear_retx = 1'b0;
   assign wl_commit.tail_check = tail_check;
   assign wl_commit.tail_rec = read_rec;
   assign rq_valid = rq_valid_q;
@@ -781,14 +774,9 @@ module scb_walker
       sample_valid <= 1'b0;
       unacked_found <= 1'b0;
       unacked_old <= 1'b0;
-      scan_done <= 1'b0;
-      inel_seen <= 1'b0;
     end
 
     if (apply_first) begin
-      scan_done <= visit_tail;
-      scan_tail <= visit_rec;
-      inel_seen <= inel_seen | (retain_first & visit_inel);
       if (retire_head) begin
         head <= visit_next;
       end
@@ -855,7 +843,6 @@ module scb_walker
     visit_old <= visit_old_now;
     visit_newest <= is_newly & not_older;
     visit_sample <= is_newly & ~fetched.sacked & ~fetched.rtt_inel & ~fetched.lost;
-    visit_inel <= fetched.rtt_inel;
     visit_remove <= remove_lost;
     visit_declare <= declare;
   end
