@@ -35,7 +35,7 @@ First review
      - Acknowledgments for one hot connection arrive faster than its walks end. The third finds the follow-on entry full and stops the dispatcher for every connection.
      - serious
      - Later acknowledgments merge into the follow-on entry. S4 narrowed the merge.
-     - hot (fails: a listed miss, cause not isolated), the message model
+     - hot, the message model
    * - R5
      - A lost tail packet is probed and resent, and the acknowledgment retires the original with a sample of several RTTs, so SRTT creeps up after every tail loss. Earlier selective acknowledgments give wrong samples too.
      - serious
@@ -148,7 +148,7 @@ Second review
      - Merging acknowledgments kept only the newer range, so packets that the older range reported delivered were declared lost.
      - serious
      - Merge only when the union is exact, else hold the acknowledgment at the input until the follow-on entry is free. This can hold other connections' acknowledgments briefly, as the specification states.
-     - hot (fails: a listed miss, cause not isolated), the message model
+     - hot, the message model
    * - S5
      - The first pass had no stop rule. A walk either ran every list to its tail, which breaks the latency bound, or stopped early and missed a resent packet whose old PSN sits behind newer records.
      - serious
@@ -164,3 +164,8 @@ Second review
      - serious
      - The drained entry stays readable for one cycle, and only APPEND and COMMIT in stage 2 count as hits (``w2_writes``).
      - the pipeline model, burst, random (seed 1)
+   * - S8
+     - Found by the hot run: each write buffer drained its lowest dirty entry first. A hot connection rewritten every other cycle kept the lowest entry and won every drain, the buffer stayed nearly full, walker-lane reads could not get the SRAM port, and every START and COMMIT waited behind one held op for hundreds of cycles while ``ack_ready`` stayed low.
+     - serious
+     - Drains rotate over the entries.
+     - hot

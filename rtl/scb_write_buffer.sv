@@ -61,7 +61,18 @@ module scb_write_buffer
 
   assign bypass = op_sel & op_bypass;
   assign bypass_pick = (bypass[0] ? op_entry[0] : '0) | (bypass[1] ? op_entry[1] : '0);
-  assign first_dirty = entry_dirty & (~entry_dirty + 1'b1);
+  // Drains rotate over the entries. Lowest-first let one connection that is rewritten every other
+  // cycle keep the lowest entry and win every drain, so the other rows never drained, the buffer
+  // stayed nearly full and the walker lane starved.
+  logic [DEPTH-1:0] drain_mask;     // entries above the last one drained
+  logic [DEPTH-1:0] dirty_ahead;
+  logic [DEPTH-1:0] first_ahead;
+  logic [DEPTH-1:0] first_any;
+
+  assign dirty_ahead = entry_dirty & drain_mask;
+  assign first_ahead = dirty_ahead & (~dirty_ahead + 1'b1);
+  assign first_any = entry_dirty & (~entry_dirty + 1'b1);
+  assign first_dirty = (|dirty_ahead) ? first_ahead : first_any;
   assign read_pick = (|bypass) ? bypass_pick : first_dirty;
 
   always_comb begin
@@ -131,6 +142,14 @@ module scb_write_buffer
     end else begin
       entry_valid <= write_any | (entry_valid & entry_dirty & ~(drained & ~looked));
       entry_dirty <= write_any | (entry_dirty & ~drained);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_mask <= '1;
+    end else if (drain) begin
+      drain_mask <= ~(DEPTH'(read_pick << 1) - 1'b1);
     end
   end
 
