@@ -1,6 +1,6 @@
-===================================
+=====================================
 Run 01: first synthesis and placement
-===================================
+=====================================
 
 The first full-size synthesis of commit df575a9 (six walkers) gave 85,957 standard cells and
 14,547 flops, against about 48,000 planned. The floorplan sized a 5:1 strip of 570.7 by 116.6 um

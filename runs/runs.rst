@@ -29,3 +29,23 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - not run
      - not run
      - 63,611
+   * - 02
+     - 39ccdf5
+     - placement
+     - 90,904
+     - -593
+     - -173.0
+     - not run
+     - not run
+     - not run
+     - 64,380
+   * - 03
+     - ee45d58
+     - placement, global route
+     - 93,269
+     - -1,441
+     - -488.3
+     - not run
+     - 5,945
+     - not run
+     - 65,181
