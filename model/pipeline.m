@@ -129,7 +129,7 @@ var
   acked: array [Rec] of boolean;
   unlinked: array [Rec] of boolean;    -- cut out of its list, release still to come
 
--- HELPERS
+-- FUNCTIONS
 
 function SameState(a: ConnState; b: ConnState): boolean;
 begin
