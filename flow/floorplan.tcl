@@ -161,12 +161,13 @@ foreach bank $banks {
 set hub_x0 [expr {$west_group_x + $group_width}]
 set hub_x1 $east_group_x
 set hub_center [expr {($hub_x0 + $hub_x1) / 2}]
+set state_center [expr {$hub_center + $state_offset}]
 set state_pair_width [expr {2 * $state_width + $state_channel}]
 set state_x [list \
-  [expr {$hub_center - $state_pair_gap / 2 - $state_pair_width}] \
-  [expr {$hub_center - $state_pair_gap / 2 - $state_width}] \
-  [expr {$hub_center + $state_pair_gap / 2}] \
-  [expr {$hub_center + $state_pair_gap / 2 + $state_width + $state_channel}]]
+  [expr {$state_center - $state_pair_gap / 2 - $state_pair_width}] \
+  [expr {$state_center - $state_pair_gap / 2 - $state_width}] \
+  [expr {$state_center + $state_pair_gap / 2}] \
+  [expr {$state_center + $state_pair_gap / 2 + $state_width + $state_channel}]]
 foreach macro $state_macros x $state_x orientation {MY R0 MY R0} {
   place_macro -macro_name $macro -location [list [snap $x] $south_y] -orientation $orientation
 }
@@ -200,11 +201,13 @@ foreach group_x [list $west_group_x $east_group_x] {
 
 # PINS
 # Each interface sits on its edge over the unit that uses it: the send path
-# and request FIFO under the north edge, the ack dispatcher between the state
-# macro pairs on the south edge, AHB, clocks, resets and scan on the west.
+# and request FIFO under the north edge, the ack dispatcher
+# west of the state macros on the south edge, beside the walkers that it
+# serves, and AHB, clocks, resets and scan on the west.
 set send_region [format "top:%.2f-%.2f" [expr {$hub_x0 + 10}] [expr {$hub_center - 5}]]
 set request_region [format "top:%.2f-%.2f" [expr {$hub_center + 5}] [expr {$hub_x1 - 10}]]
-set ack_region [format "bottom:%.2f-%.2f" [expr {$hub_center - $state_pair_gap / 2 + 2}] [expr {$hub_center + $state_pair_gap / 2 - 2}]]
+set ack_x1 [expr {[lindex $state_x 0] - 2 * $macro_halo - $ack_pin_clearance}]
+set ack_region [format "bottom:%.2f-%.2f" [expr {$ack_x1 - $ack_pin_span}] $ack_x1]
 set regions [dict create snd_* $send_region lrq_* $request_region ack_* $ack_region]
 
 foreach {pattern edge} $pin_edges {

@@ -76,6 +76,16 @@ set west_end_width 50.0
 set bank_channel 12.0
 set state_channel 20.0
 set state_pair_gap 30.0
+# The ack pins lie on the south edge west of the state macros, beside the
+# walkers and the ack dispatcher: between the pairs (run 08), the dispatcher's
+# traffic with the walkers crossed the west pair over M6 alone, where global
+# routing at placement overflowed on 5,495 of 8,548 edges.
+set ack_pin_span 40.0
+set ack_pin_clearance 10.0
+# The state macro assembly's centre lies this far east of the hub's centre,
+# since the placer leaves the hub's east end empty: with the ack pins moved,
+# the offset took global routing at placement from 9,675 to 2,792 overflows.
+set state_offset 30.0
 set deadline_channel 10.0
 set macro_halo 2.0
 set macro_orientations {R0 MY}
