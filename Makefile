@@ -32,9 +32,10 @@ ci: test place early check-floorplan test-check-floorplan scan test-check-layout
 
 # SIGN-OFF
 # Every check runs, and the target fails at the end if any of them failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 signoff: final bench
 	@status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -584,6 +584,8 @@ From west to east:
 - The west end (about 50 um) holds the AHB slave and handshakes, the reset synchronizers, the probe timer with its four deadline macros and queue output registers, and the clock, reset, AHB and test pins.
 - The west bank group (about 100 um) holds eight record banks in two rows of four, one row flush with each long edge. The banks stand in mirrored pairs (MY and R0) whose pins face a shared vertical channel, about 14 um wide, that holds both banks' arbiters and engines. The horizontal channel between the rows (about 15.6 um) carries the crossbar trunk.
 - The hub (about 250 um) holds the four connection-state macros as two mirrored pairs with the pipeline between them, the walkers, the send path and request FIFO under the north pins, and the dispatcher over the south pins. About 26,000 instances sit here, so the hub takes the width and the bank groups stay compact.
+
+The state macros stand 84 um tall in a 116.6 um core, so traffic that crosses them has only M6 over the macros and the 30 um strip above them. The dispatcher talks mostly to the walkers and the probe timer, so its pins lie on the south edge west of the state macros, among the walkers. The state assembly is centred 30 um east of the hub's centre, in the part of the hub that placement otherwise leaves empty. Between the pairs, the dispatcher's pins drew its walker traffic across the west pair, and global routing at placement overflowed there (8,582 overflows, 5,495 of them over the west pair). With both changes the same measure gave 2,792.
 - The east bank group (about 100 um) holds the other eight banks, laid out as the west group.
 
 Which eight banks go to each group is left to the floorplan script. Allocation rotates over all sixteen and a walker's next record can lie in any bank, so no split favours either group.

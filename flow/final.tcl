@@ -6,7 +6,7 @@ file mkdir $out_dir
 
 # DESIGN
 read_corner_libraries
-read_db $build_dir/7_route/7_route.odb
+read_db $build_dir/7_eco/7_eco.odb
 set ::clock_tree_built 1
 read_sdc sdc/func.sdc
 set_propagated_clock [all_clocks]

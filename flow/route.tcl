@@ -31,8 +31,24 @@ set clocks {core_clk fab_clk}
 set report [open $out_dir/timing_global_route.rpt w]
 puts $report [corner_slack ss max $clocks]
 puts $report [corner_slack ff min $clocks]
+
+# DESIGN REPAIR ON GLOBAL ROUTES
+# Routes run longer than placement's estimate, and the second full pass
+# signed off with 3,574 pins over the slew limit. Slew, capacitance and
+# fanout are repaired again on these parasitics, and the moved cells are
+# legalized and rerouted incrementally.
+repair_design_both_modes
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+puts $report "after design repair"
+puts $report [corner_slack ss max $clocks]
+puts $report [corner_slack ff min $clocks]
 close $report
 puts [exec cat $out_dir/timing_global_route.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical_global_route.rpt
 
 # Hold is not repaired on global-route parasitics. There each hold buffer
 # waits for an incremental global route: on the first full pass's database
