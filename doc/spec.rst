@@ -164,6 +164,8 @@ Bypass and hazards
 
 An operation in stage 1 skips the SRAM read when an operation in stage 2 writes the same connection, or when the macro's write buffer holds a newer copy of the row than the SRAM. Stage 2 then takes the state from the buffer, which holds every result inserted at the end of earlier cycles. A drained entry stays readable for one more cycle, so that an operation that skipped its read on it still finds it in stage 2.
 
+An operation that skipped its read writes its result back into the entry that it read, and that entry computes APPEND or COMMIT from its own contents. An operation that read the SRAM takes a free entry, which computes the result from the read data. No entry takes data through the buffer's read port, which carries only the responses and the drains. This keeps the buffer's read select and its fan-out to every entry out of the stage 2 write path.
+
 When both lanes present one connection in stage 1 in the same cycle, the walker lane is held for one cycle and sees the send's result. Without this hold both lanes would compute from the same old state, and the later write would drop the other update. The pipeline model shows that failure when the hold is switched off.
 
 Each macro serves one access a cycle, in this order: the send lane's read, then the walker lane's read, then a drain of the write buffer. A full buffer takes the port, and a lane that needs a read from that macro waits. The buffer is full when the entries that it will still hold in the next cycle leave no room for the row that a read granted now would add. Writes to one row merge into one entry, and the buffer takes two inserts a cycle, one from each lane.
@@ -240,13 +242,13 @@ The probe timer offers a probe job for a connection. The dispatcher takes it in 
 Walk
 ====
 
-A walker handles one job at a time. It has one crossbar port, one walker-lane port and one port to the request arbiter. It reads a record, and in the cycle that the data returns it registers the record as it arrived and takes its next pointer as the next read address. Nothing but the crossbar's return select and the capture enable lies on that path. In the following cycle, the deciding cycle, the walker classifies the registered record and acts on it. The writes that follow a visit (RELEASE, SET_FLAGS and SET_NEXT) go out in the cycles between reads.
+A walker handles one job at a time. It has one crossbar port, one walker-lane port and one port to the request arbiter. It reads a record, and in the cycle that the data returns it registers the record as it arrived and takes its next pointer as the next read address. Nothing but the crossbar's return select and the capture enable lies on that path, and the bank bits of the next pointer pass two more multiplexers into the registered bank of the request. In the following cycle, the deciding cycle, the walker classifies the registered record and acts on it. The writes that follow a visit (RELEASE, SET_FLAGS and SET_NEXT) go out in the cycles between reads.
 
 The next read is offered in the deciding cycle, two cycles after the previous read was granted, before the walker knows whether the walk goes on. It is offered whenever the walk is in a walking state, a visit arrived in the cycle before, the port is free and no write has to go first, so the request comes from registers alone. When the deciding cycle finds that the walk does not go on (the stop rule, the tail rule, the end of a pass, or a declared record that waits for its request), a refused read is withdrawn and the data of a granted one is discarded when it returns. Such a read is always safe, because a link is written only after its new record's write and a null pointer is the record's own index. A probe visit reads only the head, so no read is offered after it.
 
 In the workload about 190 reads per 1,000 cycles are discarded, one for every seven visits, and about 14 requests of other walkers per 1,000 cycles are refused behind them at their bank (a monitor in a copy of the bench, not a committed figure). Sends and retirement do not change measurably.
 
-When a write has to go first, the read follows once the walker's write queue is empty. The crossbar's grant arrives late from the far bank. The walker's write queue therefore keeps its entries where they were pushed, behind a head pointer, and the grant only steps that pointer and selects between the port and count registers formed for a refused and for a granted request.
+When a write has to go first, the read follows once the walker's write queue is empty. The queue holds two entries, and its first entry is the write on the crossbar port. The request's valid and bank, which every bank's arbiter decodes, are registered as they will be shown in the next cycle, and its row and operation are one multiplexer past registers. The crossbar's grant arrives late from the far bank. What a granted write leaves in the first entry (the next entry, or the release that follows the link of an unlink) is therefore formed before the grant, and the grant only enables that entry's clock gate and selects between the port and count registers formed for a refused and for a granted request.
 
 A visit takes effect in its deciding cycle. A declared record and a probe visit take effect when their request is granted. The request of a declared record is raised at the end of its deciding cycle, so the read offered in that cycle always returns too early. Its data is discarded and the next record is read again after the grant.
 
@@ -584,9 +586,9 @@ From west to east:
 - The west end (about 50 um) holds the AHB slave and handshakes, the reset synchronizers, the probe timer with its four deadline macros and queue output registers, and the clock, reset, AHB and test pins.
 - The west bank group (about 100 um) holds eight record banks in two rows of four, one row flush with each long edge. The banks stand in mirrored pairs (MY and R0) whose pins face a shared vertical channel, about 14 um wide, that holds both banks' arbiters and engines. The horizontal channel between the rows (about 15.6 um) carries the crossbar trunk.
 - The hub (about 250 um) holds the four connection-state macros as two mirrored pairs with the pipeline between them, the walkers, the send path and request FIFO under the north pins, and the dispatcher over the south pins. About 26,000 instances sit here, so the hub takes the width and the bank groups stay compact.
+- The east bank group (about 100 um) holds the other eight banks, laid out as the west group.
 
 The state macros stand 84 um tall in a 116.6 um core, so traffic that crosses them has only M6 over the macros and the 30 um strip above them. The dispatcher talks mostly to the walkers and the probe timer, so its pins lie on the south edge west of the state macros, among the walkers. The state assembly is centred 30 um east of the hub's centre, in the part of the hub that placement otherwise leaves empty. Between the pairs, the dispatcher's pins drew its walker traffic across the west pair, and global routing at placement overflowed there (8,582 overflows, 5,495 of them over the west pair). With both changes the same measure gave 2,792.
-- The east bank group (about 100 um) holds the other eight banks, laid out as the west group.
 
 Which eight banks go to each group is left to the floorplan script. Allocation rotates over all sixteen and a walker's next record can lie in any bank, so no split favours either group.
 

@@ -104,21 +104,21 @@ module scb_state_pipe
   logic [NUM_MACROS-1:0][STORE_W-1:0]      wb_drain_data;
   logic [NUM_MACROS-1:0]                   wb_full;
   logic [NUM_MACROS-1:0]                   wb_nearly_full;
-  logic [STORE_W-1:0]                      s_new_store;
-  logic [STORE_W-1:0]                      w_new_store;
+  logic [NUM_MACROS-1:0]                   wb_tail_same;
+  logic [NUM_MACROS-1:0][127:0]            sram_rdata;
 
   for (genvar m = 0; m < NUM_MACROS; m++) begin : g_buffer
-    logic [1:0] op_sel;
-    logic [1:0] ins_valid;
+    logic [1:0] op_read;
+    logic [1:0] ins_alloc;
+    logic [1:0] ins_merge;
 
-    assign op_sel[0] = s2_valid & (s2_conn[1:0] == m);
-    assign op_sel[1] = w2_valid & (w2_conn[1:0] == m);
-    assign ins_valid[0] = op_sel[0];
-    assign ins_valid[1] = op_sel[1] & (w2_op == WOP_COMMIT);
+    // The operand source flops are one hot over the op's own macro, so they also stand for its macro.
+    assign op_read = {w2_valid & w2_from_buffer[m], s2_valid & s2_from_buffer[m]};
+    assign ins_alloc = {w2_writes & w2_from_sram[m], s2_valid & s2_from_sram[m]};
+    assign ins_merge = {w2_writes & w2_from_buffer[m], op_read[0]};
 
     scb_write_buffer #(
-      .DEPTH (WB_DEPTH),
-      .WIDTH (STORE_W)
+      .DEPTH (WB_DEPTH)
     ) u_buffer (
       .clk          (clk),
       .rst          (rst),
@@ -126,13 +126,19 @@ module scb_state_pipe
       .look_row     ({w1_conn[9:2], s_conn[9:2]}),
       .look_match   (wb_look_match[m]),
       .write_target (wb_write_target[m]),
-      .op_sel       (op_sel),
       .op_row       ({w2_conn[9:2], s2_conn[9:2]}),
       .op_bypass    ({w2_from_buffer[m], s2_from_buffer[m]}),
       .op_entry     ({w2_entry, s2_entry}),
+      .op_read      (op_read),
       .op_data      (wb_op_data[m]),
-      .ins_valid    (ins_valid),
-      .ins_data     ({w_new_store, s_new_store}),
+      .ins_alloc    (ins_alloc),
+      .ins_merge    (ins_merge),
+      .sram_data    (sram_rdata[m][127:8]),
+      .append_rec   (s2_rec),
+      .append_stime (s2_stime),
+      .append_retx  (s2_retx),
+      .commit       (w2_commit),
+      .tail_same    (wb_tail_same[m]),
       .drain        (wb_drain[m]),
       .drain_valid  (wb_drain_valid[m]),
       .drain_row    (wb_drain_row[m]),
@@ -226,8 +232,6 @@ module scb_state_pipe
   // Port order is send read, walker read, drain. A full buffer wins the port because neither lane may read then.
   // A buffer with two or fewer free entries already wins it from the walker lane, so that sends seldom find it full.
   // The walker lane reads whenever the port is left to it, before its hit and hold checks are known, to keep the lookup off the SRAM input path. Such a read is unused when the op hits or waits.
-  logic [NUM_MACROS-1:0][127:0] sram_rdata;
-
   for (genvar m = 0; m < NUM_MACROS; m++) begin : g_macro
     logic             s_port;
     logic             w_port;
@@ -329,46 +333,11 @@ module scb_state_pipe
   assign s_cur = {s_cur_store, 8'h00};
   assign w_cur = {w_cur_store, 8'h00};
 
-  // APPEND
-  conn_state_t s_new;
+  // TAIL CHECK
+  // The write buffers apply APPEND and COMMIT to their entries, and each answers the tail check for its macro.
+  logic tail_same;
 
-  always_comb begin
-    s_new = s_cur;
-    if (s_cur.list_valid) begin
-      s_new.tail = s2_rec;
-      s_new.retx_on_list = s_cur.retx_on_list | s2_retx;
-    end else begin
-      s_new.head = s2_rec;
-      s_new.tail = s2_rec;
-      s_new.list_valid = 1'b1;
-      s_new.nat = s2_stime;
-      s_new.retx_on_list = s2_retx;
-    end
-  end
-
-  assign s_new_store = s_new[127:8];
-
-  // COMMIT
-  // The walker owns head, times, RTT and loss recheck. Tail and list valid stay as the send lane left them.
-  conn_state_t w_new;
-  logic        tail_same;
-
-  assign tail_same = w2_commit.tail_check & (w_cur.tail == w2_commit.tail_rec);
-
-  always_comb begin
-    w_new = w_cur;
-    w_new.head = w2_commit.head;
-    w_new.nat = w2_commit.nat;
-    w_new.nap = w2_commit.nap;
-    w_new.srtt = w2_commit.srtt;
-    w_new.rttvar = w2_commit.rttvar;
-    w_new.rtt_valid = w2_commit.rtt_valid;
-    w_new.loss_recheck = w2_commit.loss_recheck;
-    w_new.list_valid = w_cur.list_valid & ~tail_same;
-    w_new.retx_on_list = w_cur.retx_on_list & ~w2_commit.clear_retx;
-  end
-
-  assign w_new_store = w_new[127:8];
+  assign tail_same = wb_tail_same[w2_conn[1:0]];
 
   // RESPONSES AND DEADLINE EVENTS
   logic              s_out_clk;
@@ -405,8 +374,8 @@ module scb_state_pipe
     s_rsp_was_empty <= ~s_cur.list_valid;
     s_rsp_old_tail <= s_cur.tail;
     dl_send_conn <= s2_conn;
-    dl_send_rtt_valid <= s_new.rtt_valid;
-    dl_send_srtt <= s_new.srtt;
+    dl_send_rtt_valid <= s_cur.rtt_valid;
+    dl_send_srtt <= s_cur.srtt;
   end
 
   scb_clock_gate u_w_out_gate (
@@ -422,8 +391,8 @@ module scb_state_pipe
     w_rsp_empty <= tail_same;
     dl_walker_conn <= w2_conn;
     dl_walker_arm <= ~tail_same;
-    dl_walker_rtt_valid <= w_new.rtt_valid;
-    dl_walker_srtt <= w_new.srtt;
+    dl_walker_rtt_valid <= w2_commit.rtt_valid;
+    dl_walker_srtt <= w2_commit.srtt;
   end
 
   assign dl_valid = {dl_walker_valid, s_rsp_valid};

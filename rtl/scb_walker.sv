@@ -52,7 +52,6 @@ module scb_walker
   output logic                 retired_pulse
 );
 
-  localparam int QUEUE_DEPTH = 2;
   localparam logic [WID_W-1:0] OWN_ID = WID_W'(ID);
   localparam logic [2:0] FLAG_SACKED = 3'b010;
   localparam logic [2:0] FLAG_LOST = 3'b001;
@@ -78,7 +77,7 @@ module scb_walker
     MODE_PROBE
   } visit_mode_t;
 
-  // An unlink is one entry: the predecessor's link is written first, then the entry turns into the release.
+  // An unlink is one entry: the predecessor's link is written first, then the entry turns into the release of the unlinked record.
   typedef struct packed {
     bank_op_t         op;
     logic [REC_W-1:0] rec;
@@ -91,6 +90,7 @@ module scb_walker
   // CONTROL
   walk_state_t      state;
   walk_state_t      state_next;
+  walk_state_t      walk_next;       // next state before the last release ends the job
   logic             wl_valid_q;
   logic             wl_valid_next;
   wlane_op_t        wl_op_q;
@@ -182,15 +182,13 @@ module scb_walker
   logic [RTTVAR_W-1:0] rttvar_commit;
 
   // WRITE QUEUE
-  write_t [QUEUE_DEPTH-1:0] queue;
-  logic                     queue_head;        // entry that goes to the port next
-  logic                     queue_head_next;
-  logic                     queue_tail;        // entry that a push fills
-  logic                     unlink_done;       // the head's link is written and its release is due
-  logic                     unlink_done_next;
-  write_t                   head_entry;
-  bank_op_t                 head_op;
-  logic [REC_W-1:0]         head_rec;
+  write_t                   port_entry;        // the write on the port, first in the queue
+  write_t                   second_entry;
+  write_t                   port_load;
+  logic                     port_entry_load;
+  logic                     first_push;        // a push into the empty queue
+  logic                     second_entry_load;
+  logic                     retire_ready;
   logic [1:0]               queue_count;
   logic [1:0]               queue_count_next;
   logic [1:0]               count_held;
@@ -200,8 +198,6 @@ module scb_walker
   logic                     push;
   write_t                   push_entry;
   logic                     pop_ready;
-  logic                     write_done;
-  logic                     pop;
 
   // EVENTS
   logic start_response;
@@ -216,7 +212,7 @@ module scb_walker
   assign tail_response = rsp_valid & (rsp_id == OWN_ID) & (state == WAIT_TAIL_CHECK);
   assign tail_release = tail_response & rsp_empty;
   assign second_setup = state == SECOND_PASS_SETUP;
-  assign commit_grant = wl_valid_q & wl_gnt & (wl_op_q == WOP_COMMIT);
+  assign commit_grant = wl_gnt & (wl_op_q == WOP_COMMIT);
 
   // MODULAR COMPARES
   // These are the package compares written as a comparison tree, which is much shallower than a subtraction.
@@ -358,7 +354,7 @@ module scb_walker
   // TRANSITIONS
   // The walk acts on a visit in the cycle after its data. The next read has already been offered in that cycle when the port was free, so only a read that had to wait is asked for here.
   always_comb begin
-    state_next = state;
+    walk_next = state;
     read_wanted_next = read_wanted;
     read_rec_next = read_rec;
     rq_valid_next = rq_valid_q;
@@ -369,15 +365,15 @@ module scb_walker
 
     case (state)
       IDLE, FINISH: begin
-        state_next = IDLE;
+        walk_next = IDLE;
         if (take_job) begin
-          state_next = job_start_issued ? WAIT_START : ISSUE_START;
+          walk_next = job_start_issued ? WAIT_START : ISSUE_START;
         end
       end
 
       ISSUE_START: begin
-        if (wl_valid_q & wl_gnt) begin
-          state_next = WAIT_START;
+        if (wl_gnt) begin
+          walk_next = WAIT_START;
         end
       end
 
@@ -388,11 +384,11 @@ module scb_walker
           refetch_next = 1'b0;
           skipped_next = 1'b0;
           if (!rsp_state.list_valid) begin
-            state_next = FINISH;
+            walk_next = FINISH;
           end else begin
             read_rec_next = rsp_state.head;
             read_wanted_next = 1'b1;
-            state_next = job_is_probe ? PROBE_VISIT : FIRST_PASS;
+            walk_next = job_is_probe ? PROBE_VISIT : FIRST_PASS;
           end
         end
       end
@@ -401,13 +397,13 @@ module scb_walker
         if (decide_first) begin
           if (visit_tail_rule) begin
             tail_check_next = 1'b1;
-            state_next = COMMIT;
+            walk_next = COMMIT;
           end else if (visit_continue) begin
             read_wanted_next = ~chase_armed;
           end else if (visit_second) begin
-            state_next = SECOND_PASS_SETUP;
+            walk_next = SECOND_PASS_SETUP;
           end else begin
-            state_next = COMMIT;
+            walk_next = COMMIT;
           end
         end
         if (decide_reread) begin
@@ -417,7 +413,7 @@ module scb_walker
           if (visit_continue) begin
             read_wanted_next = ~chase_armed;
           end else begin
-            state_next = COMMIT;
+            walk_next = COMMIT;
           end
         end
       end
@@ -425,7 +421,7 @@ module scb_walker
       SECOND_PASS_SETUP: begin
         read_rec_next = unacked_found ? unacked_rec : visit_next;
         read_wanted_next = 1'b1;
-        state_next = SECOND_PASS;
+        walk_next = SECOND_PASS;
       end
 
       // The read after a declared record goes out before the request is granted, so its data is discarded and the record fetched again after the grant.
@@ -434,7 +430,7 @@ module scb_walker
           if (visit_continue) begin
             read_wanted_next = ~chase_armed;
           end else if (!visit_declare) begin
-            state_next = COMMIT;
+            walk_next = COMMIT;
           end
         end
         if (rq_valid_q) begin
@@ -442,7 +438,7 @@ module scb_walker
             rq_valid_next = 1'b0;
             refetch_next = 1'b0;
             if (visit_tail) begin
-              state_next = COMMIT;
+              walk_next = COMMIT;
             end else if (refetch | discard) begin
               read_wanted_next = 1'b1;
             end
@@ -451,7 +447,7 @@ module scb_walker
             refetch_next = 1'b0;
             read_wanted_next = 1'b0;
             skipped_next = 1'b1;
-            state_next = COMMIT;
+            walk_next = COMMIT;
           end else if (discard) begin
             refetch_next = 1'b1;
           end
@@ -463,17 +459,17 @@ module scb_walker
           if (rq_gnt) begin
             rq_valid_next = 1'b0;
             tail_check_next = visit_tail;
-            state_next = COMMIT;
+            walk_next = COMMIT;
           end else if (fifo_full) begin
             rq_valid_next = 1'b0;
-            state_next = COMMIT;
+            walk_next = COMMIT;
           end
         end
       end
 
       COMMIT: begin
         if (commit_grant) begin
-          state_next = tail_check ? WAIT_TAIL_CHECK : FINISH;
+          walk_next = tail_check ? WAIT_TAIL_CHECK : FINISH;
         end
       end
 
@@ -481,23 +477,22 @@ module scb_walker
         if (tail_response) begin
           tail_check_next = 1'b0;
           if (rsp_empty) begin
-            state_next = LAST_RELEASE;
+            walk_next = LAST_RELEASE;
           end else begin
             reread_next = 1'b1;
             read_wanted_next = 1'b1;
-            state_next = FIRST_PASS;
+            walk_next = FIRST_PASS;
           end
         end
       end
 
+      // The job ends once the last release has been granted, which is decided below from the grant.
       LAST_RELEASE: begin
-        if (queue_empty_next) begin
-          state_next = FINISH;
-        end
+        walk_next = LAST_RELEASE;
       end
 
       default: begin
-        state_next = IDLE;
+        walk_next = IDLE;
       end
     endcase
 
@@ -509,6 +504,8 @@ module scb_walker
       rq_valid_next = 1'b1;
     end
   end
+
+  assign state_next = ((state == LAST_RELEASE) & queue_empty_next) ? FINISH : walk_next;
 
   // WRITE QUEUE
   always_comb begin
@@ -559,21 +556,28 @@ module scb_walker
     end
   end
 
-  // The entries stay where they were pushed and a head pointer walks over them, so the grant moves no data.
-  // The grant comes late from the far bank's arbiter. It only selects between the counts formed for a refused and a granted write, and steps the head.
-  assign head_entry = queue[queue_head];
-  assign head_op = unlink_done ? OP_RELEASE : head_entry.op;
-  assign head_rec = unlink_done ? head_entry.unlinked : head_entry.rec;
-  assign queue_tail = queue_head ^ queue_count[0];
-  assign pop_ready = present_write & (~head_entry.then_release | unlink_done);
+  // The port's write is the first entry, so the bank sees the queue's registers directly.
+  // The grant comes late from the far bank's arbiter. It only enables the first entry's clock gate and selects between the counts formed for a refused and a granted write.
+  // What a granted write leaves in the first entry is chosen ahead of the grant: the release that follows a granted link, else the next entry.
+  assign pop_ready = present_write & ~port_entry.then_release;
+  assign retire_ready = pop_ready & port_entry.retired;
   assign base_granted = queue_count - {1'b0, pop_ready};
   assign count_held = queue_count + {1'b0, push};
   assign count_granted = base_granted + {1'b0, push};
 
-  assign write_done = present_write & bk_gnt;
-  assign pop = write_done & pop_ready;
-  assign queue_head_next = queue_head ^ pop;
-  assign unlink_done_next = write_done ? ~pop_ready : unlink_done;
+  assign port_entry_load = (present_write & bk_gnt) | first_push;
+  assign second_entry_load = push & (queue_count != 2'd0);
+
+  always_comb begin
+    port_load = (present_write & queue_count[1]) ? second_entry : push_entry;
+    if (present_write & port_entry.then_release) begin
+      port_load.op = OP_RELEASE;
+      port_load.rec = port_entry.unlinked;
+      port_load.then_release = 1'b0;
+      port_load.retired = port_entry.retired;
+    end
+  end
+
   assign queue_count_next = bk_gnt ? count_granted : count_held;
   assign queue_empty_next = bk_gnt ? (count_granted == 2'd0) : (count_held == 2'd0);
 
@@ -586,7 +590,12 @@ module scb_walker
   logic port_free;
   logic read_start_held;
   logic read_start_granted;
-  logic chase_ok;
+  logic read_held;
+  logic write_granted;
+  logic write_held;
+  logic chase_wanted;
+  logic chase_granted;
+  logic chase_held;
 
   assign read_offer = present_read | chase_armed;
   assign read_kept = present_read | (chase_armed & walk_on);
@@ -594,31 +603,53 @@ module scb_walker
   assign port_free = ~(read_kept | present_write);
   assign read_start_held = port_free & read_wanted_next & (count_held == 2'd0);
   assign read_start_granted = read_wanted_next & (count_granted == 2'd0);
+  assign read_held = read_kept | read_start_held;
+  assign write_granted = ~read_start_granted & (count_granted != 2'd0);
+  assign write_held = present_write | (port_free & ~read_start_held & (count_held != 2'd0));
 
-  assign present_read_next = bk_gnt ? read_start_granted : (read_kept | read_start_held);
-  assign present_write_next = bk_gnt ? (~read_start_granted & (count_granted != 2'd0))
-                                     : (present_write | (port_free & ~read_start_held & (count_held != 2'd0)));
+  assign present_read_next = bk_gnt ? read_start_granted : read_held;
+  assign present_write_next = bk_gnt ? write_granted : write_held;
   assign read_wanted_final = read_wanted_next & ~(bk_gnt ? read_start_granted : read_start_held);
 
   // A visit may chase when the port is free for the next cycle and no write is left to go first.
-  assign chase_ok = bk_gnt ? (base_granted == 2'd0) : (port_idle & (queue_count == 2'd0));
+  assign chase_wanted = visit & (state != PROBE_VISIT);
+  assign chase_granted = chase_wanted & (base_granted == 2'd0);
+  assign chase_held = chase_wanted & port_idle & (queue_count == 2'd0);
 
-  assign bk_valid = read_offer | present_write;
-  assign bk_op = present_write ? head_op : OP_READ;
-  assign {bk_row, bk_bank} = present_write ? head_rec : read_rec;
-  assign bk_next = head_entry.arg;
-  assign bk_flags = head_entry.arg[2:0];
-  assign retired_pulse = pop & head_entry.retired;
+  // Every bank's arbiter decodes the request's valid and bank, so these two are registered as they will be shown and reach the far banks straight from flops.
+  logic              port_valid;
+  logic              port_valid_next;
+  logic [BANK_W-1:0] port_bank;
+  logic [BANK_W-1:0] port_bank_next;
+  logic [BANK_W-1:0] entry_bank_granted;
+  logic [BANK_W-1:0] entry_bank_held;
+
+  assign first_push = push & (queue_count == 2'd0);
+  assign entry_bank_granted = (present_write | first_push) ? port_load.rec[BANK_W-1:0] : port_entry.rec[BANK_W-1:0];
+  assign entry_bank_held = first_push ? port_load.rec[BANK_W-1:0] : port_entry.rec[BANK_W-1:0];
+
+  assign port_valid_next = bk_gnt ? (read_start_granted | write_granted | chase_granted)
+                                  : (read_held | write_held | chase_held);
+  assign port_bank_next = bk_gnt ? (write_granted ? entry_bank_granted : read_rec_next[BANK_W-1:0])
+                                 : (write_held ? entry_bank_held : read_rec_next[BANK_W-1:0]);
+
+  assign bk_valid = port_valid;
+  assign bk_bank = port_bank;
+  assign bk_op = present_write ? port_entry.op : OP_READ;
+  assign bk_row = present_write ? port_entry.rec[REC_W-1:BANK_W] : read_rec[REC_W-1:BANK_W];
+  assign bk_next = port_entry.arg;
+  assign bk_flags = port_entry.arg[2:0];
+  assign retired_pulse = retire_ready & bk_gnt;
 
   // WALKER LANE REQUEST
   always_comb begin
     wl_valid_next = 1'b0;
     wl_op_next = WOP_COMMIT;
-    if (state_next == ISSUE_START) begin
+    if (walk_next == ISSUE_START) begin
       wl_valid_next = 1'b1;
       wl_op_next = WOP_START;
-    end else if (state_next == COMMIT) begin
-      wl_valid_next = queue_empty_next & ~present_read_next;
+    end else if (walk_next == COMMIT) begin
+      wl_valid_next = bk_gnt ? ((count_granted == 2'd0) & ~read_start_granted) : ((count_held == 2'd0) & ~read_held);
     end
   end
 
@@ -681,13 +712,12 @@ module scb_walker
       rq_valid_q <= 1'b0;
       present_read <= 1'b0;
       present_write <= 1'b0;
+      port_valid <= 1'b0;
       read_wanted <= 1'b0;
       visit_pending <= 1'b0;
       decide <= 1'b0;
       chase_armed <= 1'b0;
       queue_count <= '0;
-      queue_head <= 1'b0;
-      unlink_done <= 1'b0;
       commit_response_due <= 1'b0;
       job_started <= 1'b0;
     end else begin
@@ -696,13 +726,12 @@ module scb_walker
       rq_valid_q <= rq_valid_next;
       present_read <= present_read_next;
       present_write <= present_write_next;
+      port_valid <= port_valid_next;
       read_wanted <= read_wanted_final;
       visit_pending <= visit | (visit_pending & ~apply & ~skip_now);
       decide <= visit;
-      chase_armed <= visit & chase_ok & (state != PROBE_VISIT);
+      chase_armed <= bk_gnt ? chase_granted : chase_held;
       queue_count <= queue_count_next;
-      queue_head <= queue_head_next;
-      unlink_done <= unlink_done_next;
       commit_response_due <= (commit_grant & ~tail_check) | (commit_response_due & ~(rsp_valid & (rsp_id == OWN_ID)));
       job_started <= (job_started & ~take_job) | start_response;
     end
@@ -711,6 +740,7 @@ module scb_walker
   always_ff @(posedge clk) begin
     wl_op_q <= wl_op_next;
     read_rec <= read_rec_next;
+    port_bank <= port_bank_next;
     tail_check <= tail_check_next;
     reread <= reread_next;
     refetch <= refetch_next;
@@ -721,8 +751,10 @@ module scb_walker
   logic job_clock;
   logic copy_clock;
   logic walk_clock;
+  logic unacked_clock;
   logic visit_clock;
-  logic queue_clock;
+  logic port_clock;
+  logic second_clock;
   logic rtt_clock;
 
   scb_clock_gate u_job_gate (
@@ -746,6 +778,14 @@ module scb_walker
     .gclk    (walk_clock)
   );
 
+  // The late classification only opens this gate, rather than steering a multiplexer in front of every bit.
+  scb_clock_gate u_unacked_gate (
+    .clk     (clk),
+    .en      ((apply_first & visit_unacked) | rst),
+    .test_en (test_en),
+    .gclk    (unacked_clock)
+  );
+
   scb_clock_gate u_visit_gate (
     .clk     (clk),
     .en      (visit | rst),
@@ -753,11 +793,18 @@ module scb_walker
     .gclk    (visit_clock)
   );
 
-  scb_clock_gate u_queue_gate (
+  scb_clock_gate u_port_gate (
     .clk     (clk),
-    .en      (push | rst),
+    .en      (port_entry_load | rst),
     .test_en (test_en),
-    .gclk    (queue_clock)
+    .gclk    (port_clock)
+  );
+
+  scb_clock_gate u_second_gate (
+    .clk     (clk),
+    .en      (second_entry_load | rst),
+    .test_en (test_en),
+    .gclk    (second_clock)
   );
 
   scb_clock_gate u_rtt_gate (
@@ -792,7 +839,13 @@ module scb_walker
   end
 
   // WALK REGISTERS
-  assign threshold_next = (start_response ? rsp_state.nat : newest_time_now) - window;
+  // Both thresholds are formed in parallel, so the late newest-time decision only selects between them.
+  logic [TIME_W-1:0] threshold_held;
+  logic [TIME_W-1:0] threshold_visit;
+
+  assign threshold_held = (start_response ? rsp_state.nat : newest_time) - window;
+  assign threshold_visit = visit_stime - window;
+  assign threshold_next = (newest_pending & ~start_response) ? threshold_visit : threshold_held;
 
   always_ff @(posedge walk_clock) begin
     if (start_response) begin
@@ -816,10 +869,6 @@ module scb_walker
       end
       if (visit_unacked) begin
         unacked_found <= 1'b1;
-        unacked_rec <= visit_rec;
-        unacked_prev <= previous_rec;
-        unacked_at_head <= at_head;
-        unacked_limit <= visit_stime + window;
       end
       unacked_old <= unacked_old | visit_old;
       newest_time <= newest_time_now;
@@ -848,6 +897,14 @@ module scb_walker
     end
   end
 
+  // FIRST UNACKNOWLEDGED RECORD
+  always_ff @(posedge unacked_clock) begin
+    unacked_rec <= visit_rec;
+    unacked_prev <= previous_rec;
+    unacked_at_head <= at_head;
+    unacked_limit <= visit_stime + window;
+  end
+
   // VISIT REGISTERS
   always_ff @(posedge visit_clock) begin
     if (state == SECOND_PASS) begin
@@ -863,8 +920,12 @@ module scb_walker
     visit_record <= fetched;
   end
 
-  always_ff @(posedge queue_clock) begin
-    queue[queue_tail] <= push_entry;
+  always_ff @(posedge port_clock) begin
+    port_entry <= port_load;
+  end
+
+  always_ff @(posedge second_clock) begin
+    second_entry <= push_entry;
   end
 
   // A commit is only offered once its last visit has been applied, so this result is final by then.
@@ -886,6 +947,15 @@ module scb_walker
       end
       if (job_load) begin
         assert (!busy || done);
+      end
+      // The registered request matches the port registers behind it.
+      assert (port_valid == (read_offer | present_write));
+      if (port_valid) begin
+        assert (port_bank == (present_write ? port_entry.rec[BANK_W-1:0] : read_rec[BANK_W-1:0]));
+      end
+      // The write queue holds two entries and never takes a third.
+      if (push && (queue_count == 2'd2)) begin
+        assert (bk_gnt && pop_ready);
       end
     end
   end
