@@ -254,6 +254,8 @@ A visit takes effect in its deciding cycle. A declared record and a probe visit 
 
 A COMMIT is requested once the walker's writes have drained, at the earliest in the cycle after the deciding cycle. The RTT sample uses the tick count of the deciding cycle. The RTT result is registered when the state arrives and again in every deciding cycle that takes a newer sample, so every field of the COMMIT comes from registers.
 
+Each walker keeps its own copy of the tick count, loaded from the time unit's next count, so the copy equals the count in every cycle and the count does not cross the strip in the deciding cycle. The eight copies are equal registers, and the netlist keeps them only because synthesis maps each walker as a module of its own before it flattens the design. In the deciding cycle the sample S takes one subtraction. The variance is then formed for both signs of the error at once, as 3 var4 + 4S - ceil(srtt8 / 2) and 3 var4 + floor(srtt8 / 2) - 4S, each a three-operand carry-save sum ahead of one adder. The compare of S << 3 with srtt8 only selects between the two, so two carry chains lie in series and the results are exactly those of the rule under RTT update.
+
 For a visited record X and the acknowledgment's cumulative PSN and range:
 
 - X is acknowledged when its PSN is before the cumulative PSN.
@@ -320,7 +322,7 @@ The RTT is sampled from the newly acknowledged record with the latest send time 
 - A later sample computes err8 = (S << 3) - srtt8 as a signed value, then srtt8' = srtt8 + (err8 >>> 3), abs4 = abs(err8) >> 1 and var4' = var4 + ((abs4 - var4) >>> 2).
 - Both results saturate at their field's maximum.
 
-This is the usual estimator with gains of 1/8 and 1/4, where the variance uses the error against the old SRTT. The walker computes it over the cycles between the sample's visit and the COMMIT, in a short pipeline.
+This is the usual estimator with gains of 1/8 and 1/4, where the variance uses the error against the old SRTT. The walker computes it in the deciding cycle of the sample's visit (see Walk).
 
 Probe timer
 ===========

@@ -70,11 +70,13 @@ module boninite_scb #(
 
   // TIME
   logic [TIME_W-1:0] now;
+  logic [TIME_W-1:0] now_next;
 
   scb_time u_time (
-    .clk (core_clk),
-    .rst (core_rst),
-    .now (now)
+    .clk      (core_clk),
+    .rst      (core_rst),
+    .now      (now),
+    .now_next (now_next)
   );
 
   // CONFIGURATION AND STATUS
@@ -373,7 +375,7 @@ module boninite_scb #(
       .clk              (core_clk),
       .rst              (core_rst),
       .test_en          (scan_en),
-      .now              (now),
+      .now_next         (now_next),
       .window           (cfg_window),
       .job_load         (job_load[walker]),
       .job_probe        (job_probe),

@@ -7,7 +7,7 @@ module scb_walker
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 test_en,
-  input  logic [TIME_W-1:0]    now,
+  input  logic [TIME_W-1:0]    now_next,
   input  logic [TIME_W-1:0]    window,
 
   // JOBS
@@ -163,6 +163,7 @@ module scb_walker
   logic [PSN_W-1:0]  visit_psn;
   logic [TIME_W-1:0] visit_stime;
   logic [TAG_W-1:0]  visit_tag;
+  logic [TIME_W-1:0] now;            // own copy of the tick count
   logic [TIME_W-1:0] visit_rtt;
   logic              visit_tail;
   logic              visit_acked;
@@ -656,21 +657,43 @@ module scb_walker
   // RTT RESULT
   // The result is registered when the state arrives and again for every newer sample, so the sample is never selected ahead of the adders.
   // No saturation is needed because each blend is a convex combination that stays inside its field.
+  // The variance is formed for both signs of the error at once, each as a three-operand carry-save sum ahead of one adder, and the sign compare only selects between the two.
   logic [SRTT_W-1:0]   srtt_blend;
-  logic [SRTT_W:0]     error;
-  logic [SRTT_W:0]     error_back;
-  logic [SRTT_W-1:0]   error_size;
-  logic [RTTVAR_W+2:0] rttvar_sum;
+  logic                error_negative;   // 8 * sample below srtt
+  logic [RTTVAR_W+1:0] rise_srtt;        // ~floor(srtt / 2)
+  logic [RTTVAR_W+1:0] rise_sample;      // 4 * sample
+  logic [RTTVAR_W+1:0] rise_save;
+  logic [RTTVAR_W+1:0] rise_carry;
+  logic [RTTVAR_W+1:0] rttvar_rise;      // 3 * rttvar + (8 * sample - srtt) / 2
+  logic [RTTVAR_W+1:0] fall_srtt;        // floor(srtt / 2)
+  logic [RTTVAR_W+1:0] fall_sample;      // ~(4 * sample)
+  logic [RTTVAR_W+1:0] fall_save;
+  logic [RTTVAR_W+1:0] fall_carry;
+  logic [RTTVAR_W+1:0] rttvar_fall;      // 3 * rttvar + (srtt - 8 * sample) / 2
   logic [RTTVAR_W-1:0] rttvar_blend;
   logic [SRTT_W-1:0]   srtt_result;
   logic [RTTVAR_W-1:0] rttvar_result;
 
   assign srtt_blend = srtt_decay + SRTT_W'(visit_rtt);
-  assign error = {1'b0, visit_rtt, 3'b000} - {1'b0, srtt_start};
-  assign error_back = {1'b0, srtt_start} - {1'b0, visit_rtt, 3'b000};
-  assign error_size = error[SRTT_W] ? error_back[SRTT_W-1:0] : error[SRTT_W-1:0];
-  assign rttvar_sum = {1'b0, rttvar_triple} + {3'b000, error_size[SRTT_W-1:1]};
-  assign rttvar_blend = rttvar_sum[RTTVAR_W+1:2];
+  assign error_negative = lower_less(32'({visit_rtt, 3'b000}), 32'(srtt_start));
+
+  // error at or above zero
+  // The carry-in of the inverted srtt bit 0 makes the subtracted half of srtt round up, as the halved error rounds down.
+  assign rise_srtt = {2'b11, ~srtt_start[SRTT_W-1:1]};
+  assign rise_sample = {2'b00, visit_rtt, 2'b00};
+  assign rise_save = rttvar_triple ^ rise_sample ^ rise_srtt;
+  assign rise_carry = (rttvar_triple & rise_sample) | (rttvar_triple & rise_srtt) | (rise_sample & rise_srtt);
+  assign rttvar_rise = rise_save + {rise_carry[RTTVAR_W:0], ~srtt_start[0]};
+
+  // error below zero
+  // The carry-in completes the negation of the sample.
+  assign fall_srtt = {2'b00, srtt_start[SRTT_W-1:1]};
+  assign fall_sample = {2'b11, ~visit_rtt, 2'b11};
+  assign fall_save = rttvar_triple ^ fall_sample ^ fall_srtt;
+  assign fall_carry = (rttvar_triple & fall_sample) | (rttvar_triple & fall_srtt) | (fall_sample & fall_srtt);
+  assign rttvar_fall = fall_save + {fall_carry[RTTVAR_W:0], 1'b1};
+
+  assign rttvar_blend = error_negative ? rttvar_fall[RTTVAR_W+1:2] : rttvar_rise[RTTVAR_W+1:2];
 
   always_comb begin
     srtt_result = srtt_blend;
@@ -703,6 +726,12 @@ module scb_walker
   assign wl_commit.tail_rec = read_rec;
   assign rq_valid = rq_valid_q;
   assign rq_data = {job_is_probe ? KIND_PROBE : KIND_LOSS, job_conn_q, visit_psn, visit_tag};
+
+  // TICK COPY
+  // The copy is loaded from the time unit's next count, so it equals the count in every cycle without the count crossing the strip in the deciding cycle.
+  always_ff @(posedge clk) begin
+    now <= now_next;
+  end
 
   // CONTROL REGISTERS
   always_ff @(posedge clk) begin

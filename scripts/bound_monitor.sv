@@ -149,6 +149,7 @@ module bound_monitor
   bit               commit_taken;
   bit               inserted;
   longint           inserted_at;
+  bit               state_wait;
   bit               released;
   longint           released_at;
 
@@ -165,6 +166,7 @@ module bound_monitor
       head_known = 0;
       commit_taken = 0;
       inserted = 0;
+      state_wait = 0;
       released = 0;
       lone_done = 0;
       lone_cycles = 0;
@@ -186,11 +188,17 @@ module bound_monitor
           head_index = index;
         end
 
-        // The COMMIT is in stage 1 in the cycle it is taken, so its insert comes later.
+        // The COMMIT is in stage 1 in the cycle it is taken, so its insert comes later. The
+        // buffer entry computes the new state as it is written, so the state is read from the
+        // written entry in the cycle after the insert.
+        if (state_wait) begin
+          lone_state = conn_state_t'({wb_data[macro], 8'h00});
+          state_wait = 0;
+        end
         if (commit_taken && !inserted && wb_insert[macro] && wb_row[macro] == lone_conn[9:2]) begin
           inserted = 1;
           inserted_at = cycle;
-          lone_state = conn_state_t'({wb_data[macro], 8'h00});
+          state_wait = 1;
         end
         if (w_valid && w_ready && w_op == WOP_COMMIT && w_id == WID_W'(w)) commit_taken = 1;
 
@@ -199,7 +207,7 @@ module bound_monitor
           released_at = cycle;
         end
 
-        if (inserted && released) begin
+        if (inserted && !state_wait && released) begin
           last = (inserted_at > released_at) ? inserted_at : released_at;
           lone_cycles = int'(last - lone_start);
           lone_done = 1;

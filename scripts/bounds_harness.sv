@@ -35,6 +35,33 @@ module bounds_harness;
     lone_conn = CONN_W'(tb.lone_watch_id);
   end
 
+  // WALKER-LANE INSERTS
+  // A walker-lane op writes one entry of its macro's buffer, which computes the new state as it
+  // is written. The entry written in the cycle before is shown here.
+  localparam int BUFFER_DEPTH = 8;
+  logic [3:0]                   walker_insert;
+  logic [3:0][BUFFER_DEPTH-1:0] walker_target;
+  logic [3:0][BUFFER_DEPTH-1:0] walker_target_q;
+  logic [3:0][119:0]            walker_entry;
+  conn_state_t [3:0][BUFFER_DEPTH-1:0] buffer_state;
+
+  assign walker_target = {tb.dut.u_state_pipe.g_buffer[3].u_buffer.write_target[1], tb.dut.u_state_pipe.g_buffer[2].u_buffer.write_target[1],
+                          tb.dut.u_state_pipe.g_buffer[1].u_buffer.write_target[1], tb.dut.u_state_pipe.g_buffer[0].u_buffer.write_target[1]};
+  assign buffer_state = {tb.dut.u_state_pipe.g_buffer[3].u_buffer.entry_state, tb.dut.u_state_pipe.g_buffer[2].u_buffer.entry_state,
+                         tb.dut.u_state_pipe.g_buffer[1].u_buffer.entry_state, tb.dut.u_state_pipe.g_buffer[0].u_buffer.entry_state};
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      walker_insert[m] = |walker_target[m];
+      walker_entry[m] = '0;
+      for (int e = 0; e < BUFFER_DEPTH; e++) begin
+        if (walker_target_q[m][e]) walker_entry[m] = buffer_state[m][e][127:8];
+      end
+    end
+  end
+
+  always @(posedge tb.core_clk) walker_target_q <= walker_target;
+
   // BOUNDARY MONITOR
   bound_monitor #(
     .NUM_WALKERS (WALKERS),
@@ -57,12 +84,10 @@ module bounds_harness;
     .w_op          (tb.dut.u_state_pipe.w_op),
     .w_id          (tb.dut.u_state_pipe.w_id),
     .w_conn        (tb.dut.u_state_pipe.w_conn),
-    .wb_insert     ({tb.dut.u_state_pipe.g_buffer[3].u_buffer.ins_valid[1], tb.dut.u_state_pipe.g_buffer[2].u_buffer.ins_valid[1],
-                     tb.dut.u_state_pipe.g_buffer[1].u_buffer.ins_valid[1], tb.dut.u_state_pipe.g_buffer[0].u_buffer.ins_valid[1]}),
+    .wb_insert     (walker_insert),
     .wb_row        ({tb.dut.u_state_pipe.g_buffer[3].u_buffer.op_row[1], tb.dut.u_state_pipe.g_buffer[2].u_buffer.op_row[1],
                      tb.dut.u_state_pipe.g_buffer[1].u_buffer.op_row[1], tb.dut.u_state_pipe.g_buffer[0].u_buffer.op_row[1]}),
-    .wb_data       ({tb.dut.u_state_pipe.g_buffer[3].u_buffer.ins_data[1], tb.dut.u_state_pipe.g_buffer[2].u_buffer.ins_data[1],
-                     tb.dut.u_state_pipe.g_buffer[1].u_buffer.ins_data[1], tb.dut.u_state_pipe.g_buffer[0].u_buffer.ins_data[1]}),
+    .wb_data       (walker_entry),
     .lone_armed    (lone_armed),
     .lone_conn     (lone_conn),
     .lone_done     (lone_done),
