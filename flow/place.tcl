@@ -32,6 +32,15 @@ foreach port {scan_en test_mode} {
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
+# TIE CELLS
+# Synthesis gives each constant one tie cell, and placement put the low tie
+# of the state macros' spare write bits at the west edge, 400 um from its
+# loads (5.2 ns of slew after the tree in run 10). Each load gets its own.
+foreach {cell port} [concat $tie_low $tie_high] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 1.0 $library/$cell/$port
+}
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 repair_design_both_modes
