@@ -2104,18 +2104,22 @@ module boninite_scb_tb;
   endtask
 
   // BURSTS AND RECORD 4095
+  function automatic int racing_id(int offset_index, int w);
+    return 400 + WALKERS * offset_index + w;
+  endfunction
+
   task automatic test_burst();
     localparam int BURST = 77;
     localparam int STREAM_FIRST = 640;           // deadline macro 2
     localparam int STREAM_SENDS = 256;
     localparam int STREAM_WIDTHS[2] = '{4, 16};
     localparam int STREAM_CYCLES[2] = '{1, 2};   // per send
+    localparam int BESIDE_IDS[6] = '{16, 18, 19, 48, 50, 51};   // deadline macro 0, not state macro 1
     int tickets[$];
     longint first;
     longint last;
     longint when;
     longint stalls;
-    int racing;
     int offset;
     record_t record;
     conn_state_t state;
@@ -2131,16 +2135,41 @@ module boninite_scb_tb;
     model.contention_cycles = 16;
 
     // one connection at one send per cycle
+    // Other connections of its deadline macro, in other state macros, are acknowledged during the
+    // burst, so their rearms share the deadline write queue with the burst's own. The burst must
+    // still run at one send a cycle.
+    to_falling_edge();
+    for (int c = 0; c < 6; c++) begin
+      for (int r = 0; r < 6; r++) tickets.push_back(queue_send(BESIDE_IDS[c], 24'hA80000 + 16 * c + r, 0, r));
+    end
+    foreach (tickets[k]) wait_send(tickets[k], when);
+    wait_cycles(40);
+    tickets.delete();
     to_falling_edge();
     for (int k = 0; k < 512; k++) tickets.push_back(queue_send(BURST, 24'hA00000 + k, 0, k));
-    wait_send(tickets[0], first);
-    wait_send(tickets[511], last);
+    fork
+      begin
+        wait_send(tickets[0], first);
+        wait_send(tickets[511], last);
+      end
+      begin
+        for (int a = 0; a < 30; a++) begin
+          wait_cycles(16);
+          void'(queue_ack(BESIDE_IDS[a % 6], 24'hA80001 + 16 * (a % 6) + a / 6, 0, 0));
+        end
+      end
+    join
     // Two cycles allow for the first link of the burst; the bypass must carry the rest.
     stalls = last - first + 1 - 512;
     $display("FIGURE burst_sends_per_kcycle %0d", 512 * 1000 / (last - first + 1));
     if (stalls > 2) bench_fail($sformatf("one-connection burst stalled %0d cycles", stalls));
     wait_cycles(64);
     check_connection(BURST, 32, "burst");
+    for (int c = 0; c < 6; c++) check_connection(BESIDE_IDS[c], 2, "acknowledged beside the burst");
+    tickets.delete();
+    to_falling_edge();
+    for (int c = 0; c < 6; c++) tickets.push_back(queue_ack(BESIDE_IDS[c], 24'hA80006 + 16 * c, 0, 0));
+    foreach (tickets[k]) wait_ack(tickets[k], when);
     for (int k = 1; k <= 8; k++) begin
       send_ack(BURST, 24'hA00000 + 64 * k, 0, 0, when);
       wait_cycles(100);
@@ -2149,25 +2178,35 @@ module boninite_scb_tb;
     check_connection(BURST, 4, "burst acknowledged");
 
     // both lanes on one connection: an acknowledgment empties the list as a send arrives
+    // Each offset runs on eight connections at once. Their acknowledgments and sends are taken on
+    // consecutive cycles, so every walker meets the race at the same offset, and each of them
+    // sees the tail rule find the append first at some offset. The first record is a resend, so
+    // no RTT sample brings a probe before the checks end.
     for (int k = 0; k < 16; k++) begin
-      racing = 400 + k;
       offset = k - 3;
-      send_packet(racing, 24'hB00000, 0, 1, when);
+      tickets.delete();
+      to_falling_edge();
+      for (int w = 0; w < WALKERS; w++) tickets.push_back(queue_send(racing_id(k, w), 24'hB00000, 1, 1));
+      foreach (tickets[t]) wait_send(tickets[t], when);
       wait_cycles(60);
       to_falling_edge();
       if (offset < 0) begin
-        void'(queue_send(racing, 24'hB00001, 0, 2));
+        for (int w = 0; w < WALKERS; w++) void'(queue_send(racing_id(k, w), 24'hB00001, 0, 2));
         wait_cycles(-offset);
-        void'(queue_ack(racing, 24'hB00001, 0, 0));
+        for (int w = 0; w < WALKERS; w++) void'(queue_ack(racing_id(k, w), 24'hB00001, 0, 0));
       end else begin
-        void'(queue_ack(racing, 24'hB00001, 0, 0));
+        for (int w = 0; w < WALKERS; w++) void'(queue_ack(racing_id(k, w), 24'hB00001, 0, 0));
         wait_cycles(offset);
-        void'(queue_send(racing, 24'hB00001, 0, 2));
+        for (int w = 0; w < WALKERS; w++) void'(queue_send(racing_id(k, w), 24'hB00001, 0, 2));
       end
       wait_cycles(40);
-      wait_settled(racing);
-      check_connection(racing, 4, $sformatf("send %0d cycles after the acknowledgment", offset));
-      send_ack(racing, 24'hB00002, 0, 0, when);
+      for (int w = 0; w < WALKERS; w++) begin
+        check_connection(racing_id(k, w), 4, $sformatf("send %0d cycles after the acknowledgment, walker %0d", offset, w));
+      end
+      tickets.delete();
+      to_falling_edge();
+      for (int w = 0; w < WALKERS; w++) tickets.push_back(queue_ack(racing_id(k, w), 24'hB00002, 0, 0));
+      foreach (tickets[t]) wait_ack(tickets[t], when);
     end
     wait_quiet();
 
@@ -2190,10 +2229,16 @@ module boninite_scb_tb;
           bench_fail($sformatf("%0d sends over %0d connections of state macro %0d took %0d cycles, bound %0d", STREAM_SENDS,
                                STREAM_WIDTHS[w], m, last - first + 1, STREAM_SENDS * STREAM_CYCLES[w] + 2));
         end
+
+        // The first send of each list set its newest acknowledged time while the earlier lists
+        // of the stream still waited in the macro's write buffer.
+        for (int k = 0; k < 4; k++) check_connection(STREAM_FIRST + m + 4 * k, 2, $sformatf("stream over state macro %0d", m));
+        tickets.delete();
         to_falling_edge();
         for (int k = 0; k < STREAM_WIDTHS[w]; k++) begin
-          void'(queue_ack(STREAM_FIRST + m + 4 * k, 24'hA90000 + 256 * w + STREAM_SENDS / STREAM_WIDTHS[w], 0, 0));
+          tickets.push_back(queue_ack(STREAM_FIRST + m + 4 * k, 24'hA90000 + 256 * w + STREAM_SENDS / STREAM_WIDTHS[w], 0, 0));
         end
+        foreach (tickets[k]) wait_ack(tickets[k], when);
         for (int k = 0; k < STREAM_WIDTHS[w]; k++) wait_settled(STREAM_FIRST + m + 4 * k);
       end
     end
@@ -2259,6 +2304,10 @@ module boninite_scb_tb;
     localparam int NO_RETX = 502;
     localparam int SHRINK = 520;
     localparam int LOST_TAIL = 530;
+    localparam int UNLINKED = 540;
+    localparam int LINKED = 550;
+    localparam int UNLINK_TRIPLES = 16;
+    localparam int LINK_ROUNDS = 12;
     localparam int LOST_WINDOW = 21'h180000;      // wraps the time compare
     longint when;
     longint losses_before;
@@ -2318,6 +2367,48 @@ module boninite_scb_tb;
     wait_settled(RETX_PLAIN);
     check_connection(RETX_PLAIN, 4, "new list without resends");
     send_ack(RETX_PLAIN, 23, 0, 0, when);
+
+    // resends unlinked behind retained records, in every walker, while sends link
+    // Each list repeats a new packet and two resends of older PSNs, and an acknowledgment that
+    // covers only the resends unlinks all but the last of them from behind a retained record and
+    // marks that last one, the tail. Allocation rotates over the banks, so over sixteen such
+    // triples the retained records, and the records that their unlinks point to, fall in every
+    // bank. The eight walks run at once while a send stream links new records in every bank, so
+    // links, unlinks and marks also meet at the banks. Every record left keeps the flags of its
+    // own descriptor and walk.
+    note("unlinks in every walker");
+
+    // The walks wait at the banks behind each other and behind the links, far more than the
+    // directed runs allow for, so the model widens its allowance until they have ended.
+    model.contention_cycles = 64;
+    tickets.delete();
+    to_falling_edge();
+    for (int w = 0; w < WALKERS; w++) begin
+      for (int k = 0; k < UNLINK_TRIPLES; k++) begin
+        tickets.push_back(queue_send(UNLINKED + w, 24'h6D0080 + 256 * w + k, 0, k));
+        tickets.push_back(queue_send(UNLINKED + w, 24'h6D0000 + 256 * w + 2 * k, 1, k + 1));
+        tickets.push_back(queue_send(UNLINKED + w, 24'h6D0001 + 256 * w + 2 * k, 1, k + 2));
+      end
+    end
+    foreach (tickets[k]) wait_send(tickets[k], when);
+    wait_cycles(40);
+    tickets.delete();
+    to_falling_edge();
+    for (int w = 0; w < WALKERS; w++) void'(queue_ack(UNLINKED + w, 24'h6D0040 + 256 * w, 0, 0));
+    for (int r = 0; r < LINK_ROUNDS; r++) begin
+      for (int j = 0; j < WALKERS; j++) tickets.push_back(queue_send(LINKED + j, 24'h6E0000 + 256 * j + r, r % 3 == 1, r + j));
+    end
+    foreach (tickets[k]) wait_send(tickets[k], when);
+    for (int w = 0; w < WALKERS; w++) check_connection(UNLINKED + w, UNLINK_TRIPLES + 1, $sformatf("unlinks in walker %0d", w));
+    for (int j = 0; j < WALKERS; j++) check_connection(LINKED + j, LINK_ROUNDS, "links beside unlinks");
+    tickets.delete();
+    to_falling_edge();
+    for (int w = 0; w < WALKERS; w++) tickets.push_back(queue_ack(UNLINKED + w, 24'h6D0080 + 256 * w + UNLINK_TRIPLES, 0, 0));
+    for (int j = 0; j < WALKERS; j++) tickets.push_back(queue_ack(LINKED + j, 24'h6E0000 + 256 * j + LINK_ROUNDS, 0, 0));
+    foreach (tickets[k]) wait_ack(tickets[k], when);
+    for (int w = 0; w < WALKERS; w++) wait_settled(UNLINKED + w);
+    for (int j = 0; j < WALKERS; j++) wait_settled(LINKED + j);
+    model.contention_cycles = 8;
 
     // a smaller window declares at the first visit, in every walker
     // Each list holds five old records and a newer resend, which a range acknowledges while the
