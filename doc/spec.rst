@@ -221,6 +221,8 @@ A walker owns a connection while it walks it and while it holds it in its follow
 
 ``ack_ready`` comes from a flop. It is low while the input register holds an acknowledgment that cannot leave in the current cycle, so a new one is taken in the cycle that the held one is dispatched, and while the core is not active.
 
+The walkers decode their busy and done flags from their state, so both arrive late in the cycle, and the dispatcher must not fan them out widely. It keeps its own copy of each walker's busy flag, set when it loads the walker and cleared after the walker's done cycle, and asserts that the copy equals the walker's flag. The done flags are used as they arrive, to find the free walkers and the follow-on entry that is handed over. Each follow-on entry selects its own next value (the waiting acknowledgment or the merge), and no select that depends on a done flag reaches every entry. None of this changes a cycle of the dispatch described above.
+
 Merge rule
 ----------
 

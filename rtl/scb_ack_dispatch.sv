@@ -84,6 +84,14 @@ module scb_ack_dispatch
 
   assign start_room = ~start_count[1];
 
+  // WALKER BUSY COPY
+  // The walkers' busy outputs are decoded late from their state, so ownership uses a copy kept here.
+  // A walker becomes busy when it takes a load and is free again after its done cycle, which the copy follows exactly.
+  logic [NUM_WALKERS-1:0] walker_busy;
+  logic [NUM_WALKERS-1:0] walker_idle;
+
+  assign walker_idle = ~walker_busy | wk_done;
+
   // OWNERSHIP
   logic [NUM_WALKERS-1:0] early_load;
   logic [NUM_WALKERS-1:0] ack_owner;
@@ -97,11 +105,11 @@ module scb_ack_dispatch
 
   for (genvar k = 0; k < NUM_WALKERS; k++) begin : g_own
     assign follow_match[k] = follow_valid[k] & (follow[k].conn == in_ack.conn);
-    assign ack_owner[k] = (wk_busy[k] & (wk_conn[k] == in_ack.conn)) | follow_match[k];
-    assign probe_owner[k] = (wk_busy[k] & (wk_conn[k] == probe_conn)) | (follow_valid[k] & (follow[k].conn == probe_conn))
+    assign ack_owner[k] = (walker_busy[k] & (wk_conn[k] == in_ack.conn)) | follow_match[k];
+    assign probe_owner[k] = (walker_busy[k] & (wk_conn[k] == probe_conn)) | (follow_valid[k] & (follow[k].conn == probe_conn))
                           | (early_load[k] & (in_ack.conn == probe_conn));
-    assign handover_ready[k] = follow_valid[k] & (wk_done[k] | ~wk_busy[k]);
-    assign walker_free[k] = (~wk_busy[k] | wk_done[k]) & ~follow_valid[k] & ~early_load[k];
+    assign handover_ready[k] = follow_valid[k] & walker_idle[k];
+    assign walker_free[k] = walker_idle[k] & ~follow_valid[k] & ~early_load[k];
   end
 
   // A walker in its done cycle counts as free, because it can take a job in that cycle.
@@ -205,6 +213,7 @@ module scb_ack_dispatch
   logic                   normal_push;
   logic                   in_taken;
   logic                   probe_taken;
+  logic                   ack_job;
 
   assign waiting = in_valid & ~early_valid;
   assign owned = |ack_owner;
@@ -217,6 +226,10 @@ module scb_ack_dispatch
   assign in_taken = early_valid | (|insert) | (|merge) | ack_fresh;
   assign probe_taken = probe_drop | probe_fresh;
 
+  // Without a handover, a load carries the acknowledgment whenever one could be dispatched, so the choice
+  // needs no free walker and is made before the walkers' done flags arrive.
+  assign ack_job = early_valid | (waiting & ~owned);
+
   // JOB LOAD
   // A walker loaded with a queued START waits for its answer by id, so the grant may come in any later cycle.
   ack_t job_fields;
@@ -226,13 +239,13 @@ module scb_ack_dispatch
     job_fields.conn = probe_conn;
     if (handover) begin
       job_fields = handover_entry;
-    end else if (early_valid | ack_fresh) begin
+    end else if (ack_job) begin
       job_fields = in_ack;
     end
   end
 
   assign job_load = handover_load | early_load | (free_select & {NUM_WALKERS{normal_push}});
-  assign job_probe = ~handover & ~early_valid & ~ack_fresh;
+  assign job_probe = ~handover & ~ack_job;
   assign job_conn = job_fields.conn;
   assign job_cum = job_fields.cum;
   assign job_sel_start = job_fields.start;
@@ -271,7 +284,7 @@ module scb_ack_dispatch
 
   for (genvar k = 0; k < NUM_WALKERS; k++) begin : g_arriving
     assign arriving_follow[k] = follow_valid[k] & (follow[k].conn == arriving.conn);
-    assign arriving_owner[k] = (wk_busy[k] & (wk_conn[k] == arriving.conn)) | arriving_follow[k];
+    assign arriving_owner[k] = (walker_busy[k] & (wk_conn[k] == arriving.conn)) | arriving_follow[k];
   end
 
   assign arriving_clear = ~(|arriving_owner)
@@ -296,18 +309,20 @@ module scb_ack_dispatch
   assign start_push = early_next | normal_push;
   assign start_pop = ds_gnt;
   assign start_slot = start_count[0] & ~start_pop;
-  assign push_conn = early_next ? arriving.conn : (ack_fresh ? in_ack.conn : probe_conn);
+  assign push_conn = normal_push ? (ack_job ? in_ack.conn : probe_conn) : arriving.conn;
 
   assign ds_valid = |start_count;
   assign ds_id = start_id[0];
   assign ds_conn = start_conn[0];
 
+  // The free slot is written in every cycle with room, and only the count says whether it holds a START.
+  // This keeps the early start, which is decided late from the acknowledgment input, off the slot registers.
   always_ff @(posedge clk) begin
     if (start_pop) begin
       start_id[0] <= start_id[1];
       start_conn[0] <= start_conn[1];
     end
-    if (start_push) begin
+    if (start_room) begin
       start_id[start_slot] <= free_id;
       start_conn[start_slot] <= push_conn;
     end
@@ -324,6 +339,7 @@ module scb_ack_dispatch
       follow_valid <= '0;
       probe_valid <= 1'b0;
       start_count <= '0;
+      walker_busy <= '0;
     end else begin
       in_valid <= in_valid_next;
       skid_valid <= skid_valid_next;
@@ -333,13 +349,12 @@ module scb_ack_dispatch
       follow_valid <= (follow_valid & ~handover_load) | insert | merge;
       probe_valid <= (probe_valid & ~probe_taken) | (pj_valid & ~probe_valid);
       start_count <= start_count + {1'b0, start_push} - {1'b0, start_pop};
+      walker_busy <= (walker_busy & ~wk_done) | (job_load & walker_idle);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (early_next) begin
-      early_walker <= free_select;
-    end
+    early_walker <= free_select;
     if (waiting) begin
       merge_fits <= merge_ok;
       merge_value <= merged;
@@ -378,14 +393,15 @@ module scb_ack_dispatch
     skid_ack <= ack_t'(ack_data);
   end
 
-  // At most one entry is written in a cycle, so every entry loads from one shared value.
-  ack_t follow_next;
-
-  assign follow_next = (|insert) ? in_ack : merge_value;
-
+  // Each entry picks its own source, so the walkers' done flags reach one entry's select only.
+  // A valid entry with a merge pending takes the merge unless it is handed over in this cycle.
+  // A merge keeps the connection of the acknowledgment, which stays in the input register until it is taken.
   for (genvar k = 0; k < NUM_WALKERS; k++) begin : g_follow
     logic follow_clock;
+    logic take_ack;
     ack_t entry;
+
+    assign take_ack = ~(follow_valid[k] & merge_checked & merge_fits) | handover_select[k];
 
     scb_clock_gate u_follow_gate (
       .clk     (clk),
@@ -395,7 +411,10 @@ module scb_ack_dispatch
     );
 
     always_ff @(posedge follow_clock) begin
-      entry <= follow_next;
+      entry.conn <= in_ack.conn;
+      entry.cum <= take_ack ? in_ack.cum : merge_value.cum;
+      entry.start <= take_ack ? in_ack.start : merge_value.start;
+      entry.len <= take_ack ? in_ack.len : merge_value.len;
     end
 
     assign follow[k] = entry;
@@ -413,6 +432,7 @@ module scb_ack_dispatch
         assert (((early_walker & wk_busy & ~wk_done) == '0) && !owned);
       end
       assert (start_count != 2'd3);
+      assert (walker_busy == wk_busy);
     end
   end
 
