@@ -45,7 +45,23 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design_both_modes
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Cells that the repairs left alone are locked while the new and resized ones
+# are legalized. Unlocked, legalization nudged all 144,028 cells of run 10,
+# and every net would have been routed again.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] \
+      && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Wires of touched nets are removed, so that the incremental routes replace
