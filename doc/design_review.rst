@@ -65,7 +65,7 @@ First review
      - A 100 um hub holds about 26,500 instances beside four 84 um macros, about 120% density with halos, while the bank groups are under 6% dense.
      - serious
      - A hub of about 250 um and bank groups of about 100 um.
-     - First placement, density map of the hub. Run 03: hub 43.7% dense, bank groups 6.8% and 2.7%, overflow 5,945. Run 04: hub 45.2%, bank groups 4.3% and 1.9%, overflow 9,767 at global routing inside placement, on M4 and M6. Run 05 routes globally with no overflow only with no capacity held back on M4 and M6, and detailed routing then does not converge. Run 06: hub 45.4%, global routing with no overflow only once M5 and M7 also hold nothing back, and 28,697 router violations after seven iterations (still open).
+     - First placement, density map of the hub. Run 03: hub 43.7% dense, bank groups 6.8% and 2.7%, overflow 5,945. Run 04: hub 45.2%, bank groups 4.3% and 1.9%, overflow 9,767 at global routing inside placement, on M4 and M6. Run 05 routes globally with no overflow only with no capacity held back on M4 and M6, and detailed routing then does not converge. Run 06: hub 45.4%, global routing with no overflow only once M5 and M7 also hold nothing back, and 28,697 router violations after seven iterations, 11,172 of them in the strip above the west state pair. Run 10, with the ack pins west of the state macros and the state assembly 30 um east: overflow at placement 2,792 (run 08: 8,582), global routing at 24.5% of the capacity with no overflow, and 4,285 router violations after seven iterations, at the north mouths of the channels inside the state pairs (still open).
    * - R11
      - A send stream that keeps to one state macro never lets its write buffer drain and gets 500 sends per 1,000 cycles. The uniform workload also loses sends with a shallow buffer.
      - serious
@@ -75,7 +75,7 @@ First review
      - The unit estimates summed to 38,300 instances, not 48,000, so the sizing rule would always pick eight walkers.
      - serious
      - The estimate counts the write buffers, deadline queues, clearing sweep and synthesis buffers (about 47,600). The walker count follows the first synthesis.
-     - First synthesis, cell count by unit: 85,957 at six walkers, 90,904 at eight (specification, section Size). Run 04: 100,510 with the delay mapper, walkers 31,654 and crossbar 22,167. Run 06: 100,663 (walkers 31,957); run 08, with the retimed walker: 100,955 (walkers 32,203). The plan stays far off 48,000 (still open).
+     - First synthesis, cell count by unit: 85,957 at six walkers, 90,904 at eight (specification, section Size). Run 04: 100,510 with the delay mapper, walkers 31,654 and crossbar 22,167. Run 06: 100,663 (walkers 31,957); run 08, with the retimed walker: 100,955 (walkers 32,203). Run 12 (dccad2a): 103,263, of which walkers 33,029, crossbar 22,167, state pipeline 17,588, deadlines 11,758, ack dispatcher 5,607 and send path 5,390. The plan stays far off 48,000 (still open).
    * - R13
      - Kit-update exposure was counted at synthesis only. About 1,700 hold cells below x2 on SRAM inputs, and four-input AOI and OAI cells in the return multiplexers, could use up the 8% ECO allowance before any repair.
      - serious

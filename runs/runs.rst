@@ -109,3 +109,43 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - 0
      - 28,697 (router)
      - 67,269
+   * - 10
+     - 0dda0f2 (RTL), 233ce3f (floorplan), 02da099 (route stage)
+     - final database, full sign-off
+     - 100,955
+     - -629 (routed, SS)
+     - -1,027.5
+     - -126 ps at FF
+     - 0
+     - 4,285 (router)
+     - 67,168
+   * - 11
+     - 8d64549
+     - placement
+     - 100,909
+     - -257
+     - -122.6
+     - not run
+     - 4,033
+     - not run
+     - 67,168
+   * - 12
+     - dccad2a (RTL), 0f2b2b9 (placement)
+     - placement
+     - 103,263
+     - -283
+     - -85.8
+     - not run
+     - 5,084
+     - not run
+     - 67,823
+   * - 13
+     - ba3c126 (RTL), 0f2b2b9 (placement)
+     - placement
+     - 103,939
+     - -152
+     - -22.2
+     - not run
+     - 3,417
+     - not run
+     - 67,924
