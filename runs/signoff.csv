@@ -1,0 +1,27 @@
+name,figure,value
+boninite_scb,bench_acks_per_kcycle,334
+boninite_scb,bench_burst_sends_per_kcycle,1000
+boninite_scb,bench_hot_ack_ready_longest_low,2
+boninite_scb,bench_initial_probe_ticks,702
+boninite_scb,bench_lone_alone_ack_to_send_cycles,14
+boninite_scb,bench_lone_long_ack_to_send_cycles,11
+boninite_scb,bench_lone_long_second_ack_to_send_cycles,21
+boninite_scb,bench_lone_pair_ack_to_send_cycles,11
+boninite_scb,bench_losses_per_kcycle,10
+boninite_scb,bench_merge_fifth_ack_cycles,103
+boninite_scb,bench_merge_fourth_ack_cycles,6
+boninite_scb,bench_retired_per_kcycle,995
+boninite_scb,bench_sends_per_kcycle,995
+boninite_scb,cell_area_um2,17994.3
+boninite_scb,core_area_um2,67167.8
+boninite_scb,die_area_um2,70178.1
+boninite_scb,excepted_endpoints,3560
+boninite_scb,exceptions,14
+boninite_scb,hold_slack_ns,-0.126006
+boninite_scb,max_delays_ns,13.111
+boninite_scb,period_ns,1.111
+boninite_scb,power_mw,157.301
+boninite_scb,setup_slack_ns,-0.628565
+boninite_scb,synth_cells,100934
+boninite_scb,timed_endpoints,63842
+boninite_scb,wire_length_um,1.53055e+06
