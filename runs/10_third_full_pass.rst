@@ -155,3 +155,15 @@ extracted, the worst chase return (bank 15 into walker 7's captured record) miss
 
 Not in these figures: the ECO stage (``flow/eco.tcl``), which was written during this run and ran
 on its routed database only afterwards, and the RTL changes of runs 11 to 13.
+
+ECO trial on run 10's routed database
+-------------------------------------
+
+The ECO stage's own extraction of the routed database gave the sign-off's figures exactly (setup SS
+-628.6 ps, hold FF -125.9 ps). Design repair then inserted 149 buffers and resized 6 cells, and hold
+repair at FF 10,298 buffers (2.1% of the cell area), after which the extracted hold slack before
+rerouting was +10.0 ps, the stage's margin. A first attempt let legalization nudge all 144,028 cells
+by a little, which would have rerouted every net, and was stopped; the stage now locks the cells
+that the repairs leave alone (28f2555), and legalization moved only the 10,453 new and resized
+ones. Its incremental detailed routing had not finished its first iteration after 50 minutes when
+this record was written, so there is no routed figure of the ECO yet.
