@@ -149,3 +149,13 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - 3,417
      - not run
      - 67,924
+   * - 14
+     - ba3c126 (RTL), 0f2b2b9 with the send pins over the state assembly (not committed)
+     - placement
+     - 103,939
+     - -92
+     - -5.7
+     - not run
+     - 4,429
+     - not run
+     - 67,924
