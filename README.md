@@ -57,7 +57,8 @@ Open (each also in `signoff/pending`):
 - Placed timing misses by 152 ps at SS (run 13). The write buffers, the walker's write queue and
   RTT update, and the ack dispatcher's follow-on entries no longer fail; what is left is the send
   path into the state macros and write buffers, with about 220 ps of buffering between the send
-  path under its pins and the state assembly east of it.
+  path under its pins and the state assembly east of it. Moving the send pins over the state
+  assembly (run 14, a trial kept out of the flow until it is routed) gave -92 ps and TNS -5.7 ns.
 - Routed timing of run 10 (RTL of run 08): setup -629 ps at SS, hold -126 ps at FF. The ECO stage
   (`flow/eco.tcl`), which repairs slew and hold on the extracted wires, was first run on run 10's
   database after its sign-off: its hold repair reached +10 ps at FF before rerouting with 10,298
