@@ -165,5 +165,6 @@ repair at FF 10,298 buffers (2.1% of the cell area), after which the extracted h
 rerouting was +10.0 ps, the stage's margin. A first attempt let legalization nudge all 144,028 cells
 by a little, which would have rerouted every net, and was stopped; the stage now locks the cells
 that the repairs leave alone (28f2555), and legalization moved only the 10,453 new and resized
-ones. Its incremental detailed routing had not finished its first iteration after 50 minutes when
-this record was written, so there is no routed figure of the ECO yet.
+ones. Its incremental detailed routing never finished its first iteration: the kernel stopped the
+process for lack of memory at 25 GB resident, while two CI runs and a placement shared the machine.
+There is no routed figure of the ECO, and its routing must be run again alone.

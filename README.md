@@ -62,7 +62,8 @@ Open (each also in `signoff/pending`):
 - Routed timing of run 10 (RTL of run 08): setup -629 ps at SS, hold -126 ps at FF. The ECO stage
   (`flow/eco.tcl`), which repairs slew and hold on the extracted wires, was first run on run 10's
   database after its sign-off: its hold repair reached +10 ps at FF before rerouting with 10,298
-  buffers, and its incremental routing was still running (no routed ECO figure yet).
+  buffers, but its incremental routing was stopped by the kernel for lack of memory (25 GB
+  resident, beside other runs), so there is no routed ECO figure yet.
 - Detailed routing leaves 4,285 violations after seven iterations (run 10), at the north mouths of
   the channels inside the two state pairs. The deck's DRC and the 253 LVS shorts come from them.
 - Slew: 1,338 pins over at SS in run 10, the worst on a tie cell that drove loads 400 um away
