@@ -130,7 +130,6 @@ module scb_send_path
   logic [NUM_BANKS-1:0]             pick;            // bank of the next new record
   logic                             pick_valid;
 
-  assign wr_entry = queue[wr_ptr];
 
   // LINK STORE
   logic [LINK_DEPTH-1:0][REC_W-1:0]      pending;     // new records of appends awaiting a response
@@ -297,9 +296,12 @@ module scb_send_path
     end
   end
 
+  // The slot contents and orderings are written on every arriving link, also one that goes straight
+  // to the offer, which keeps the link port's grant off their enables. A slot that is not held is
+  // never read, and every pair with a slot is written again when the slot fills.
   always_ff @(posedge clk) begin
     for (int i = 0; i < LINK_DEPTH; i++) begin
-      if (link_push && vacant[i]) begin
+      if (rsp_link && vacant[i]) begin
         links[i] <= arriving;
       end
     end
@@ -308,10 +310,10 @@ module scb_send_path
   always_ff @(posedge clk) begin
     for (int i = 0; i < LINK_DEPTH; i++) begin
       for (int j = i + 1; j < LINK_DEPTH; j++) begin
-        if (link_push && vacant[j]) begin
+        if (rsp_link && vacant[j]) begin
           ahead[i][j] <= 1'b1;
           shared[i][j] <= arrival_match[i];
-        end else if (link_push && vacant[i]) begin
+        end else if (rsp_link && vacant[i]) begin
           ahead[i][j] <= 1'b0;
           shared[i][j] <= arrival_match[j];
         end
@@ -424,10 +426,50 @@ module scb_send_path
     assign queue[i] = entry;
   end
 
-  // NEW-RECORD WRITE
-  logic written;
+  // POINTER AND COUNT UPDATES
+  logic                written;
+  logic                appended;
+  logic [PTR_W-1:0]    wr_ptr_next;
+  logic [PTR_W-1:0]    append_ptr_next;
+  logic [PTR_W:0]      wr_count_next;
+  logic [PTR_W:0]      append_count_next;
+  logic [LINK_PTR_W:0] link_slots_next;
 
-  assign wr_valid = wr_count != '0;
+  assign wr_ptr_next = wr_ptr + PTR_W'(written);
+  assign append_ptr_next = append_ptr + PTR_W'(appended);
+  assign wr_count_next = wr_count + 3'(accept) - 3'(written);
+  assign append_count_next = append_count + 3'(accept) - 3'(appended);
+  assign link_slots_next = link_slots + (LINK_PTR_W + 1)'(appended) - (LINK_PTR_W + 1)'(rsp_empty) - (LINK_PTR_W + 1)'(linked);
+
+  // PORT ENTRIES
+  // The new-record write and the send lane are fed from registers that hold what their queue slots
+  // will hold in the next cycle, because both ports cross to the banks and the state assembly.
+  // A descriptor accepted now is the next slot only when the queue empties behind it.
+  descriptor_t wr_entry_next;
+  descriptor_t append_entry_next;
+
+  assign wr_entry_next = (accept && tail_ptr == wr_ptr_next) ? incoming : queue[wr_ptr_next];
+  assign append_entry_next = (accept && tail_ptr == append_ptr_next) ? incoming : queue[append_ptr_next];
+
+  descriptor_t append_entry;
+  logic        append_valid;
+
+  always_ff @(posedge clk) begin
+    wr_entry <= wr_entry_next;
+    append_entry <= append_entry_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_valid <= 1'b0;
+      append_valid <= 1'b0;
+    end else begin
+      wr_valid <= wr_count_next != '0;
+      append_valid <= (append_count_next != '0) && (append_count_next >= wr_count_next) && (link_slots_next != (LINK_PTR_W + 1)'(LINK_DEPTH));
+    end
+  end
+
+  // NEW-RECORD WRITE
   assign wr_bank = wr_entry.rec[BANK_W-1:0];
   assign wr_row = wr_entry.rec[REC_W-1:BANK_W];
   assign wr_data.next = wr_entry.rec;
@@ -441,14 +483,9 @@ module scb_send_path
   assign written = wr_valid && wr_gnt;
 
   // APPEND
-  descriptor_t append_entry;
-  logic        appended;
-
-  assign append_entry = queue[append_ptr];
-
   // An append waits until its record's write is on port 0 or done. Only a busy bank refuses port 0,
   // and never twice in a row, so the write lands before the response and before any link to it.
-  assign s_valid = (append_count != '0) && (append_count >= wr_count) && (link_slots != (LINK_PTR_W + 1)'(LINK_DEPTH));
+  assign s_valid = append_valid;
   assign s_conn = append_entry.conn;
   assign s_rec = append_entry.rec;
   assign s_stime = append_entry.stime;
@@ -475,17 +512,17 @@ module scb_send_path
       link_slots <= '0;
     end else begin
       tail_ptr <= tail_ptr + PTR_W'(accept);
-      append_ptr <= append_ptr + PTR_W'(appended);
-      wr_ptr <= wr_ptr + PTR_W'(written);
-      append_count <= append_count + 3'(accept) - 3'(appended);
-      wr_count <= wr_count + 3'(accept) - 3'(written);
+      append_ptr <= append_ptr_next;
+      wr_ptr <= wr_ptr_next;
+      append_count <= append_count_next;
+      wr_count <= wr_count_next;
       if (s_rsp_valid) begin
         pending_head <= (pending_head == LINK_PTR_W'(LINK_DEPTH - 1)) ? '0 : pending_head + 1'b1;
       end
       if (appended) begin
         pending_tail <= (pending_tail == LINK_PTR_W'(LINK_DEPTH - 1)) ? '0 : pending_tail + 1'b1;
       end
-      link_slots <= link_slots + (LINK_PTR_W + 1)'(appended) - (LINK_PTR_W + 1)'(rsp_empty) - (LINK_PTR_W + 1)'(linked);
+      link_slots <= link_slots_next;
     end
   end
 
