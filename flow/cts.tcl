@@ -40,8 +40,12 @@ puts "[llength $macro_clock_pins] macro clock pins taken off the clock nets"
 # tree can stop with ODB-0445.
 # The gated branches are balanced by levels against the free ones, which
 # were 300 ps apart at FF after routing in the first full pass.
+# Leaves are kept small: with the builder's own choice (20 sinks within 50 um)
+# the far clock pins of run 10 saw up to 176 ps of slew at SS, and sign-off
+# holds clock pins to 60 ps at TT.
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
+  -sink_clustering_max_diameter $sink_cluster_diameter -balance_levels -repair_clock_nets -apply_ndr none
 
 # MACROS ON THE REGISTER TREE
 # Each macro gets a clock buffer of its own beside its clock pins, fed from
@@ -312,6 +316,120 @@ while {$lag > $fabric_delay_step / 2} {
 }
 puts [format "fab_clk delayed by %d buffers, core_clk mean arrival %.1f ps after fab_clk's" \
   $fabric_delay_buffers $lag]
+
+# PORT REGISTERS
+# The port budgets count from the registers' mean arrival, and sign-off holds
+# the registers on port paths to within 5% of the period of it. In run 10 the
+# send path's registers were clocked up to 91 ps late. A late register is moved
+# one level up its tree and an early one gets a delay buffer of its own, round
+# by round, and a move that brings it no nearer the mean is taken back.
+proc register_arrival {pin} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals core_clk ss]} {
+    error "no core_clk arrival at [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [dict get $arrivals core_clk ss]]
+}
+
+set core_ports [get_ports {snd_* ack_* lrq_*}]
+set port_cells [concat [all_fanout -from $core_ports -endpoints_only -only_cells] \
+  [all_fanin -to $core_ports -startpoints_only -only_cells]]
+set port_clock_pins {}
+foreach cell $port_cells {
+  if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+    continue
+  }
+  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {[llength $clock_pin]} {
+    dict set port_clock_pins [get_full_name $clock_pin] $clock_pin
+  }
+}
+puts "[dict size $port_clock_pins] core_clk port registers"
+
+set delay_master [[ord::get_db] findMaster $port_delay_buffer]
+set port_delay_index 0
+set settled {}
+for {set round 0} {$round < $port_clock_rounds} {incr round} {
+  set register_mean [mean_clock_arrival core_clk ss]
+  set moved {}
+  dict for {name pin} $port_clock_pins {
+    if {[dict exists $settled $name]} {
+      continue
+    }
+    set arrival [register_arrival $pin]
+    set offset [expr {$arrival - $register_mean}]
+    if {abs($offset) <= $port_skew_target} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$offset > 0} {
+      if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+        dict set settled $name 1
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [[[$driver getInst] findITerm A] getNet]
+      dict set moved $name [list $net $arrival {}]
+    } else {
+      set buffer [odb::dbInst_create $block $delay_master port_clock_delay_$port_delay_index]
+      set delayed [odb::dbNet_create $block port_clock_delay_$port_delay_index]
+      $delayed setSigType CLOCK
+      set location [[$iterm getInst] getLocation]
+      $buffer setLocation [lindex $location 0] [lindex $location 1]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $delayed
+      $iterm disconnect
+      $iterm connect $delayed
+      dict set moved $name [list $net $arrival $buffer]
+      incr port_delay_index
+    }
+  }
+  if {![dict size $moved]} {
+    break
+  }
+  global_connect
+  estimate_parasitics -placement
+
+  set reverted 0
+  dict for {name before} $moved {
+    lassign $before net arrival buffer
+    set pin [dict get $port_clock_pins $name]
+    if {abs([register_arrival $pin] - $register_mean) < abs($arrival - $register_mean)} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $net
+    if {$buffer ne ""} {
+      set delayed [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delayed
+    }
+    dict set settled $name 1
+    incr reverted
+  }
+  if {$reverted} {
+    estimate_parasitics -placement
+  }
+}
+
+set register_mean [mean_clock_arrival core_clk ss]
+set port_report [open $out_dir/port_registers.rpt w]
+set over 0
+dict for {name pin} $port_clock_pins {
+  set offset [expr {[register_arrival $pin] - $register_mean}]
+  if {abs($offset) > $port_skew_target} {
+    incr over
+  }
+  puts $port_report [format "%-60s %7.1f ps" $name $offset]
+}
+close $port_report
+puts [format "%d delay buffers on port registers, %d of %d still over %.0f ps from the mean of %.1f ps" \
+  $port_delay_index $over [dict size $port_clock_pins] $port_skew_target $register_mean]
 
 # PORT BUDGETS
 # The port delays count from the registers' mean clock arrival, which the

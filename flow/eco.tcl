@@ -41,9 +41,11 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIRS
-# Slew and capacitance first, then hold at FF with the routed clock arrivals.
+# Slew and capacitance first, then setup at SS and hold at FF with the routed
+# clock arrivals. Setup repair is bounded as in the clock tree stage.
 global_route -start_incremental
 repair_design_both_modes
+repair_timing -setup -max_passes $setup_repair_passes -repair_tns $setup_repair_tns_percent -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Cells that the repairs left alone are locked while the new and resized ones

@@ -121,10 +121,11 @@ set route_thread_count 8
 # 0.05 there, 30 passes left 7 overflows at the north pins.
 set layer_adjustments {M2 0.2 M3 0.15 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 set congestion_iterations 50
-# Detailed routing is bounded, about 20 minutes an iteration at this size,
-# and the database is kept with whatever violations are left. Three
-# iterations left 16,962 in the first full pass.
-set detail_route_iterations 6
+# Detailed routing is bounded and the database is kept with whatever
+# violations are left. The first three iterations take about 20 minutes each
+# at this size and the later ones 4 to 6. Run 10 stopped after seven with
+# 4,285 violations, still falling by about 500 an iteration.
+set detail_route_iterations 14
 
 # POWER GRID
 set rail_width 0.018
@@ -185,6 +186,11 @@ set clock_wire_layer M5
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set macro_clock_buffer BUFx12_ASAP7_75t_L
+set sink_cluster_size 12
+set sink_cluster_diameter 30.0     ;# um
+set port_delay_buffer BUFx4_ASAP7_75t_L
+set port_skew_target 25.0          ;# ps from the registers' mean at SS, against 55.6 at sign-off
+set port_clock_rounds 3
 set macro_clock_rounds 4
 set macro_clock_tolerance 30.0     ;# ps after the registers' mean
 set macro_feed_lead 150.0          ;# ps, allowance for a buffered feed wire
