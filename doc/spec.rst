@@ -162,20 +162,24 @@ Setting the newest acknowledged time on a send to an empty list keeps that field
 Bypass and hazards
 ------------------
 
-An operation in stage 1 skips the SRAM read when an operation in stage 2 writes the same connection, or when the macro's write buffer holds a newer copy of the row than the SRAM. Stage 2 then takes the state from the buffer, which holds every result inserted at the end of earlier cycles. A drained entry stays readable for one more cycle, so that an operation that skipped its read on it still finds it in stage 2.
+An operation in stage 1 skips the SRAM read when an operation in stage 2 writes the same connection, or when the macro's write buffer holds a newer copy of the row than the SRAM. Stage 2 then takes the state from the buffer, which holds every result inserted at the end of earlier cycles. An entry that drains while stage 1 looks up its row stays in the buffer, clean, for one more cycle, so that an operation that skipped its read on it still finds it in stage 2. Any other drained entry is freed at the end of the cycle. Because the lookup compares rows only, an operation on another macro can keep an entry too.
 
 An operation that skipped its read writes its result back into the entry that it read, and that entry computes APPEND or COMMIT from its own contents. An operation that read the SRAM takes a free entry, which computes the result from the read data. No entry takes data through the buffer's read port, which carries only the responses and the drains. This keeps the buffer's read select and its fan-out to every entry out of the stage 2 write path.
 
 When both lanes present one connection in stage 1 in the same cycle, the walker lane is held for one cycle and sees the send's result. Without this hold both lanes would compute from the same old state, and the later write would drop the other update. The pipeline model shows that failure when the hold is switched off.
 
-Each macro serves one access a cycle, in this order: the send lane's read, then the walker lane's read, then a drain of the write buffer. A full buffer takes the port, and a lane that needs a read from that macro waits. The buffer is full when the entries that it will still hold in the next cycle leave no room for the row that a read granted now would add. Writes to one row merge into one entry, and the buffer takes two inserts a cycle, one from each lane.
+Each macro serves one access a cycle, in this order: the send lane's read, then the walker lane's read, then a drain of the write buffer. The buffer is full when it has no free entry, or one free entry while an APPEND or COMMIT in stage 2 that read the SRAM takes it. Every valid entry counts, including a clean one kept for a lookup.
+
+A full buffer takes the port and the send lane waits, whether its operation hits or not. Putting the lookup into the send lane's ready would lengthen the block's worst placed path, so a hit does not let a send through. A walker operation that needs a read waits while the send lane reads that macro, and also while the buffer has two or fewer free entries, which leaves the port to the drain before the sends find the buffer full. A walker operation that hits waits only when the send lane bypasses from the same buffer in that cycle, because the buffer has one read port for the bypasses of both lanes. The walker lane's read is issued whenever the port is left to it, before its hit is known, to keep the lookup off the SRAM address. A walker operation that hits then leaves the read unused, and the drain waits a cycle.
+
+Writes to one row merge into one entry, and the buffer takes two inserts a cycle, one from each lane.
 
 A COMMIT never finds an empty list, because only the walker that owns a connection can empty it. The RTL asserts this, and that a write buffer never overflows.
 
 Write buffer depth
 ------------------
 
-A send stream that keeps reading one macro starves its write buffer, and each send then costs a read and a drain. We sized the buffers with a queue model of the pipeline, ``scripts/queue_model.py``, which models both lanes, the bypass, the merge, the port order, the full rule and the drained entry that stays readable. It offers a send every cycle to a uniformly drawn connection, and a START and a COMMIT on the walker lane for every fourth send, nine cycles apart. It leaves out deadline back-pressure, bank conflicts and the free list. Its output, as run with its default settings, is:
+A send stream that keeps reading one macro starves its write buffer, and each send then costs a read and a drain. We sized the buffers with a queue model of the pipeline, ``scripts/queue_model.py``. It follows the rules given under Bypass and hazards for the bypass, the merge, the port order, the full rule, the waits of both lanes and the drained entry kept for a lookup. It offers a send every cycle to a uniformly drawn connection, and a START and a COMMIT on the walker lane for every fourth send, nine cycles apart. It leaves out the walker lane's unused reads, the read port that a drain shares with a bypass, deadline back-pressure, bank conflicts and the free list. Run as ``python3 scripts/queue_model.py`` with its default settings, it takes about 15 seconds and prints:
 
 .. code-block:: text
 
@@ -183,17 +187,16 @@ A send stream that keeps reading one macro starves its write buffer, and each se
    a START and a COMMIT for every fourth send.
    50000 cycles after 2000 of warm-up, worst of 3 seeds.
 
-           sends per 1,000 cycles
-   depth   full on next entries   full on valid entries
-       2                  853.2                  781.9
-       3                  913.0                  875.0
-       4                  947.9                  923.4
-       5                  968.5                  952.9
-       6                  980.8                  971.1
-       7                  988.4                  982.7
-       8                  992.9                  988.9
-       9                  995.1                  992.8
-      10                  996.8                  995.5
+   depth  sends per 1,000 cycles
+       2    900.3
+       3    957.5
+       4    974.2
+       5    984.3
+       6    991.0
+       7    994.5
+       8    996.9
+       9    998.0
+      10    998.8
 
    Sends cycling over K connections of one macro, depth 8, walker lane idle.
 
@@ -201,16 +204,15 @@ A send stream that keeps reading one macro starves its write buffer, and each se
        1   1000.0
        2   1000.0
        4   1000.0
-       8   1000.0
+       7   1000.0
+       8    500.0
        9    500.0
       16    500.0
       64    500.0
 
-We take a depth of 8 entries, the smallest that clears the workload target of 990 sends per 1,000 cycles. The second column shows why the full rule counts only the entries held in the next cycle. Counting every valid entry, including one drained in the cycle before, loses about four sends per 1,000 at this depth and misses the target.
+The workload target is 990 sends per 1,000 cycles. At the chosen depth of 8 the model gives 996.9, and it clears the target from a depth of 6. We keep 8 entries for two reasons. Bank conflicts of the new-record writes and deadline back-pressure come on top of the model, and the testbench's workload run measures 995 on the whole block at this depth. The depth also sets how many connections of one macro a send stream can cycle over at full rate, which is one fewer than the number of entries.
 
-The margin at depth 8 is small, and bank conflicts of the new-record writes and deadline back-pressure come on top. The testbench's workload run measures the whole block, and if it falls short we raise the depth to 10.
-
-The remaining limitation is stated here for the scheduler. A stream of sends that cycles over more than 8 connections of one state macro (connections equal in bits 1:0) gets one send every two cycles. Up to 8 such connections, and any stream spread over the four macros, runs at one send a cycle.
+The remaining limitation is stated here for the scheduler. A stream of sends that cycles over more than 7 connections of one state macro (connections equal in bits 1:0) gets one send every two cycles. Its rows fill the buffer, and because a send waits on a full buffer even when its row is held there, the drains evict rows that the following sends must read again. Up to 7 such connections, and any stream spread over the four macros, run at one send a cycle.
 
 Acknowledgment dispatch
 =======================

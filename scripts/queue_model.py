@@ -31,23 +31,26 @@ class Macro:
     def dirty(self, row):
         return self.entries.get(row, False)
 
-    def drain(self):
+    def drain(self, looked_rows):
+        # A drained entry stays, clean, for one cycle only when stage 1 looks up its row.
         for row, dirty in self.entries.items():
             if dirty:
-                self.entries[row] = False
+                if row in looked_rows:
+                    self.entries[row] = False
+                else:
+                    del self.entries[row]
                 return
 
     def insert(self, row):
         self.entries[row] = True
 
     def retire_clean(self, clean_rows, written_rows):
-        # A drained entry stays readable for one cycle, then frees its place.
         for row in clean_rows:
             if row not in written_rows and row in self.entries:
                 del self.entries[row]
 
 
-def run(depth, cycles, warmup, seed, full_rule="next", send_conns=None, walker_load=True):
+def run(depth, cycles, warmup, seed, send_conns=None, walker_load=True):
     rng = random.Random(seed)
     macros = [Macro(depth) for _ in range(NUM_MACROS)]
     stage2 = []                                 # (lane, op, conn, read) accepted last cycle
@@ -69,6 +72,7 @@ def run(depth, cycles, warmup, seed, full_rule="next", send_conns=None, walker_l
         for op in pending.pop(cycle, []):
             walker_queue.append(op)
         walker_op = walker_queue[0] if walker_queue else None
+        looked = {row_of(op[1]) for op in (send_op, walker_op) if op is not None}
 
         # The walker lane is held when both lanes present one connection.
         if walker_op is not None and walker_op[1] == send_op[1]:
@@ -86,39 +90,42 @@ def run(depth, cycles, warmup, seed, full_rule="next", send_conns=None, walker_l
             hit[lane] = conn in stage2_writes or macros[macro_of(conn)].dirty(row_of(conn))
 
         # PORT OF EACH MACRO
+        # Full counts every valid entry, a kept clean one included, and the row that stage 2 allocates now.
+        # A send waits on a full buffer even when it hits, because the RTL keeps the lookup out of its ready.
+        # A walker read waits from two free entries on, so that the drain keeps the buffer from filling.
         clean = [[row for row, dirty in macro.entries.items() if not dirty] for macro in macros]
-        granted = set()
+        enters = {}                                 # lane to whether its op reads the SRAM
         for index, macro in enumerate(macros):
             new_rows = sum(1 for lane, op, conn, read in stage2
                            if macro_of(conn) == index and op != START and read)
-            # The buffer is full when the entries it will hold next cycle leave no room
-            # for the row that a read granted now would add. The simpler rule counts
-            # every valid entry, including one drained in the cycle before.
-            if full_rule == "next":
-                kept = sum(1 for row, dirty in macro.entries.items()
-                           if dirty or any(macro_of(conn) == index and row_of(conn) == row and op != START
-                                           for lane, op, conn, read in stage2))
-            else:
-                kept = len(macro.entries)
-            full = kept + new_rows >= macro.depth
+            full = len(macro.entries) + new_rows >= macro.depth
+            nearly_full = len(macro.entries) >= macro.depth - 2
             port_free = True
-            if not full:
-                for lane, (op, conn) in requests:
-                    if macro_of(conn) == index and not hit[lane] and port_free:
-                        granted.add(lane)
-                        port_free = False
+            send_bypass = False
+            for lane, (op, conn) in requests:
+                if macro_of(conn) != index:
+                    continue
+                if lane == "send":
+                    if not full:
+                        enters[lane] = not hit[lane]
+                        send_bypass = hit[lane]
+                        port_free = hit[lane]
+                elif hit[lane]:
+                    # The buffer has one read port for the bypasses of both lanes.
+                    if not send_bypass:
+                        enters[lane] = False
+                elif not nearly_full and port_free:
+                    enters[lane] = True
+                    port_free = False
             if port_free:
-                macro.drain()
+                macro.drain(looked)
 
         # STAGE 1
         next_stage2 = []
         for lane, (op, conn) in requests:
-            if hit[lane]:
-                next_stage2.append((lane, op, conn, False))
-            elif lane in granted:
-                next_stage2.append((lane, op, conn, True))
-            else:
+            if lane not in enters:
                 continue
+            next_stage2.append((lane, op, conn, enters[lane]))
             if lane == "send":
                 send_op = None
                 if cycle >= warmup:
@@ -158,21 +165,17 @@ def main():
     print("a START and a COMMIT for every fourth send.")
     print(f"{args.cycles} cycles after {args.warmup} of warm-up, worst of {args.seeds} seeds.")
     print()
-    print("        sends per 1,000 cycles")
-    print("depth   full on next entries   full on valid entries")
+    print("depth  sends per 1,000 cycles")
     for depth in range(2, 11):
-        line = f"{depth:5d}"
-        for rule in ("next", "valid"):
-            results = [run(depth, args.cycles, args.warmup, seed, rule) for seed in range(1, args.seeds + 1)]
-            line += f"   {min(results):20.1f}"
-        print(line)
+        results = [run(depth, args.cycles, args.warmup, seed) for seed in range(1, args.seeds + 1)]
+        print(f"{depth:5d}  {min(results):7.1f}")
     print()
 
     # ONE MACRO, CYCLING STREAM
     print(f"Sends cycling over K connections of one macro, depth {args.depth}, walker lane idle.")
     print()
     print("    K  sends per 1,000 cycles")
-    for count in (1, 2, 4, 8, 9, 16, 64):
+    for count in (1, 2, 4, 7, 8, 9, 16, 64):
         conns = [4 * index for index in range(count)]
         result = run(args.depth, args.cycles // 5, args.warmup, 1, send_conns=conns, walker_load=False)
         print(f"{count:5d}  {result:7.1f}")
