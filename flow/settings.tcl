@@ -188,9 +188,6 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set sink_cluster_size 12
 set sink_cluster_diameter 30.0     ;# um
-set port_delay_buffer BUFx4_ASAP7_75t_L
-set port_skew_target 25.0          ;# ps from the registers' mean at SS, against 55.6 at sign-off
-set port_clock_rounds 3
 set macro_clock_rounds 4
 set macro_clock_tolerance 30.0     ;# ps after the registers' mean
 set macro_feed_lead 150.0          ;# ps, allowance for a buffered feed wire
