@@ -65,7 +65,7 @@ First review
      - A 100 um hub holds about 26,500 instances beside four 84 um macros, about 120% density with halos, while the bank groups are under 6% dense.
      - serious
      - A hub of about 250 um and bank groups of about 100 um.
-     - First placement, density map of the hub. Run 03: hub 43.7% dense, bank groups 6.8% and 2.7%, overflow 5,945. Run 04: hub 45.2%, bank groups 4.3% and 1.9%, overflow 9,767 at global routing inside placement, on M4 and M6. Run 05 routes globally with no overflow only with no capacity held back on M4 and M6, and detailed routing then does not converge. Run 06: hub 45.4%, global routing with no overflow only once M5 and M7 also hold nothing back, and 28,697 router violations after seven iterations, 11,172 of them in the strip above the west state pair. Run 10, with the ack pins west of the state macros and the state assembly 30 um east: overflow at placement 2,792 (run 08: 8,582), global routing at 24.5% of the capacity with no overflow, and 4,285 router violations after seven iterations, at the north mouths of the channels inside the state pairs (still open).
+     - First placement, density map of the hub. Run 03: hub 43.7% dense, bank groups 6.8% and 2.7%, overflow 5,945. Run 04: hub 45.2%, bank groups 4.3% and 1.9%, overflow 9,767 at global routing inside placement, on M4 and M6. Run 05 routes globally with no overflow only with no capacity held back on M4 and M6, and detailed routing then does not converge. Run 06: hub 45.4%, global routing with no overflow only once M5 and M7 also hold nothing back, and 28,697 router violations after seven iterations, 11,172 of them in the strip above the west state pair. Run 10, with the ack pins west of the state macros and the state assembly 30 um east: overflow at placement 2,792 (run 08: 8,582), global routing at 24.5% of the capacity with no overflow, and 4,285 router violations after seven iterations, at the north mouths of the channels inside the state pairs (still open). Run 17 (337063f): hub 43.7% dense, bank groups 3.9% and 2.0%, overflow 2,989 at placement. Soft blockages over the channel mouths (run 16) raised it to 4,539 and are not used.
    * - R11
      - A send stream that keeps to one state macro never lets its write buffer drain and gets 500 sends per 1,000 cycles. The uniform workload also loses sends with a shallow buffer.
      - serious
@@ -75,12 +75,12 @@ First review
      - The unit estimates summed to 38,300 instances, not 48,000, so the sizing rule would always pick eight walkers.
      - serious
      - The estimate counts the write buffers, deadline queues, clearing sweep and synthesis buffers (about 47,600). The walker count follows the first synthesis.
-     - First synthesis, cell count by unit: 85,957 at six walkers, 90,904 at eight (specification, section Size). Run 04: 100,510 with the delay mapper, walkers 31,654 and crossbar 22,167. Run 06: 100,663 (walkers 31,957); run 08, with the retimed walker: 100,955 (walkers 32,203). Run 12 (dccad2a): 103,263, of which walkers 33,029, crossbar 22,167, state pipeline 17,588, deadlines 11,758, ack dispatcher 5,607 and send path 5,390. The plan stays far off 48,000 (still open).
+     - First synthesis, cell count by unit: 85,957 at six walkers, 90,904 at eight (specification, section Size). Run 04: 100,510 with the delay mapper, walkers 31,654 and crossbar 22,167. Run 06: 100,663 (walkers 31,957); run 08, with the retimed walker: 100,955 (walkers 32,203). Run 12 (dccad2a): 103,263, of which walkers 33,029, crossbar 22,167, state pipeline 17,588, deadlines 11,758, ack dispatcher 5,607 and send path 5,390. Run 15 (337063f): 104,149, of which walkers 32,825, crossbar 22,167, state pipeline 17,588, deadlines 11,745, ack dispatcher 6,446 and send path 5,654. The plan stays far off 48,000 (still open).
    * - R13
      - Kit-update exposure was counted at synthesis only. About 1,700 hold cells below x2 on SRAM inputs, and four-input AOI and OAI cells in the return multiplexers, could use up the 8% ECO allowance before any repair.
      - serious
      - Exposure is counted at the first synthesis and on every routed database, hold cells included. SRAM hold is met first by clocking the macros early, and return selects are one-hot AND-OR logic.
-     - Exposure at synthesis 9,630 (run 02) and 21,936 (run 04, 12,345 INVx1, 6,046 AOI22, 2,286 OAI22, 1,259 AOI211). On the routed database of run 05: 21,883, hold and repair buffers included; of run 06: 21,637 (12,096 INVx1, 6,029 AOI22, 2,228 OAI22, 1,149 AOI211, 135 SLVT XOR and XNOR); of run 10: 22,263 (12,420 INVx1, 6,399 AOI22, 2,120 OAI22, 1,236 AOI211, 88 SLVT XOR and XNOR). The hold buffers are BUFx2, which stays allowed.
+     - Exposure at synthesis 9,630 (run 02) and 21,936 (run 04, 12,345 INVx1, 6,046 AOI22, 2,286 OAI22, 1,259 AOI211). On the routed database of run 05: 21,883, hold and repair buffers included; of run 06: 21,637 (12,096 INVx1, 6,029 AOI22, 2,228 OAI22, 1,149 AOI211, 135 SLVT XOR and XNOR); of run 10: 22,263 (12,420 INVx1, 6,399 AOI22, 2,120 OAI22, 1,236 AOI211, 88 SLVT XOR and XNOR). At synthesis of run 15: 23,391 (13,541 INVx1, 6,456 AOI22, 2,068 OAI22, 1,326 AOI211). The hold buffers are BUFx2, which stays allowed.
    * - M1
      - Ready outputs come from flops with a synchronous reset, so one transfer completes at the first edge after the reset is asserted and is then dropped.
      - minor
@@ -115,7 +115,7 @@ First review
      - The farthest bank pair is about 260 um from a walker, not 200 um.
      - minor
      - The chase budget was redone at 260 um and keeps slack.
-     - Placed timing of the chase paths: the chase return from the east banks is the worst path group, -406 ps at placement in run 04 and -746 ps at SS on the routed database of run 05, bank 11 into walker 0, and -740 ps in run 06 (bank 15 into walker 6). With the walker capturing the record raw (run 08) the chase return no longer fails at placement, with about 430 ps to spare. Routed and extracted in run 10 (same walker), the worst chase return, bank 15 into walker 7's captured record, misses by 79 ps at SS, and 174 ps of that is the bank's clock arriving after the walker's (673 against 499 ps), so the tree's balance of the macros is open too (still open).
+     - Placed timing of the chase paths: the chase return from the east banks is the worst path group, -406 ps at placement in run 04 and -746 ps at SS on the routed database of run 05, bank 11 into walker 0, and -740 ps in run 06 (bank 15 into walker 6). With the walker capturing the record raw (run 08) the chase return no longer fails at placement, with about 430 ps to spare. Routed and extracted in run 10 (same walker), the worst chase return, bank 15 into walker 7's captured record, misses by 79 ps at SS, and 174 ps of that is the bank's clock arriving after the walker's (673 against 499 ps), so the tree's balance of the macros is open too (still open). At placement in run 17 the worst chase return (bank 15 into walker 3) has 203 ps to spare and the worst walker-to-bank path 71 ps.
 
 Second review
 =============

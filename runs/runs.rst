@@ -159,3 +159,33 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - 4,429
      - not run
      - 67,924
+   * - 15
+     - 337063f (RTL), eb21d96 (stages)
+     - placement; clock tree and routing in progress
+     - 104,149
+     - -106
+     - -13.3
+     - not run
+     - 2,938
+     - not run
+     - 68,024
+   * - 16
+     - 337063f (RTL), eb21d96 with blockages over the state pairs' channel mouths (not committed)
+     - placement
+     - 104,149
+     - -229
+     - -85.1
+     - not run
+     - 4,539
+     - not run
+     - 68,024
+   * - 17
+     - 337063f (RTL), 5944f27 (placement with bounded setup repair)
+     - placement
+     - 104,149
+     - -3.2
+     - -0.018
+     - not run
+     - 2,989
+     - not run
+     - 68,024
