@@ -584,6 +584,8 @@ Utilization counts standard cells and macros over the core area, as the floorpla
 
 With about 6,000 um2 of standard cells, the core area is (17,790 + 6,000) / 0.48, which is about 49,560 um2. A 5:1 strip of that area is 99.6 um tall (369 rows of 0.27 um) and about 497.5 um long. The cell area is an estimate until the first synthesis, which replaces it, and the outline is fixed at RTL freeze. Counting standard cells alone against the area beside the macros would give a strip about 78 um tall, in which the 84 um connection-state macros could not stand.
 
+At RTL freeze (commit 337063f) the synthesized cells with their scan flops take 14,859.5 um2, so the core area is (17,790.1 + 14,859.5) / 0.48, or 68,020 um2. On the row and track grid that gives a core of 583.200 x 116.640 um (432 rows, ratio 5.0) at 48.00% and a die of 587.520 x 120.960 um with its 2.16 um margin. This outline is now fixed in the flow's settings, and later netlists keep it.
+
 Regions
 -------
 

@@ -64,12 +64,15 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Utilization is standard-cell and macro area over core area, so the core is
-# sized from the netlist with its scan flops at 48%.
+# Utilization is standard-cell and macro area over core area. The core was
+# sized from the netlist with its scan flops at 48% and fixed at RTL freeze,
+# so later netlists keep it and only report the size they would give.
 set cell_area [area_of cells]
 set core_area [expr {($cell_area + $macro_area) / ($target_utilization / 100.0)}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $outline_grid) * $outline_grid}]
-set core_width [expr {round($core_area / $core_height / 0.432) * 0.432}]
+set derived_height [expr {round(sqrt($core_area / $aspect_ratio) / $outline_grid) * $outline_grid}]
+set derived_width [expr {round($core_area / $derived_height / 0.432) * 0.432}]
+puts [format "this netlist at %.0f%% would give a core of %.3f x %.3f um" $target_utilization $derived_width $derived_height]
+lassign $frozen_core core_width core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_lx $core_margin

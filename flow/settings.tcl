@@ -69,6 +69,7 @@ set buffer_cell {BUFx2_ASAP7_75t_L A Y}
 set target_utilization 48.0
 set utilization_tolerance 1.0
 set aspect_ratio 5.0
+set frozen_core {583.200 116.640}  ;# um, fixed at RTL freeze (337063f)
 set site asap7sc7p5t
 set core_margin 2.16
 set outline_grid 2.16
