@@ -65,7 +65,7 @@ First review
      - A 100 um hub holds about 26,500 instances beside four 84 um macros, about 120% density with halos, while the bank groups are under 6% dense.
      - serious
      - A hub of about 250 um and bank groups of about 100 um.
-     - First placement, density map of the hub. Run 03: hub 43.7% dense, bank groups 6.8% and 2.7%, overflow 5,945. Run 04: hub 45.2%, bank groups 4.3% and 1.9%, overflow 9,767 at global routing inside placement, on M4 and M6. Run 05 routes globally with no overflow only with no capacity held back on M4 and M6, and detailed routing then does not converge. Run 06: hub 45.4%, global routing with no overflow only once M5 and M7 also hold nothing back, and 28,697 router violations after seven iterations, 11,172 of them in the strip above the west state pair. Run 10, with the ack pins west of the state macros and the state assembly 30 um east: overflow at placement 2,792 (run 08: 8,582), global routing at 24.5% of the capacity with no overflow, and 4,285 router violations after seven iterations, at the north mouths of the channels inside the state pairs (still open). Run 17 (337063f): hub 43.7% dense, bank groups 3.9% and 2.0%, overflow 2,989 at placement. Soft blockages over the channel mouths (run 16) raised it to 4,539 and are not used.
+     - First placement, density map of the hub. Run 03: hub 43.7% dense, bank groups 6.8% and 2.7%, overflow 5,945. Run 04: hub 45.2%, bank groups 4.3% and 1.9%, overflow 9,767 at global routing inside placement, on M4 and M6. Run 05 routes globally with no overflow only with no capacity held back on M4 and M6, and detailed routing then does not converge. Run 06: hub 45.4%, global routing with no overflow only once M5 and M7 also hold nothing back, and 28,697 router violations after seven iterations, 11,172 of them in the strip above the west state pair. Run 10, with the ack pins west of the state macros and the state assembly 30 um east: overflow at placement 2,792 (run 08: 8,582), global routing at 24.5% of the capacity with no overflow, and 4,285 router violations after seven iterations, at the north mouths of the channels inside the state pairs (still open). Run 17 (337063f): hub 43.7% dense, bank groups 3.9% and 2.0%, overflow 2,989 at placement. Soft blockages over the channel mouths (run 16) raised it to 4,539 and are not used. Routed in run 15: no global-routing overflow, and 169 router violations after 14 iterations, at the same channel mouths (still open).
    * - R11
      - A send stream that keeps to one state macro never lets its write buffer drain and gets 500 sends per 1,000 cycles. The uniform workload also loses sends with a shallow buffer.
      - serious

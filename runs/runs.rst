@@ -160,14 +160,14 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - not run
      - 67,924
    * - 15
-     - 337063f (RTL), eb21d96 (stages)
-     - placement; clock tree and routing in progress
+     - 337063f (RTL), eb21d96 (stages), 2697c0d (clock tree)
+     - routed database; ECO stage still rerouting
      - 104,149
-     - -106
-     - -13.3
-     - not run
-     - 2,938
-     - not run
+     - -106 (placement); -207 (routed, SS)
+     - -13.3; -149.2
+     - -82 ps at FF (routed)
+     - 2,938; 0 at routing
+     - 169 (router)
      - 68,024
    * - 16
      - 337063f (RTL), eb21d96 with blockages over the state pairs' channel mouths (not committed)

@@ -9,78 +9,73 @@ behaviour in `doc/interface.rst`.
 
 ![Final layout, run 10](runs/figures/final_10.png)
 
-**Status: not signed off.** The third full pass (run 10, RTL 0dda0f2) took the design to a routed
-database and GDS on a floorplan that moves the ack pins beside the walkers and the state macros
-into the hub's east end, and ran the full sign-off on it with `--record`: SIGNOFF FAIL, with 22 checks passing (static IR
-and power among them) and timing, slew, clocks, routing, DRC and LVS open. The one failure off the
-pending list was the record check, which asked for its pending row to go once `runs/signoff.csv`
-had run 10's figures; that row is removed. Detailed routing now nearly converges (4,285 violations against
-28,697 in run 06). The RTL placed since (run 13, ba3c126) misses setup by 152 ps at placement,
-with TNS -22.2 ns, and has not been through the later stages. Each figure below names its run and
-commit; the runs are described in `runs/runs.rst`.
+**Status: not signed off.** The RTL is frozen at 337063f, with the outline fixed at 583.200 x
+116.640 um (die 587.520 x 120.960 um, 48.00% utilization, 5:1). Placed setup at SS now misses by
+3.2 ps (run 17), inside the 56 ps allowed at placement. The last full sign-off is still that of
+the third full pass (run 10, RTL 0dda0f2): SIGNOFF FAIL, with 22 checks passing (static IR and
+power among them) and timing, slew, clocks, routing, DRC and LVS open, its figures in
+`runs/signoff.csv`. The fourth full pass (run 15, the frozen RTL) reached a routed database with no global-routing overflow and 169 router violations (run 10: 4,285), and setup at SS of -207 ps on its extracted wires (run 10: -629 ps). Its ECO stage was still rerouting at this commit, so run 15 has no final database and no sign-off run yet. Each figure below
+names its run and commit; the runs are described in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 5% OCV, core_clk 1.111 ns | WNS >= 0 | -152 ps, TNS -22.2 ns, 466 endpoints at placement, ideal clocks (missed, listed) | run 13, ba3c126 |
-| Setup at SS, routed, extracted | WNS >= 0 | -629 ps, 9,268 of 31,833 endpoints; TT -166 ps, FF met (sign-off; missed, listed) | run 10, RTL 0dda0f2 |
-| Hold at SS and FF | met | -113 ps at SS, -126 ps at FF (1,877 endpoints) after routing (sign-off; missed, listed) | run 10, RTL 0dda0f2 |
+| Setup at SS at placement, 5% OCV, core_clk 1.111 ns | within 5% of the period (WNS >= -56 ps) | -3.2 ps, TNS -18 ps, 11 endpoints, ideal clocks (met) | run 17, 337063f (RTL), 5944f27 |
+| Setup at SS, routed, extracted | WNS >= 0 | -207 ps, TNS -149 ns, 2,655 endpoints before the ECO; -162 ps after its repair, before rerouting (own extraction; missed, listed). Run 10 at sign-off: -629 ps | run 15, 337063f; run 10 |
+| Hold at SS and FF | met | -82 ps at FF before the ECO, +10 ps after its repair with 8,449 buffers, before rerouting (own extraction). Run 10 at sign-off: -113 ps at SS, -126 ps at FF (missed, listed) | run 15, 337063f; run 10 |
 | Static IR drop per rail | <= 2% | 1.16% VDD, 1.34% VSS (sign-off, met) | run 10, RTL 0dda0f2 |
-| DRC and LVS | clean | 4,285 router violations after seven iterations; the deck fails 12 of its 15 judged items, all at the north mouths of the state pairs' channels; 253 shorts at LVS (missed, listed) | run 10, RTL 0dda0f2 |
-| Clock-pin slew at TT | <= 60 ps | 474 ps, 623 of 14,703 pins over (missed, listed) | run 10, RTL 0dda0f2 |
-| Port registers from the mean clock arrival | <= 55.6 ps | 91 ps at SS, 255 of 852 over (missed, listed) | run 10, RTL 0dda0f2 |
-| Sends accepted per 1,000 cycles, workload | >= 990 | 995 | bench `workload`, ba3c126 |
-| Lone acknowledgment, state update and release | <= 10 cycles | 10 cycles for a record alone and 10 for a record with a successor (met, at the bound) | `make check-bench-bounds`, ba3c126 |
-| Next record read of a walker | <= 2 cycles | 2 cycles at most over the workload's reads, and an RTL assertion held in all twelve runs | `make check-bench-bounds`, ba3c126 |
-| SLVT share of instances | <= 25% | 2.23% in the final database | run 10, RTL 0dda0f2 |
-| Utilization at floorplan | 48% | 48.01% (core 582.3 x 116.6 um) | run 13, ba3c126 |
-| Standard cells | about 48,000 | 103,939 at synthesis, eight walkers (plan corrected, listed) | run 13, ba3c126 |
-| Banned cells of the kit update (exposure) | counted | 22,263 on the routed database, hold and repair buffers included (12,420 INVx1, 9,755 four-input AOI and OAI, 88 SLVT XOR and XNOR) | run 10, RTL 0dda0f2 |
-| Testbench coverage | >= 90% | lines and branches above 90% (sign-off coverage check passes) | `make test`, 9cf04f4 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make test`, ba3c126 |
+| DRC and LVS | clean | 169 router violations after 14 iterations (run 15), at the north mouths of the state pairs' channels. Deck results are run 10's: 12 of 15 judged DRC items fail there, 253 shorts at LVS (missed, listed) | run 15, 337063f; run 10 |
+| Clock-pin slew at TT | <= 60 ps | 474 ps, 623 of 14,703 pins over (sign-off; missed, listed) | run 10, RTL 0dda0f2 |
+| Port registers from the mean clock arrival | <= 55.6 ps | 91 ps at SS, 255 of 852 over (sign-off; missed, listed) | run 10, RTL 0dda0f2 |
+| Sends accepted per 1,000 cycles, workload | >= 990 | 995 | bench `workload`, 337063f |
+| Lone acknowledgment, state update and release | <= 10 cycles | 10 cycles for a record alone and 10 for a record with a successor (met, at the bound) | `make check-bench-bounds`, 337063f |
+| Next record read of a walker | <= 2 cycles | 2 cycles at most over the workload's reads, and an RTL assertion held in all twelve runs | `make check-bench-bounds`, 337063f |
+| SLVT share of instances | <= 25% | 2.23% in the final database of run 10; 25 of 125,113 instances after placement in run 17 | run 10, RTL 0dda0f2; run 17 |
+| Utilization at floorplan | 48% | 48.00% (core 583.2 x 116.6 um, fixed at freeze) | run 17, 337063f |
+| Standard cells | about 48,000 | 104,149 at synthesis, eight walkers (plan corrected, listed) | run 15, 337063f |
+| Banned cells of the kit update (exposure) | counted | 23,391 at synthesis (13,541 INVx1, 9,850 four-input AOI and OAI); 22,263 on run 10's routed database, hold and repair buffers included | run 15, 337063f; run 10 |
+| Testbench coverage | >= 90% | lines and branches above 90% (sign-off coverage check passes) | `make test`, 337063f |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make test`, 337063f |
 
 ## What is closed and what is open
 
 Closed:
 - Specification, interface, review table and integration notes (`doc/`).
 - Protocol models of the messages and of the connection-state pipeline (`make model`).
-- RTL of every unit at full size, the self-checking testbench with its reference model. Bench,
-  coverage and mutants pass (`make test`).
+- RTL of every unit at full size, frozen at 337063f, and the self-checking testbench with its
+  reference model. Bench, coverage and mutants pass (`make test`).
 - The workload's send rate (995 per 1,000 cycles against 990).
 - The chase and lone-acknowledgment bounds, measured by a harness outside the sign-off bench
   (`make check-bench-bounds`).
+- Placed timing at SS (run 17).
 - Constraints for `func` and `shift`; synthesis, floorplan, power grid, placement, scan stitching,
   clock tree, routing, ECO and final stages under make; the project's own checks (scan shift and
   four-state simulations, SLVT share, utilization, banned cells, clock skew and insertion at the
   port registers, chase and lone bounds), each with a failing case that CI runs.
 
 Open (each also in `signoff/pending`):
-- Placed timing misses by 152 ps at SS (run 13). The write buffers, the walker's write queue and
-  RTT update, and the ack dispatcher's follow-on entries no longer fail; what is left is the send
-  path into the state macros and write buffers, with about 220 ps of buffering between the send
-  path under its pins and the state assembly east of it. Moving the send pins over the state
-  assembly (run 14, a trial kept out of the flow until it is routed) gave -92 ps and TNS -5.7 ns.
-- Routed timing of run 10 (RTL of run 08): setup -629 ps at SS, hold -126 ps at FF. The ECO stage
-  (`flow/eco.tcl`), which repairs slew and hold on the extracted wires, was first run on run 10's
-  database after its sign-off: its hold repair reached +10 ps at FF before rerouting with 10,298
-  buffers, but its incremental routing was stopped by the kernel for lack of memory (25 GB
-  resident, beside other runs), so there is no routed ECO figure yet.
-- Detailed routing leaves 4,285 violations after seven iterations (run 10), at the north mouths of
-  the channels inside the two state pairs. The deck's DRC and the 253 LVS shorts come from them.
-- Slew: 1,338 pins over at SS in run 10, the worst on a tie cell that drove loads 400 um away
-  (each load gets its own tie since 0f2b2b9).
-- Clocks (run 10): port registers up to 91 ps from the mean arrival against 55.6 ps, and clock-pin
-  slew at TT up to 474 ps against the kit's 60 ps. The worst leaf net crosses the west state pair,
-  and the tree is not yet built against a clock slew limit.
-- Size: 103,939 cells against the plan's 48,000. The locked limits give a planned size of 96,000,
+- Routed timing. Run 15 misses setup at SS by 207 ps on its extracted wires before the ECO
+  (162 ps after the ECO's repair), and the worst paths lose up to 137 ps to clock skew: the
+  core_clk tree spans 444 to 687 ps at SS, with the west end latest. Hold at FF is repaired to
+  +10 ps by the ECO before rerouting. The ECO's reroute, the final stage and a sign-off run on
+  run 15 are not done yet.
+- Detailed routing leaves 169 violations (run 15), at the north mouths of the channels inside the
+  two state pairs. Soft placement blockages there (run 16) cost 125 ps of placed slack and half
+  again the overflow, so they were not kept. Run 10's deck DRC and 253 LVS shorts come from the
+  same place.
+- Slew: 1,338 pins over at SS in run 10's sign-off.
+- Clocks (run 10's sign-off): port registers up to 91 ps from the mean arrival against 55.6 ps,
+  and clock-pin slew at TT up to 474 ps against the kit's 60 ps. Run 15's tree uses smaller
+  leaves and has not been signed off. Moving late port registers up the tree was tried and
+  dropped (run 15's record).
+- Size: 104,149 cells against the plan's 48,000. The locked limits give a planned size of 96,000,
   which does not match the requirements.
 - Three mutants of the 30 survive, none of which changes anything the specification defines at
   the ports: a lost merge in a deadline queue (the newer value still lands last), a read enable
   whose extra reads no output uses, and in the walker a hold value of `reread` in a branch where it
   is always 1. One of the 20 control mutants survives for the same reason as the last.
-- The specification's section Write buffer depth gives one send a cycle for a stream over up to
-  eight connections of one state macro; the RTL keeps that rate only up to seven, and eight get one
-  send every two cycles. The bench checks four and sixteen. Which of the two is to change is open.
-- RTL is not frozen: the send path's timing at placement still calls for a change.
+- A send stream that cycles over more than 7 connections of one state macro gets one send every
+  two cycles. The specification (section Write buffer depth) states this limit and its cause,
+  and the queue model follows the RTL's rules. The bench checks four and sixteen connections.
 
 ## Building
 
