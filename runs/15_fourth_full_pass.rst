@@ -18,8 +18,21 @@ register still ended 93 ps from the mean.
 .. image:: figures/route_15.png
 
 The picture is the routed database (cells and macros, wires not drawn). It was not taken through
-the final stage, and so has no sign-off run. The ECO stage was still routing when this record was
-written, and its figures after rerouting are not in it.
+the final stage, and so has no sign-off run.
+
+The ECO stage failed. Its repairs ran (figures below), and then detailed routing stopped at the
+end of its first iteration, after 5 minutes::
+
+    Error: net32907 33 pin not visited #guides = 343
+    ...
+    Error: checkConnectivity break, net ack_data[10]
+
+The router found 26,694 nets whose pins its guides do not reach, on every kind of cell, while the
+stage had destroyed the wires of only the nets of new, moved or resized cells. So the incremental
+global route left guides that no longer match many nets, most likely those whose pins changed
+under cells that kept their place and master (pin swaps and split loads). Destroying every wire
+and routing again from the guides is the next thing to try. Until then the flow has no ECO
+database, and the final stage, which reads it, cannot run.
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +65,8 @@ written, and its figures after rerouting are not in it.
      - -126 at sign-off, 1,877 endpoints
      - -81.7, 2,194 endpoints
    * - ECO repair before rerouting, extracted wires (ps)
-     - not run
-     - setup -161.6 (TNS -31.1 ns, 1,851 cells resized), hold +10.0 at FF with 8,449 buffers
+     - not run (the trial's routing ran out of memory)
+     - setup -161.6 (TNS -31.1 ns, 1,851 cells resized), hold +10.0 at FF with 8,449 buffers; rerouting failed
    * - Route stage time
      - 6,666 s
      - 8,427 s
@@ -85,5 +98,6 @@ the clock tree stage, with the west end's registers latest. So the misses are in
 balance and in distance, and we take them as physical work and not as a reason to change the
 RTL.
 
-Not run: the final stage, GDS, the sign-off run and the project's own checks on this database.
+Not run: the final stage, GDS, the sign-off run and the project's own checks on this database,
+all of which wait for the ECO stage.
 The sign-off figures in `runs/signoff.csv` are still run 10's.

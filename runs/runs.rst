@@ -161,7 +161,7 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - 67,924
    * - 15
      - 337063f (RTL), eb21d96 (stages), 2697c0d (clock tree)
-     - routed database; ECO stage still rerouting
+     - routed database; the ECO stage failed in detailed routing
      - 104,149
      - -106 (placement); -207 (routed, SS)
      - -13.3; -149.2

@@ -14,14 +14,14 @@ behaviour in `doc/interface.rst`.
 3.2 ps (run 17), inside the 56 ps allowed at placement. The last full sign-off is still that of
 the third full pass (run 10, RTL 0dda0f2): SIGNOFF FAIL, with 22 checks passing (static IR and
 power among them) and timing, slew, clocks, routing, DRC and LVS open, its figures in
-`runs/signoff.csv`. The fourth full pass (run 15, the frozen RTL) reached a routed database with no global-routing overflow and 169 router violations (run 10: 4,285), and setup at SS of -207 ps on its extracted wires (run 10: -629 ps). Its ECO stage was still rerouting at this commit, so run 15 has no final database and no sign-off run yet. Each figure below
+`runs/signoff.csv`. The fourth full pass (run 15, the frozen RTL) reached a routed database with no global-routing overflow and 169 router violations (run 10: 4,285), and setup at SS of -207 ps on its extracted wires (run 10: -629 ps). Its ECO stage repaired hold to +10 ps at FF and setup to -162 ps, and then failed in detailed routing on guides that no longer reach 26,694 nets, so run 15 has no final database and no sign-off run. Each figure below
 names its run and commit; the runs are described in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Setup at SS at placement, 5% OCV, core_clk 1.111 ns | within 5% of the period (WNS >= -56 ps) | -3.2 ps, TNS -18 ps, 11 endpoints, ideal clocks (met) | run 17, 337063f (RTL), 5944f27 |
-| Setup at SS, routed, extracted | WNS >= 0 | -207 ps, TNS -149 ns, 2,655 endpoints before the ECO; -162 ps after its repair, before rerouting (own extraction; missed, listed). Run 10 at sign-off: -629 ps | run 15, 337063f; run 10 |
-| Hold at SS and FF | met | -82 ps at FF before the ECO, +10 ps after its repair with 8,449 buffers, before rerouting (own extraction). Run 10 at sign-off: -113 ps at SS, -126 ps at FF (missed, listed) | run 15, 337063f; run 10 |
+| Setup at SS, routed, extracted | WNS >= 0 | -207 ps, TNS -149 ns, 2,655 endpoints before the ECO; -162 ps after the ECO's repair, whose rerouting failed (own extraction; missed, listed). Run 10 at sign-off: -629 ps | run 15, 337063f; run 10 |
+| Hold at SS and FF | met | -82 ps at FF before the ECO, +10 ps after the ECO's repair with 8,449 buffers, whose rerouting failed (own extraction). Run 10 at sign-off: -113 ps at SS, -126 ps at FF (missed, listed) | run 15, 337063f; run 10 |
 | Static IR drop per rail | <= 2% | 1.16% VDD, 1.34% VSS (sign-off, met) | run 10, RTL 0dda0f2 |
 | DRC and LVS | clean | 169 router violations after 14 iterations (run 15), at the north mouths of the state pairs' channels. Deck results are run 10's: 12 of 15 judged DRC items fail there, 253 shorts at LVS (missed, listed) | run 15, 337063f; run 10 |
 | Clock-pin slew at TT | <= 60 ps | 474 ps, 623 of 14,703 pins over (sign-off; missed, listed) | run 10, RTL 0dda0f2 |
@@ -48,7 +48,8 @@ Closed:
   (`make check-bench-bounds`).
 - Placed timing at SS (run 17).
 - Constraints for `func` and `shift`; synthesis, floorplan, power grid, placement, scan stitching,
-  clock tree, routing, ECO and final stages under make; the project's own checks (scan shift and
+  clock tree, routing, ECO and final stages under make (the ECO stage's rerouting fails, listed
+  under open); the project's own checks (scan shift and
   four-state simulations, SLVT share, utilization, banned cells, clock skew and insertion at the
   port registers, chase and lone bounds), each with a failing case that CI runs.
 
@@ -56,8 +57,10 @@ Open (each also in `signoff/pending`):
 - Routed timing. Run 15 misses setup at SS by 207 ps on its extracted wires before the ECO
   (162 ps after the ECO's repair), and the worst paths lose up to 137 ps to clock skew: the
   core_clk tree spans 444 to 687 ps at SS, with the west end latest. Hold at FF is repaired to
-  +10 ps by the ECO before rerouting. The ECO's reroute, the final stage and a sign-off run on
-  run 15 are not done yet.
+  +10 ps by the ECO before rerouting.
+- The ECO stage's detailed routing stops after its first iteration (run 15): 26,694 nets have
+  guides that miss their pins, while the stage destroyed the wires of only the nets of new, moved
+  or resized cells. The final stage and a sign-off run of the frozen RTL wait for it.
 - Detailed routing leaves 169 violations (run 15), at the north mouths of the channels inside the
   two state pairs. Soft placement blockages there (run 16) cost 125 ps of placed slack and half
   again the overflow, so they were not kept. Run 10's deck DRC and 253 LVS shorts come from the
@@ -90,7 +93,7 @@ redone by file date.
 | `make test` | `signoff run signoff/boninite_scb.toml --only lock,design,bench,coverage,mutants` |
 | `make bench` | The testbench runs alone (Verilator) |
 | `make synth floorplan pdn place scan cts route eco final` | The flow stages, each saving a checkpoint under `build/` |
-| `make signoff` | Rebuilds to GDS and runs the full sign-off and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | Rebuilds to GDS and runs the full sign-off and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); it stops at the ECO stage until that stage's rerouting is mended |
 | `make model` | The Murphi models (needs the Debian package rumur; not part of CI) |
 
 ## Layout of the repository
