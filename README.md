@@ -10,12 +10,16 @@ behaviour in `doc/interface.rst`.
 ![Final layout, run 10](runs/figures/final_10.png)
 
 **Status: not signed off.** The RTL is frozen at 337063f, with the outline fixed at 583.200 x
-116.640 um (die 587.520 x 120.960 um, 48.00% utilization, 5:1). Placed setup at SS now misses by
-3.2 ps (run 17), inside the 56 ps allowed at placement. The last full sign-off is still that of
-the third full pass (run 10, RTL 0dda0f2): SIGNOFF FAIL, with 22 checks passing (static IR and
-power among them) and timing, slew, clocks, routing, DRC and LVS open, its figures in
-`runs/signoff.csv`. The fourth full pass (run 15, the frozen RTL) reached a routed database with no global-routing overflow and 169 router violations (run 10: 4,285), and setup at SS of -207 ps on its extracted wires (run 10: -629 ps). Its ECO stage repaired hold to +10 ps at FF and setup to -162 ps, and then failed in detailed routing on guides that no longer reach 26,694 nets, so run 15 has no final database and no sign-off run. Each figure below
-names its run and commit; the runs are described in `runs/runs.rst`.
+116.640 um (die 587.520 x 120.960 um, 48.00% utilization, 5:1). Placed setup at SS now misses by 3.2
+ps (run 17), inside the 56 ps allowed at placement. The last full sign-off is still that of the
+third full pass (run 10, RTL 0dda0f2): SIGNOFF FAIL, with 22 checks passing (static IR and power
+among them) and timing, slew, clocks, routing, DRC and LVS open, its figures in `runs/signoff.csv`.
+The fourth full pass (run 15, the frozen RTL) reached a routed database with no global-routing
+overflow and 169 router violations (run 10: 4,285), and setup at SS of -207 ps on its extracted
+wires (run 10: -629 ps). Its ECO stage repaired hold to +10 ps at FF and setup to -162 ps, and then
+failed in detailed routing on guides that no longer reach 26,694 nets, so run 15 has no final
+database and no sign-off run. Each figure below names its run and commit; the runs are described in
+`runs/runs.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
