@@ -189,3 +189,13 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - 2,989
      - not run
      - 68,024
+   * - 18
+     - 337063f (RTL), run 15's routed database, f5c3404 (final stage with ECO=0)
+     - final database; sign-off run ended by the machine's memory limit after 28 of its checks
+     - 104,149
+     - -207 (routed, SS, sign-off)
+     - -144.6
+     - -82 ps at FF, -77 ps at SS (sign-off)
+     - 0
+     - 169 (router); deck: 11 markers in 3 of 6 judged items; 29 LVS shorts
+     - 68,024
