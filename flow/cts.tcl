@@ -47,6 +47,94 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
   -sink_clustering_max_diameter $sink_cluster_diameter -balance_levels -repair_clock_nets -apply_ndr none
 
+# WIDE LEAVES
+# The leaf clustering bounds only the register tree's own leaves. In run 15
+# the gated trees and the deeper levels kept 324 clock nets whose sinks spread
+# over more than 40 um, up to 225 um, and sign-off read up to 279 ps of slew
+# at TT on 590 register clock pins, against 60 ps (run 18); the walkers'
+# gated trees also kept leaves of up to 22 registers, and leaf buffers 80 um
+# from their registers. On each clock net whose register clock pins and
+# driver spread wider than the bound, or whose register clock pins number
+# more than the leaf size, those pins are split into clusters of the leaf
+# size and diameter, and each cluster gets a clock buffer of its own at its
+# centre, so every register on such a net sees one more level and its own
+# short leaf wire.
+proc cluster_pins {pins diameter size} {
+  # pins: list of {iterm x y}; first fit, in order of x
+  set clusters {}
+  foreach pin [lsort -real -index 1 $pins] {
+    lassign $pin iterm x y
+    set placed 0
+    for {set i 0} {$i < [llength $clusters]} {incr i} {
+      lassign [lindex $clusters $i] members x0 y0 x1 y1
+      set nx0 [expr {min($x0, $x)}]
+      set ny0 [expr {min($y0, $y)}]
+      set nx1 [expr {max($x1, $x)}]
+      set ny1 [expr {max($y1, $y)}]
+      if {[llength $members] < $size && ($nx1 - $nx0) + ($ny1 - $ny0) <= $diameter} {
+        lset clusters $i [list [concat $members [list $iterm]] $nx0 $ny0 $nx1 $ny1]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend clusters [list [list $iterm] $x $y $x $y]
+    }
+  }
+  return $clusters
+}
+
+proc split_wide_clock_leaves {block registers buffer_name span diameter size} {
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_name]
+  set nets 0
+  set buffers 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || ![dict exists $registers [[$iterm getInst] getName]]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      lappend pins [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    if {[llength $pins] < 2} {
+      continue
+    }
+    # The driver counts into the spread: the tree builder leaves some leaf
+    # buffers 80 um from a tight group of registers.
+    set box [[$net getFirstOutput] getBBox]
+    set xs [concat [lmap pin $pins {lindex $pin 1}] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
+    set ys [concat [lmap pin $pins {lindex $pin 2}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$extent <= $span && [llength $pins] <= $size} {
+      continue
+    }
+    foreach cluster [cluster_pins $pins $diameter $size] {
+      lassign $cluster members x0 y0 x1 y1
+      set buffer [odb::dbInst_create $block $master clock_leaf_buffer_$buffers]
+      set leaf [odb::dbNet_create $block clock_leaf_$buffers]
+      $leaf setSigType CLOCK
+      $buffer setLocation [expr {round(($x0 + $x1) / 2.0 * $dbu)}] [expr {round(($y0 + $y1) / 2.0 * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      incr buffers
+    }
+    incr nets
+  }
+  return [list $nets $buffers]
+}
+
 # MACROS ON THE REGISTER TREE
 # Each macro gets a clock buffer of its own beside its clock pins, fed from
 # the input of the nearest leaf buffer of the register tree, so it is clocked
@@ -101,6 +189,11 @@ foreach cell [all_registers -edge_triggered -cells] {
     dict set register_insts [$inst getName] 1
   }
 }
+
+lassign [split_wide_clock_leaves $block $register_insts $clock_buffer $clock_leaf_span \
+  $sink_cluster_diameter $sink_cluster_size] split_nets split_buffers
+puts "$split_nets clock nets wider than $clock_leaf_span um split, $split_buffers leaf buffers added"
+global_connect
 
 set macro_pins {}
 foreach entry $macro_clock_pins {

@@ -189,6 +189,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set sink_cluster_size 12
 set sink_cluster_diameter 30.0     ;# um
+set clock_leaf_span 40.0           ;# um, widest register clock pins on one net before it is split
 set macro_clock_rounds 4
 set macro_clock_tolerance 30.0     ;# ps after the registers' mean
 set macro_feed_lead 150.0          ;# ps, allowance for a buffered feed wire
