@@ -80,7 +80,7 @@ First review
      - Kit-update exposure was counted at synthesis only. About 1,700 hold cells below x2 on SRAM inputs, and four-input AOI and OAI cells in the return multiplexers, could use up the 8% ECO allowance before any repair.
      - serious
      - Exposure is counted at the first synthesis and on every routed database, hold cells included. SRAM hold is met first by clocking the macros early, and return selects are one-hot AND-OR logic.
-     - Exposure at synthesis 9,630 (run 02) and 21,936 (run 04, 12,345 INVx1, 6,046 AOI22, 2,286 OAI22, 1,259 AOI211). On the routed database of run 05: 21,883, hold and repair buffers included; of run 06: 21,637 (12,096 INVx1, 6,029 AOI22, 2,228 OAI22, 1,149 AOI211, 135 SLVT XOR and XNOR); of run 10: 22,263 (12,420 INVx1, 6,399 AOI22, 2,120 OAI22, 1,236 AOI211, 88 SLVT XOR and XNOR). At synthesis of run 15: 23,391 (13,541 INVx1, 6,456 AOI22, 2,068 OAI22, 1,326 AOI211). The hold buffers are BUFx2, which stays allowed.
+     - Exposure at synthesis 9,630 (run 02) and 21,936 (run 04, 12,345 INVx1, 6,046 AOI22, 2,286 OAI22, 1,259 AOI211). On the routed database of run 05: 21,883, hold and repair buffers included; of run 06: 21,637 (12,096 INVx1, 6,029 AOI22, 2,228 OAI22, 1,149 AOI211, 135 SLVT XOR and XNOR); of run 10: 22,263 (12,420 INVx1, 6,399 AOI22, 2,120 OAI22, 1,236 AOI211, 88 SLVT XOR and XNOR). At synthesis of run 15: 23,391 (13,541 INVx1, 6,456 AOI22, 2,068 OAI22, 1,326 AOI211). On the final database of run 19 (run 15 after its ECO): 22,868 (13,005 INVx1, 6,456 AOI22, 2,068 OAI22, 1,326 AOI211, 13 SLVT XOR and XNOR), hold and repair buffers included. The hold buffers are BUFx2, which stays allowed.
    * - M1
      - Ready outputs come from flops with a synchronous reset, so one transfer completes at the first edge after the reset is asserted and is then dropped.
      - minor
@@ -115,7 +115,7 @@ First review
      - The farthest bank pair is about 260 um from a walker, not 200 um.
      - minor
      - The chase budget was redone at 260 um and keeps slack.
-     - Placed timing of the chase paths: the chase return from the east banks is the worst path group, -406 ps at placement in run 04 and -746 ps at SS on the routed database of run 05, bank 11 into walker 0, and -740 ps in run 06 (bank 15 into walker 6). With the walker capturing the record raw (run 08) the chase return no longer fails at placement, with about 430 ps to spare. Routed and extracted in run 10 (same walker), the worst chase return, bank 15 into walker 7's captured record, misses by 79 ps at SS, and 174 ps of that is the bank's clock arriving after the walker's (673 against 499 ps), so the tree's balance of the macros is open too (still open). At placement in run 17 the worst chase return (bank 15 into walker 3) has 203 ps to spare and the worst walker-to-bank path 71 ps.
+     - Placed timing of the chase paths: the chase return from the east banks is the worst path group, -406 ps at placement in run 04 and -746 ps at SS on the routed database of run 05, bank 11 into walker 0, and -740 ps in run 06 (bank 15 into walker 6). With the walker capturing the record raw (run 08) the chase return no longer fails at placement, with about 430 ps to spare. Routed and extracted in run 10 (same walker), the worst chase return, bank 15 into walker 7's captured record, misses by 79 ps at SS, and 174 ps of that is the bank's clock arriving after the walker's (673 against 499 ps), so the tree's balance of the macros is open too (still open). At placement in run 17 the worst chase return (bank 15 into walker 3) has 203 ps to spare and the worst walker-to-bank path 71 ps. On the final database of run 19 (frozen RTL, routed, extracted, after the ECO) the worst chase return, bank 14 into walker 3's visit record, misses by 136 ps at SS, with the bank's clock 199 ps after the walker's (698 against 499 ps), so the macros' clock balance is still what fails it (still open).
 
 Second review
 =============

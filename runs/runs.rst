@@ -199,3 +199,23 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - 0
      - 169 (router); deck: 11 markers in 3 of 6 judged items; 29 LVS shorts
      - 68,024
+   * - 19
+     - 337063f (RTL), run 15's routed database, 6bb577d (ECO repair and full reroute)
+     - final database, full sign-off (SIGNOFF OPEN)
+     - 104,149
+     - -225 (routed, SS, sign-off)
+     - -24.6
+     - -51 ps at FF in func, -95 ps at FF in shift (sign-off)
+     - 0
+     - 147 (router); 138 router-checker markers; deck: 4 markers in 2 of 5 judged items; 20 LVS shorts
+     - 68,024
+   * - 20
+     - 337063f (RTL), 41d2dcc (placement repair, wide clock leaves split)
+     - clock tree; routing in progress
+     - 104,149
+     - -3.2 (placement); -82.0 after the clock tree's repair
+     - -0.018 (placement)
+     - -63 ps at FF after the clock tree's repair
+     - not yet
+     - not yet
+     - 68,024

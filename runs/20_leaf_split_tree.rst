@@ -1,0 +1,42 @@
+=============================================================
+Run 20: the committed flow with wide clock leaves split (open)
+=============================================================
+
+Run 20 builds the frozen RTL (337063f) with the stages of 41d2dcc from a clean build folder:
+bounded setup repair at placement (5944f27) and the clock tree step that splits wide leaves. It
+was still in detailed routing when this record was written, so it has no routed figures and no
+sign-off run yet.
+
+Placement gave the same figures as run 17: setup at SS -3.2 ps, TNS -18.1 ps, 11 endpoints.
+
+The clock tree stage split 329 clock nets (643 leaf buffers)::
+
+    329 clock nets wider than 40.0 um split, 643 leaf buffers added
+
+After the stage's repair, with placement parasitics (run 15's tree, without the split, beside it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 15
+     - Run 20
+   * - Setup at SS (ps; endpoints)
+     - -91.5; 38
+     - -82.0; 38
+   * - Hold at FF (ps; endpoints)
+     - -69.9; 206
+     - -63.2; 253
+   * - Hold buffers
+     - 13,700
+     - 14,197
+   * - core_clk insertion at SS, min to max (ps)
+     - 443.7 to 687.1
+     - 426.8 to 681.5
+   * - Register clock pins over 60 ps at TT, placement parasitics
+     - 251 of 15,025 (worst 134.0 ps)
+     - 0 of 15,025 (worst 37.3 ps)
+
+The last row was measured by a scratch script that loads the TT Liberty, estimates placement
+parasitics and reads each register clock pin's slew; it is not a project check. Sign-off read
+590 pins over at TT on run 15's routed and extracted tree, so routed wires add to these figures.

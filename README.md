@@ -7,36 +7,36 @@ mark and declare lost, and runs a tail-loss probe timer per connection. It is bu
 for 900 MHz with 24 SRAM macros. The specification is in `doc/spec.rst`, the port and register
 behaviour in `doc/interface.rst`.
 
-![Final layout, run 10](runs/figures/final_10.png)
+![Final layout, run 19](runs/figures/final_19.png)
 
-**Status: not signed off.** The RTL is frozen at 337063f, with the outline fixed at 583.200 x
-116.640 um (die 587.520 x 120.960 um, 48.00% utilization, 5:1). Placed setup at SS now misses by 3.2
-ps (run 17), inside the 56 ps allowed at placement. The last full sign-off is still that of the
-third full pass (run 10, RTL 0dda0f2): SIGNOFF FAIL, with 22 checks passing (static IR and power
-among them) and timing, slew, clocks, routing, DRC and LVS open, its figures in `runs/signoff.csv`.
-The fourth full pass (run 15, the frozen RTL) reached a routed database with no global-routing
-overflow and 169 router violations (run 10: 4,285), and setup at SS of -207 ps on its extracted
-wires (run 10: -629 ps). Its ECO stage repaired hold to +10 ps at FF and setup to -162 ps, and then
-failed in detailed routing on guides that no longer reach 26,694 nets, so run 15 has no final
-database and no sign-off run. Each figure below names its run and commit; the runs are described in
-`runs/runs.rst`.
+**Status: not signed off (SIGNOFF OPEN).** The RTL is frozen at 337063f, with the outline fixed at
+583.200 x 116.640 um (die 587.520 x 120.960 um, 48.00% utilization, 5:1). The latest full
+sign-off run, run 19, is of the frozen RTL: run 15's routed database after the ECO stages of
+6bb577d (repair on the extracted wires, then the whole design routed again) and the final stage.
+The command passes 22 checks (function, logic, grid, placement, macros, power and static IR among
+them) and leaves six open, all on the pending list: setup at SS misses by 225 ps, hold by 51 ps at
+FF in `func` and 95 ps in `shift`, clock-pin slew at TT and one port register's skew, slew at 424
+pins, and routing (138 checker markers), DRC (4 markers in the deck's sample) and LVS (20 shorts)
+from the 147 violations that detailed routing leaves beside the state pairs. Its figures are in
+`runs/signoff.csv`. Placed setup at SS misses by 3.2 ps (run 17), inside the 56 ps allowed at
+placement. Each figure below names its run and commit; the runs are described in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Setup at SS at placement, 5% OCV, core_clk 1.111 ns | within 5% of the period (WNS >= -56 ps) | -3.2 ps, TNS -18 ps, 11 endpoints, ideal clocks (met) | run 17, 337063f (RTL), 5944f27 |
-| Setup at SS, routed, extracted | WNS >= 0 | -207 ps, TNS -149 ns, 2,655 endpoints before the ECO; -162 ps after the ECO's repair, whose rerouting failed (own extraction; missed, listed). Run 10 at sign-off: -629 ps | run 15, 337063f; run 10 |
-| Hold at SS and FF | met | -82 ps at FF before the ECO, +10 ps after the ECO's repair with 8,449 buffers, whose rerouting failed (own extraction). Run 10 at sign-off: -113 ps at SS, -126 ps at FF (missed, listed) | run 15, 337063f; run 10 |
-| Static IR drop per rail | <= 2% | 1.16% VDD, 1.34% VSS (sign-off, met) | run 10, RTL 0dda0f2 |
-| DRC and LVS | clean | 169 router violations after 14 iterations (run 15), at the north mouths of the state pairs' channels. Deck results are run 10's: 12 of 15 judged DRC items fail there, 253 shorts at LVS (missed, listed) | run 15, 337063f; run 10 |
-| Clock-pin slew at TT | <= 60 ps | 474 ps, 623 of 14,703 pins over (sign-off; missed, listed) | run 10, RTL 0dda0f2 |
-| Port registers from the mean clock arrival | <= 55.6 ps | 91 ps at SS, 255 of 852 over (sign-off; missed, listed) | run 10, RTL 0dda0f2 |
+| Setup at SS, routed, extracted | WNS >= 0 | -225 ps, TNS -24.6 ns, 847 endpoints (sign-off; missed, listed). Without the ECO (run 18): -207 ps, 2,614 endpoints | run 19, 337063f, 6bb577d; run 18 |
+| Hold at SS, TT and FF | met | func: -53 ps at SS, -55 ps at TT, -51 ps at FF (902 endpoints); shift: -95 ps at FF, the worst a fabric register into a core synchronizer's first stage (sign-off; missed, listed) | run 19, 337063f, 6bb577d |
+| Static IR drop per rail | <= 2% | 1.17% VDD, 1.34% VSS with the plan's bump feed (sign-off, met) | run 19, 337063f |
+| DRC and LVS | clean | 147 router violations after 14 iterations and 138 router-checker markers beside the state pairs' channels; the deck fails 2 of 5 judged items with 4 markers in its sample of 154 of 767 windows; 20 shorts at LVS (sign-off; missed, listed) | run 19, 337063f |
+| Clock-pin slew at TT | <= 60 ps | 277 ps, 570 of 15,001 pins over (sign-off; missed, listed). The clock tree stage splits wide leaves since 41d2dcc: on run 15's tree, 251 pins over 60 ps fell to 3 with placement estimates (not yet routed) | run 19, 337063f; 41d2dcc |
+| Port registers from the mean clock arrival | <= 55.6 ps | 56.9 ps at SS, 1 of 945 over (sign-off; missed, listed). Run 10: 91 ps | run 19, 337063f |
 | Sends accepted per 1,000 cycles, workload | >= 990 | 995 | bench `workload`, 337063f |
 | Lone acknowledgment, state update and release | <= 10 cycles | 10 cycles for a record alone and 10 for a record with a successor (met, at the bound) | `make check-bench-bounds`, 337063f |
 | Next record read of a walker | <= 2 cycles | 2 cycles at most over the workload's reads, and an RTL assertion held in all twelve runs | `make check-bench-bounds`, 337063f |
-| SLVT share of instances | <= 25% | 2.23% in the final database of run 10; 25 of 125,113 instances after placement in run 17 | run 10, RTL 0dda0f2; run 17 |
+| SLVT share of instances | <= 25% | 2.34% (3,314 of 141,557 standard-cell instances) in the final database | run 19, 337063f |
 | Utilization at floorplan | 48% | 48.00% (core 583.2 x 116.6 um, fixed at freeze) | run 17, 337063f |
 | Standard cells | about 48,000 | 104,149 at synthesis, eight walkers (plan corrected, listed) | run 15, 337063f |
-| Banned cells of the kit update (exposure) | counted | 23,391 at synthesis (13,541 INVx1, 9,850 four-input AOI and OAI); 22,263 on run 10's routed database, hold and repair buffers included | run 15, 337063f; run 10 |
+| Banned cells of the kit update (exposure) | counted | 23,391 at synthesis (13,541 INVx1, 9,850 four-input AOI and OAI); 22,868 on the final database, hold and repair buffers included | run 15 (synthesis), run 19 (final), 337063f |
 | Testbench coverage | >= 90% | lines and branches above 90% (sign-off coverage check passes) | `make test`, 337063f |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make test`, 337063f |
 
@@ -52,28 +52,37 @@ Closed:
   (`make check-bench-bounds`).
 - Placed timing at SS (run 17).
 - Constraints for `func` and `shift`; synthesis, floorplan, power grid, placement, scan stitching,
-  clock tree, routing, ECO and final stages under make (the ECO stage's rerouting fails, listed
-  under open); the project's own checks (scan shift and
-  four-state simulations, SLVT share, utilization, banned cells, clock skew and insertion at the
-  port registers, chase and lone bounds), each with a failing case that CI runs.
+  clock tree, routing, ECO (repair, then a full reroute) and final stages under make, through a
+  full sign-off run of the frozen RTL (run 19, SIGNOFF OPEN); the project's own checks (scan shift
+  and four-state simulations, SLVT share, utilization, banned cells, clock skew and insertion at
+  the port registers, chase and lone bounds), each with a failing case that CI runs, all passing
+  on run 19's final database.
+- Static IR drop and power at sign-off (run 19).
 
 Open (each also in `signoff/pending`):
-- Routed timing. Run 15 misses setup at SS by 207 ps on its extracted wires before the ECO
-  (162 ps after the ECO's repair), and the worst paths lose up to 137 ps to clock skew: the
-  core_clk tree spans 444 to 687 ps at SS, with the west end latest. Hold at FF is repaired to
-  +10 ps by the ECO before rerouting.
-- The ECO stage's detailed routing stops after its first iteration (run 15): 26,694 nets have
-  guides that miss their pins, while the stage destroyed the wires of only the nets of new, moved
-  or resized cells. The final stage and a sign-off run of the frozen RTL wait for it.
-- Detailed routing leaves 169 violations (run 15), at the north mouths of the channels inside the
-  two state pairs. Soft placement blockages there (run 16) cost 125 ps of placed slack and half
-  again the overflow, so they were not kept. Run 10's deck DRC and 253 LVS shorts come from the
-  same place.
-- Slew: 1,338 pins over at SS in run 10's sign-off.
-- Clocks (run 10's sign-off): port registers up to 91 ps from the mean arrival against 55.6 ps,
-  and clock-pin slew at TT up to 474 ps against the kit's 60 ps. Run 15's tree uses smaller
-  leaves and has not been signed off. Moving late port registers up the tree was tried and
-  dropped (run 15's record).
+- Routed timing (run 19). Setup at SS misses by 225 ps at 847 endpoints: a walker's write-lane
+  request into the state pipeline's clock gate, whose clock arrives 165 ps before the register's,
+  since the register tree starts behind four delay buffers that balance it against the gated
+  trees; then chase returns from banks clocked up to 199 ps after the walkers. Hold misses by
+  51 ps at FF in `func`, and by 95 ps in `shift`, which the ECO stage does not repair.
+- The ECO stage routes the whole design again after its repairs (two hours), and rerouting gave
+  back part of the repair's setup gain (-158 ps after repair, -225 ps after the reroute, own
+  extraction). Run 15's ECO, which rerouted only the nets of changed cells on incremental guides,
+  failed in detailed routing (run 15's record).
+- Detailed routing leaves 147 violations (run 19), beside the channels inside the two state
+  pairs, and the sign-off's router checker, deck DRC and LVS find them there (138 markers, 4 deck
+  markers in its sample, 20 shorts). Soft placement blockages there (run 16) cost 125 ps of
+  placed slack and half again the overflow, so they were not kept.
+- Slew: 424 pins over at SS (run 19), the worst at crossbar gate inputs.
+- Clocks (run 19): one port register 56.9 ps from the mean arrival against 55.6 ps, and
+  clock-pin slew at TT up to 277 ps against the kit's 60 ps on leaves that the tree builder left
+  wide. The clock tree stage splits such leaves since 41d2dcc (251 pins over 60 ps fell to 3 on
+  run 15's tree at placement estimates; run 20, the committed flow with this step, has its tree
+  built and is not yet routed). Moving late port registers up the tree was tried and dropped
+  (run 15's record).
+- Run 18's sign-off run, of run 15 without its ECO, ended after 28 checks when the machine's
+  memory ran out with a detailed routing beside it; its figures are in its record, not in
+  `runs/signoff.csv`.
 - Size: 104,149 cells against the plan's 48,000. The locked limits give a planned size of 96,000,
   which does not match the requirements.
 - Three mutants of the 30 survive, none of which changes anything the specification defines at
@@ -96,8 +105,8 @@ redone by file date.
 | `make ci` | The test command: `make test`, the flow through placement and scan stitching, the early sign-off checks on the placed database, the floorplan check, and the failing cases of the project's own checks |
 | `make test` | `signoff run signoff/boninite_scb.toml --only lock,design,bench,coverage,mutants` |
 | `make bench` | The testbench runs alone (Verilator) |
-| `make synth floorplan pdn place scan cts route eco final` | The flow stages, each saving a checkpoint under `build/` |
-| `make signoff` | Rebuilds to GDS and runs the full sign-off and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); it stops at the ECO stage until that stage's rerouting is mended |
+| `make synth floorplan pdn place scan cts route eco reroute final` | The flow stages, each saving a checkpoint under `build/` |
+| `make signoff` | Rebuilds to GDS and runs the full sign-off and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `ECO=0` signs off the routing stage's database without the ECO). A full rebuild takes about seven hours on 15 cores, two of them in each of routing and rerouting, and sign-off needs the machine's memory to itself while a detailed routing runs |
 | `make model` | The Murphi models (needs the Debian package rumur; not part of CI) |
 
 ## Layout of the repository
