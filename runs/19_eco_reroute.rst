@@ -117,6 +117,33 @@ them (shortened)::
             Short/M4 3, Short/M5 1, Cut_Short/V2 1; spacing and end-of-line the rest), no open net
             of 142,707, nothing above M7
 
+Worst setup and hold slack by mode and corner, from the command's report (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - -224.6
+     - +2.2
+     - +95.9
+     - -53.3
+     - -54.5
+     - -51.4
+   * - shift
+     - +4,623.8
+     - +4,709.8
+     - +4,752.5
+     - -87.4
+     - -87.9
+     - -95.4
+
 Passed: lock, design, size, structure, equiv, bench, coverage, crossings, rtl, grid, gatesim,
 mutants, placement, parasitics, corners, macros, power (158.4 mW), ir (1.17% on VDD and 1.34% on
 VSS, with the plan's bump feed), constrained, exceptions, sdc, goals.
