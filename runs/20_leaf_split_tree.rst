@@ -37,6 +37,11 @@ After the stage's repair, with placement parasitics (run 15's tree, without the 
      - 251 of 15,025 (worst 134.0 ps)
      - 0 of 15,025 (worst 37.3 ps)
 
-The last row was measured by a scratch script that loads the TT Liberty, estimates placement
+Global routing had no overflow. On global-route parasitics after the routing stage's design
+repair, setup at SS is -137.4 ps (TNS -25.6 ns, 691 endpoints; run 15: -142.0 ps, TNS -34.2 ns)
+and hold at FF -56.2 ps (1,186 endpoints). Detailed routing's first iteration ended with 83,400
+violations (run 15: 81,865).
+
+The last row of the table was measured by a scratch script that loads the TT Liberty, estimates placement
 parasitics and reads each register clock pin's slew; it is not a project check. Sign-off read
 590 pins over at TT on run 15's routed and extracted tree, so routed wires add to these figures.
