@@ -4,8 +4,7 @@ Run 20: the committed flow with wide clock leaves split (open)
 
 Run 20 builds the frozen RTL (337063f) with the stages of 41d2dcc from a clean build folder:
 bounded setup repair at placement (5944f27) and the clock tree step that splits wide leaves. It
-was still in detailed routing when this record was written, so it has no routed figures and no
-sign-off run yet.
+has reached its routed database, with no ECO, final database or sign-off run yet.
 
 Placement gave the same figures as run 17: setup at SS -3.2 ps, TNS -18.1 ps, 11 endpoints.
 
@@ -40,7 +39,8 @@ After the stage's repair, with placement parasitics (run 15's tree, without the 
 Global routing had no overflow. On global-route parasitics after the routing stage's design
 repair, setup at SS is -137.4 ps (TNS -25.6 ns, 691 endpoints; run 15: -142.0 ps, TNS -34.2 ns)
 and hold at FF -56.2 ps (1,186 endpoints). Detailed routing's first iteration ended with 83,400
-violations (run 15: 81,865).
+violations (run 15: 81,865). The routing stage ended after its 14 iterations with 177 violations
+(run 15: 169), in 9,188 s; the ECO, reroute, final and sign-off stages have not run on it.
 
 The last row of the table was measured by a scratch script that loads the TT Liberty, estimates placement
 parasitics and reads each register clock pin's slew; it is not a project check. Sign-off read

@@ -211,11 +211,11 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - 68,024
    * - 20
      - 337063f (RTL), 41d2dcc (placement repair, wide clock leaves split)
-     - clock tree; routing in progress
+     - routed database (no ECO yet)
      - 104,149
-     - -3.2 (placement); -82.0 after the clock tree's repair
+     - -3.2 (placement); -82.0 after the clock tree's repair; -137.4 on global routes
      - -0.018 (placement)
      - -63 ps at FF after the clock tree's repair
-     - not yet
-     - not yet
+     - 0 at routing
+     - 177 (router)
      - 68,024
