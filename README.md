@@ -77,9 +77,9 @@ Open (each also in `signoff/pending`):
 - Clocks (run 19): one port register 56.9 ps from the mean arrival against 55.6 ps, and
   clock-pin slew at TT up to 277 ps against the kit's 60 ps on leaves that the tree builder left
   wide. The clock tree stage splits such leaves since 41d2dcc (251 pins over 60 ps fell to 3 on
-  run 15's tree at placement estimates; run 20, the committed flow with this step, has its tree
-  built and is not yet routed). Moving late port registers up the tree was tried and dropped
-  (run 15's record).
+  run 15's tree at placement estimates; run 20, the committed flow with this step, is routed
+  with 177 router violations and has not yet been through the ECO or sign-off). Moving late port
+  registers up the tree was tried and dropped (run 15's record).
 - Run 18's sign-off run, of run 15 without its ECO, ended after 28 checks when the machine's
   memory ran out with a detailed routing beside it; its figures are in its record, not in
   `runs/signoff.csv`.
