@@ -23,7 +23,8 @@ Stages
 
 The repair stage's first attempt ran with the reroute inside it, and the machine's memory ran out
 during detailed routing while run 18's sign-off ran beside it. The repaired database had been
-saved, so the reroute stage started from it, with the stage split as committed in 6bb577d. The
+saved (as ``7_eco_repaired.odb``, renamed to the split stage's ``7_eco.odb``), so the reroute
+stage started from it, with the stage split as committed in 6bb577d. The
 repair stage's figures below are from that attempt's log and report.
 
 .. list-table::
@@ -38,7 +39,7 @@ repair stage's figures below are from that attempt's log and report.
    * - Hold repair at FF (10 ps margin)
      - 8,449 hold buffers
    * - Legalization
-     - 10,260 cells moved, at most 11.1 um
+     - 10,260 cells legalized, moved at most 11.1 um
    * - Global route after removing every wire
      - no overflow, 1,808,631 um
    * - Detailed routing, violations after each iteration
@@ -70,8 +71,8 @@ Timing on the project's own extraction (worst slack in ps, TNS in ns, failing en
 Rerouting from scratch gave back part of what the repair had won: the worst setup path is now a
 walker's ``wl_valid_q`` register into the enable of the state pipeline's ``u_w2_gate`` clock gate
 (-224.6 ps). At SS the gate's clock arrives at 436 ps and the walker register's at 601 ps, since
-the register tree starts behind four delay buffers (120 ps) that balance it against the gated
-trees; the enable then has 1,095 ps of logic and wire, one wire of 91 ps among it. Then
+the register tree starts behind four delay buffers (120 ps) that the tree builder's latency
+balancing inserted; the enable then has 1,095 ps of logic and wire, one wire of 91 ps among it. Then
 the state pipeline's ``s2_valid`` into a response register (-175.9 ps), a walker's visit record
 into its RTT commit (-166.4 ps), and a record bank's read data into the debug read register
 (-163.8 ps). The hold misses left are state-pipeline registers into walker registers, up to

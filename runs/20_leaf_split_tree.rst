@@ -2,13 +2,19 @@
 Run 20: the committed flow with wide clock leaves split (open)
 =============================================================
 
-Run 20 builds the frozen RTL (337063f) with the stages of 41d2dcc from a clean build folder:
-bounded setup repair at placement (5944f27) and the clock tree step that splits wide leaves. It
-has reached its routed database, with no ECO, final database or sign-off run yet.
+Run 20 builds the frozen RTL (337063f) with bounded setup repair at placement (5944f27) and the
+clock tree step of 41d2dcc that splits wide leaves. Synthesis to scan stitching ran from an empty
+build folder at f5c3404. The clock tree stage's script and settings of 41d2dcc were then copied
+in, and the earlier stages' outputs were given new dates rather than rebuilt, since 41d2dcc adds
+only the clock tree step and its one setting. The first clock tree attempt was ended by the
+machine's memory limit, and a second one ran an earlier form of the split that left the driver
+out of the spread (281 nets); the figures below are from the third, with the committed step. It has reached its
+routed database, with no ECO, final database or sign-off run yet.
 
 Placement gave the same figures as run 17: setup at SS -3.2 ps, TNS -18.1 ps, 11 endpoints.
 
-The clock tree stage split 329 clock nets (643 leaf buffers)::
+The clock tree stage split 329 clock nets (643 leaf buffers). Its log line says "wider than",
+but it counts the nets split for more than 12 registers as well::
 
     329 clock nets wider than 40.0 um split, 643 leaf buffers added
 
@@ -42,6 +48,7 @@ and hold at FF -56.2 ps (1,186 endpoints). Detailed routing's first iteration en
 violations (run 15: 81,865). The routing stage ended after its 14 iterations with 177 violations
 (run 15: 169), in 9,188 s; the ECO, reroute, final and sign-off stages have not run on it.
 
-The last row of the table was measured by a scratch script that loads the TT Liberty, estimates placement
-parasitics and reads each register clock pin's slew; it is not a project check. Sign-off read
+The last row of the table was measured by a scratch script that loads the TT Liberty,
+estimates placement parasitics and reads each register clock pin's slew; it is not a project
+check. Sign-off read
 590 pins over at TT on run 15's routed and extracted tree, so routed wires add to these figures.

@@ -62,8 +62,8 @@ Closed:
 Open (each also in `signoff/pending`):
 - Routed timing (run 19). Setup at SS misses by 225 ps at 847 endpoints: a walker's write-lane
   request into the state pipeline's clock gate, whose clock arrives 165 ps before the register's,
-  since the register tree starts behind four delay buffers that balance it against the gated
-  trees; then chase returns from banks clocked up to 199 ps after the walkers. Hold misses by
+  since the register tree starts behind four delay buffers from the tree builder's latency
+  balancing; then chase returns from banks clocked up to 199 ps after the walkers. Hold misses by
   51 ps at FF in `func`, and by 95 ps in `shift`, which the ECO stage does not repair.
 - The ECO stage routes the whole design again after its repairs (two hours), and rerouting gave
   back part of the repair's setup gain (-158 ps after repair, -225 ps after the reroute, own
@@ -106,7 +106,7 @@ redone by file date.
 | `make test` | `signoff run signoff/boninite_scb.toml --only lock,design,bench,coverage,mutants` |
 | `make bench` | The testbench runs alone (Verilator) |
 | `make synth floorplan pdn place scan cts route eco reroute final` | The flow stages, each saving a checkpoint under `build/` |
-| `make signoff` | Rebuilds to GDS and runs the full sign-off and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `ECO=0` signs off the routing stage's database without the ECO). A full rebuild takes about seven hours on 15 cores, two of them in each of routing and rerouting, and sign-off needs the machine's memory to itself while a detailed routing runs |
+| `make signoff` | Rebuilds to GDS and runs the full sign-off and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `ECO=0` signs off the routing stage's database without the ECO). A full rebuild takes about seven hours on 15 cores, two hours each in routing and rerouting, and sign-off needs the machine's memory to itself while a detailed routing runs |
 | `make model` | The Murphi models (needs the Debian package rumur; not part of CI) |
 
 ## Layout of the repository
