@@ -20,11 +20,8 @@ set_dont_use $dont_use
 # ROUTED PARASITICS
 # The repairs below judge the design on its extracted wires, as sign-off
 # does, and not on the estimates that the tree and the router worked from.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/routed.spef
-read_spef -corner ss $out_dir/routed.spef
-read_spef -corner ff $out_dir/routed.spef
+read_spef -corner ss $build_dir/7_shift_hold/7_shift_hold.spef
+read_spef -corner ff $build_dir/7_shift_hold/7_shift_hold.spef
 
 set clocks {core_clk fab_clk}
 set report [open $out_dir/timing_eco.rpt w]
@@ -53,5 +50,6 @@ puts $report [corner_slack ff min $clocks]
 close $report
 puts [exec cat $out_dir/timing_eco.rpt]
 
-# The repaired database keeps the old wires; the reroute stage replaces them.
+# The repaired database keeps the old wires of unchanged nets; the next stage
+# routes the changed nets.
 write_db $out_dir/7_eco.odb

@@ -6,9 +6,9 @@ file mkdir $out_dir
 
 # DESIGN
 read_corner_libraries
-# The rerouted ECO database, or the routing stage's with ECO=0 (see the
-# Makefile).
-read_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$build_dir/7_reroute/7_reroute.odb"}]
+# The ECO database with its changed nets routed, or the routing stage's
+# with ECO=0 (see the Makefile).
+read_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$build_dir/7_eco_route/7_eco_route.odb"}]
 set ::clock_tree_built 1
 read_sdc sdc/func.sdc
 set_propagated_clock [all_clocks]

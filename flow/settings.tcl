@@ -127,6 +127,9 @@ set congestion_iterations 50
 # at this size and the later ones 4 to 6. Run 10 stopped after seven with
 # 4,285 violations, still falling by about 500 an iteration.
 set detail_route_iterations 14
+# After the ECO the router keeps the wires of unchanged nets, routes the
+# changed ones and then repairs the violations left by both.
+set eco_route_iterations 14
 
 # POWER GRID
 set rail_width 0.018

@@ -22,11 +22,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_dont_use $dont_use
 
 # ROUTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/routed.spef
-read_spef -corner ss $out_dir/routed.spef
-read_spef -corner ff $out_dir/routed.spef
+read_spef -corner ss $build_dir/7_route/7_route.spef
+read_spef -corner ff $build_dir/7_route/7_route.spef
 
 set report [open $out_dir/timing_shift_hold.rpt w]
 puts $report "before repair"

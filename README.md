@@ -109,7 +109,7 @@ redone by file date.
 | `make ci` | The test command: `make test`, the flow through placement and scan stitching, the early sign-off checks on the placed database, the floorplan check, and the failing cases of the project's own checks |
 | `make test` | `signoff run signoff/boninite_scb.toml --only lock,design,bench,coverage,mutants` |
 | `make bench` | The testbench runs alone (Verilator) |
-| `make synth floorplan pdn place scan cts route shift-hold eco reroute final` | The flow stages, each saving a checkpoint under `build/` |
+| `make synth floorplan pdn place scan cts route shift-hold eco eco-route final` | The flow stages, each saving a checkpoint under `build/` |
 | `make signoff` | Rebuilds to GDS and runs the full sign-off and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `ECO=0` signs off the routing stage's database without the ECO). A full rebuild takes about eight hours on 15 cores, two and a half hours each in routing and rerouting (runs 20 and 21), and sign-off needs the machine's memory to itself while a detailed routing runs |
 | `make model` | The Murphi models (needs the Debian package rumur; not part of CI) |
 
