@@ -239,3 +239,13 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - not run
      - not run
      - 68,024
+   * - 23
+     - 337063f (RTL), adc8f2c (extraction apart, changed nets routed alone), empty build folder
+     - ECO's detailed routing of the changed nets, not finished
+     - 104,149
+     - -3.2 (placement); -82.0 after the clock tree's repair; -137.4 on global routes; -152.6 after the ECO's repairs (own extraction)
+     - -2.0 (after the ECO's repairs)
+     - met at FF after the ECO's repairs, before routing
+     - 0 at routing and at the ECO's global route
+     - 177 (routing stage); ECO routing 50,448, 5,651, then 4,389 at 60% of its third iteration (stopped by DRT-1231)
+     - 68,024

@@ -20,7 +20,10 @@ up to 70 ps in `shift`, clock-pin slew at TT at 34 pins and the port registers' 
 pins, DRC (2 markers in the deck's sample), LVS (45 shorts) and routing (233 checker markers) from
 the 245 violations that detailed routing leaves beside the state pairs. Its figures are in
 `runs/signoff.csv`. Placed setup at SS misses by 3.2 ps (run 17), inside the 56 ps allowed at
-placement. Each figure below names its run and commit; the runs are described in `runs/runs.rst`.
+placement. Run 23 rebuilt the design from an empty build folder with the flow of adc8f2c and gave
+run 20's and 21's figures at every stage up to the ECO's repairs; its new stage, which routes only
+the changed nets, had 5,651 violations after two iterations (routing every net: 31,535), but
+stopped on a pin without access point and did not finish, so it has no sign-off figures yet. Each figure below names its run and commit; the runs are described in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -53,8 +56,9 @@ Closed:
   (`make check-bench-bounds`).
 - Placed timing at SS (run 17).
 - Constraints for `func` and `shift`; synthesis, floorplan, power grid, placement, scan stitching,
-  clock tree, routing, ECO (shift-mode hold repair, func repair, then a full reroute) and final
-  stages under make, through a full sign-off run of the frozen RTL (run 21, SIGNOFF OPEN); the
+  clock tree, routing, ECO (shift-mode hold repair, func repair, then detailed routing of the
+  changed nets) and final stages under make, through a full sign-off run of the frozen RTL (run 21,
+  SIGNOFF OPEN, with the ECO of 3919fa6, which routed the whole design again); the
   project's own checks (scan shift and four-state simulations, SLVT share, utilization, banned
   cells, clock skew and insertion at the port registers, chase and lone bounds), each with a
   failing case that CI runs, all passing in run 21's sign-off (scan shift in all eight chains,
@@ -70,10 +74,13 @@ Open (each also in `signoff/pending`):
   branches by measured arrival did not help (run 22). Hold misses by 47 to 49 ps in `func` and up
   to 70 ps in `shift`.
 - The ECO's repairs meet hold in both modes and bring setup to -153 ps on the extracted wires
-  (run 21), but the reroute that follows, which routes every net again, clocks included, takes
-  two and a half hours and gives the hold misses and 66 ps of setup back. Detailed routing that
-  keeps the existing wires counted about six million violations in its first iteration, twice
-  (runs 15 and 21). Keeping only the clock wires through the reroute has not been tried.
+  (runs 21 and 23), but in run 21 the reroute that followed, which routed every net again, clocks
+  included, took two and a half hours and gave the hold misses and 66 ps of setup back. Detailed
+  routing that kept the existing wires had counted about six million violations, because
+  extraction had removed the router's patch wires from the databases that the ECO stages wrote
+  (run 23's record). Since adc8f2c the ECO extracts in a session of its own and routes only the
+  changed nets (`7_eco_route`); run 23 is the first run of that stage, and it has not yet been
+  through the final stage or sign-off.
 - Detailed routing leaves 245 violations after the reroute (run 21; run 19: 147), beside the
   channels inside the two state pairs, and the sign-off's router checker, deck DRC and LVS find them
   there (233 markers, 2 deck markers in its sample, 45 shorts). Soft placement blockages there (run
@@ -110,7 +117,7 @@ redone by file date.
 | `make test` | `signoff run signoff/boninite_scb.toml --only lock,design,bench,coverage,mutants` |
 | `make bench` | The testbench runs alone (Verilator) |
 | `make synth floorplan pdn place scan cts route shift-hold eco eco-route final` | The flow stages, each saving a checkpoint under `build/` |
-| `make signoff` | Rebuilds to GDS and runs the full sign-off and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `ECO=0` signs off the routing stage's database without the ECO). A full rebuild takes about eight hours on 15 cores, two and a half hours each in routing and rerouting (runs 20 and 21), and sign-off needs the machine's memory to itself while a detailed routing runs |
+| `make signoff` | Rebuilds to GDS and runs the full sign-off and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `ECO=0` signs off the routing stage's database without the ECO). From an empty build folder, synthesis to the ECO's repairs took 4 hours 45 minutes on 15 cores, 3 hours 14 minutes of it in routing (run 23); sign-off took 77 minutes more in run 21, and needs the machine's memory to itself while a detailed routing runs |
 | `make model` | The Murphi models (needs the Debian package rumur; not part of CI) |
 
 ## Layout of the repository
