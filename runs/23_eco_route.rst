@@ -41,8 +41,9 @@ Why detailed routing could not keep the wires
 
 In runs 15 and 21, detailed routing of the ECO database with the old wires kept counted about six
 million violations in its first iteration, so the ECO routed the whole design again, which took
-two and a half hours and gave back what the repairs had won (run 21). Three causes were found on
-run 21's databases, each by reading the database with OpenROAD's Python interface:
+two and a half hours and gave back what the repairs had won (run 21). Four causes were found on
+run 21's databases, from the databases' contents read with OpenROAD's Python interface and from
+the router's messages:
 
 - ``extract_parasitics`` removes the router's patch wires (the small metal pieces that the router
   adds for minimum area and end-of-line rules) from the database of its session. The hold and ECO
@@ -100,12 +101,12 @@ more::
 
     [ERROR DRT-1231] Pin g_walker\[2\].u_walker.now\[9\]_reg/SI does not have access point
 
-This time the pin is a scan flop's scan input, on a kept wire of the net ``_07958_``, which the
-router had ripped up to repair a violation. The stage removed that net's wire as written and
-started the router again, and it began again from pin access and its first iteration, since the
-failed call had written none of its wires back: about 30 minutes of work lost on each such
-restart. The stage was still running at the end of the working session and did
-not finish, so run 23 has no routed ECO database, no timing on it, no final stage and no sign-off.
+This time the pin is a scan flop's scan input, on the kept wire of the net ``_07958_``. The stage
+removed that net's wire as written and started the router again, and the router began again from
+pin access and its first iteration, so about 30 minutes of work were lost on this restart. The
+restarted first iteration had reached 30% with 19,133 violations when the run was stopped by hand,
+to end the working session between runs. Run 23 therefore has no routed ECO database, no timing
+on it, no final stage and no sign-off.
 
 Next steps, from what this run showed:
 

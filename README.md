@@ -23,7 +23,8 @@ the 245 violations that detailed routing leaves beside the state pairs. Its figu
 placement. Run 23 rebuilt the design from an empty build folder with the flow of adc8f2c and gave
 run 20's and 21's figures at every stage up to the ECO's repairs; its new stage, which routes only
 the changed nets, had 5,651 violations after two iterations (routing every net: 31,535), but
-stopped on a pin without access point and did not finish, so it has no sign-off figures yet. Each figure below names its run and commit; the runs are described in `runs/runs.rst`.
+stopped on a pin without access point and did not finish, so it has no sign-off figures yet. Each
+figure below names its run and commit; the runs are described in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -117,7 +118,7 @@ redone by file date.
 | `make test` | `signoff run signoff/boninite_scb.toml --only lock,design,bench,coverage,mutants` |
 | `make bench` | The testbench runs alone (Verilator) |
 | `make synth floorplan pdn place scan cts route shift-hold eco eco-route final` | The flow stages, each saving a checkpoint under `build/` |
-| `make signoff` | Rebuilds to GDS and runs the full sign-off and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `ECO=0` signs off the routing stage's database without the ECO). From an empty build folder, synthesis to the ECO's repairs took 4 hours 45 minutes on 15 cores, 3 hours 14 minutes of it in routing (run 23); sign-off took 77 minutes more in run 21, and needs the machine's memory to itself while a detailed routing runs |
+| `make signoff` | Rebuilds to GDS and runs the full sign-off and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `ECO=0` signs off the routing stage's database without the ECO). From an empty build folder, synthesis to the ECO's repairs took about 4 hours 45 minutes on 15 cores, 3 hours 14 minutes of it in routing (run 23); sign-off took 77 minutes more in run 21, and needs the machine's memory to itself while a detailed routing runs |
 | `make model` | The Murphi models (needs the Debian package rumur; not part of CI) |
 
 ## Layout of the repository
