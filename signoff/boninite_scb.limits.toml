@@ -80,3 +80,10 @@ load_ff = 5
 [[goal]]
 figure = "bench_sends_per_kcycle"
 min = 990
+
+# Outline fixed at RTL freeze: 48% utilization on a 5:1 strip gives a die of
+# 587.520 x 120.960 um (core 583.200 x 116.640 um).
+[[goal]]
+figure = "die_area_um2"
+min = 71066
+max = 71067

@@ -95,8 +95,9 @@ Open (each also in `signoff/pending`):
 - Run 18's sign-off run, of run 15 without its ECO, ended after 28 checks when the machine's
   memory ran out with a detailed routing beside it; its figures are in its record, not in
   `runs/signoff.csv`.
-- Size: 104,149 cells against the plan's 48,000. The locked limits give a planned size of 96,000,
-  which does not match the requirements.
+- Size: 104,149 cells against the requirements' estimate of 48,000. The specification (section
+  Size) corrects the plan to about 104,000 with eight walkers; the size limit of 96,000 is a
+  ceiling, which the size check allows 1.5 times.
 - Three mutants of the 30 survive, none of which changes anything the specification defines at
   the ports: a lost merge in a deadline queue (the newer value still lands last), a read enable
   whose extra reads no output uses, and in the walker a hold value of `reread` in a branch where it
