@@ -1,6 +1,9 @@
 source flow/settings.tcl
 source flow/slack.tcl
-set_thread_count $route_thread_count
+
+# Detailed routing of the whole design peaked at 30.0 GB with 8 threads
+# (run 23), so this stage, which holds the same design, is given 12.
+set_thread_count 12
 set out_dir $build_dir/7_eco_route
 file mkdir $out_dir
 
@@ -35,25 +38,28 @@ flush $report
 # The repairs' cells come without supply connections.
 global_connect
 
-# SCAN ENABLE NETS
-# Kept scan-enable wires gave DRT-1231 (a pin without access point) at
-# scan flops' SE pins and most of the markers that its first iteration logged. These
-# nets are constant in func mode and slow in shift, so they are routed again.
-set scan_enable_nets 0
+# SCAN NETS
+# Kept wires at scan flops' scan pins stop the router with DRT-1231 (a pin
+# without access point), although pin access finds a preferred access point
+# for every such pin: at SE pins in a first trial, and at an SI pin 60% into
+# the third iteration of run 23, after which a restart costs the whole pin
+# access and first iteration again. Every net on an SE or SI pin is therefore
+# routed again from the start.
+set scan_nets 0
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SE"} {
+    if {[[$iterm getMTerm] getName] in {SE SI}} {
       odb::dbWire_destroy $wire
-      incr scan_enable_nets
+      incr scan_nets
       break
     }
   }
 }
-puts $report "$scan_enable_nets scan-enable nets routed again"
+puts $report "$scan_nets nets on scan pins routed again"
 flush $report
 
 # GLOBAL ROUTING
