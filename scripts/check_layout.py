@@ -12,6 +12,11 @@ SLVT_LIMIT = 25.0
 SLVT_SUFFIX = "_ASAP7_75t_SL"
 INTERFACES = ["snd_*", "ack_*", "lrq_*", "ahb_*"]
 
+# The specification's clock targets, for every clock's registers, gated ones
+# included, at each corner that the check is run at.
+CLOCK_SKEW_TARGET = 50.0
+CLOCK_INSERTION_TARGET = 400.0
+
 # Signoff holds every port register within this share of the period, or
 # this many picoseconds, of its clock's mean arrival, whichever is larger.
 PORT_SKEW_SHARE = 0.05
@@ -360,9 +365,23 @@ def check_clocks(check, args):
         if root in clock_names:
             clock_means[root].append(name)
     means = {}
-    for clock, names in clock_means.items():
-        means[clock] = statistics.mean(arrival(block.findInst(name)) for name in names)
-        check.note(f"{clock}: {len(names)} registers, mean arrival {means[clock]:.1f} ps")
+    print(f"{'clock':<9} {'registers':>9} {'min ps':>8} {'max ps':>8} {'skew ps':>8} {'mean ps':>8}")
+    for clock, names in sorted(clock_means.items()):
+        times = {name: arrival(block.findInst(name)) for name in names}
+        earliest = min(times, key=times.get)
+        latest = max(times, key=times.get)
+        skew = times[latest] - times[earliest]
+        means[clock] = statistics.mean(times.values())
+        print(f"{clock:<9} {len(names):9d} {times[earliest]:8.1f} {times[latest]:8.1f} {skew:8.1f} {means[clock]:8.1f}")
+        if skew > CLOCK_SKEW_TARGET:
+            check.fail(f"{clock}: register clock skew {skew:.1f} ps is over the specification's "
+                       f"{CLOCK_SKEW_TARGET:.0f} ps (earliest {earliest}, latest {latest})")
+        if times[latest] > CLOCK_INSERTION_TARGET:
+            check.fail(f"{clock}: clock insertion {times[latest]:.1f} ps is over the specification's "
+                       f"{CLOCK_INSERTION_TARGET:.0f} ps ({latest})")
+    for clock in clock_names:
+        if clock not in means:
+            check.fail(f"clock {clock} reaches no register")
 
     print(f"{'interface':<10} {'clock':<9} {'registers':>9} {'min ps':>8} {'max ps':>8} {'skew ps':>8} {'mean ps':>8} {'off mean':>8} {'bar':>6}")
     for pattern in INTERFACES:
@@ -399,8 +418,8 @@ def check_clocks(check, args):
             offset = max(abs(time - means[clock]) for time in times)
             print(f"{pattern:<10} {clock:<9} {len(times):9d} {min(times):8.1f} {max(times):8.1f} "
                   f"{max(times) - min(times):8.1f} {statistics.mean(times):8.1f} {offset:8.1f} {bar:6.1f}")
-    check.note("off mean is the largest distance of a port register from its clock's mean arrival.")
-    check.note("Signoff judges it against the bar at every corner.")
+    check.note("The port registers' table is a report: off mean is the largest distance of a port register")
+    check.note("from its clock's mean arrival, which signoff judges against the bar at every corner.")
 
 
 def main():
@@ -419,7 +438,7 @@ def main():
     banned.add_argument("--database", required=True)
     banned.add_argument("--max", type=int, help="fail above this many banned instances")
 
-    clocks = checks.add_parser("clocks", help="clock arrival at the port registers")
+    clocks = checks.add_parser("clocks", help="register clock skew and insertion, and arrival at the port registers")
     clocks.add_argument("--database", required=True)
     clocks.add_argument("--spef", required=True)
     clocks.add_argument("--corner", choices=["SS", "FF"], required=True)

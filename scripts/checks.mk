@@ -84,7 +84,9 @@ test-check-layout: test-check-bench-bounds | kit-libs
 	    "banned --database $(LAYOUT_CASE)/bad_layout.def --max 0" \
 	    "banned --database $(LAYOUT_CASE)/missing.odb" \
 	    "clocks --database $(LAYOUT_CASE)/bad_layout.def --spef $(LAYOUT_CASE)/bad_layout.spef \
-	      --sdc $(LAYOUT_CASE)/bad_clock.sdc --corner SS"; do \
+	      --sdc $(LAYOUT_CASE)/bad_clock.sdc --corner SS" \
+	    "clocks --database $(LAYOUT_CASE)/bad_tree.def --spef $(LAYOUT_CASE)/bad_tree.spef \
+	      --sdc $(LAYOUT_CASE)/bad_tree.sdc --corner SS"; do \
 	  if $(CHECK_LAYOUT) $$run >> $(LAYOUT_CASE_LOG) 2>&1; then \
 	    echo "check_layout passed a bad case: $$run"; exit 1; \
 	  fi; \

@@ -1,0 +1,2 @@
+create_clock -name core_clk -period 1111 [get_ports core_clk]
+set_propagated_clock [all_clocks]
