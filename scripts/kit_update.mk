@@ -23,4 +23,10 @@ $(KIT_UPDATE_FILES) &: $(KIT_UPDATE_DIGEST)
 
 FORCE:
 
-.PHONY: kit-update FORCE
+# KIT UPDATE CHECK
+CHECK_KIT_UPDATE := python3 scripts/check_kit_update.py --kit $(KIT_DIR)
+
+check-kit-update: $(KIT_UPDATE_FILES)
+	$(CHECK_KIT_UPDATE) --generated $(KIT_UPDATE_DIR)
+
+.PHONY: kit-update check-kit-update FORCE
