@@ -25,8 +25,29 @@ FORCE:
 
 # KIT UPDATE CHECK
 CHECK_KIT_UPDATE := python3 scripts/check_kit_update.py --kit $(KIT_DIR)
+KIT_CASE := tests/cases/kit_update
+KIT_CASE_DIR := $(BUILD_DIR)/tests/kit_update
+KIT_CASE_LOG := $(BUILD_DIR)/tests/kit_update.log
 
 check-kit-update: $(KIT_UPDATE_FILES)
 	$(CHECK_KIT_UPDATE) --generated $(KIT_UPDATE_DIR)
 
-.PHONY: kit-update check-kit-update FORCE
+# The edited copy and an empty folder must both fail, and with every failure
+# the edits were written for.
+test-check-kit-update: $(KIT_UPDATE_FILES)
+	@rm -rf $(KIT_CASE_DIR) $(KIT_CASE_LOG)
+	@mkdir -p $(KIT_CASE_DIR)/edited $(KIT_CASE_DIR)/empty
+	@awk -f $(KIT_CASE)/rules.awk $(KIT_UPDATE_DIR)/rcx_patterns.rules > $(KIT_CASE_DIR)/edited/rcx_patterns.rules
+	@awk -f $(KIT_CASE)/set_rc.awk $(KIT_UPDATE_DIR)/setRC.tcl > $(KIT_CASE_DIR)/edited/setRC.tcl
+	@sed -f $(KIT_CASE)/banned_cells.sed $(KIT_UPDATE_DIR)/banned_cells.txt > $(KIT_CASE_DIR)/edited/banned_cells.txt
+	@sed -f $(KIT_CASE)/dont_use.sed $(KIT_UPDATE_DIR)/dont_use.txt > $(KIT_CASE_DIR)/edited/dont_use.txt
+	@for folder in edited empty; do \
+	  if $(CHECK_KIT_UPDATE) --generated $(KIT_CASE_DIR)/$$folder >> $(KIT_CASE_LOG) 2>&1; then \
+	    echo "check_kit_update passed the $$folder kit update"; exit 1; \
+	  fi; \
+	done
+	@test -s $(KIT_CASE)/expected.txt
+	@grep -F -x -f $(KIT_CASE)/expected.txt $(KIT_CASE_LOG) | diff - $(KIT_CASE)/expected.txt
+	@echo "check_kit_update fails the bad kit updates as expected"
+
+.PHONY: kit-update check-kit-update test-check-kit-update FORCE
