@@ -821,6 +821,27 @@ The block is first signed off on the kit as installed, with no cell banned ahead
 - A dont-use list bans inverters and buffers below x2 drive in every Vt (hold buffers included), SLVT XOR and XNOR cells, and four-input AOI and OAI cells.
 - RC data gets 10% more wire capacitance on M2 to M5.
 
+We make the updated kit with ``make kit-update``, which writes it to ``kit_update`` in the build folder and copies nothing of the kit into the repository. The cells are classed from the installed LVT, RVT and SLVT Liberty at SS, TT and FF, by their pins and functions, with the drive read from the name (xp67 is 0.67). Hold buffers count as buffers and clock inverters as inverters, while tie cells have no input and are not buffers. A four-input AOI or OAI is the inverse of a two-level AND-OR or OR-AND of disjoint input groups, so NAND4, NOR4, A2O1A1I and O2A1O1I stay allowed. The installed kit has 66 banned masters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Class
+     - Masters
+     - Cells
+   * - ``inv_buf_below_x2``
+     - 21
+     - INVx1, INVxp33, INVxp67 and HB1xp67 to HB4xp67, in each Vt
+   * - ``slvt_xor_xnor``
+     - 6
+     - XOR2 and XNOR2 at xp5, x1 and x2, SLVT only
+   * - ``aoi_oai_four_input``
+     - 39
+     - AOI211, AOI22, AOI31, OAI211, OAI22 and OAI31 at every drive, in each Vt
+
+The ECO's dont-use list is the banned masters and the flow's own list, less AOI32xp33, OAI32xp33 and OAI221xp5, which the ECO needs as swap targets. The flow's ``*xp*_ASAP7*`` pattern would catch those three, so it is written out as the names of the cells it matches, and the list has 193 entries. Both RC files get the 10% on M2 to M5. In the platform's ``setRC.tcl`` these are the layer lines of M2 to M5 and both ``set_wire_rc`` lines. The signal and clock wire values are fits over whole nets, which cannot be split by layer, so they take the full 10% and err on the slow side. In the extraction rules the coupling and fringe capacitance are raised in the 1,240 rows of the 102 tables whose conductor is M2 to M5, and resistance and the other layers are left as they are. ``make check-kit-update`` compares the generated files with the installed kit and recomputes the banned classes from the Liberty by a simpler rule.
+
 The ECO must leave no banned instance and must meet every target. It may change at most 8% of the original standard-cell instances (about 3,840 of 48,000) beyond one-for-one swaps of banned cells. A one-for-one swap replaces a banned instance by one allowed cell with the same function and pins (for example INVx1 by INVx2, or an SLVT XOR2 by its LVT twin). Every other added, removed or replaced instance counts against the 8%. A four-input AOI or OAI has no allowed twin, so each one costs at least two changed instances.
 
 We keep the ECO small by construction.
