@@ -21,13 +21,15 @@ model:
 include flow/Makefile.inc
 include scripts/scan.mk
 include scripts/checks.mk
+include scripts/kit_update.mk
 
 early: build/4_place/4_place.odb
 	signoff run $(CONFIG) --early build/4_place/4_place.odb
 
 # The scan and layout checks' failing cases run on the placed design, since CI
 # stops before the clock tree.
-ci: test place early check-floorplan test-check-floorplan scan test-check-layout test-four-state
+ci: test place early check-floorplan test-check-floorplan scan test-check-layout test-four-state \
+    check-kit-update test-check-kit-update
 	$(MAKE) scan-shift test-scan-shift SCAN_NETLIST=$(BUILD_DIR)/5_scan/5_scan.v
 
 # SIGN-OFF

@@ -7,21 +7,15 @@ KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE_DIR)/,banned_cells.txt dont_use.txt
 KIT_UPDATE_SOURCES := scripts/kit_update.py $(KIT_DIR)/config.mk $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules \
   $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
   $(sort $(foreach vt,LVT RVT SLVT,$(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_*.lib*)))
-KIT_UPDATE_DIGEST := $(KIT_UPDATE_DIR)/sources.sha256
-
 kit-update: $(KIT_UPDATE_FILES)
 
 # Every file of the installed kit is dated 1970, so a new kit shows only in
-# its contents. The digest is rewritten only when a source's contents change.
-$(KIT_UPDATE_DIGEST): FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(KIT_UPDATE_SOURCES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# its contents, which the stage's key follows.
+$(call stage_key,kit_update,kit_update,$(KIT_UPDATE_SOURCES))
 
-$(KIT_UPDATE_FILES) &: $(KIT_UPDATE_DIGEST)
+$(KIT_UPDATE_FILES) &: $(KEY_DIR)/kit_update.key
 	python3 scripts/kit_update.py --kit $(KIT_DIR) --out $(KIT_UPDATE_DIR)
-
-FORCE:
+	@$(call keep_key,kit_update,kit_update)
 
 # KIT UPDATE CHECK
 CHECK_KIT_UPDATE := python3 scripts/check_kit_update.py --kit $(KIT_DIR)
@@ -50,4 +44,4 @@ test-check-kit-update: $(KIT_UPDATE_FILES)
 	@grep -F -x -f $(KIT_CASE)/expected.txt $(KIT_CASE_LOG) | diff - $(KIT_CASE)/expected.txt
 	@echo "check_kit_update fails the bad kit updates as expected"
 
-.PHONY: kit-update check-kit-update test-check-kit-update FORCE
+.PHONY: kit-update check-kit-update test-check-kit-update
