@@ -485,6 +485,30 @@ Clock gates take ``scan_en`` as their test enable. They gate idle walkers, idle 
 
 Each SRAM has a clock buffer of its own beside its clock pins, on the register tree. It is fed from the input of the nearest flop leaf, and then from higher levels while it is clocked after the registers' mean arrival and the higher level makes it earlier. The east bank group holds no flops, so its macros are fed from a higher level through repeaters. An SRAM clocked no later than its registers gives its read data the whole cycle into the walkers, and its inputs hold more easily.
 
+The clock trees are built to these targets, measured at SS from the tree stage on and held by the project's clock check on the final database at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Target
+     - Value
+     - Measured on
+   * - Skew between the registers of one clock, gated ones included
+     - 50 ps
+     - register clock pins
+   * - Insertion, from the clock pin to the latest register
+     - 400 ps
+     - register clock pins
+   * - Clock-pin slew at TT
+     - 60 ps
+     - every clock pin (the kit's limit, judged by sign-off)
+   * - SRAM clock pins against the registers' mean arrival
+     - 100 ps before to 30 ps after
+     - SRAM clock pins
+
+In run 23 the registers of ``core_clk`` arrived between 480 and 690 ps at SS and the SRAM clock pins between 84 ps before and 47 ps after the registers' mean, so none of these targets was met yet.
+
 In ``shift`` one clock drives both trees, so every fabric-to-core path sees the difference of their insertion delays as hold skew. The ``fab_clk`` tree therefore starts with delay buffers that bring its mean arrival to the core tree's.
 
 Resets
