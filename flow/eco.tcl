@@ -30,6 +30,7 @@ puts $report [corner_slack ss max $clocks]
 puts $report [corner_slack ff min $clocks]
 flush $report
 
+keep_clock_tree
 set state [layout_state]
 
 # REPAIRS

@@ -26,3 +26,26 @@ proc legalize_changed {cells} {
   }
   check_placement -verbose
 }
+
+# The repairs on a routed database leave the clock tree alone. In run 24 the
+# setup repair swapped clock buffers to SLVT, the swapped cells' nets lost
+# their wires, and routed again they ran two to three times as long
+# (clknet_1_1_1_core_clk from 62 to 182 um), which cost 149 ps of hold at FF.
+proc keep_clock_tree {} {
+  set nets 0
+  set cells 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    $net setDoNotTouch 1
+    incr nets
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![[$iterm getInst] isDoNotTouch]} {
+        [$iterm getInst] setDoNotTouch 1
+        incr cells
+      }
+    }
+  }
+  puts "clock tree kept: $nets nets, $cells driving cells"
+}

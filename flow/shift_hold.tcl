@@ -32,6 +32,7 @@ puts $report [corner_slack ff min shift_clk]
 flush $report
 
 # HOLD REPAIR
+keep_clock_tree
 set state [layout_state]
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -verbose
