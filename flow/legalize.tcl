@@ -31,6 +31,8 @@ proc legalize_changed {cells} {
 # setup repair swapped clock buffers to SLVT, the swapped cells' nets lost
 # their wires, and routed again they ran two to three times as long
 # (clknet_1_1_1_core_clk from 62 to 182 um), which cost 149 ps of hold at FF.
+# Clock gates stay free, since a dont-touch cell's enable input could not be
+# buffered (RSZ-3006), and the kit's clock gates are all on the dont-use list.
 proc keep_clock_tree {} {
   set nets 0
   set cells 0
@@ -41,11 +43,19 @@ proc keep_clock_tree {} {
     $net setDoNotTouch 1
     incr nets
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && ![[$iterm getInst] isDoNotTouch]} {
-        [$iterm getInst] setDoNotTouch 1
-        incr cells
+      if {![$iterm isOutputSignal]} {
+        continue
       }
+      set inst [$iterm getInst]
+      set clock_only 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && ([$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK")} {
+          set clock_only 0
+        }
+      }
+      $inst setDoNotTouch $clock_only
+      incr cells $clock_only
     }
   }
-  puts "clock tree kept: $nets nets, $cells driving cells"
+  puts "clock tree kept: $nets nets, $cells buffers"
 }
