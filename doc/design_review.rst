@@ -169,3 +169,106 @@ Second review
      - serious
      - Drains rotate over the entries.
      - hot
+
+Review of the first full pass
+=============================
+
+The flow and the routed databases of the first full passes (runs 15 to 23) were reviewed against
+the plan's Closure section, from the run records, reports and databases. Each finding names the
+run that shows it. Findings still open are also on the pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 26 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The clock tree is the tool's with patches around it. At SS the register arrivals spread over about 200 ps, the tree builder puts clock gates on its macro tree apart from their registers, and the worst setup path (-218 ps, run 21) is a walker's request into the enable of ``u_state_pipe.u_w2_gate``, whose clock arrives a gated subtree ahead of its registers.
+     - serious
+     - Targets for skew (50 ps), insertion (400 ps), clock-pin slew (60 ps at TT) and the SRAM offset are stated in the specification and held by the project's clock check. Copies of each gate per leaf cluster (trial A) and gates moved onto the register leaves (trial C) were tried at the tree stage and did not help (run 26). A designed trunk and tree is still to be built (open).
+     - run 26; the clock check on run 25 (open)
+   * - F2
+     - The hub holds nearly all the logic while the bank groups' channels stay empty. Each bank's 950 arbiter and engine cells are placed 100 to 250 um from its macro (run 23's placement).
+     - serious
+     - Fences for each bank pair's logic were tried and stopped the global placer (GPL-0305 and GPL-0307, trial B in run 26). Still open.
+     - run 26 (open)
+   * - F3
+     - Placement closed to -3.2 ps with ideal clocks, and setup lost about 64 ps between global route and the extracted routed wires (run 23: -137.4 to -201.4 ps), with no repair in between.
+     - serious
+     - Not yet fixed. The fix is a global-route stage of its own that repairs setup to a margin of about 65 ps and hold to about 20 ps, measured from run 23 (open).
+     - not run yet
+   * - F4
+     - 639 pins over the 320 ps slew limit at SS on repair buffers' nets that span 90 to 110 um of the crossbar (run 21), with ``max_wire_length`` at 150 um.
+     - minor
+     - Not yet fixed. The placement estimate gives 107 to 178 ps of slew at 100 um for BUFx4 to BUFx12f drivers on M2 to M4, far below what the extracted nets show, so the wire length has to be set from extracted nets (open).
+     - run 25's final database (open)
+   * - F5
+     - The ECO routed every net again (run 21), and its routing of the changed nets alone stopped on DRT-1231 at a scan pin (run 23).
+     - serious
+     - The stage routes every net on a scan pin again from the start, besides the changed nets, and keeps the clock tree out of the repairs. It finishes in 57 minutes with 2 violations (run 24).
+     - runs 24 and 25
+   * - F6
+     - Stages were redone by file date, so a new checkout made every stage stale and cost a five-hour rebuild.
+     - minor
+     - Every stage is keyed on the hashes of its inputs. Run 24 reused run 23's build folder from a new checkout. Detailed routing peaked at 29.7 GB with 12 threads (run 24).
+     - runs 24 and 25
+   * - F7
+     - The own clock checks printed the port registers' skew and never failed, while the sign-off's port skew failed at 85 ps.
+     - minor
+     - The check fails on the specification's skew and insertion targets, with a failing case, and the port-register table is named a report, since sign-off judges port skew.
+     - ``make test-check-layout``; run 24's final database fails it (301 ps of skew)
+   * - F8
+     - With one shift clock on both trees, the core's read data into ``u_ahb_slave.dbg_data`` missed hold by 70 ps at SS (run 21).
+     - serious
+     - The shift-mode hold repair on the routed wires meets it, and the ECO no longer routes every net again afterwards.
+     - run 25's sign-off
+   * - F9
+     - 45 LVS shorts, VDD and VSS among them, from the 245 violations that the full reroute left (run 21).
+     - serious
+     - The ECO no longer routes every net again, and its routing stage ends with 2 violations (run 24).
+     - run 25's sign-off
+
+ECO plan review
+===============
+
+The Kit update and ECO section of the plan was reviewed against the installed kit's Liberty files
+and the sign-off manual before any ECO was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 26 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - OAI221, AOI32 and OAI32 exist only at xp5 or xp33, which the flow's own dont-use list bars, so OAI22x1 and AOI22 have no allowed one-for-one target.
+     - serious
+     - The ECO's dont-use list is the banned cells plus the flow's list less AOI32xp33, OAI32xp33 and OAI221xp5 (``make kit-update``, held by ``make check-kit-update``).
+     - ``make test-check-kit-update``; the trial ECO
+   * - E2
+     - The exposure counts the exempt swaps, not what the 8% limits (ties, decompositions, repair).
+     - serious
+     - A trial ECO on each routed database reports the changed share.
+     - the trial ECO
+   * - E3
+     - Vt changes of unbanned cells count against the 8%, while the plan fixed each banned cell's replacement.
+     - minor
+     - The swap chooses drive and Vt by slack.
+     - the trial ECO
+   * - E4
+     - Scaling only the layer RC leaves the ``set_wire_rc`` estimates and the extraction rules on the old capacitance.
+     - serious
+     - The kit-update script writes the layer RC, both ``set_wire_rc`` lines and the extraction rules, and a check fails unless exactly the M2 to M5 capacitance rose by 10%.
+     - ``make check-kit-update`` and its failing cases
+   * - E5
+     - A frozen table that keeps logic, netlist or placement fails on the planned swaps themselves.
+     - minor
+     - The ECO level keeps ports, pins, pin order, outline and the clock tree.
+     - not run yet (no ECO level yet)
