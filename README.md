@@ -110,8 +110,9 @@ Open (each also in `signoff/pending`):
 
 The flow needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7
 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, plus the `signoff` command, which is the
-project's sign-off. `make` rebuilds everything from the committed files into `build/`. Stages are
-redone by file date.
+project's sign-off. `make` rebuilds everything from the committed files into `build/`. Each stage
+is keyed on the content of its inputs (`build/keys/`), so a new checkout keeps a build folder's
+results, and `make -n` shows what a run would redo.
 
 | Command | What it does |
 |---|---|
@@ -120,6 +121,7 @@ redone by file date.
 | `make bench` | The testbench runs alone (Verilator) |
 | `make synth floorplan pdn place scan cts route shift-hold eco eco-route final` | The flow stages, each saving a checkpoint under `build/` |
 | `make signoff` | Rebuilds to GDS and runs the full sign-off and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `ECO=0` signs off the routing stage's database without the ECO). From an empty build folder, synthesis to the ECO's repairs took about 4 hours 45 minutes on 15 cores, 3 hours 14 minutes of it in routing (run 23); sign-off took 77 minutes more in run 21, and needs the machine's memory to itself while a detailed routing runs |
+| `make kit-update` | Writes the updated kit of the ECO under `build/kit_update/` from the installed kit (banned cells, the ECO's dont-use list, layer RC and extraction rules with 10% more M2 to M5 capacitance); `make check-kit-update` compares it with the installed kit |
 | `make model` | The Murphi models (needs the Debian package rumur; not part of CI) |
 
 ## Layout of the repository
