@@ -42,18 +42,20 @@ puts $report [corner_slack ff min $clocks]
 flush $report
 
 # REPAIRS
-# Setup repair is bounded as in the flow's ECO stage, with a cap on the
-# repairs of each pass so that the run stays well under an hour on two
-# threads.
+# Setup repair is bounded as in the flow's ECO stage. A cap on the repairs
+# of each pass (-max_repairs_per_pass 1000) stopped the tool on an assertion
+# in repairEndpoint in run 24, so it is left at the tool's default.
 set state [layout_state]
 set repair_start [clock seconds]
 repair_design_both_modes
 puts "repair_design [expr {[clock seconds] - $repair_start}] s"
 set repair_start [clock seconds]
-repair_timing -setup -max_passes $setup_repair_passes -repair_tns $setup_repair_tns_percent -max_repairs_per_pass 1000
+repair_timing -setup -max_passes $setup_repair_passes -repair_tns $setup_repair_tns_percent
 puts "repair_timing -setup [expr {[clock seconds] - $repair_start}] s"
 set repair_start [clock seconds]
-repair_timing -hold -hold_margin $hold_margin
+# Hold buffers are held to 4% of the instances, half the ECO's budget,
+# where the tool's own bound is 20%.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 4
 puts "repair_timing -hold [expr {[clock seconds] - $repair_start}] s"
 
 # LEGALIZATION
