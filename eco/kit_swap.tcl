@@ -277,9 +277,9 @@ flush stdout
 # A swap of an inverter or buffer to x2 or more only speeds the cell, and
 # an AOI or OAI swap to its five-input form costs a few tens of ps at
 # most, so cells with more setup slack than this and more hold slack than
-# the hold limit take the plan's default without being timed, which keeps
-# the run within the hour. The rest are timed candidate by candidate, the
-# most critical first.
+# the hold limit take the plan's default without being timed. The others
+# are timed candidate by candidate, the most critical first, at about a
+# second each (4,766 cells in 72 minutes in run 24).
 set timed_setup_slack 50.0         ;# ps at SS, for the AOI and OAI families
 set faster_families {INV BUF HB XOR2 XNOR2}   ;# timed below zero setup slack only
 set timed_hold_slack 10.0          ;# ps at FF
