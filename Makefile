@@ -22,6 +22,7 @@ include flow/Makefile.inc
 include scripts/scan.mk
 include scripts/checks.mk
 include scripts/kit_update.mk
+include eco/kit.mk
 
 early: build/4_place/4_place.odb
 	signoff run $(CONFIG) --early build/4_place/4_place.odb
@@ -29,7 +30,7 @@ early: build/4_place/4_place.odb
 # The scan and layout checks' failing cases run on the placed design, since CI
 # stops before the clock tree.
 ci: test place early check-floorplan test-check-floorplan scan test-check-layout test-four-state \
-    check-kit-update test-check-kit-update
+    check-kit-update test-check-kit-update test-check-swaps test-count-changes
 	$(MAKE) scan-shift test-scan-shift SCAN_NETLIST=$(BUILD_DIR)/5_scan/5_scan.v
 
 # SIGN-OFF

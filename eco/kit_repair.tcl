@@ -44,7 +44,8 @@ flush $report
 # REPAIRS
 # Setup repair is bounded as in the flow's ECO stage. A cap on the repairs
 # of each pass (-max_repairs_per_pass 1000) stopped the tool on an assertion
-# in repairEndpoint in run 24, so it is left at the tool's default.
+# in repairEndpoint in run 27, so it is left at the tool's default.
+keep_clock_tree
 set state [layout_state]
 set repair_start [clock seconds]
 repair_design_both_modes

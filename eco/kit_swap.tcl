@@ -279,7 +279,7 @@ flush stdout
 # most, so cells with more setup slack than this and more hold slack than
 # the hold limit take the plan's default without being timed. The others
 # are timed candidate by candidate, the most critical first, at about a
-# second each (4,766 cells in 72 minutes in run 24).
+# second each (4,766 cells in 72 minutes in run 27).
 set timed_setup_slack 50.0         ;# ps at SS, for the AOI and OAI families
 set faster_families {INV BUF HB XOR2 XNOR2}   ;# timed below zero setup slack only
 set timed_hold_slack 10.0          ;# ps at FF

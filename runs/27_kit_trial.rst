@@ -1,8 +1,8 @@
 ===========================================================
-Run 24: a trial of the kit-update ECO on a routed database
+Run 27: a trial of the kit-update ECO on a routed database
 ===========================================================
 
-Run 24 is ``make kit-trial`` on run 23's routed database (``7_route``, frozen RTL 337063f), with
+Run 27 is ``make kit-trial`` on run 23's routed database (``7_route``, frozen RTL 337063f), with
 the updated kit that ``make kit-update`` makes from the installed one. The extraction ran with the
 script of 47595e2, the swaps with e92fd4d and the repair with d467e3d, all on two threads. The
 start is the routing stage's database, before the shift-mode hold repair and the func ECO, so its
@@ -170,7 +170,9 @@ its end in 1,778 s:
 
 Legalization of the 7,931 changed cells moved them by at most 11.5 um. Setup repair also swapped
 the Vt of clock-tree buffers (``clkbuf_*``, ``delaybuf_*``), which the ECO must keep as they are,
-so the repair needs the clock tree held ``dont_touch`` before it is run again.
+so the repair needs the clock tree held ``dont_touch`` before it is run again. The repair script
+now calls the flow's ``keep_clock_tree`` first, as the func ECO does since run 25; the trial has not
+been run again with it.
 
 Changes against the budget
 ==========================
