@@ -866,7 +866,7 @@ We make the updated kit with ``make kit-update``, which writes it to ``kit_updat
 
 The ECO's dont-use list is the banned masters and the flow's own list, less AOI32xp33, OAI32xp33 and OAI221xp5, which the ECO needs as swap targets. The flow's ``*xp*_ASAP7*`` pattern would catch those three, so it is written out as the names of the cells it matches, and the list has 193 entries. Both RC files get the 10% on M2 to M5. In the platform's ``setRC.tcl`` these are the layer lines of M2 to M5 and both ``set_wire_rc`` lines. The signal and clock wire values are fits over whole nets, which cannot be split by layer, so they take the full 10% and err on the slow side. In the extraction rules the coupling and fringe capacitance are raised in the 1,240 rows of the 102 tables whose conductor is M2 to M5, and resistance and the other layers are left as they are. ``make check-kit-update`` compares the generated files with the installed kit and recomputes the banned classes from the Liberty by a simpler rule.
 
-The ECO must leave no banned instance and must meet every target. It may change at most 8% of the original standard-cell instances (about 3,840 of 48,000) beyond one-for-one swaps of banned cells. A one-for-one swap replaces a banned instance by one allowed cell with the same function and pins (for example INVx1 by INVx2, or an SLVT XOR2 by its LVT twin). Every other added, removed or replaced instance counts against the 8%. A four-input AOI or OAI has no allowed twin, so each one costs at least two changed instances.
+The ECO must leave no banned instance and must meet every target. It may change at most 8% of the signed-off database's standard-cell instances beyond one-for-one swaps of banned cells, with taps, fillers and decaps left out of both sides (10,731 of 134,149 on run 23's routed database). A one-for-one swap replaces a banned instance in place by one allowed cell of the same function on the same nets, and may choose its drive and Vt (for example INVx1 by INVx2, an SLVT XOR2 by its LVT twin, or an AOI22 by an AOI32 with A3 on A2's net). A change is an instance added, removed or given another master beyond those swaps, so tie cells, the inverter of a decomposed AOI or OAI, repair buffers, resizes and Vt changes of unbanned cells all count. Moved cells are reported beside the count.
 
 We keep the ECO small by construction.
 
