@@ -249,3 +249,43 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - 0 at routing and at the ECO's global route
      - 177 (routing stage); ECO routing 50,448, 5,651, then 4,389 at 60% of its third iteration (stopped by DRT-1231)
      - 68,024
+   * - 24
+     - 337063f (RTL), cb8bae9 (scan nets routed again), run 23's build folder from 7_eco
+     - final (no sign-off)
+     - 104,149
+     - -243.1 after the ECO's routing (own extraction)
+     - -69.0
+     - -149.0 ps at FF (3,692 endpoints), from clock nets that the repair's Vt swaps had sent to be rerouted
+     - 0 at the ECO's global route
+     - 2 after 12 iterations of the ECO's routing (57 minutes)
+     - 68,024
+   * - 25
+     - 337063f (RTL), 237ec18 (clock tree kept in the ECO), run 24's build folder from 7_shift_hold
+     - sign-off
+     - 104,149
+     - -116.7 after the ECO's repairs; -257.5 after its routing (own extraction)
+     - -58.6
+     - -17.6 ps at FF (5 endpoints), -4.5 ps at SS (2)
+     - 0 at the ECO's global route
+     - 2 after 12 iterations of the ECO's routing (56 minutes)
+     - 68,024
+   * - 26
+     - trials of clock gate copies, gates on register leaves and bank fences (not kept)
+     - clock tree or placement, stopped
+     - 104,149
+     - -284.9 (copies) and -357.3 (gates on leaves) after the tree, before repair
+     - not run
+     - -93.0 and -354.5 ps at FF, before repair
+     - not run
+     - not run
+     - 68,024
+   * - 27
+     - kit-update trial ECO (222f50e's scripts) on run 23's routed database
+     - swaps and repair, not routed
+     - 134,149 standard cells at the start
+     - -230.9 on the updated RC after repair (before routing)
+     - -14.8
+     - met at FF after repair
+     - not run
+     - not run
+     - 68,024
