@@ -280,7 +280,7 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - not run
      - 68,024
    * - 27
-     - kit-update trial ECO (222f50e's scripts) on run 23's routed database
+     - kit-update trial ECO (scripts of 47595e2, e92fd4d and d467e3d) on run 23's routed database
      - swaps and repair, not routed
      - 134,149 standard cells at the start
      - -230.9 on the updated RC after repair (before routing)
