@@ -61,6 +61,11 @@ Three tries stopped the global placer:
   GPL-0305. The placer counted 5,536 um2 of fixed cells inside every fence and a utilization of
   -5.6%.
 
+The bands lie inside the soft placement blockages that the floorplan puts over the bank groups'
+horizontal channels, to keep the crossbar trunk's channel free of logic (hatched in run 25's
+picture). That is the likely reason why the placer saw fixed area inside every fence, and it was
+not tried without them.
+
 Open
 ====
 
