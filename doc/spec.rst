@@ -507,7 +507,7 @@ The clock trees are built to these targets, measured at SS from the tree stage o
      - 100 ps before to 30 ps after
      - SRAM clock pins
 
-In run 23 the registers of ``core_clk`` arrived between 480 and 690 ps at SS and the SRAM clock pins between 84 ps before and 47 ps after the registers' mean, so none of these targets was met yet.
+On run 25's final database the registers of ``core_clk`` arrive between 516 and 698 ps at SS and those of ``fab_clk`` between 566 and 633 ps, and after run 23's tree stage the SRAM clock pins lay between 84 ps before and 47 ps after the registers' mean (placement parasitics), so the skew, insertion and SRAM targets are not met yet.
 
 In ``shift`` one clock drives both trees, so every fabric-to-core path sees the difference of their insertion delays as hold skew. The ``fab_clk`` tree therefore starts with delay buffers that bring its mean arrival to the core tree's.
 
