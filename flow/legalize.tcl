@@ -34,6 +34,10 @@ proc legalize_changed {cells} {
 # Clock gates stay free, since a dont-touch cell's enable input could not be
 # buffered (RSZ-3006), and the kit's clock gates are all on the dont-use list.
 proc keep_clock_tree {} {
+  # global_connect skips dont-touch cells (ODB-0383), and the fabric clock's
+  # delay buffers come from the tree stage without supplies, so they are
+  # connected first (26 supply pins left open in run 25).
+  global_connect
   set nets 0
   set cells 0
   foreach net [[ord::get_db_block] getNets] {
