@@ -204,12 +204,12 @@ run that shows it. Findings still open are also on the pending list.
    * - F4
      - 639 pins over the 320 ps slew limit at SS on repair buffers' nets that span 90 to 110 um of the crossbar (run 21), with ``max_wire_length`` at 150 um.
      - minor
-     - Not yet fixed. The placement estimate gives 107 to 178 ps of slew at 100 um for BUFx4 to BUFx12f drivers on M2 to M4, far below what the extracted nets show, so the wire length has to be set from extracted nets (open).
-     - run 25's final database (open)
+     - Not yet fixed. The placement estimate gives 107 to 178 ps of slew at 100 um for BUFx4 to BUFx12f drivers on M2 to M4, far below what the extracted nets show. On run 24's final database no buffer-driven net under 80 um of routed wire is over the limit and 81 longer ones are, so about 80 um is the setting to try (open).
+     - run 25: 711 pins over at SS (open)
    * - F5
      - The ECO routed every net again (run 21), and its routing of the changed nets alone stopped on DRT-1231 at a scan pin (run 23).
      - serious
-     - The stage routes every net on a scan pin again from the start, besides the changed nets, and keeps the clock tree out of the repairs. It finishes in 57 minutes with 2 violations (run 24).
+     - The stage routes every net on a scan pin again from the start, besides the changed nets, and keeps the clock tree out of the repairs. It finishes in 56 minutes with 2 violations (runs 24 and 25), and sign-off's DRC and LVS pass on run 25. It still lengthens some rerouted nets (471 to two or more times their earlier length, run 25), which costs setup (open).
      - runs 24 and 25
    * - F6
      - Stages were redone by file date, so a new checkout made every stage stale and cost a five-hour rebuild.
@@ -224,12 +224,12 @@ run that shows it. Findings still open are also on the pending list.
    * - F8
      - With one shift clock on both trees, the core's read data into ``u_ahb_slave.dbg_data`` missed hold by 70 ps at SS (run 21).
      - serious
-     - The shift-mode hold repair on the routed wires meets it, and the ECO no longer routes every net again afterwards.
-     - run 25's sign-off
+     - The shift-mode hold repair on the routed wires meets it at SS and FF, but the func ECO that follows resizes cells on the same paths, and sign-off finds -73.9 ps at SS and -50.3 ps at FF again (run 25). A second shift-mode pass after the func ECO is the next fix (open).
+     - run 25's sign-off (open)
    * - F9
      - 45 LVS shorts, VDD and VSS among them, from the 245 violations that the full reroute left (run 21).
      - serious
-     - The ECO no longer routes every net again, and its routing stage ends with 2 violations (run 24).
+     - The ECO no longer routes every net again, and its routing stage ends with 2 violations (run 24). Sign-off's LVS and DRC pass on run 25.
      - run 25's sign-off
 
 ECO plan review
