@@ -14,6 +14,15 @@ read_sdc sdc/func.sdc
 set_propagated_clock [all_clocks]
 
 # FILL
+# The ECO keeps the clock tree dont-touch, and global_connect skips such
+# cells, so the flags are cleared first: the final database and its views
+# carry none.
+foreach inst [[ord::get_db_block] getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [[ord::get_db_block] getNets] {
+  $net setDoNotTouch 0
+}
 filler_placement $fill_cells
 global_connect
 
