@@ -7,43 +7,44 @@ mark and declare lost, and runs a tail-loss probe timer per connection. It is bu
 for 900 MHz with 24 SRAM macros. The specification is in `doc/spec.rst`, the port and register
 behaviour in `doc/interface.rst`.
 
-![Final layout, run 21](runs/figures/final_21.png)
+![Final layout, run 25](runs/figures/final_25.png)
 
-**Status: not signed off (SIGNOFF OPEN).** The RTL is frozen at 337063f, with the outline fixed at
-583.200 x 116.640 um (die 587.520 x 120.960 um, 48.00% utilization, 5:1). The latest full sign-off
-run, run 21, is of the frozen RTL on the committed flow: run 20's routed database (clock tree with
-wide leaves split, 41d2dcc) after the ECO stages of 3919fa6 (shift-mode hold repair, func repair on
-the extracted wires, then the whole design routed again) and the final stage. The command passes 22
-checks (function, logic, crossings, grid, placement, macros, power and static IR among them) and
-leaves six open, all on the pending list: setup at SS by 218 ps, hold by 47 to 49 ps in `func` and
-up to 70 ps in `shift`, clock-pin slew at TT at 34 pins and the port registers' skew, slew at 639
-pins, DRC (2 markers in the deck's sample), LVS (45 shorts) and routing (233 checker markers) from
-the 245 violations that detailed routing leaves beside the state pairs. Its figures are in
-`runs/signoff.csv`. Placed setup at SS misses by 3.2 ps (run 17), inside the 56 ps allowed at
-placement. Run 23 rebuilt the design from an empty build folder with the flow of adc8f2c and gave
-run 20's and 21's figures at every stage up to the ECO's repairs; its new stage, which routes only
-the changed nets, had 5,651 violations after two iterations (routing every net: 31,535), but
-stopped on a pin without access point and did not finish, so it has no sign-off figures yet. Each
-figure below names its run and commit; the runs are described in `runs/runs.rst`.
+**Status: not signed off (SIGNOFF FAIL in the latest run).** The RTL is frozen at 337063f, with the
+outline fixed at 583.200 x 116.640 um (die 587.520 x 120.960 um, 48.00% utilization, 5:1). The
+latest full sign-off run, run 25, is of the frozen RTL with the flow of 237ec18: run 23's routed
+database through the shift-mode hold repair, the func repair with the clock tree kept out of the
+repairs, detailed routing of the changed nets and the scan nets alone (2 violations left), and the
+final stage. The command passes 20 checks, DRC and LVS among them (0 shorts, 0 opens), and its
+verdict is FAIL for three reasons that the pending list did not hold: the DRC and LVS rows had
+nothing left under them and are now removed, and 26 supply pins of the fabric clock's 13 delay
+buffers were left unconnected, which also stopped the IR check. The ECO's dont-touch marks on the
+clock tree made `global_connect` skip those buffers. 1f31a4b and ced326b
+connect them; that flow has not been through a full sign-off. Open, all on the pending list:
+setup at SS by 257.5 ps, hold by up to 17.6 ps in `func` and 73.9 ps in `shift`, slew at 711
+pins, clock-pin slew at 22 pins, one port register's skew and 2 router markers. Its figures are
+in `runs/signoff.csv`. Each figure below names its run and commit; the runs are described in
+`runs/runs.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Setup at SS at placement, 5% OCV, core_clk 1.111 ns | within 5% of the period (WNS >= -56 ps) | -3.2 ps, TNS -18 ps, 11 endpoints, ideal clocks (met) | run 17, 337063f (RTL), 5944f27 |
-| Setup at SS, routed, extracted | WNS >= 0 | -218 ps, TNS -40.3 ns, 1,364 endpoints (sign-off; missed, listed); -152.6 ps after the ECO's repairs, before the reroute (own extraction). Run 19: -225 ps | run 21, 337063f, 3919fa6; run 19 |
-| Hold at SS, TT and FF | met | func: -49 ps at SS, -48 ps at TT, -47 ps at FF (1,691 endpoints); shift: -70 ps at SS, -53 ps at FF (1,807 endpoints). Both modes met after the ECO's repairs and missed again after the reroute (sign-off; missed, listed) | run 21, 337063f, 3919fa6 |
-| Static IR drop per rail | <= 2% | 1.20% VDD, 1.34% VSS with the plan's bump feed (sign-off, met) | run 21, 337063f |
-| DRC and LVS | clean | 245 router violations after 14 iterations of the reroute and 233 router-checker markers, 228 of them beside the state pairs' channels; the deck fails 1 of 4 judged items (M4.S.2, 2 markers in its sample); 45 shorts at LVS (sign-off; missed, listed) | run 21, 337063f |
-| Clock-pin slew at TT | <= 60 ps | 99.8 ps, 34 of 15,001 pins over, with the wide leaves split (run 19, before the split: 277 ps, 570 pins) (sign-off; missed, listed) | run 21, 337063f, 41d2dcc |
-| Port registers from the mean clock arrival | <= 55.6 ps | 85.0 ps at SS, 156 of 945 over; 60.7 ps at TT (sign-off; missed, listed). Run 19: 56.9 ps, 1 over | run 21, 337063f |
+| Setup at SS, routed, extracted | WNS >= 0 | -257.5 ps, TNS -58.3 ns, 1,400 endpoints; TT -2.7 ps (1 endpoint), FF met (sign-off; missed, listed). -116.7 ps after the ECO's repairs, before its routing (own estimate). Run 21: -218 ps | run 25, 337063f, 237ec18 |
+| Hold at SS, TT and FF | met | func: -4.5 ps at SS (2 endpoints), -14.0 ps at TT (3), -17.6 ps at FF (24); shift: -73.9 ps at SS (149), -44.6 ps at TT, -50.3 ps at FF (131) (sign-off; missed, listed). Run 21: func -49 ps | run 25, 337063f, 237ec18 |
+| Static IR drop per rail | <= 2% | not measured in run 25 (13 buffers without supplies); 1.20% VDD, 1.34% VSS in run 21 with the plan's bump feed | run 21, 337063f |
+| DRC and LVS | clean | deck passes (258 rules); LVS 0 shorts, 0 of 140,913 nets open; the router's checker has 2 markers (M3 spacing beside VSS) (sign-off) | run 25, 337063f, 237ec18 |
+| Clock-pin slew at TT | <= 60 ps | 91.9 ps, 22 of 15,001 pins over (sign-off; missed, listed). Run 21: 99.8 ps at 34 | run 25, 337063f |
+| Port registers from the mean clock arrival | <= 55.6 ps | 67.7 ps at SS, 1 of 945 over (u_req_fifo.full_reg) (sign-off; missed, listed). Run 21: 85.0 ps, 156 over | run 25, 337063f |
+| Register clock skew and insertion at SS (specification, section Clocks and modes) | <= 50 ps, <= 400 ps | core_clk 181.1 ps and 697.5 ps; fab_clk 66.4 ps and 632.7 ps (project's clock check; missed, listed) | run 25, 337063f |
 | Sends accepted per 1,000 cycles, workload | >= 990 | 995 | bench `workload`, 337063f |
-| Lone acknowledgment, state update and release | <= 10 cycles | 10 cycles for a record alone and 10 for a record with a successor (met, at the bound) | `make check-bench-bounds`, 337063f |
-| Next record read of a walker | <= 2 cycles | 2 cycles at most over the workload's reads, and an RTL assertion held in all twelve runs | `make check-bench-bounds`, 337063f |
-| SLVT share of instances | <= 25% | 2.55% (3,564 of 139,507 standard-cell instances) in the final database | run 21, 337063f |
-| Utilization at floorplan | 48% | 48.00% (core 583.2 x 116.6 um, fixed at freeze) | run 17, 337063f |
-| Standard cells | about 48,000 | 104,149 at synthesis, eight walkers (plan corrected, listed) | run 15, 337063f |
-| Banned cells of the kit update (exposure) | counted | 23,391 at synthesis (13,541 INVx1, 9,850 four-input AOI and OAI); 22,876 on the final database, hold and repair buffers included | run 15 (synthesis), run 21 (final), 337063f |
-| Testbench coverage | >= 90% | lines and branches above 90% (sign-off coverage check passes) | `make test`, 337063f |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make test`, 337063f |
+| Lone acknowledgment, state update and release | <= 10 cycles | 10 cycles for a record alone and 10 for a record with a successor (met, at the bound) | `make check-bench-bounds`, run 25 |
+| Next record read of a walker | <= 2 cycles | 2 cycles at most over the workload's reads, and an RTL assertion held in all twelve runs | `make check-bench-bounds`, run 25 |
+| SLVT share of instances | <= 25% | 2.55% (3,564 of 139,761 standard-cell instances) in the final database | run 25, 337063f |
+| Utilization at floorplan | 48% | 48.00% (core 583.2 x 116.6 um, fixed at freeze); 53.68% in the final database | run 25, 337063f |
+| Standard cells | about 48,000 | 104,149 at synthesis, eight walkers (plan corrected in the specification, section Size) | run 15, 337063f |
+| Banned cells of the kit update (exposure) | counted | 23,391 at synthesis; 22,876 on the final database (13,002 INVx1, 9,851 four-input AOI and OAI, 23 SLVT XOR and XNOR) | run 15 (synthesis), run 25 (final), 337063f |
+| Kit-update ECO, trial on a routed database | 0 banned, <= 8% changed | 0 banned left; 5.91% changed beyond the swaps (7,930 of 134,149); setup -230.9 ps on the updated RC before routing; not routed | run 27, scripts of 47595e2 to d467e3d |
+| Testbench coverage | >= 90% | lines and branches above 90% (sign-off coverage check passes) | run 25, 337063f |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run 25, 337063f |
 
 ## What is closed and what is open
 
@@ -51,50 +52,47 @@ Closed:
 - Specification, interface, review table and integration notes (`doc/`).
 - Protocol models of the messages and of the connection-state pipeline (`make model`).
 - RTL of every unit at full size, frozen at 337063f, and the self-checking testbench with its
-  reference model. Bench, coverage and mutants pass (`make test`).
+  reference model. Bench, coverage, mutants, gate-level simulation, equivalence and crossings
+  pass at sign-off (run 25).
 - The workload's send rate (995 per 1,000 cycles against 990).
 - The chase and lone-acknowledgment bounds, measured by a harness outside the sign-off bench
   (`make check-bench-bounds`).
 - Placed timing at SS (run 17).
 - Constraints for `func` and `shift`; synthesis, floorplan, power grid, placement, scan stitching,
-  clock tree, routing, ECO (shift-mode hold repair, func repair, then detailed routing of the
-  changed nets) and final stages under make, through a full sign-off run of the frozen RTL (run 21,
-  SIGNOFF OPEN, with the ECO of 3919fa6, which routed the whole design again); the
-  project's own checks (scan shift and four-state simulations, SLVT share, utilization, banned
-  cells, clock skew and insertion at the port registers, chase and lone bounds), each with a
-  failing case that CI runs, all passing in run 21's sign-off (scan shift in all eight chains,
-  four-state, SLVT share, utilization, banned cells, the port-register clock report, and the chase
-  and lone bounds at 2, 10 and 10 cycles).
-- Static IR drop and power at sign-off (run 21).
+  clock tree, routing, ECO (shift-mode hold repair, func repair with the clock tree kept, then
+  detailed routing of the changed nets and the scan nets) and final stages under make, each keyed
+  on the content of its inputs.
+- DRC and LVS at sign-off (run 25), and detailed routing that converges: the ECO's routing stage
+  ends with 2 violations in 56 minutes (runs 24 and 25; the full reroute of run 21 left 245 after
+  3 hours).
+- The project's own checks, each with a failing case that CI runs: scan shift in all eight chains,
+  four-state, SLVT share, utilization, banned cells, register clock skew and insertion against the
+  specification's targets, and the chase and lone bounds. In run 25 all pass except the clock
+  check, which fails on the tree's skew and insertion. The port-register table that the clock check
+  prints is a report, since sign-off judges port skew.
+- The kit update, made at build time from the installed kit and checked against it with failing
+  cases (`make kit-update check-kit-update`), and a trial ECO with its swap check and change count
+  (`make kit-trial`, run 27).
 
 Open (each also in `signoff/pending`):
-- Routed timing (run 21). Setup at SS misses by 218 ps at 1,364 endpoints. The worst path is a
-  walker's write-lane request into the enable of the state pipeline's clock gate `u_w2_gate`,
-  whose clock stands a whole gated subtree ahead of its registers; most of the others lose 80 to
-  160 ps to skew between the register tree and the gated branches or the macros. Balancing the
-  branches by measured arrival did not help (run 22). Hold misses by 47 to 49 ps in `func` and up
-  to 70 ps in `shift`.
-- The ECO's repairs meet hold in both modes and bring setup to -153 ps on the extracted wires
-  (runs 21 and 23), but in run 21 the reroute that followed, which routed every net again, clocks
-  included, took two and a half hours and gave the hold misses and 66 ps of setup back. Detailed
-  routing that kept the existing wires had counted about six million violations, because
-  extraction had removed the router's patch wires from the databases that the ECO stages wrote
-  (run 23's record). Since adc8f2c the ECO extracts in a session of its own and routes only the
-  changed nets (`7_eco_route`); run 23 is the first run of that stage, and it has not yet been
-  through the final stage or sign-off.
-- Detailed routing leaves 245 violations after the reroute (run 21; run 19: 147), beside the
-  channels inside the two state pairs, and the sign-off's router checker, deck DRC and LVS find them
-  there (233 markers, 2 deck markers in its sample, 45 shorts). Soft placement blockages there (run
-  16) cost 125 ps of placed slack and half again the overflow, so they were not kept.
-- Slew: 639 pins over at SS (run 21), the worst at crossbar gate inputs on repair buffers' nets
-  that span about 100 um.
-- Clocks (run 21): the leaf split brought clock-pin slew at TT from 277 ps at 570 pins (run 19) to
-  99.8 ps at 34 pins, the worst on a walker leaf; the port registers now lie up to 85.0 ps from the
-  mean arrival at SS (156 of 945 over 55.6 ps; run 19: 56.9 ps, 1 over). Moving late port registers
-  up the tree was tried and dropped (run 15's record).
-- Run 18's sign-off run, of run 15 without its ECO, ended after 28 checks when the machine's
-  memory ran out with a detailed routing beside it; its figures are in its record, not in
-  `runs/signoff.csv`.
+- Setup at SS misses by 257.5 ps (run 25). The worst path is a walker's write-lane request into
+  the enable of the state pipeline's clock gate `u_w2_gate`, whose clock arrives 138 ps before the
+  launching register's. The ECO's routing also lengthened 471 rerouted nets to two or more times
+  their earlier length, which moved setup from -116.7 ps after the repairs to -257.5 ps and gives
+  the worst slew and capacitance.
+- Hold in `shift` misses by 73.9 ps at SS: the shift-mode repair meets it, and the func repair
+  that follows resizes cells on the same paths. Hold in `func` misses by up to 17.6 ps.
+- Clock tree: skew and insertion far over the specification's targets, clock-pin slew at 22
+  pins, one port register. Copies of each clock gate per leaf cluster and gates hung on the
+  register leaves were tried and not kept (run 26).
+- Floorplan: each bank's arbiter and engine cells are placed in the hub, 100 to 250 um from their
+  macro. Fences for them stopped the global placer (run 26).
+- The 26 open supply pins and the IR drop of run 25 (fixed in the flow after the run, not yet
+  signed off).
+- Slew at 711 pins at SS; the repairs' wire length is to be set from the extracted nets (about
+  80 um, from run 24's final database).
+- The kit-update ECO on the signed-off database, its sign-off level and the hand-off views; run 27
+  is a trial on run 23's routed database only.
 - Size: 104,149 cells against the requirements' estimate of 48,000. The specification (section
   Size) corrects the plan to about 104,000 with eight walkers; the size limit of 96,000 is a
   ceiling, which the size check allows 1.5 times.
