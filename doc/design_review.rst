@@ -251,17 +251,17 @@ and the sign-off manual before any ECO was run.
      - OAI221, AOI32 and OAI32 exist only at xp5 or xp33, which the flow's own dont-use list bars, so OAI22x1 and AOI22 have no allowed one-for-one target.
      - serious
      - The ECO's dont-use list is the banned cells plus the flow's list less AOI32xp33, OAI32xp33 and OAI221xp5 (``make kit-update``, held by ``make check-kit-update``).
-     - ``make test-check-kit-update``; the trial ECO
+     - ``make test-check-kit-update``; run 27 left no banned instance, with 6,025 AOI22 and 1,806 OAI22 swapped to AOI32xp33 and OAI32xp33 with a joined pin, 508 to 221 cells with a tied input and 185 decomposed
    * - E2
      - The exposure counts the exempt swaps, not what the 8% limits (ties, decompositions, repair).
      - serious
-     - A trial ECO on each routed database reports the changed share.
-     - the trial ECO
+     - A trial ECO (``make kit-trial``) on a routed database reports the changed share.
+     - run 27: 5.91% changed on run 23's routed database, 5,431 of it hold buffers; not yet run on run 25's
    * - E3
      - Vt changes of unbanned cells count against the 8%, while the plan fixed each banned cell's replacement.
      - minor
      - The swap chooses drive and Vt by slack.
-     - the trial ECO
+     - run 27: the change count splits swaps, resizes (136), Vt changes (1,749), buffers (5,748) and ties (107)
    * - E4
      - Scaling only the layer RC leaves the ``set_wire_rc`` estimates and the extraction rules on the old capacitance.
      - serious
