@@ -118,8 +118,9 @@ results, and `make -n` shows what a run would redo.
 | `make test` | `signoff run signoff/boninite_scb.toml --only lock,design,bench,coverage,mutants` |
 | `make bench` | The testbench runs alone (Verilator) |
 | `make synth floorplan pdn place scan cts route shift-hold eco eco-route final` | The flow stages, each saving a checkpoint under `build/` |
-| `make signoff` | Rebuilds to GDS and runs the full sign-off and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `ECO=0` signs off the routing stage's database without the ECO). From an empty build folder, synthesis to the ECO's repairs took about 4 hours 45 minutes on 15 cores, 3 hours 14 minutes of it in routing (run 23); sign-off took 77 minutes more in run 21, and needs the machine's memory to itself while a detailed routing runs |
+| `make signoff` | Rebuilds to GDS and runs the full sign-off and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `ECO=0` signs off the routing stage's database without the ECO). From an empty build folder, synthesis to the ECO's repairs took about 4 hours 45 minutes on 15 cores, 3 hours 14 minutes of it in routing (run 23); the ECO's routing of its changed nets takes about 56 minutes and the final stage 10 (run 25); sign-off took about 90 minutes in run 25, and needs the machine's memory to itself while a detailed routing runs |
 | `make kit-update` | Writes the updated kit of the ECO under `build/kit_update/` from the installed kit (banned cells, the ECO's dont-use list, layer RC and extraction rules with 10% more M2 to M5 capacitance); `make check-kit-update` compares it with the installed kit |
+| `make kit-trial` | A trial of the kit-update ECO on a routed database (`START_DB`, by default the routing stage's): extraction with the updated rules, swaps of the banned cells and their function check, a bounded repair, and the change count against 8% |
 | `make model` | The Murphi models (needs the Debian package rumur; not part of CI) |
 
 ## Layout of the repository
