@@ -147,10 +147,20 @@ check fails, as it should on this tree:
    corner FF  core_clk  14690 registers  347.6 to 471.5 ps  skew 123.9 ps
               fab_clk     311 registers  343.0 to 391.8 ps  skew  48.8 ps
 
+Supplies connected (run 25b)
+============================
+
+The final stage was then run again by hand with ced326b, which clears the ECO's dont-touch flags
+before ``global_connect``, on run 25's routed database and in a build folder of its own, and
+``signoff run --only grid,power,ir`` judged it. The grid passes (every supply pin on its net) and
+the static IR drop is 1.19% on VDD (8.35 mV at ``delaybuf_7_core_clk``) and 1.34% on VSS (9.40 mV
+at a deadline macro) against 2%, with 159.3 mW. Both checks failed only on their pending rows,
+which are now removed. The full sign-off of this flow is still to be run.
+
 Next
 ====
 
-- Connect the fabric clock's delay buffers (1f31a4b) and sign off again for the grid and IR drop.
+- A full sign-off with the supply fix (1f31a4b, ced326b).
 - A second shift-mode hold pass after the func repair.
 - Keep the ECO's routing from lengthening rerouted nets, or repair on its extraction in a second
   ECO round, for setup, slew and capacitance.

@@ -18,8 +18,9 @@ final stage. The command passes 20 checks, DRC and LVS among them (0 shorts, 0 o
 verdict is FAIL for three reasons that the pending list did not hold: the DRC and LVS rows had
 nothing left under them and are now removed, and 26 supply pins of the fabric clock's 13 delay
 buffers were left unconnected, which also stopped the IR check. The ECO's dont-touch marks on the
-clock tree made `global_connect` skip those buffers. 1f31a4b and ced326b
-connect them; that flow has not been through a full sign-off. Open, all on the pending list:
+clock tree made `global_connect` skip those buffers. 1f31a4b and ced326b connect them; the final
+stage run again with them (run 25b) passes the grid and gives 1.19% and 1.34% of IR drop, but that
+flow has not been through a full sign-off. Open, all on the pending list:
 setup at SS by 257.5 ps, hold by up to 17.6 ps in `func` and 73.9 ps in `shift`, slew at 711
 pins, clock-pin slew at 22 pins, one port register's skew and 2 router markers. Its figures are
 in `runs/signoff.csv`. Each figure below names its run and commit; the runs are described in
@@ -30,7 +31,7 @@ in `runs/signoff.csv`. Each figure below names its run and commit; the runs are 
 | Setup at SS at placement, 5% OCV, core_clk 1.111 ns | within 5% of the period (WNS >= -56 ps) | -3.2 ps, TNS -18 ps, 11 endpoints, ideal clocks (met) | run 17, 337063f (RTL), 5944f27 |
 | Setup at SS, routed, extracted | WNS >= 0 | -257.5 ps, TNS -58.3 ns, 1,400 endpoints; TT -2.7 ps (1 endpoint), FF met (sign-off; missed, listed). -116.7 ps after the ECO's repairs, before its routing (own estimate). Run 21: -218 ps | run 25, 337063f, 237ec18 |
 | Hold at SS, TT and FF | met | func: -4.5 ps at SS (2 endpoints), -14.0 ps at TT (3), -17.6 ps at FF (24); shift: -73.9 ps at SS (149), -44.6 ps at TT, -50.3 ps at FF (131) (sign-off; missed, listed). Run 21: func -49 ps | run 25, 337063f, 237ec18 |
-| Static IR drop per rail | <= 2% | not measured in run 25 (13 buffers without supplies); 1.20% VDD, 1.34% VSS in run 21 with the plan's bump feed | run 21, 337063f |
+| Static IR drop per rail | <= 2% | 1.19% VDD, 1.34% VSS with the plan's bump feed (sign-off's grid, power and IR checks on run 25's routed database with the final stage of ced326b; met). Not measured in run 25's full sign-off (13 buffers without supplies) | run 25b, 337063f, ced326b |
 | DRC and LVS | clean | deck passes (258 rules); LVS 0 shorts, 0 of 140,913 nets open; the router's checker has 2 markers (M3 spacing beside VSS) (sign-off) | run 25, 337063f, 237ec18 |
 | Clock-pin slew at TT | <= 60 ps | 91.9 ps, 22 of 15,001 pins over (sign-off; missed, listed). Run 21: 99.8 ps at 34 | run 25, 337063f |
 | Port registers from the mean clock arrival | <= 55.6 ps | 67.7 ps at SS, 1 of 945 over (u_req_fifo.full_reg) (sign-off; missed, listed). Run 21: 85.0 ps, 156 over | run 25, 337063f |
@@ -87,8 +88,7 @@ Open (each also in `signoff/pending`):
   register leaves were tried and not kept (run 26).
 - Floorplan: each bank's arbiter and engine cells are placed in the hub, 100 to 250 um from their
   macro. Fences for them stopped the global placer (run 26).
-- The 26 open supply pins and the IR drop of run 25 (fixed in the flow after the run, not yet
-  signed off).
+- A full sign-off with the supply fix (run 25b passed the grid and IR checks alone).
 - Slew at 711 pins at SS; the repairs' wire length is to be set from the extracted nets (about
   80 um, from run 24's final database).
 - The kit-update ECO on the signed-off database, its sign-off level and the hand-off views; run 27
