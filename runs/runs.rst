@@ -261,7 +261,7 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - 68,024
    * - 25
      - 337063f (RTL), 237ec18 (clock tree kept in the ECO), run 24's build folder from 7_shift_hold
-     - sign-off
+     - sign-off; the final stage again with ced326b for the grid and IR checks (run 25b: grid met, IR 1.19% and 1.34%)
      - 104,149
      - -116.7 after the ECO's repairs; -257.5 after its routing (own extraction)
      - -58.6
