@@ -32,6 +32,66 @@ Keeping the tree brought hold at FF after routing from -149.0 ps at 3,692 endpoi
 -17.6 ps at 5. The func repair also ended 36 ps better than in run 23 (-116.7 against -152.6 ps),
 which we have not looked into.
 
+The ECO's global route of the 29,378 nets without wires had no overflow (304,545 um):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              959435         86577            9.02%             0 /  0 /  0
+   M3             1205041         96844            8.04%             0 /  0 /  0
+   M4             1167677         62093            5.32%             0 /  0 /  0
+   M5             1558771         70549            4.53%             0 /  0 /  0
+   M6             1233226         53286            4.32%             0 /  0 /  0
+   M7             1590395         29435            1.85%             0 /  0 /  0
+
+Clock arrivals by region
+========================
+
+Read on the final database with its SS extraction (OpenSTA through OpenROAD's Python interface),
+for the registers of both clocks, the reset synchronizers left out, by the x of the register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (x, um)
+     - Registers
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+   * - West end (0 to 50)
+     - 1,232
+     - 539.2
+     - 587.7
+     - 656.9
+   * - West bank group (50 to 150)
+     - 95
+     - 553.0
+     - 598.2
+     - 661.0
+   * - Hub, west (150 to 250)
+     - 4,532
+     - 516.4
+     - 571.2
+     - 665.3
+   * - Hub, centre (250 to 330)
+     - 2,853
+     - 520.0
+     - 586.2
+     - 683.8
+   * - Hub, east (330 to 420)
+     - 4,073
+     - 554.9
+     - 622.6
+     - 697.5
+   * - East of 420
+     - 2,212
+     - 570.3
+     - 630.3
+     - 664.3
+
+The 272 clock gates' clock pins arrive between 362.0 and 571.8 ps (mean 494.8 ps), about 100 ps
+ahead of the registers' mean of 598.2 ps, and the macros' clock pins between 480.0 and 668.5 ps.
+
 Setup lost in the ECO's routing
 ===============================
 
