@@ -1,6 +1,6 @@
-===================================================================
+====================================================================
 Run 25: the ECO with the clock tree kept, through final and sign-off
-===================================================================
+====================================================================
 
 Run 25 repeats run 24's ECO from run 23's routed database (frozen RTL 337063f) with the flow of
 237ec18, in which the repairs on the routed database leave the clock tree alone. The stages from
