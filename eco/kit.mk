@@ -29,14 +29,14 @@ $(KIT_SPEF): $(START_DB) eco/kit_extract.tcl $(KIT_UPDATE_FILES)
 	@rm -f $(KIT_TRIAL_DIR)/runtime.txt
 	$(call kit_step,kit_extract,$(KIT_ENV) KIT_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules $(OPENROAD) eco/kit_extract.tcl)
 
-$(KIT_TRIAL_DIR)/kit_swap.odb $(KIT_SWAPS) &: $(KIT_SPEF) eco/kit_swap.tcl flow/legalize.tcl flow/slack.tcl \
+$(KIT_TRIAL_DIR)/kit_swap.odb $(KIT_SWAPS) &: $(KIT_SPEF) eco/kit_swap.tcl eco/kit.tcl flow/legalize.tcl flow/slack.tcl \
     $(FLOW_SETTINGS) | kit-libs
 	$(call kit_step,kit_swap,$(KIT_ENV) $(OPENROAD) eco/kit_swap.tcl)
 
 $(KIT_TRIAL_DIR)/check_swaps.log: $(KIT_SWAPS) eco/check_swaps.py scripts/kit_update.py | kit-libs
 	$(call kit_step,check_swaps,python3 eco/check_swaps.py --swaps $(KIT_SWAPS) --liberty $(KIT_SS_LIBS))
 
-$(KIT_TRIAL_DIR)/kit_repair.odb: $(KIT_TRIAL_DIR)/kit_swap.odb $(KIT_TRIAL_DIR)/check_swaps.log eco/kit_repair.tcl \
+$(KIT_TRIAL_DIR)/kit_repair.odb: $(KIT_TRIAL_DIR)/kit_swap.odb $(KIT_TRIAL_DIR)/check_swaps.log eco/kit_repair.tcl eco/kit.tcl \
     flow/legalize.tcl flow/slack.tcl $(FLOW_SETTINGS)
 	$(call kit_step,kit_repair,$(KIT_ENV) $(OPENROAD) eco/kit_repair.tcl)
 

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/slack.tcl
 source flow/legalize.tcl
+source eco/kit.tcl
 set_thread_count 2
 set out_dir $::env(KIT_TRIAL_DIR)
 set kit_dir $::env(KIT_UPDATE_DIR)
@@ -18,15 +19,7 @@ set_propagated_clock [all_clocks]
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set eco_dont_use {}
-set file [open $kit_dir/dont_use.txt]
-foreach line [split [read $file] \n] {
-  if {[string trim $line] ne "" && ![string match "#*" $line]} {
-    lappend eco_dont_use [lindex $line 0]
-  }
-}
-close $file
-set_dont_use [concat $eco_dont_use DFFHQx4*]
+set_dont_use [concat [kit_list $kit_dir/dont_use.txt] DFFHQx4*]
 
 # The start's SPEF holds every kept wire. Rebuilt cells that lost a pin
 # name (B of AOI211) leave a pin of that net unread, and nets the swaps

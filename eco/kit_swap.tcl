@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/slack.tcl
 source flow/legalize.tcl
+source eco/kit.tcl
 set_thread_count 2
 set out_dir $::env(KIT_TRIAL_DIR)
 set kit_dir $::env(KIT_UPDATE_DIR)
@@ -19,21 +20,6 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 read_spef -corner ss $::env(KIT_SPEF)
 read_spef -corner ff $::env(KIT_SPEF)
-
-proc kit_list {path} {
-  set words {}
-  set file [open $path]
-  foreach line [split [read $file] \n] {
-    if {[string trim $line] ne "" && ![string match "#*" $line]} {
-      lappend words [lindex $line 0]
-    }
-  }
-  close $file
-  if {$words eq {}} {
-    error "$path lists nothing"
-  }
-  return $words
-}
 
 set banned [kit_list $kit_dir/banned_cells.txt]
 set eco_dont_use [kit_list $kit_dir/dont_use.txt]
