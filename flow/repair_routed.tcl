@@ -22,6 +22,17 @@ foreach corner {SS TT FF} {
   }
 }
 read_db $::env(REPAIR_DB)
+
+# ROUTED PARASITICS
+# Nets that an earlier stage of this round changed have no wires and no
+# parasitics here, so their hold is judged without wire delay. The SPEF is
+# read before the SDC, as sign-off reads it, because the port delays count
+# from the register nearest the mean clock arrival, which the SDC finds when
+# it is read.
+foreach corner {ss tt ff} {
+  read_spef -corner $corner $::env(REPAIR_SPEF)
+}
+
 set ::clock_tree_built 1
 read_sdc sdc/$mode.sdc
 set_propagated_clock [all_clocks]
@@ -30,13 +41,6 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use
-
-# ROUTED PARASITICS
-# Nets that an earlier stage of this round changed have no wires and no
-# parasitics here, so their hold is judged without wire delay.
-foreach corner {ss tt ff} {
-  read_spef -corner $corner $::env(REPAIR_SPEF)
-}
 
 set clocks [expr {$mode eq "func" ? {core_clk fab_clk} : {shift_clk}}]
 proc slack_lines {} {
