@@ -1,0 +1,1 @@
+set ::so::odb "tests/cases/reports/cut_log/database.odb"

@@ -1,0 +1,1 @@
+set ::so::odb "tests/cases/reports/other_database/judged.odb"
