@@ -8,8 +8,14 @@ set prefix $out_dir/timing_${mode}_$corner
 file mkdir $out_dir
 
 # DESIGN
+# The sequential cells come from the copies whose clock gates pass an edge
+# with ENA or SE held at 1, without which shift mode leaves every gated
+# register untimed.
 suppress_message STA 1212
 foreach lib [concat [corner_libs $corner $vt_tags] $macro_libs] {
+  if {[string match *_SEQ_* [file tail $lib]]} {
+    set lib $::env(VIEW_SEQ_DIR)/[file tail $lib]
+  }
   read_liberty $lib
 }
 read_db $::env(REPORT_DB)

@@ -15,6 +15,25 @@ BANNED_CELLS := $(KIT_UPDATE_DIR)/banned_cells.txt
 # arrival there.
 SDC_CORNER := SS
 
+# SEQUENTIAL LIBERTY
+# The kit conditions the falling GCLK arc of every ICG cell on
+# (ENA) + (!ENA * SE). With ENA or SE held at 1, as scan_en is in shift, OpenSTA
+# then passes no rising edge through the gate and leaves its registers
+# untimed, so the view and report sessions read copies without that
+# condition. A copy from which nothing was taken fails.
+VIEW_SEQ_DIR := $(VIEWS_DIR)/lib
+VIEW_SEQ_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach corner,$(VIEW_CORNERS), \
+  $(VIEW_SEQ_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+VIEW_ENV += VIEW_SEQ_DIR=$(VIEW_SEQ_DIR)
+
+$(VIEW_SEQ_DIR)/asap7sc7p5t_SEQ_%.lib: $(BUILD_DIR)/lib/asap7sc7p5t_SEQ_%.lib
+	@mkdir -p $(@D)
+	awk 'fall && /^ *when : "\(ENA\) \+ \(!ENA \* SE\)";$$/ { fall = 0; taken++; next } \
+	  { fall = /timing_type : combinational_fall;/; print } \
+	  END { if (!taken) { print FILENAME ": no ICG condition to take" > "/dev/stderr"; exit 1 } }' $< > $@
+
+view-libs: $(VIEW_SEQ_LIBS) kit-libs
+
 # The signed-off database is the main flow's final stage unless named.
 SIGNED_DIR ?= $(FINAL_DIR)
 SIGNED_NAME ?= 8_final
@@ -63,18 +82,18 @@ $$($(1)_views)/$(VIEW_DESIGN)_%.spef: $$($(1)_db)
 
 # LIBERTY AND SDC
 # One session for each corner's Liberty and for each mode's SDC.
-$$($(1)_views)/$(VIEW_DESIGN)_%.lib: $$($(1)_db) flow/views.tcl $(STAGE_SDC) $(FLOW_SETTINGS) | kit-libs
+$$($(1)_views)/$(VIEW_DESIGN)_%.lib: $$($(1)_db) flow/views.tcl $(STAGE_SDC) $(FLOW_SETTINGS) | view-libs
 	$$(call view_session,$$(@:.lib=.log),$(VIEW_ENV) VIEW_CORNER=$$* VIEW_DB=$$($(1)_db) \
 	  VIEW_SPEF=$(2)/$(3)_$$*.spef VIEW_LIB=$$@ $(OPENROAD) flow/views.tcl)
 
-$$($(1)_views)/$(VIEW_DESIGN)_%.sdc: $$($(1)_db) flow/views.tcl sdc/%.sdc sdc/ports.tcl $(FLOW_SETTINGS) | kit-libs
+$$($(1)_views)/$(VIEW_DESIGN)_%.sdc: $$($(1)_db) flow/views.tcl sdc/%.sdc sdc/ports.tcl $(FLOW_SETTINGS) | view-libs
 	$$(call view_session,$$(@:.sdc=_sdc.log),$(VIEW_ENV) VIEW_CORNER=$(SDC_CORNER) VIEW_MODE=$$* VIEW_SDC=$$@ \
 	  VIEW_DB=$$($(1)_db) VIEW_SPEF=$(2)/$(3)_$(SDC_CORNER).spef $(OPENROAD) flow/views.tcl)
 
 # REPORTS
 # Timing in one session for each mode and corner, on the database's own SPEF.
 $$($(1)_reports)/timing_%.rpt: $$($(1)_db) flow/reports.tcl sdc/func.sdc sdc/shift.sdc sdc/ports.tcl \
-    $(FLOW_SETTINGS) | kit-libs
+    $(FLOW_SETTINGS) | view-libs
 	$$(call view_session,$$(@:.rpt=.log),$(VIEW_ENV) REPORT_MODE=$$(stem_mode) REPORT_CORNER=$$(stem_corner) \
 	  REPORT_DB=$$($(1)_db) REPORT_SPEF=$(2)/$(3)_$$(stem_corner).spef REPORT_DIR=$$(@D) $(OPENROAD) flow/reports.tcl)
 	@test -s $$@
@@ -136,4 +155,4 @@ views: $(VIEW_FILES)
 reports: $(REPORT_FILES)
 keep-views: $(KEEP_TARGETS)
 
-.PHONY: views reports keep-views test-reports
+.PHONY: views reports keep-views test-reports view-libs

@@ -15,9 +15,13 @@ if {![info exists ::env(VIEW_LIB)]} {
 
 # DESIGN
 # One corner is loaded, since with several the fast view takes the slow
-# clock-to-output.
+# clock-to-output. With VIEW_SEQ_DIR the sequential cells come from the
+# copies there, whose clock gates pass an edge with ENA or SE held at 1.
 suppress_message STA 1212
 foreach lib [concat [corner_libs $corner $vt_tags] $macro_libs] {
+  if {[info exists ::env(VIEW_SEQ_DIR)] && [string match *_SEQ_* [file tail $lib]]} {
+    set lib $::env(VIEW_SEQ_DIR)/[file tail $lib]
+  }
   read_liberty $lib
 }
 read_db $view_db
@@ -33,6 +37,24 @@ if {[info exists ::env(VIEW_SDC)]} {
   read_sdc sdc/$::env(VIEW_MODE).sdc
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $::env(VIEW_SDC)
+
+  # write_sdc gives the macros' derates in an order that changes from run to
+  # run, so they are sorted to let the kept copy be rebuilt exactly.
+  set stream [open $::env(VIEW_SDC)]
+  set lines [split [read -nonewline $stream] \n]
+  close $stream
+  set derates [lsearch -all -inline -glob $lines "set_timing_derate -cell_delay *"]
+  set first [lsearch -glob $lines "set_timing_derate -cell_delay *"]
+  set last [expr {$first + [llength $derates] - 1}]
+  if {$first >= 0 && [lsearch -glob [lrange $lines $last+1 end] "set_timing_derate -cell_delay *"] >= 0} {
+    error "the macros' derates in $::env(VIEW_SDC) are not one block"
+  }
+  if {$first >= 0} {
+    set lines [lreplace $lines $first $last {*}[lsort $derates]]
+  }
+  set stream [open $::env(VIEW_SDC) w]
+  puts $stream [join $lines \n]
+  close $stream
   exit
 }
 
