@@ -2,80 +2,202 @@
 Chip integration
 ================
 
-Boninite-SCB is a flat hard block for one 400 Gb/s port of the NIC's transmit path. The NIC places two of them, one per port, each between its port's packet builder to the north and its receive parser to the south, with the fabric on the west. The block is delivered as a routed database on the original kit and as an ECO database on the updated kit. This document gives what chip integration needs beyond the ports and registers, which are specified in the interface specification.
+Boninite-SCB is a flat hard block for one 400 Gb/s port of the NIC's transmit path. The NIC places two of them, one per port, each between its port's packet builder to the north and its receive parser to the south, with the fabric on the west. The ports and registers are specified in the interface specification, and these notes give what chip integration needs beyond them.
 
-Views
-=====
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - View
-     - Content
-   * - GDS
-     - The routed layout of ``boninite_scb``.
-   * - LEF
-     - The abstract, with pins on their edges and obstructions on M1 to M7.
-   * - Liberty
-     - Timing model of the block, written from the routed database.
-   * - Netlist
-     - The final Verilog netlist with scan inserted.
-   * - SPEF
-     - Extracted parasitics of the routed block.
-   * - SDC
-     - The constraints for the ``func`` and ``shift`` modes.
-
-The SRAM macros have typical-only Liberty views, which sign-off derates by 10%. Every timing figure that passes through an SRAM, in the block's own reports and in its Liberty view, is therefore an estimate.
+The block is handed off as the signed-off database on the installed kit, and later as the ECO database on the updated kit. Every figure below names the database it was read from. Run 25b is the routed database of run 25 with the final stage of ced326b. It has passed the grid, power and IR checks of sign-off but not a full sign-off, so its figures stand only until the signed-off database replaces them.
 
 Outline and pins
 ================
 
-The outline is a 5:1 strip, estimated in the specification, section Outline. It is fixed at RTL freeze from the first synthesis, and the LEF gives the final size.
+The block is 587.520 x 120.960 um, with a core of 583.200 x 116.640 um, and the outline is fixed at RTL freeze. Signals and clocks use M1 to M7, and M8 and M9 carry the power mesh. The LEF obstructs M1 to M9 from x 0 to 586.0 um over the full height, and the chip must route nothing over the block, the last 1.5 um at the east edge included.
 
-- The north edge carries ``snd_*`` and ``lrq_*``, over the send path and request FIFO in the middle of the strip.
-- The south edge carries ``ack_*``, under the acknowledgment dispatcher.
-- The west edge carries ``ahb_*``, both clocks, both resets, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``.
-- The east edge has no pins.
+The pins below are read from the LEF abstract of run 25b. Positions run from the block's origin, along x on the north and south edges and along y on the west edge. The east edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 34 26
+
+   * - Ports
+     - Edge
+     - Layers (pins)
+     - Span (um)
+   * - ``snd_valid``, ``snd_data``, ``snd_ready``
+     - north
+     - M7 (41), M5 (9)
+     - x 291.1 to 313.7
+   * - ``lrq_valid``, ``lrq_data``, ``lrq_ready``
+     - north
+     - M5 (33), M7 (9)
+     - x 323.8 to 326.9
+   * - ``ack_valid``, ``ack_data``, ``ack_ready``
+     - south
+     - M7 (49), M5 (17)
+     - x 260.0 to 266.3
+   * - ``ahb_*``
+     - west
+     - M6 (69), M4 (17)
+     - y 55.2 to 65.4 (M6), 118.6 to 120.2 (M4)
+   * - ``fab_clk``, ``core_rst_n``, ``fab_rst_n``, ``scan_en``, ``test_mode``
+     - west
+     - M6 (5)
+     - y 55.7 to 65.1
+   * - ``scan_out``
+     - west
+     - M6 (8)
+     - y 55.5 to 65.6
+   * - ``core_clk``, ``scan_in``
+     - west
+     - M4 (9)
+     - y 117.7 to 118.5
+
+That makes 92 pins on the north edge, 66 on the south edge and 108 on the west edge. The M5 pins of ``snd_data`` are the nine reserved descriptor bits ``snd_data[13:5]``, and the M4 pins of ``ahb_*`` are the inputs that the block does not read (``ahb_addr[1:0]``, ``ahb_size``, ``ahb_trans[0]``, ``ahb_wdata[31:21]``). These and ``core_clk`` and ``scan_in`` stand at the north end of the west edge, apart from the other west pins. M4 and M5 pins are 0.024 um wide and M6 and M7 pins 0.032 um.
 
 The packet builder and the receive parser should stand close to the middle of their edges, because the port budgets assume a short wire outside the block.
-
-Routing over the block is not planned. The block uses M1 to M7 for its own signals and clocks, and M8 and M9 carry its power mesh.
 
 Clocks
 ======
 
-- ``core_clk`` runs at 900 MHz and ``fab_clk`` at 500 MHz. They are asynchronous to each other, and the block synchronizes every crossing internally.
-- Both clocks enter on the west edge. The core clock tree spans the whole strip, and its insertion delay is in the Liberty view.
-- In scan shift the tester drives the 100 MHz shift clock on both ``core_clk`` and ``fab_clk``.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 20 14 14 14
 
-Port timing
-===========
+   * - Clock
+     - Period
+     - Mode
+     - Ports
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``
+     - 1.111 ns
+     - func
+     - ``core_clk``
+     - 560.8
+     - 439.4
+     - 372.0
+   * - ``fab_clk``
+     - 2.000 ns
+     - func
+     - ``fab_clk``
+     - 556.3
+     - 420.8
+     - 341.0
+   * - ``shift_clk``
+     - 10.000 ns
+     - shift
+     - ``core_clk``, ``fab_clk``
+     - 560.7
+     - 439.1
+     - 371.3
 
-The chip must deliver the block's inputs and take its outputs within the external delays, drivers and loads given in the specification, section Port budgets, counted against the clock of the mode.
+The corner columns give the mean arrival of each clock at the registers of run 25b, measured from the clock's edge at its pin, in one timing session for each mode and corner on the database's own SPEF. The port budgets count from this mean. ``core_clk`` and ``fab_clk`` are asynchronous to each other, and the block synchronizes every crossing internally. In scan shift the tester drives the shift clock on both clock pins.
 
-``snd_ready``, ``ack_ready`` and ``lrq_valid`` have a path from ``core_rst_n``, and ``ahb_readyout`` and ``ahb_resp`` from ``fab_rst_n``, through the asynchronous clear of the reset synchronizer, because they drop as soon as their reset is asserted. Chip timing must treat these as asynchronous paths from the reset pins. The reset inputs themselves have a maximum delay and no port budget.
+The budgets assume that the chip clocks its registers on an interface when the block's registers are clocked. The chip's tree must therefore bring each clock to the block's pin earlier than to those registers by the mean arrival above, at each corner. The Liberty views carry the block's tree in their arcs (the clock tree path of ``core_clk`` at SS runs from 429.1 to 645.5 ps in run 25b), so chip timing with them shows any offset that is left. The spread of the block's own registers (516.4 to 697.5 ps for ``core_clk`` at SS in run 25) is inside the block's timing.
+
+Port budgets
+============
+
+The chip must deliver the block's inputs and take its outputs within the external delays below, counted from the mean clock arrival of the mode's clock. The outside driver is BUFx4 (LVT) on every port. The specification, section Port budgets, derives these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 16 20
+
+   * - Ports
+     - Clock
+     - Outside, max (ps)
+     - Outside, min (ps)
+     - Output load (fF)
+   * - ``snd_*``, ``ack_*``
+     - ``core_clk``
+     - 445
+     - 0
+     - 4
+   * - ``lrq_*``
+     - ``core_clk``
+     - 555
+     - 0
+     - 10
+   * - ``ahb_*``
+     - ``fab_clk``
+     - 900
+     - 0
+     - 5
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``core_clk``
+     - 556
+     - 0
+     - 5
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``fab_clk``
+     - 1,000
+     - 0
+     - 5
+   * - ``scan_*`` in shift
+     - ``shift_clk``
+     - 5,000
+     - 0
+     - 5
+
+In run 25b at SS, for example, a ``snd_data`` bit must reach its pin within about 560.8 + 445 = 1,005.8 ps of a ``core_clk`` edge at the block's clock pin, and must not change until about 560.8 ps after that edge. At FF the second figure is about 372.0 ps. The SDC view names the register nearest the mean as the reference of each clock, so the exact figures are that register's arrival.
+
+``snd_ready``, ``ack_ready`` and ``lrq_valid`` have a path from ``core_rst_n``, and ``ahb_readyout`` and ``ahb_resp`` from ``fab_rst_n``, through the asynchronous clear of the reset synchronizer, because they drop as soon as their reset is asserted. Chip timing must treat these as asynchronous paths from the reset pins. The block bounds each reset's paths by one period of its domain and checks no hold on them.
 
 Resets
 ======
 
-Each reset is asserted asynchronously and released through a synchronizer inside the block, so the chip may drive them from any source. Each must stay low for at least the minimum length in the specification, section Minimum length, and either may be used alone.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Reset
+     - Domain
+     - Assertion and release
+     - Minimum low time
+   * - ``core_rst_n``
+     - ``core_clk``
+     - asynchronous, released through a two-stage synchronizer
+     - 8 ``core_clk`` and 4 ``fab_clk`` cycles
+   * - ``fab_rst_n``
+     - ``fab_clk``
+     - asynchronous, released through a two-stage synchronizer
+     - 8 ``core_clk`` and 4 ``fab_clk`` cycles
+
+Both minimums hold together, and at the nominal clocks the core figure binds (8.9 ns). The specification, section Minimum length, derives them. The chip may drive either reset from any source and may use either alone.
 
 - A core reset forgets every outstanding packet and empties the request FIFO. The scheduler must treat the packets that it had sent on this port as unknown to the block, and the block sends no request for them.
 - A fabric reset returns REORDER_WINDOW, PROBE_MULT and INIT_TIMEOUT to their reset values, and the core then takes those values. Software must write the configuration again after a fabric reset.
-- After either reset, the core is active again when STATUS.core_active reads 1. The streams signal it by their ready and valid outputs.
+- After either reset, the core is active again when STATUS.core_active reads 1, about 270 core cycles after a core reset is released. The streams signal it by their ready and valid outputs.
 
 Power
 =====
 
-The block has one supply pair, VDD and VSS, on an M8 and M9 mesh that feeds M1 rails through M5 and M6 straps. Its static drop is analysed with the bump pattern given in the specification, section Power grid and IR, and the chip's bump array over the block should be at least that dense.
+The block has one supply pair, VDD and VSS, whose pins are its M9 straps, 58 of each. The straps are 2 um wide and run from y 2.151 to 118.809 um, VDD centred at x = 10, 20, ... 580 um and VSS at x = 15, 25, ... 585 um. The M9 mesh feeds the M1 and M2 rails through the M8, M7, M6 and M5 straps.
 
-The chip's own drop above the block adds to the block's, so the chip's IR budget must leave the block its limit from that section. The block's power report gives the macros' and the cells' power from the workload's activity.
+IR drop is analysed as the chip's bump array would feed the block. Each rail has a 16 um bump every 50 um in x and y, the VDD bumps centred at (25 + 50i, 25 + 50j) um from the block's origin and the VSS bumps offset by 25 um in both. Every M9 strap under a bump is a source, at points 4 um apart, which gives 207 VDD and 198 VSS points with the bumps that overlap the north (VDD) and south (VSS) edges. The points are the ``[power]`` section of the sign-off configuration, generated by ``scripts/bumps.py`` (``make bumps``), and they must be generated again if the die changes. The chip's bump array over the block must be at least this dense.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Rail
+     - Static drop
+     - Worst point
+   * - VDD
+     - 1.19% (8.35 mV)
+     - ``delaybuf_7_core_clk`` at (383.4, 86.1) um
+   * - VSS
+     - 1.34% (9.40 mV)
+     - ``u_deadline.g_queue[1].u_sram.u_macro`` at (25.7, 16.1) um
+
+The figures are sign-off's grid, power and IR checks on run 25b, at 159.3 mW from the workload at TT, with ideal supplies at the source points. The limit is 2% on each rail, 14 mV of the typical corner's 0.7 V. The macros' power is the specification's estimate, so the drop is an estimate too.
+
+The chip adds the drop of its own grid, bumps and package down to those points, and its IR budget must leave the block its 2%. With the 1.34% of run 25b, 0.66% of the block's share is unused, but the chip should budget the full 2%, because the signed-off and ECO databases will have their own figures.
 
 Test
 ====
 
-- The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, split between the domains as the specification gives in section Scan. The chain lengths come with the netlist.
+- The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, seven in the core domain and chain 7 in the fabric domain. The chain lengths come with the netlist.
 - Scan flops are SDFH, whose output is inverting, so each chain inverts.
 - ``scan_en`` enables shift and is the clock gates' test enable. ``test_mode`` bypasses the reset synchronizers so that the tester controls both resets. Both must be held at 0 in functional mode.
 
@@ -98,3 +220,85 @@ Expectations of the neighbours
 - A send stream that keeps to the connections of one state macro can be limited to one send every two cycles, as the specification states in section Write buffer depth. Streams spread over connections run at one send a cycle.
 - ``ack_ready`` can fall briefly for all connections when one connection receives acknowledgments whose selective ranges cannot be merged. The specification, section Merge rule, bounds this to one walk.
 - ``lrq_ready`` may be held low for any time. The block keeps retiring records, and declares held-back losses on later walks.
+
+Views
+=====
+
+``make views`` builds the hand-off set of each level's final database under ``build/views/LEVEL/``, where the level is the name of its sign-off configuration (``boninite_scb`` for the signed-off database).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - View
+     - File
+     - Made by
+   * - GDS
+     - ``boninite_scb.gds``
+     - the final stage's stream, copied
+   * - LEF
+     - ``boninite_scb.lef``
+     - ``write_abstract_lef`` in the final stage, copied
+   * - Netlist
+     - ``boninite_scb.v``
+     - the final stage, with scan inserted and the physical cells left out, copied
+   * - SPEF
+     - ``boninite_scb_SS.spef``, ``_TT``, ``_FF``
+     - the final stage's extraction, one file for each corner from the kit's single set of rules, copied
+   * - Liberty
+     - ``boninite_scb_SS.lib``, ``_TT``, ``_FF``
+     - ``write_timing_model`` in a session of its own for each corner, with only that corner's Liberty loaded, on the ``func`` SDC without its driving cells and on the corner's SPEF
+   * - SDC
+     - ``boninite_scb_func.sdc``, ``_shift.sdc``
+     - ``write_sdc`` in a session of its own for each mode at SS, with the SPEF read before the SDC so that the port budgets take their reference registers on the extracted tree
+
+Each Liberty view has its own session because with several corners loaded the fast view takes the slow clock-to-output, which hides hold at the chip. The driving cells are left out because ``write_timing_model`` would count the clock port's driver into every arc. The sessions read the kit's sequential Liberty through run-time copies without the condition on the clock gates' falling output arc. With that condition, OpenSTA passes no edge through a clock gate whose enable or test enable is held at 1, so the shift mode's constraints and timing would leave every gated register out.
+
+The LEF, the Liberty views and the SDC are kept in the repository under ``views/boninite_scb/``, copied by ``make keep-views``, and the sign-off check ``rebuilt`` holds each kept file to the one just built, Liberty figures within 1%. The files kept now were built from run 25b and must be built again from the signed-off database.
+
+``make reports`` writes under ``build/reports/LEVEL/`` the timing of each mode and corner with its worst paths, the cell use by master and Vt with the SLVT share and the banned cells of the kit update, an excerpt of sign-off's grid, power and IR checks, and the pin table. The IR excerpt reads the folder of a ``signoff run ... --only grid,power,ir`` (``IR_OUT_LEVEL``, by default ``build/signoff/LEVEL``) and fails unless that run judged the same database.
+
+Timing at hand-off
+==================
+
+Worst slack of run 25b, in one session for each mode and corner on the database's own SPEF, with the failing endpoints in parentheses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 44 30
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func
+     - SS
+     - -257.5 (1,400, TNS -58.3 ns)
+     - -4.5 (2)
+   * - func
+     - TT
+     - -2.7 (1)
+     - -14.0 (3)
+   * - func
+     - FF
+     - 74.3
+     - -17.6 (24)
+   * - shift
+     - SS
+     - 4,628.2
+     - -73.9 (149)
+   * - shift
+     - TT
+     - 4,715.7
+     - -44.6 (174)
+   * - shift
+     - FF
+     - 4,760.4
+     - -50.3 (132)
+
+The misses are on the sign-off's pending list. They lie on paths inside the block, and the Liberty views model only the paths to and from the pins, so chip timing with the views does not show them. Sign-off of run 25 read the same figures, except 131 failing hold endpoints in ``shift`` at FF against 132 here.
+
+ECO database
+============
+
+The ECO re-closes the signed-off database on the updated kit, and its hand-off set is built by the same rules from its own final database, as the level ``boninite_scb_eco``. For integration the ECO keeps the pins, the outline and the clock tree, so the LEF and the pin table stay the same and the chip's tree needs no new branch. The Liberty views and the SPEF are built again on the updated RC (10% more wire capacitance on M2 to M5), which moves the clock arrivals and the port timing, so the mean arrivals, the Liberty views and the IR drop must be read again from the ECO database before the chip signs off with it.
