@@ -35,6 +35,7 @@ read_spef $spef
 # SLACK SUMMARY
 set summary [open $prefix.rpt w]
 puts $summary [format "%-6s %-5s %-6s %-24s %10s %12s %9s" mode corner check group "worst ps" "TNS ps" failing]
+set rows 0
 foreach path_delay {max min} {
   set check [expr {$path_delay eq "max" ? "setup" : "hold"}]
   foreach group [lsort [sta::path_group_names]] {
@@ -54,15 +55,22 @@ foreach path_delay {max min} {
     }
     if {$worst eq ""} continue
     puts $summary [format "%-6s %-5s %-6s %-24s %10.1f %12.1f %9d" $mode $corner $check $group $worst $total $failing]
+    incr rows
   }
+}
+if {$rows == 0} {
+  error "no timed path in mode $mode at $corner"
 }
 
 # CLOCK ARRIVAL
 # Mean register arrival as the port budgets count it, and the register that
 # the SDC took as its reference.
 foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
-  puts $summary [format "%-6s %-5s clock  %-24s mean register arrival %7.1f ps" $mode $corner $clock \
-    [mean_clock_arrival $clock]]
+  set mean [mean_clock_arrival $clock]
+  if {$mean <= 0} {
+    error "clock $clock reaches no register through a propagated tree"
+  }
+  puts $summary [format "%-6s %-5s clock  %-24s mean register arrival %7.1f ps" $mode $corner $clock $mean]
 }
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   lassign [split $key ,] clock pin

@@ -1,7 +1,6 @@
 # HAND-OFF VIEWS
-# Each level's final database gets its views under $(VIEWS_DIR)/LEVEL and its
-# reports under $(REPORTS_DIR)/LEVEL. The small views are kept in views/LEVEL
-# by make keep-views, and sign-off compares them with the ones built here.
+# keep-views copies the small views into the source tree (views/LEVEL), where
+# sign-off compares them with the ones built here.
 VIEWS_DIR := $(BUILD_DIR)/views
 REPORTS_DIR := $(BUILD_DIR)/reports
 VIEW_DESIGN := boninite_scb
@@ -50,7 +49,6 @@ endef
 
 # hand_off_views level, database folder, database name
 define hand_off_views
-VIEW_LEVELS += $(1)
 $(1)_views := $(VIEWS_DIR)/$(1)
 $(1)_reports := $(REPORTS_DIR)/$(1)
 $(1)_db := $(2)/$(3).odb
