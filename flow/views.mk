@@ -124,6 +124,8 @@ KEEP_TARGETS += keep-views-$(1)
 .PHONY: keep-views-$(1)
 endef
 
+# LEVELS
+# A level's line must come before the targets below, which take its files.
 $(eval $(call hand_off_views,boninite_scb,$(SIGNED_DIR),$(SIGNED_NAME)))
 
 # BAD CASES
