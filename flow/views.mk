@@ -15,23 +15,13 @@ BANNED_CELLS := $(KIT_UPDATE_DIR)/banned_cells.txt
 SDC_CORNER := SS
 
 # SEQUENTIAL LIBERTY
-# The kit conditions the falling GCLK arc of every ICG cell on
-# (ENA) + (!ENA * SE). With ENA or SE held at 1, as scan_en is in shift, OpenSTA
-# then passes no rising edge through the gate and leaves its registers
-# untimed, so the view and report sessions read copies without that
-# condition. A copy from which nothing was taken fails.
-VIEW_SEQ_DIR := $(VIEWS_DIR)/lib
-VIEW_SEQ_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach corner,$(VIEW_CORNERS), \
-  $(VIEW_SEQ_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+# The view and report sessions read the flop and clock-gate copies of the
+# flow (ICG_LIBS in flow/Makefile.inc), in which the gates' clock arcs carry
+# no when condition, so shift mode times the gated registers.
+VIEW_SEQ_DIR := $(BUILD_DIR)/lib/icg
 VIEW_ENV += VIEW_SEQ_DIR=$(VIEW_SEQ_DIR)
 
-$(VIEW_SEQ_DIR)/asap7sc7p5t_SEQ_%.lib: $(BUILD_DIR)/lib/asap7sc7p5t_SEQ_%.lib
-	@mkdir -p $(@D)
-	awk 'fall && /^ *when : "\(ENA\) \+ \(!ENA \* SE\)";$$/ { fall = 0; taken++; next } \
-	  { fall = /timing_type : combinational_fall;/; print } \
-	  END { if (!taken) { print FILENAME ": no ICG condition to take" > "/dev/stderr"; exit 1 } }' $< > $@
-
-view-libs: $(VIEW_SEQ_LIBS) kit-libs
+view-libs: $(ICG_LIBS) kit-libs
 
 # The signed-off database is the main flow's final stage unless named.
 SIGNED_DIR ?= $(FINAL_DIR)
