@@ -23,6 +23,7 @@ include scripts/scan.mk
 include scripts/checks.mk
 include scripts/kit_update.mk
 include eco/kit.mk
+include eco/eco.mk
 
 early: build/4_place/4_place.odb
 	signoff run $(CONFIG) --early build/4_place/4_place.odb
@@ -30,7 +31,7 @@ early: build/4_place/4_place.odb
 # The scan and layout checks' failing cases run on the placed design, since CI
 # stops before the clock tree.
 ci: test place early check-floorplan test-check-floorplan scan test-check-layout test-four-state \
-    check-kit-update test-check-kit-update test-check-swaps test-count-changes
+    check-kit-update test-check-kit-update test-check-swaps test-count-changes test-eco-checks
 	$(MAKE) scan-shift test-scan-shift SCAN_NETLIST=$(BUILD_DIR)/5_scan/5_scan.v
 
 # SIGN-OFF
