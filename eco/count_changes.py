@@ -9,7 +9,8 @@ from check_layout import Checker, cell_class, open_database, read_settings  # no
 
 BUDGET_SHARE = 8.0                 # percent of the start's standard-cell instances
 CELL_NAME = re.compile(r"^([A-Z0-9]+?)x(\d*(?:p\d+)?)([a-z]*)_ASAP7_75t_(L|R|SL)$")
-CHANGE_KINDS = ("resizes", "Vt changes", "other masters", "buffers", "ties", "decompositions", "other added", "removed")
+CHANGE_KINDS = ("resizes", "Vt changes", "other masters", "pin swaps", "buffers", "ties", "decompositions", "other added",
+                "removed")
 
 
 def read_banned(check, path):
@@ -43,13 +44,25 @@ def read_swaps(check, path):
 
 
 def cells_of(block):
-    """Standard cells by name, with master, location and orientation; taps, fillers, decaps and macros left out."""
+    """Standard cells by name, with master, location, orientation and the net on each signal pin; taps, fillers,
+    decaps and macros left out."""
     cells = {}
     for inst in block.getInsts():
         master = inst.getMaster()
         if cell_class(master) == "cell":
-            cells[inst.getName()] = (master.getName(), inst.getLocation(), inst.getOrient())
+            pins = {}
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if net is not None and iterm.getSigType() not in ("POWER", "GROUND"):
+                    pins[iterm.getMTerm().getName()] = net.getName()
+            cells[inst.getName()] = (master.getName(), inst.getLocation(), inst.getOrient(), pins)
     return cells
+
+
+# A pin swap keeps the master and the nets, and exchanges the nets of some
+# pins. Buffering moves a pin to a new net instead, and the buffer counts.
+def pins_swapped(start_pins, pins):
+    return pins != start_pins and pins.keys() == start_pins.keys() and sorted(pins.values()) == sorted(start_pins.values())
 
 
 def parts(name):
@@ -104,7 +117,7 @@ def main():
     print(f"eco   {args.eco}: {len(eco)} standard-cell instances")
 
     # BANNED CELLS LEFT
-    left = sorted(name for name, (master, _, _) in eco.items() if master in banned)
+    left = sorted(name for name, (master, _, _, _) in eco.items() if master in banned)
     for name in left[:args.list]:
         check.note(f"banned: {name} {eco[name][0]}")
     if left:
@@ -119,11 +132,13 @@ def main():
     swapped = []
     resized_swaps = 0
     moved = {"unchanged": 0, "changed": 0}
-    for name, (master, location, orient) in eco.items():
+    for name, (master, location, orient, pins) in eco.items():
         if name not in start:
             changes[added_kind(name, master, tie_names, inverter_names)].append(name)
             continue
-        start_master, start_location, start_orient = start[name]
+        start_master, start_location, start_orient, start_pins = start[name]
+        if master == start_master and pins_swapped(start_pins, pins):
+            changes["pin swaps"].append(name)
         if master != start_master:
             swap = swaps.get(name)
             if swap and start_master in banned and swap["old"] == start_master:
