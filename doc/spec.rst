@@ -876,6 +876,44 @@ We keep the ECO small by construction.
 
 The frozen design's RTL and scripts stay as they are, so that make rebuilds its database. The ECO is a script on that database with its own sign-off configuration, the same limits and its own targets.
 
+ECO flow
+--------
+
+We run the ECO with ``make eco-kit`` on the final stage's database, which has its fillers, and it writes to ``eco`` in the build folder. Each step saves a database or its files there, and each is keyed on the content of its inputs like the flow's stages, with the start database's key and the kit update's key among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Step
+     - Work
+   * - Extraction
+     - The start database is extracted with the updated rules, one SPEF for each corner.
+   * - Swaps
+     - The fillers are removed, and every banned instance is replaced one for one, its drive and Vt chosen by slack on the updated RC. A rebuilt cell is no node of its output net's extracted network, so that net is timed with its extracted wire capacitance as a lumped load until it is routed.
+   * - Swap check
+     - Every swap form is proved from the Liberty functions to keep the cell's function.
+   * - Repair
+     - Slew, capacitance and fanout, then setup at SS and hold at FF, on the updated RC with the ECO's dont-use list and the clock tree dont-touch. Changed cells are legalized with every other cell locked.
+   * - Routing
+     - The wires of every net on a changed, added, moved or removed cell are removed, and those nets are routed again. A Vt swap in place keeps its wires, because the Vt flavours of a cell have the same pin shapes.
+   * - Final
+     - Fillers, supplies, DEF, netlist, SPEF for each corner with the updated rules, abstract and GDS, and a Liberty view for each corner, each written in a session of its own from an SDC without the driving cell.
+
+The ECO is signed off as the level ``boninite_scb_eco``, with the block's locked limits, corners that name the updated extraction rules, and a frozen table against the signed-off database. The table keeps these:
+
+- Ports, pin shapes, pin order and the outline, because the chip's floorplan and the block's abstract were made from the signed-off database and must still fit.
+- The clock tree, its cells, their places and their sinks, because the tree was balanced and routed on the signed-off database. A repair that swapped clock buffers to SLVT sent their nets to be routed again, and the longer wires cost 149 ps of hold at FF (run 24), so every repair runs with the tree dont-touch.
+
+Logic, netlist and placement are not kept, because the planned swaps change them. An AOI22 that becomes an AOI32 with a joined pin is neither a resize nor a swap of like pins, tie cells and inverters are added, and legalization moves the changed cells. The function is held instead by the swap check, and by sign-off's proof that the final netlist equals the synthesized one.
+
+The project's own checks on the ECO's final files (``make eco-checks``) are these:
+
+- no banned instance is left,
+- at most 8% of the signed-off database's standard-cell instances are changed beyond the one-for-one swaps, where a pin swap of an unchanged master counts as a change and moved cells are reported beside the count,
+- the SLVT share is at most 25%,
+- the clock targets of section Clocks and modes hold at SS and FF.
+
 Verification
 ============
 

@@ -26,8 +26,10 @@ set report [open $out_dir/timing_eco_route.rpt w]
 global_connect
 
 # CHANGED NETS
-# A net keeps its wires only if every cell on it kept its place, its pins
-# and its master's pin shapes. A Vt swap keeps the shapes, so its wires stay.
+# A net keeps its wires only if every cell on it kept its place and its
+# master's pin shapes. A Vt swap keeps the shapes, so its wires stay. A cell
+# that kept its shapes but has a pin on another net, such as the load of a
+# new buffer, sends only the nets of that pin to be routed again.
 proc master_shapes {master} {
   set shapes [list [$master getWidth] [$master getHeight]]
   foreach mterm [$master getMTerms] {
@@ -50,6 +52,14 @@ proc same_shapes {old new} {
   return [expr {$shape_cache($old) eq $shape_cache($new)}]
 }
 
+proc pin_nets {pins} {
+  set nets {}
+  foreach item [split $pins ,] {
+    dict set nets {*}[split $item =]
+  }
+  return $nets
+}
+
 set start {}
 set file [open $build_dir/eco/2_swap/start_cells.txt]
 while {[gets $file line] >= 0} {
@@ -63,6 +73,7 @@ close $file
 
 set changed_nets {}
 set changed_cells 0
+set rewired_cells 0
 set kept_swaps 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -71,52 +82,62 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set pins {}
-  set nets {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
       lappend pins [[$iterm getMTerm] getName]=[[$iterm getNet] getName]
-      lappend nets [$iterm getNet]
     }
   }
   set pins [join $pins ,]
-  if {[dict exists $start $name]} {
-    lassign [dict get $start $name] old_master x y orient old_pins
-    set same_place [expr {[list $x $y $orient] eq [list {*}[$inst getLocation] [$inst getOrient]]}]
-    if {$same_place && $pins eq $old_pins} {
-      if {$old_master eq [$master getName]} {
-        dict unset start $name
-        continue
-      }
-      if {[same_shapes $old_master [$master getName]]} {
-        incr kept_swaps
-        dict unset start $name
-        continue
+  set new_nets [pin_nets $pins]
+  if {![dict exists $start $name]} {
+    incr changed_cells
+    dict for {pin net_name} $new_nets {
+      dict set changed_nets $net_name 1
+    }
+    continue
+  }
+  lassign [dict get $start $name] old_master x y orient old_pins
+  dict unset start $name
+  set old_nets [pin_nets $old_pins]
+  set same_place [expr {[list $x $y $orient] eq [list {*}[$inst getLocation] [$inst getOrient]]}]
+  if {$same_place && ($old_master eq [$master getName] || [same_shapes $old_master [$master getName]])} {
+    incr kept_swaps [expr {$old_master ne [$master getName]}]
+    if {$pins ne $old_pins} {
+      incr rewired_cells
+      foreach pin [lsort -unique [concat [dict keys $old_nets] [dict keys $new_nets]]] {
+        set old_net [expr {[dict exists $old_nets $pin] ? [dict get $old_nets $pin] : ""}]
+        set new_net [expr {[dict exists $new_nets $pin] ? [dict get $new_nets $pin] : ""}]
+        if {$old_net ne $new_net} {
+          dict set changed_nets $old_net 1
+          dict set changed_nets $new_net 1
+        }
       }
     }
-    foreach item [split $old_pins ,] {
-      dict set changed_nets [lindex [split $item =] 1] 1
-    }
-    dict unset start $name
+    continue
   }
   incr changed_cells
-  foreach net $nets {
-    dict set changed_nets [$net getName] 1
+  foreach net_name [concat [dict values $old_nets] [dict values $new_nets]] {
+    dict set changed_nets $net_name 1
   }
 }
 
 # The cells left in the start list were removed.
 dict for {name entry} $start {
-  foreach item [split [lindex $entry 4] ,] {
-    dict set changed_nets [lindex [split $item =] 1] 1
+  foreach net_name [dict values [pin_nets [lindex $entry 4]]] {
+    dict set changed_nets $net_name 1
   }
 }
 
 set destroyed 0
+set clock_nets {}
 dict for {net_name flag} $changed_nets {
   set net [$block findNet $net_name]
   if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clock_nets $net_name
+    }
   }
 }
 set unwired 0
@@ -125,8 +146,12 @@ foreach net [$block getNets] {
     incr unwired
   }
 }
-puts $report "$changed_cells changed, added or moved cells, [dict size $start] removed, $kept_swaps Vt swaps in place"
-puts $report "$destroyed wires removed, $unwired nets without wires"
+puts $report "$changed_cells changed, added or moved cells, [dict size $start] removed, $rewired_cells with pins on other nets,\
+  $kept_swaps Vt swaps in place"
+puts $report "$destroyed wires removed, [llength $clock_nets] of them on clock nets, $unwired nets without wires"
+foreach net_name $clock_nets {
+  puts $report "clock net routed again: $net_name"
+}
 flush $report
 
 # GLOBAL ROUTING

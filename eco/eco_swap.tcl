@@ -217,21 +217,22 @@ proc rebuild {name candidate} {
   $inst setOrient $orient
   $inst setLocation {*}$location
   $inst setPlacementStatus PLACED
-  set output [dict get $nets Y]
-  set wire_load [sta::capacitance_sta_ui [dict get $wire_caps $name]]
+  set driver $inst
   if {$kind eq "decomposed"} {
     set inner [odb::dbNet_create $block ${name}_inverted]
     [$inst findITerm Y] connect $inner
-    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cells 1]] ${name}_inverter]
-    [$inverter findITerm A] connect $inner
-    [$inverter findITerm Y] connect $output
-    $inverter setOrient $orient
-    $inverter setLocation [expr {[lindex $location 0] + [$master getWidth]}] [lindex $location 1]
-    $inverter setPlacementStatus PLACED
-  } else {
-    [$inst findITerm Y] connect $output
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cells 1]] ${name}_inverter]
+    [$driver findITerm A] connect $inner
+    $driver setOrient $orient
+    $driver setLocation [expr {[lindex $location 0] + [$master getWidth]}] [lindex $location 1]
+    $driver setPlacementStatus PLACED
   }
-  set_load $wire_load [sta::find_net [$output getName]]
+  # A few banned cells drive nothing, and stay so.
+  if {[dict exists $nets Y]} {
+    set output [dict get $nets Y]
+    [$driver findITerm Y] connect $output
+    set_load [sta::capacitance_sta_ui [dict get $wire_caps $name]] [sta::find_net [$output getName]]
+  }
 }
 
 proc remove_inverter {name} {
@@ -279,6 +280,7 @@ set original {}
 set start_slacks {}
 set wire_caps {}
 set clock_cells 0
+set unloaded 0
 set slow_scene [sta::find_scene ss]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -287,11 +289,16 @@ foreach inst [$block getInsts] {
     set nets [signal_nets $inst]
     dict set original $name [list $nets [$inst getLocation] [$inst getOrient] $master]
     dict set start_slacks $name [output_slacks $name]
-    dict set wire_caps $name [[sta::find_net [[dict get $nets Y] getName]] wire_capacitance $slow_scene max]
-    incr clock_cells [expr {[[dict get $nets Y] getSigType] eq "CLOCK"}]
+    if {[dict exists $nets Y]} {
+      dict set wire_caps $name [[sta::find_net [[dict get $nets Y] getName]] wire_capacitance $slow_scene max]
+      incr clock_cells [expr {[[dict get $nets Y] getSigType] eq "CLOCK"}]
+    } else {
+      dict set wire_caps $name 0.0
+      incr unloaded
+    }
   }
 }
-puts "[dict size $original] banned instances, $clock_cells of them on clock nets"
+puts "[dict size $original] banned instances, $clock_cells of them on clock nets, $unloaded with no output net"
 flush stdout
 
 # A swap of an inverter or buffer to x2 or more only speeds the cell, and
@@ -433,7 +440,7 @@ dict for {form count} $forms {
 set loads [open $out_dir/wire_loads.tcl w]
 puts $loads "# made by eco/eco_swap.tcl: extracted wire capacitance of the decomposed cells' output nets"
 dict for {name entry} $original {
-  if {[lindex [dict get $applied $name] 0] eq "decomposed"} {
+  if {[lindex [dict get $applied $name] 0] eq "decomposed" && [dict exists [lindex $entry 0] Y]} {
     set net_name [[dict get [lindex $entry 0] Y] getName]
     puts $loads "set_load [sta::capacitance_sta_ui [dict get $wire_caps $name]] \[sta::find_net {$net_name}\]"
   }
