@@ -27,6 +27,19 @@ foreach net [[ord::get_db_block] getNets] {
 filler_placement $fill_cells
 global_connect
 
+# NET NAMES
+# A tie cell of the swaps and its net share a name, which Verilog cannot
+# hold (Yosys stops on the netlist), so such a net takes a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "$renamed nets renamed apart from instances"
+
 # CHECKS
 check_placement -verbose
 check_power_grid -net VDD
