@@ -209,8 +209,8 @@ run that shows it. Findings still open are also on the pending list.
    * - F5
      - The ECO routed every net again (run 21), and its routing of the changed nets alone stopped on DRT-1231 at a scan pin (run 23).
      - serious
-     - The stage routes every net on a scan pin again from the start, besides the changed nets, and keeps the clock tree out of the repairs. It finishes in 56 minutes with 2 violations (runs 24 and 25), and sign-off's DRC and LVS pass on run 25. It still lengthens some rerouted nets (471 to two or more times their earlier length, run 25), which costs setup (open).
-     - runs 24 and 25
+     - The stage routes every net on a scan pin again from the start, besides the changed nets, and keeps the clock tree out of the repairs. It finishes in 56 minutes with 2 violations (runs 24 and 25), and sign-off's DRC and LVS pass on run 25. It still lengthens some rerouted nets (471 to two or more times their earlier length, run 25), which costs setup. A second ECO round repairs the routed result on its own extraction and routes its changes with 0 violations, but its routing again lengthens 105 of the 4,975 nets it routes again, and setup goes from -118.5 ps after its repairs to -223.9 ps (run 28). Nets whose cells only changed Vt lose their wires too (open).
+     - runs 24, 25 and 28
    * - F6
      - Stages were redone by file date, so a new checkout made every stage stale and cost a five-hour rebuild.
      - minor
@@ -224,8 +224,8 @@ run that shows it. Findings still open are also on the pending list.
    * - F8
      - With one shift clock on both trees, the core's read data into ``u_ahb_slave.dbg_data`` missed hold by 70 ps at SS (run 21).
      - serious
-     - The shift-mode hold repair on the routed wires meets it at SS and FF, but the func ECO that follows resizes cells on the same paths, and sign-off finds -73.9 ps at SS and -50.3 ps at FF again (run 25). A second shift-mode pass after the func ECO is the next fix (open).
-     - run 25's sign-off (open)
+     - Our shift-mode sessions timed no register behind a clock gate, because the kit's clock gates have their clock arc under a when condition that the timer drops with ``scan_en`` held at 1 (run 28); run 25's record had blamed the func ECO. The ECO's second round reads flop Liberty copies without that condition (``flow/icg_liberty.sed``) and repairs shift-mode hold after the func repair: -73.9 ps at SS (147 endpoints) to met, 534 hold buffers (run 28). The first round's shift-mode stage still reads the kit's files.
+     - run 28's sign-off
    * - F9
      - 45 LVS shorts, VDD and VSS among them, from the 245 violations that the full reroute left (run 21).
      - serious

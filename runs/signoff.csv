@@ -12,16 +12,16 @@ boninite_scb,bench_merge_fifth_ack_cycles,103
 boninite_scb,bench_merge_fourth_ack_cycles,6
 boninite_scb,bench_retired_per_kcycle,995
 boninite_scb,bench_sends_per_kcycle,995
-boninite_scb,cell_area_um2,18725.6
+boninite_scb,cell_area_um2,18796.2
 boninite_scb,core_area_um2,68024.4
 boninite_scb,die_area_um2,71066.4
 boninite_scb,excepted_endpoints,4124
 boninite_scb,exceptions,14
-boninite_scb,hold_slack_ns,-0.073898
+boninite_scb,hold_slack_ns,-0.027429
 boninite_scb,max_delays_ns,13.111
 boninite_scb,period_ns,1.111
-boninite_scb,power_mw,159.338
-boninite_scb,setup_slack_ns,-0.257511
+boninite_scb,power_mw,159.466
+boninite_scb,setup_slack_ns,-0.223893
 boninite_scb,synth_cells,104128
 boninite_scb,timed_endpoints,65258
-boninite_scb,wire_length_um,1.58275e+06
+boninite_scb,wire_length_um,1.59062e+06

@@ -1,0 +1,86 @@
+==========================================================
+Run 28: a second ECO round, and shift mode with gated flops
+==========================================================
+
+Run 28 takes run 23's routed database (frozen RTL 337063f) through the ECO of 6443ce4, the final
+stage and ``make signoff SIGNOFF_ARGS=--record``. The ECO now has two rounds. The first is run 25's
+(shift-mode hold, func repair, routing of the changed nets and the scan nets), and it ran again
+because the clock-tree keeping step changed (1f31a4b). It gave run 25's figures to the picosecond,
+as a fixed thread count should. The second round repairs the first round's routed database on its
+own extraction, func mode first and then shift-mode hold, and routes the nets that it changed.
+
+Registers behind clock gates untimed in shift mode
+==================================================
+
+Run 25's record put the shift-mode hold misses (-73.9 ps at SS at 149 endpoints, from
+``u_core_regs.rd_data`` into ``u_ahb_slave.dbg_data``) down to the func repair undoing the
+shift-mode repair. That was wrong. Read in an OpenROAD session of our own on run 25's final
+database, with the kit's Liberty and ``sdc/shift.sdc``, the path did not exist, and the worst
+shift-mode hold slack was +22.2 ps:
+
+.. code-block:: text
+
+   report_checks -path_delay min -to [get_pins {u_ahb_slave.dbg_data\[59\]_reg/SI}]
+   No paths found.
+   u_ahb_slave.u_dbg_data_gate/SE sim 1
+
+The kit's clock gates (ICGx*) have their first clock-to-output fall arc under the condition
+``when : "(ENA) + (!ENA * SE)"``. With ``scan_en`` held at 1 in shift mode the timer drops the
+arc, and no register behind a gate has a clock. Sign-off reads its own copies of the flop Liberty
+with that one line taken out of each of the ten ICG cells. ``flow/icg_liberty.sed`` makes the same
+copies under ``build/lib/icg`` (the make rule fails if nothing was taken out). With them the same
+session gives -73.9 ps at 153 endpoints. The second round's repairs, the views and the reports
+read these copies. The stages before the second round still read the kit's files, so the first
+round's shift-mode repair (``flow/shift_hold.tcl``) remains blind to gated registers.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (run time)
+     - Run 28
+   * - Shift-mode hold repair (140 s)
+     - as run 25: -48.4 ps at SS and -70.1 ps at FF to met, on ungated registers only
+   * - Func repair (888 s)
+     - as run 25: setup at SS -201.4 ps (1,850 endpoints) to -116.7 ps (166); hold at FF -71.2 ps
+       to met
+   * - Routing of 15,014 changed nets and 14,364 scan nets (3,710 s, 12 threads)
+     - as run 25: 2 violations; setup at SS -257.5 ps (1,401 endpoints), hold at FF -17.6 ps
+   * - Second round, func repair (985 s, SS, TT and FF loaded)
+     - setup at SS -257.5 to -118.5 ps (54 endpoints, TNS -0.83 ns); hold -4.5, -14.0 and -17.6 ps
+       at SS, TT and FF to met; 34 buffers, 2,022 resized (231 up, 1,784 Vt), 103 pin swaps, 251
+       hold buffers
+   * - Second round, shift-mode hold (267 s)
+     - -73.9 ps at SS (147 endpoints), -44.6 at TT (171), -50.3 at FF (112) to met; 534 hold
+       buffers
+   * - Second round, routing of 6,104 changed nets and 15,294 scan nets (3,020 s, 12 threads)
+     - violations after each iteration 57,593, 4,400, 2,559, 186, 36, 30, 30, 0; peak 30.0 GB;
+       setup at SS -223.9 ps (807 endpoints, TNS -30.0 ns), hold at FF -27.4 ps (6) on its own
+       extraction
+   * - Final (705 s)
+     - the same timing; FF setup -14.5 ps (1 endpoint); clock-pin slew 92.0 ps at TT
+
+The second round's repairs took setup to -118.5 ps, and its routing lost 105 ps of that again.
+Comparing routed lengths between the two rounds' routed databases, 4,975 of the nets that the
+repairs left without wires were routed again, and 105 of them came out at two or more times their
+earlier length (2,425 um added in all), for example ``u_state_pipe.wb_drain_data[325]`` from 121.6
+to 244.4 um. The 15,294 scan nets grew by 219 um in all. As in run 25, the long detours lie in
+the state pipeline's nets between the state macros. 1,784 of the 2,022 resized cells only changed
+Vt, which keeps their pins in place, and their nets lost their wires all the same; we did not count
+how many of the 6,104 nets that is.
+
+Sign-off
+========
+
+The sign-off result follows in the next section once the run ends.
+
+Next
+====
+
+- Keep the wires of nets whose cells only changed Vt, and route again only nets that changed
+  topology or pins, so that the routing of an ECO round does not undo its repairs.
+- Read the clock-gate copies in every stage, the first round's shift-mode repair included.
+- The designed clock tree (run 29) and the floorplan of the state macros' channels, where the
+  detours lie.
