@@ -154,6 +154,28 @@ foreach net_name $clock_nets {
 }
 flush $report
 
+# SCAN NETS
+# Kept wires at scan pins stopped the router with DRT-1231 (a pin without
+# access point) at the start of its first and its third iteration, and each
+# restart costs pin access and the first iteration again. As in the flow's
+# ECO routing, every net on an SE or SI pin is routed again from the start.
+set scan_nets 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {SE SI}} {
+      odb::dbWire_destroy $wire
+      incr scan_nets
+      break
+    }
+  }
+}
+puts $report "$scan_nets nets on scan pins routed again"
+flush $report
+
 # GLOBAL ROUTING
 # A fresh global route gives every net guides that reach its pins. Existing
 # wires are kept.
@@ -164,8 +186,8 @@ global_route -congestion_iterations $congestion_iterations -congestion_report_fi
 
 # DETAILED ROUTING OF THE CHANGED NETS
 # A kept wire that meets a pin without access point stops the router
-# (DRT-1231). That net's wire is then removed and the router started again,
-# at most ten times.
+# (DRT-1231), which may name several pins at once. Their nets' wires are
+# then removed and the router started again, at most ten times.
 set attempts 0
 while 1 {
   utl::teeStringBegin
@@ -175,13 +197,19 @@ while 1 {
     break
   }
   incr attempts
-  if {$attempts > 10 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+  set pins [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $log]
+  if {$attempts > 10 || $pins eq {}} {
     error "detailed routing failed: $message"
   }
-  set net [[$block findITerm $pin] getNet]
-  puts $report "pin $pin without access point: wire of [$net getName] removed"
+  foreach item $pins {
+    set pin [lindex [regexp -inline {Pin (\S+) does} $item] 1]
+    set net [[$block findITerm $pin] getNet]
+    puts $report "pin $pin without access point: wire of [$net getName] removed"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   flush $report
-  odb::dbWire_destroy [$net getWire]
 }
 unset log
 set violations [drt::detailed_route_num_drvs]
