@@ -229,11 +229,11 @@ The router stopped three times on DRT-1231, a pin without access point at a kept
     [ERROR DRT-1231] Pin g_walker\[6\].u_walker.srtt_decay\[13\]_reg/SI does not have access point
 
 The first came at the start of the first iteration. The other two came together at the start of the
-third, after 50 minutes of routing, and the step removed only the first pin's wire, so each restart
+third, after about 40 minutes of detailed routing, and the step removed only the first pin's wire, so each restart
 cost pin access and the first iteration again, while the SI pin's wire was still in place. That
 attempt was stopped by hand at 12:47, in the second iteration after its last restart. de69c4d routes
 every net on an SE or SI pin again from the start, as the flow's ECO routing does since run 24, and
-removes the wires of every pin that a stop names. The second attempt started at 12:50 and had not
+removes the wires of every pin that a stop names. The second attempt started at 12:48 and had not
 finished when this record was written.
 
 Sign-off
@@ -277,13 +277,13 @@ Run time
    * - Repair
      - 822 s
    * - Routing
-     - first attempt 10:56 to 12:47, stopped by hand; second attempt from 12:50, not finished
+     - first attempt 10:56 to 12:47, stopped by hand; second attempt from 12:48, not finished
 
 What failed or was not checked
 ==============================
 
 - The routing had not finished when this record was written (its second attempt started at
-  12:50), so there is no routed timing, no count of the router's violations, no final database
+  12:48), so there is no routed timing, no count of the router's violations, no final database
   and so no SPEF, GDS or Liberty view of the ECO, no run of ``make eco-checks`` on its final
   files, and no verdict of the level ``boninite_scb_eco``. The build goes on: ``make eco-kit``,
   then the level's whole sign-off under the routing lock and ``make eco-checks``, with their logs
