@@ -896,7 +896,7 @@ We run the ECO with ``make eco-kit`` on the final stage's database, which has it
    * - Repair
      - Slew, capacitance and fanout, then setup at SS and hold at FF, on the updated RC with the ECO's dont-use list and the clock tree dont-touch. Changed cells are legalized with every other cell locked.
    * - Routing
-     - The wires of every net on a changed, added, moved or removed cell are removed, and those nets are routed again. A Vt swap in place keeps its wires, because the Vt flavours of a cell have the same pin shapes.
+     - The wires of every net on a changed, added, moved or removed cell and of every net on a scan pin are removed, and those nets are routed again under the machine's routing lock. A Vt swap in place keeps its wires, because the Vt flavours of a cell have the same pin shapes.
    * - Final
      - Fillers, supplies, DEF, netlist, SPEF for each corner with the updated rules, abstract and GDS, and a Liberty view for each corner, each written in a session of its own from an SDC without the driving cell.
 

@@ -229,12 +229,12 @@ The router stopped three times on DRT-1231, a pin without access point at a kept
     [ERROR DRT-1231] Pin g_walker\[6\].u_walker.srtt_decay\[13\]_reg/SI does not have access point
 
 The first came at the start of the first iteration. The other two came together at the start of the
-third, after about 40 minutes of detailed routing, and the step removed only the first pin's wire, so each restart
-cost pin access and the first iteration again, while the SI pin's wire was still in place. That
-attempt was stopped by hand at 12:47, in the second iteration after its last restart. de69c4d routes
-every net on an SE or SI pin again from the start, as the flow's ECO routing does since run 24, and
-removes the wires of every pin that a stop names. The second attempt started at 12:48 and had not
-finished when this record was written.
+third, after about 40 minutes of detailed routing, and the step removed only the first pin's wire,
+so each restart cost pin access and the first iteration again, while the SI pin's wire was still in
+place. That attempt was stopped by hand at 12:47, in the second iteration after its last restart.
+de69c4d routes every net on an SE or SI pin again from the start, as the flow's ECO routing does
+since run 24, and removes the wires of every pin that a stop names. The second attempt started at
+12:48 and had not finished when this record was written.
 
 Sign-off
 ========
