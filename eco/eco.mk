@@ -11,7 +11,8 @@ ECO_ENV = ECO_START_DB=$(ECO_START_DB) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR)
 ECO_SS_LIBS = $(wildcard $(BUILD_DIR)/lib/asap7sc7p5t_*_SS_nldm_*.lib)
 
 # Detailed routing takes the machine's routing lock, which every session
-# that may route shares.
+# that may route shares. A make run that already holds it sets ROUTE_LOCK
+# empty, since a second flock on the same file would wait for ever.
 ROUTE_LOCK ?= /var/cache/boninite/drt.lock
 
 $(call stage_key,eco_extract,eco/1_extract,$(ECO_START_KEY) $(KEY_DIR)/kit_update.key eco/eco_extract.tcl \
@@ -59,7 +60,7 @@ $(ECO_DIR)/3_repair/eco_repair.odb: $(KEY_DIR)/eco_repair.key | $(ECO_DIR)/2_swa
 	$(call eco_stage,3_repair,eco_repair,$(ECO_ENV) $(OPENROAD) eco/eco_repair.tcl)
 
 $(ECO_DIR)/4_route/eco_route.odb: $(KEY_DIR)/eco_route.key | $(ECO_DIR)/3_repair/eco_repair.odb
-	$(call eco_stage,4_route,eco_route,$(ECO_ENV) flock $(ROUTE_LOCK) $(OPENROAD) eco/eco_route.tcl)
+	$(call eco_stage,4_route,eco_route,$(ECO_ENV) $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(OPENROAD) eco/eco_route.tcl)
 
 $(ECO_FINAL).odb: $(KEY_DIR)/eco_final.key | $(ECO_DIR)/4_route/eco_route.odb
 	$(call eco_stage,5_final,eco_final,$(ECO_ENV) $(OPENROAD) eco/eco_final.tcl)
