@@ -11,7 +11,7 @@ set gate_masters {2 ICGx1_ASAP7_75t_L 5 ICGx2_ASAP7_75t_L 12 ICGx4_ASAP7_75t_L} 
 set bank_master fakeram_256x64         ;# the record banks, whose groups bound the regions
 set hub_parts 4                        ;# regions the hub is cut into
 set tree_fanout 12                     ;# most loads on a cell above the leaves
-set region_fanout 6                    ;# most loads on a region's end cell
+set region_fanout 8                    ;# most loads on a region's end cell
 set tree_diameters {60.0 120.0 240.0}  ;# um, widest group at each level above the leaves
 set trunk_inverter INVx13_ASAP7_75t_L  ;# trunk and branch repeaters
 set trunk_spacing 100.0                ;# um between trunk repeaters
@@ -574,7 +574,8 @@ proc resize {inst direction} {
 # latest mean arrival of a sibling's registers, among those without delay
 # buffers, and a sibling that drives only SRAMs aims at the lead before it.
 # A sibling further off than half a delay step gets delay buffers ahead of it
-# or loses some, and one further off than the tolerance is resized a step.
+# or loses some, and one further off than the tolerance is resized a step, or
+# the delay buffer next to it is.
 # A sibling's delay step is the estimate at first and then what its last
 # change gave. Delay changes turn back once at most, sizes never.
 proc balance_groups {groups label} {
@@ -657,7 +658,11 @@ proc balance_groups {groups label} {
           if {[dict exists $turned $name] && [dict get $turned $name] != $direction} {
             continue
           }
-          if {[resize $node $direction]} {
+          set cell $node
+          if {$have > 0} {
+            set cell [[[[clock_input $node] getNet] getFirstOutput] getInst]
+          }
+          if {[resize $cell $direction]} {
             dict set turned $name $direction
             incr resized
           }
