@@ -192,19 +192,46 @@ different amounts, more the further east the region lies, and the skew at SS gro
 
 The latest register of the hub's second part shows where it goes. Its level-2 buffer takes
 99.7 ps on the global routes against about 55 ps estimated, and the ICGx1 copy below it
-76.5 ps for three registers::
+76.5 ps for two registers::
 
     core_clk_hub2_level3_1      BUFx24_ASAP7_75t_L   out 372.8
     core_clk_hub2_level2_12     BUFx12_ASAP7_75t_L   out 472.5
     g_walker[2].u_walker.u_rtt_gate_copy_4  ICGx1_ASAP7_75t_L  out 549.0
 
-We did not read the clock nets' routes. Two causes are likely: the clock nets may use only M4 to
-M7, so every register pin is reached through a via stack that the placement estimate leaves out,
-which hits the weak ICGx1 copies hardest; and the branches to the hub's east parts run along the
-core's middle across the four state macros, where only the upper layers are free. The
+The global routes of a few of these nets show two causes (``report_wire_length -global_route``
+in the same session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pins' span (um)
+     - Routed (um)
+     - Layers
+   * - core_clk_hub4_branch_1 (branch segment across the state macros)
+     - 58.8
+     - 161.9
+     - M5 88.4, M6 41.6, M4 27.4, M7 4.6
+   * - core_clk_hub2_level2_12 (12 loads)
+     - 51.9
+     - 97.5
+     - M5 66.1, M6 21.1, M4 10.3
+   * - g_walker[2].u_walker.rtt_clock_copy_4 (ICGx1 copy, 2 registers)
+     - 24.2
+     - 42.8
+     - M2 23.9, M3 18.8
+   * - core_clk_west_end_branch_1
+     - 49.8
+     - 50.7
+     - M4 50.7
+
+The branches east of the centre run along the core's middle across the four state macros, and
+their routes leave the straight line to get round them, while the west end's branch runs
+straight. The leaf nets are routed on M2 and M3, about twice M5's resistance, which the
+placement estimate on M5 does not see and which slows the weak ICGx1 copies most. The
 SRAM clock pins move as well, to 64.8 ps after the mean at SS and 89.2 ps at FF. With this skew,
 setup at global route has twice run 23's failing endpoints, although its worst path is 24 ps
-better, and hold is much better because a tenth of the endpoints fail.
+better, and hold is much better, with a tenth of run 23's failing endpoints.
 
 Variants
 ========
@@ -261,10 +288,10 @@ before the repairs.
 
 The balance of the leaves themselves (C) added 500 delay buffers in its first round and did not
 settle, probably because a delay buffer (about 25 ps) is coarser than a leaf's spread and each
-change also moved the load on its siblings' parent. Sizing the leaf drivers for their loads (D) did better. A spine from
-the centre with the regions hung on it (E) cut the centre's fanout from seven heads to two, but
-the region spread stayed at 28 ps, likely because a delay buffer ahead of one region's end also
-changes the load on the spine that the other regions share.
+change also moved the load on its siblings' parent. Sizing the leaf drivers for their loads (D)
+did better. A spine from the centre with the regions hung on it (E) cut the centre's fanout from
+seven heads to two, but the region spread stayed at 28 ps, likely because a delay buffer ahead of
+one region's end also changes the load on the spine that the other regions share.
 
 F's whole stage ran to its reports, but its database was not written: the script was edited while
 the stage ran, and OpenROAD read the rest of the changed file (``invalid command name "RTS"`` at the
@@ -277,8 +304,8 @@ What is left
 - The balance holds on placement parasitics only. On the global routes the skew is 101.8 ps at
   SS and the SRAM clock pins reach 89.2 ps after the mean at FF. The balance should be measured
   on routed clock nets, for example with the clock nets routed globally in the tree stage and
-  the balance run on their parasitics, and the branches east of the centre kept off the state
-  macros. Neither was tried.
+  the balance run on their parasitics, and the branches east of the centre should run above or
+  below the state macros. Neither was tried.
 - Insertion is 449.3 ps at SS, against about 400 ps. The farthest registers lie about 490 um of
   trunk and branch from the clock pin at the north end of the west edge, which costs about 230 ps
   on the M5 wire estimate, and the region trees add about 120 ps.
