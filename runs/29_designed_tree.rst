@@ -304,8 +304,9 @@ What is left
 - The balance holds on placement parasitics only. On the global routes the skew is 101.8 ps at
   SS and the SRAM clock pins reach 89.2 ps after the mean at FF. The balance should be measured
   on routed clock nets, for example with the clock nets routed globally in the tree stage and
-  the balance run on their parasitics, and the branches east of the centre should run above or
-  below the state macros. Neither was tried.
+  the balance run on their parasitics, and the branches east of the centre should run in the
+  strip above the state macros. A variant with such branches was written but not run, because
+  the machine had less than 16 GB free for the rest of the time, and it is not kept.
 - Insertion is 449.3 ps at SS, against about 400 ps. The farthest registers lie about 490 um of
   trunk and branch from the clock pin at the north end of the west edge, which costs about 230 ps
   on the M5 wire estimate, and the region trees add about 120 ps.
