@@ -251,24 +251,24 @@ and the sign-off manual before any ECO was run.
      - OAI221, AOI32 and OAI32 exist only at xp5 or xp33, which the flow's own dont-use list bars, so OAI22x1 and AOI22 have no allowed one-for-one target.
      - serious
      - The ECO's dont-use list is the banned cells plus the flow's list less AOI32xp33, OAI32xp33 and OAI221xp5 (``make kit-update``, held by ``make check-kit-update``).
-     - ``make test-check-kit-update``; run 27 left no banned instance, with 6,025 AOI22 and 1,806 OAI22 swapped to AOI32xp33 and OAI32xp33 with a joined pin, 508 to 221 cells with a tied input and 185 decomposed; run 28 (``make eco-kit`` on run 25b's final database) left none of its 22,876, with 5,975 AOI22 and 1,873 OAI22 joined, 428 tied and 248 decomposed, and ``make eco-check-banned`` holds it
+     - ``make test-check-kit-update``; run 27 left no banned instance, with 6,025 AOI22 and 1,806 OAI22 swapped to AOI32xp33 and OAI32xp33 with a joined pin, 508 to 221 cells with a tied input and 185 decomposed; run 30 (``make eco-kit`` on run 25b's final database) left none of its 22,876, with 5,975 AOI22 and 1,873 OAI22 joined, 428 tied and 248 decomposed, and ``make eco-check-banned`` holds it
    * - E2
      - The exposure counts the exempt swaps, not what the 8% limits (ties, decompositions, repair).
      - serious
      - A trial ECO (``make kit-trial``) on a routed database reports the changed share.
-     - run 27: 5.91% changed on run 23's routed database, 5,431 of it hold buffers; run 28: 1.95% changed (2,720 of 139,761) on run 25b's final database after the ECO's repair, 716 of it buffers and 483 of those hold buffers (``make eco-check-changes``, with its failing case in ``make test-eco-checks``)
+     - run 27: 5.91% changed on run 23's routed database, 5,431 of it hold buffers; run 30: 1.95% changed (2,720 of 139,761) on run 25b's final database after the ECO's repair, 716 of it buffers and 483 of those hold buffers (``make eco-check-changes``, with its failing case in ``make test-eco-checks``)
    * - E3
      - Vt changes of unbanned cells count against the 8%, while the plan fixed each banned cell's replacement.
      - minor
      - The swap chooses drive and Vt by slack.
-     - run 27: the change count splits swaps, resizes (136), Vt changes (1,749), buffers (5,748) and ties (107); run 28 counts pin swaps too: resizes (196), Vt changes (1,405), pin swaps (57), buffers (716), ties (91), decomposition inverters (248) and clones (7)
+     - run 27: the change count splits swaps, resizes (136), Vt changes (1,749), buffers (5,748) and ties (107); run 30 counts pin swaps too: resizes (196), Vt changes (1,405), pin swaps (57), buffers (716), ties (91), decomposition inverters (248) and clones (7)
    * - E4
      - Scaling only the layer RC leaves the ``set_wire_rc`` estimates and the extraction rules on the old capacitance.
      - serious
      - The kit-update script writes the layer RC, both ``set_wire_rc`` lines and the extraction rules, and a check fails unless exactly the M2 to M5 capacitance rose by 10%.
-     - ``make check-kit-update`` and its failing cases; in run 28 every extraction of the ECO (start, routed and final) and the sign-off level's three corners use the updated rules
+     - ``make check-kit-update`` and its failing cases; in run 30 every extraction of the ECO (start, routed and final) and the sign-off level's three corners use the updated rules
    * - E5
      - A frozen table that keeps logic, netlist or placement fails on the planned swaps themselves.
      - minor
      - The ECO level keeps ports, pins, pin order, outline and the clock tree.
-     - ``signoff/boninite_scb_eco.toml`` (level ``boninite_scb_eco``); in run 28, ``frozen`` passed all five items, and ``equiv`` and ``rtl`` passed, on the repaired database filled as the final step fills it (1,062 cells added, none removed, 7,340 moved), before its changed nets were routed
+     - ``signoff/boninite_scb_eco.toml`` (level ``boninite_scb_eco``); in run 30, ``frozen`` passed all five items, and ``equiv`` and ``rtl`` passed, on the repaired database filled as the final step fills it (1,062 cells added, none removed, 7,340 moved), before its changed nets were routed

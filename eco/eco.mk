@@ -10,10 +10,11 @@ ECO_FINAL := $(ECO_DIR)/5_final/eco_final
 ECO_ENV = ECO_START_DB=$(ECO_START_DB) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR)
 ECO_SS_LIBS = $(wildcard $(BUILD_DIR)/lib/asap7sc7p5t_*_SS_nldm_*.lib)
 
-# Detailed routing takes the machine's routing lock, which every session
-# that may route shares. A make run that already holds it sets ROUTE_LOCK
-# empty, since a second flock on the same file would wait for ever.
-ROUTE_LOCK ?= /var/cache/boninite/drt.lock
+# The routing step waits for a lock file, so that runs sharing a machine can
+# keep their detailed routing apart (ROUTE_LOCK=FILE names a shared one). A
+# make run that already holds that lock sets ROUTE_LOCK empty, since a second
+# flock on the same file would wait for ever.
+ROUTE_LOCK ?= $(BUILD_DIR)/route.lock
 
 $(call stage_key,eco_extract,eco/1_extract,$(ECO_START_KEY) $(KEY_DIR)/kit_update.key eco/eco_extract.tcl \
   $(FLOW_SETTINGS))

@@ -1,8 +1,8 @@
 ======================================================
-Run 28: the kit-update ECO on run 25b's final database
+Run 30: the kit-update ECO on run 25b's final database
 ======================================================
 
-Run 28 is ``make eco-kit`` with ``ECO_START_DB`` set to run 25b's final database (frozen RTL
+Run 30 is ``make eco-kit`` with ``ECO_START_DB`` set to run 25b's final database (frozen RTL
 337063f, flow of ced326b, fillers and supplies in place), the best final database there is. The ECO
 scripts are those of fda9379 up to the repair, de69c4d for the routing and 237dbaa for the final
 step, with the updated kit that ``make kit-update`` makes from the installed one. Extraction, swaps
