@@ -1,5 +1,6 @@
 SHELL := /bin/bash
 CONFIG := signoff/boninite_scb.toml
+ECO_CONFIG := signoff/boninite_scb_eco.toml
 THREADS ?= 8
 export THREADS
 
@@ -36,12 +37,15 @@ ci: test place early check-floorplan test-check-floorplan scan test-check-layout
 	$(MAKE) scan-shift test-scan-shift SCAN_NETLIST=$(BUILD_DIR)/5_scan/5_scan.v
 
 # SIGN-OFF
-# Every check runs, and the target fails at the end if any of them failed.
+# Both levels, the kit-update ECO included, and the project's own checks run,
+# and the target fails at the end if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
-signoff: final views bench
+signoff: final views eco-kit bench
 	@status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 own-checks:

@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 Run 28: a second ECO round, and shift mode with gated flops
-==========================================================
+===========================================================
 
 Run 28 takes run 23's routed database (frozen RTL 337063f) through the ECO of 6443ce4, the final
 stage and ``make signoff SIGNOFF_ARGS=--record``. The ECO now has two rounds. The first is run 25's
@@ -74,7 +74,84 @@ how many of the 6,104 nets that is.
 Sign-off
 ========
 
-The sign-off result follows in the next section once the run ends.
+``make signoff SIGNOFF_ARGS=--record`` ran on the final database (80 minutes for the command, then
+the project's own checks). The verdict is SIGNOFF FAIL, 25 checks passed, and the one failure is
+the routing check's pending row, which had nothing left under it: the router's checker found no
+marker. The row is removed, and slack, clocks and electrical stay open on the pending list.
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed
+   PASS  drc          3 of 3 items passed    deck: ran 258 rules
+   PASS  lvs          7 of 7 items passed    0 shorts, 0 of 141740 nets open
+   PASS  ir           2 of 2 items passed    VDD 1.1994 %, VSS 1.3427 % (at most 2)
+   FAIL  routing      6 of 7 items passed    nothing fails under the pending row boninite_scb:routing
+   OPEN  slack        33 of 42 items passed
+   OPEN  clocks       10 of 13 items passed
+   OPEN  electrical   1 of 13 items passed
+   SIGNOFF FAIL boninite_scb (not signed off): 25 passed; failed: routing; open: slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Run 25
+     - Run 28
+     - Cause found, fix
+   * - Setup, func SS
+     - -257.5 ps, 1,400 endpoints, TNS -58.3 ns
+     - -223.9 ps, 800 endpoints, TNS -29.9 ns
+     - second round's repairs on the routed wires (-118.5 ps), then lost again by its routing; the
+       worst is still the enable of ``u_state_pipe.u_w2_gate``
+   * - Setup, func TT and FF
+     - -2.7 ps (1) and met
+     - -89.3 ps (6) and -14.5 ps (1)
+     - bank 15's read data into its own write data, an SRAM estimate; not looked into
+   * - Hold, func
+     - -4.5 / -14.0 / -17.6 ps at SS / TT / FF
+     - -23.6 / -27.4 / -27.4 ps (2, 2, 6 endpoints)
+     - all from ``g_walker[3].u_walker.visit_record[9]_reg/QN`` into scan inputs, after the second
+       round's routing; met before it
+   * - Hold, shift
+     - -73.9 / -44.6 / -50.3 ps (149, 174, 131)
+     - -23.6 / -27.4 / -27.4 ps (2, 2, 6), the same paths as in func
+     - gated registers timed (clock-gate Liberty copies), repaired in the second round
+   * - Slew, SS / TT / FF
+     - 711 / 346 / 332 pins
+     - 534 / 334 / 332 pins, worst 709.5 ps
+     - the second round's design repair on the routed wires; detours of rerouted nets remain
+   * - Capacitance
+     - 2 pins
+     - 1 pin (``u_time.c32/Y``, 27.7 fF against 23.0)
+     - as above
+   * - Clock-pin slew, TT
+     - 91.9 ps, 22 pins
+     - 92.0 ps, 22 pins
+     - run 23's tree, unchanged
+   * - Port registers, SS
+     - 67.7 ps, 1 over
+     - 68.0 ps, 1 over (``u_req_fifo.full_reg``)
+     - as above
+   * - Router checker markers
+     - 2
+     - 0
+     - the second round's routing repaired them
+   * - DRC deck, LVS
+     - pass; 0 shorts, 0 opens
+     - pass; 0 shorts, 0 of 141,740 nets open
+     - unchanged
+   * - Supply pins, IR drop
+     - 26 open; not measured
+     - pass; 1.20% VDD, 1.34% VSS
+     - supplies connected before the tree is kept (1f31a4b, ced326b)
+
+Power is 159.5 mW. The project's own checks: scan shift passed in all eight chains, four-state
+passed, SLVT 3.72% (5,226 of 140,588; the second round's Vt swaps raised it from 2.55%),
+utilization 48.00% at the floorplan and 53.78% in the final database, 22,887 banned instances
+(12,981 INVx1, 9,851 four-input AOI and OAI, 55 SLVT XOR and XNOR), and the chase and lone bounds
+at 2, 10 and 10 cycles. The clock check fails on run 23's tree, as before: core_clk from 516.4 to
+699.2 ps at SS (skew 182.8 ps) and 124.8 ps of skew at FF, fab_clk 66.4 ps of skew at SS.
+``runs/signoff.csv`` holds the recorded figures.
 
 Next
 ====

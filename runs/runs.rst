@@ -289,3 +289,33 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - not run
      - not run
      - 68,024
+   * - 28
+     - 337063f (RTL), 6443ce4 (two ECO rounds; clock-gate Liberty copies in the second), run 23's build folder from 7_shift_hold
+     - sign-off (SIGNOFF FAIL on an emptied pending row only; grid, IR, DRC, LVS and the router's checker pass)
+     - 104,128 at synthesis
+     - -118.5 after the second round's repairs; -223.9 at sign-off
+     - -29.9
+     - -27.4 ps at TT and FF (2 and 6 endpoints), -23.6 ps at SS; shift the same
+     - 0 at the ECO's global routes
+     - 0 after 8 iterations of the second round's routing (50 minutes)
+     - 68,024
+   * - 29
+     - e2265ec (designed clock tree) on copies of run 23's synthesis to scan stages
+     - clock tree; global route in a session of its own
+     - 121,857 placed instances with taps (run 23's tree stage: 133,294)
+     - -41.3 after the tree stage's repairs; -103.5 at global route, before repair
+     - -0.23; -37.6
+     - met at SS and FF after the tree stage; -69.5 ps at FF at global route (261 endpoints)
+     - 0 at global route
+     - not run
+     - 68,024
+   * - 30
+     - kit-update ECO (361bf88 to d0afeb8) on run 25b's final database
+     - swaps and repair; the ECO's routing stopped unfinished
+     - 139,761 standard cells at the start
+     - -145.8 on the updated RC after repair (before routing)
+     - -6.6
+     - met at FF after repair
+     - not run
+     - 115,916 after the first iteration of a routing attempt that stopped on DRT-1231
+     - 68,024

@@ -7,45 +7,45 @@ mark and declare lost, and runs a tail-loss probe timer per connection. It is bu
 for 900 MHz with 24 SRAM macros. The specification is in `doc/spec.rst`, the port and register
 behaviour in `doc/interface.rst`.
 
-![Final layout, run 25](runs/figures/final_25.png)
+![Final layout, run 28](runs/figures/final_28.png)
 
-**Status: not signed off (SIGNOFF FAIL in the latest run).** The RTL is frozen at 337063f, with the
-outline fixed at 583.200 x 116.640 um (die 587.520 x 120.960 um, 48.00% utilization, 5:1). The
-latest full sign-off run, run 25, is of the frozen RTL with the flow of 237ec18: run 23's routed
-database through the shift-mode hold repair, the func repair with the clock tree kept out of the
-repairs, detailed routing of the changed nets and the scan nets alone (2 violations left), and the
-final stage. The command passes 20 checks, DRC and LVS among them (0 shorts, 0 opens), and its
-verdict is FAIL for three reasons that the pending list did not hold: the DRC and LVS rows had
-nothing left under them and are now removed, and 26 supply pins of the fabric clock's 13 delay
-buffers were left unconnected, which also stopped the IR check. The ECO's dont-touch marks on the
-clock tree made `global_connect` skip those buffers. 1f31a4b and ced326b connect them; the final
-stage run again with them (run 25b) passes the grid and gives 1.19% and 1.34% of IR drop, but that
-flow has not been through a full sign-off. Open, all on the pending list:
-setup at SS by 257.5 ps, hold by up to 17.6 ps in `func` and 73.9 ps in `shift`, slew at 711
-pins, clock-pin slew at 22 pins, one port register's skew and 2 router markers. Its figures are
-in `runs/signoff.csv`. Each figure below names its run and commit; the runs are described in
-`runs/runs.rst`.
+**Status: not signed off (SIGNOFF FAIL in the latest run, with only open items behind it).** The
+RTL is frozen at 337063f, with the outline fixed at 583.200 x 116.640 um (die 587.520 x 120.960
+um, 48.00% utilization, 5:1). The latest full sign-off, run 28, is of the frozen RTL with the flow
+of 6443ce4: run 23's routed database through two ECO rounds (the second repairs the first's routed
+result on its own extraction, func mode and then shift-mode hold) and the final stage. The command
+passes 25 checks, among them the power grid, static IR drop (1.20% and 1.34%), DRC, LVS and the
+router's checker (0 markers). Its only failure is the routing check's pending row, which had
+nothing left under it and is removed; setup, hold, slew, clock-pin slew and one port register stay
+open on the pending list. Its figures are in `runs/signoff.csv`. Each figure below names its run and
+commit, and the runs are described in `runs/runs.rst`.
+
+Since run 28 the clock-tree stage has been replaced by a designed tree (run 29, judged at the tree
+stage and at global route only) and the kit-update ECO has a flow, a sign-off level and its own
+checks (run 30, a trial that did not finish routing). Neither has been through detailed routing, so
+no figure of the signed-off level below comes from them.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Setup at SS at placement, 5% OCV, core_clk 1.111 ns | within 5% of the period (WNS >= -56 ps) | -3.2 ps, TNS -18 ps, 11 endpoints, ideal clocks (met) | run 17, 337063f (RTL), 5944f27 |
-| Setup at SS, routed, extracted | WNS >= 0 | -257.5 ps, TNS -58.3 ns, 1,400 endpoints; TT -2.7 ps (1 endpoint), FF met (sign-off; missed, listed). -116.7 ps after the ECO's repairs, before its routing (own estimate). Run 21: -218 ps | run 25, 337063f, 237ec18 |
-| Hold at SS, TT and FF | met | func: -4.5 ps at SS (2 endpoints), -14.0 ps at TT (3), -17.6 ps at FF (24); shift: -73.9 ps at SS (149), -44.6 ps at TT, -50.3 ps at FF (131) (sign-off; missed, listed). Run 21: func -49 ps | run 25, 337063f, 237ec18 |
-| Static IR drop per rail | <= 2% | 1.19% VDD, 1.34% VSS with the plan's bump feed (sign-off's grid, power and IR checks on run 25's routed database with the final stage of ced326b; met). Not measured in run 25's full sign-off (13 buffers without supplies) | run 25b, 337063f, ced326b |
-| DRC and LVS | clean | deck passes (258 rules); LVS 0 shorts, 0 of 140,913 nets open; the router's checker has 2 markers (M3 spacing beside VSS) (sign-off) | run 25, 337063f, 237ec18 |
-| Clock-pin slew at TT | <= 60 ps | 91.9 ps, 22 of 15,001 pins over (sign-off; missed, listed). Run 21: 99.8 ps at 34 | run 25, 337063f |
-| Port registers from the mean clock arrival | <= 55.6 ps | 67.7 ps at SS, 1 of 945 over (u_req_fifo.full_reg) (sign-off; missed, listed). Run 21: 85.0 ps, 156 over | run 25, 337063f |
-| Register clock skew and insertion at SS (specification, section Clocks and modes) | <= 50 ps, <= 400 ps | core_clk 181.1 ps and 697.5 ps; fab_clk 66.4 ps and 632.7 ps (project's clock check; missed, listed) | run 25, 337063f |
-| Sends accepted per 1,000 cycles, workload | >= 990 | 995 | bench `workload`, 337063f |
-| Lone acknowledgment, state update and release | <= 10 cycles | 10 cycles for a record alone and 10 for a record with a successor (met, at the bound) | `make check-bench-bounds`, run 25 |
-| Next record read of a walker | <= 2 cycles | 2 cycles at most over the workload's reads, and an RTL assertion held in all twelve runs | `make check-bench-bounds`, run 25 |
-| SLVT share of instances | <= 25% | 2.55% (3,564 of 139,761 standard-cell instances) in the final database | run 25, 337063f |
-| Utilization at floorplan | 48% | 48.00% (core 583.2 x 116.6 um, fixed at freeze); 53.68% in the final database | run 25, 337063f |
-| Standard cells | about 48,000 | 104,149 at synthesis, eight walkers (plan corrected in the specification, section Size) | run 15, 337063f |
-| Banned cells of the kit update (exposure) | counted | 23,391 at synthesis; 22,876 on the final database (13,002 INVx1, 9,851 four-input AOI and OAI, 23 SLVT XOR and XNOR) | run 15 (synthesis), run 25 (final), 337063f |
-| Kit-update ECO, trial on a routed database | 0 banned, <= 8% changed | 0 banned left; 5.91% changed beyond the swaps (7,930 of 134,149); setup -230.9 ps on the updated RC before routing; not routed | run 27, scripts of 47595e2 to d467e3d |
-| Testbench coverage | >= 90% | lines and branches above 90% (sign-off coverage check passes) | run 25, 337063f |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run 25, 337063f |
+| Setup at SS, routed, extracted | WNS >= 0 | -223.9 ps, TNS -29.9 ns, 800 endpoints; TT -89.3 ps (6), FF -14.5 ps (1) (sign-off; missed, listed). -118.5 ps after the second ECO round's repairs, before its routing (own extraction). Run 25: -257.5 ps | run 28, 337063f, 6443ce4 |
+| Hold at SS, TT and FF | met | func and shift alike: -23.6 ps at SS (2 endpoints), -27.4 ps at TT (2), -27.4 ps at FF (6), all from one walker register's output into scan inputs (sign-off; missed, listed). Run 25: shift -73.9 ps at 149 endpoints | run 28, 337063f, 6443ce4 |
+| Static IR drop per rail | <= 2% | 1.20% VDD, 1.34% VSS with the plan's bump feed (sign-off; met) | run 28, 337063f, 6443ce4 |
+| DRC and LVS | clean | deck passes (258 rules); LVS 0 shorts, 0 of 141,740 nets open; router's checker 0 markers (sign-off; met) | run 28, 337063f, 6443ce4 |
+| Slew and capacitance | kit limits (320 ps at SS) | 534 pins over at SS (worst 709.5 ps), 334 at TT, 332 at FF; 1 pin over its capacitance (sign-off; missed, listed). Run 25: 711 at SS | run 28, 337063f, 6443ce4 |
+| Clock-pin slew at TT | <= 60 ps | 92.0 ps, 22 of 15,001 pins over (sign-off; missed, listed). Designed tree: 51.1 ps at the tree stage, not routed (run 29) | run 28, 337063f |
+| Port registers from the mean clock arrival | <= 55.6 ps | 68.0 ps at SS, 1 of 945 over (u_req_fifo.full_reg) (sign-off; missed, listed) | run 28, 337063f |
+| Register clock skew and insertion at SS (specification, section Clocks and modes) | <= 50 ps, <= 400 ps | core_clk 182.8 ps and 699.2 ps; fab_clk 66.4 ps and 632.8 ps (project's clock check; missed, listed). Designed tree: 58.1 ps and 449.3 ps at the tree stage, 101.8 ps of skew at global route (run 29, e2265ec) | run 28, 337063f |
+| Sends accepted per 1,000 cycles, workload | >= 990 | 995 | run 28 (sign-off bench), 337063f |
+| Lone acknowledgment, state update and release | <= 10 cycles | 10 cycles for a record alone and 10 for a record with a successor (met, at the bound) | `make check-bench-bounds`, run 28 |
+| Next record read of a walker | <= 2 cycles | 2 cycles at most over the workload's reads, and an RTL assertion held in all twelve runs | `make check-bench-bounds`, run 28 |
+| SLVT share of instances | <= 25% | 3.72% (5,226 of 140,588 standard-cell instances) in the final database | run 28, 337063f |
+| Utilization at floorplan | 48% | 48.00% (core 583.2 x 116.6 um, fixed at freeze); 53.78% in the final database | run 28, 337063f |
+| Standard cells | about 48,000 | 104,128 at synthesis, eight walkers (plan corrected in the specification, section Size) | run 28, 337063f |
+| Banned cells of the kit update (exposure) | counted | 23,391 at synthesis; 22,887 on the final database (12,981 INVx1, 9,851 four-input AOI and OAI, 55 SLVT XOR and XNOR) | run 15 (synthesis), run 28 (final), 337063f |
+| Kit-update ECO | 0 banned, <= 8% changed, every target met | on run 25b's final database: 0 banned of 22,876 after the swaps; 1.95% changed beyond them (2,720 of 139,761); setup -145.8 ps on the updated RC before routing; the level's frozen, equivalence, RTL and gate-level checks pass before routing; routing not finished (missed, listed) | run 30, 361bf88 to d0afeb8 |
+| Testbench coverage | >= 90% | lines 98.4%, branches 97.1% (sign-off coverage check passes) | run 28, 337063f |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run 28, 337063f |
 
 ## What is closed and what is open
 
@@ -54,46 +54,47 @@ Closed:
 - Protocol models of the messages and of the connection-state pipeline (`make model`).
 - RTL of every unit at full size, frozen at 337063f, and the self-checking testbench with its
   reference model. Bench, coverage, mutants, gate-level simulation, equivalence and crossings
-  pass at sign-off (run 25).
+  pass at sign-off (run 28).
 - The workload's send rate (995 per 1,000 cycles against 990).
 - The chase and lone-acknowledgment bounds, measured by a harness outside the sign-off bench
   (`make check-bench-bounds`).
 - Placed timing at SS (run 17).
 - Constraints for `func` and `shift`; synthesis, floorplan, power grid, placement, scan stitching,
-  clock tree, routing, ECO (shift-mode hold repair, func repair with the clock tree kept, then
-  detailed routing of the changed nets and the scan nets) and final stages under make, each keyed
-  on the content of its inputs.
-- DRC and LVS at sign-off (run 25), and detailed routing that converges: the ECO's routing stage
-  ends with 2 violations in 56 minutes (runs 24 and 25; the full reroute of run 21 left 245 after
-  3 hours).
+  clock tree, routing, ECO and final stages under make, each keyed on the content of its inputs.
+- Power grid, static IR drop, DRC, LVS and the router's checker at sign-off (run 28).
 - The project's own checks, each with a failing case that CI runs: scan shift in all eight chains,
   four-state, SLVT share, utilization, banned cells, register clock skew and insertion against the
-  specification's targets, and the chase and lone bounds. In run 25 all pass except the clock
-  check, which fails on the tree's skew and insertion. The port-register table that the clock check
-  prints is a report, since sign-off judges port skew.
+  specification's targets, and the chase and lone bounds. In run 28 all pass except the clock
+  check, which fails on the tree's skew and insertion.
+- Hand-off views of the signed-off level (`make views`; LEF, Liberty at SS, TT and FF and the SDC
+  of each mode kept in `views/`, which sign-off's rebuilt check compares), and reports by database
+  (`make reports`: timing by mode and corner, cell use, sign-off's IR excerpt, pins).
 - The kit update, made at build time from the installed kit and checked against it with failing
-  cases (`make kit-update check-kit-update`), and a trial ECO with its swap check and change count
-  (`make kit-trial`, run 27).
+  cases (`make kit-update check-kit-update`); the kit-update ECO as a make flow (`make eco-kit`),
+  its sign-off level `signoff/boninite_scb_eco.toml` and its own checks with failing cases
+  (`make eco-checks`).
 
 Open (each also in `signoff/pending`):
-- Setup at SS misses by 257.5 ps (run 25). The worst path is a walker's write-lane request into
-  the enable of the state pipeline's clock gate `u_w2_gate`, whose clock arrives 138 ps before the
-  launching register's. The ECO's routing also lengthened 471 rerouted nets to two or more times
-  their earlier length, which moved setup from -116.7 ps after the repairs to -257.5 ps and gives
-  the worst slew and capacitance.
-- Hold in `shift` misses by 73.9 ps at SS: the shift-mode repair meets it, and the func repair
-  that follows resizes cells on the same paths. Hold in `func` misses by up to 17.6 ps.
+- Setup at SS misses by 223.9 ps (run 28). The worst path is a walker's write-lane request into
+  the enable of the state pipeline's clock gate `u_w2_gate`, whose clock arrives about 140 ps
+  before the launching register's. Each ECO round's repairs reach about -118 ps, and its routing
+  takes 100 to 140 ps back: some of the nets that it routes again detour between the state macros
+  (runs 25 and 28), and nets of cells that only changed Vt lose their wires as well.
+- Hold misses by up to 27.4 ps, in func and shift alike, on one walker register's output into scan
+  inputs after the second round's routing.
 - Clock tree: skew and insertion far over the specification's targets, clock-pin slew at 22
-  pins, one port register. Copies of each clock gate per leaf cluster and gates hung on the
-  register leaves were tried and not kept (run 26).
+  pins, one port register. The designed tree (run 29) comes near the targets at the tree stage but
+  loses its balance at global route, and has not been routed.
 - Floorplan: each bank's arbiter and engine cells are placed in the hub, 100 to 250 um from their
   macro. Fences for them stopped the global placer (run 26).
-- A full sign-off with the supply fix (run 25b passed the grid and IR checks alone).
-- Slew at 711 pins at SS; the repairs' wire length is to be set from the extracted nets (about
+- Slew at 534 pins at SS; the repairs' wire length is to be set from the extracted nets (about
   80 um, from run 24's final database).
-- The kit-update ECO on the signed-off database, its sign-off level and the hand-off views; run 27
-  is a trial on run 23's routed database only.
-- Size: 104,149 cells against the requirements' estimate of 48,000. The specification (section
+- The first ECO round's shift-mode stage still reads the kit's clock-gate Liberty, in which the
+  registers behind clock gates go untimed in shift mode; the second round and the views read the
+  copies without that condition (run 28).
+- The kit-update ECO (run 30): routing, final views and the level's sign-off not finished; setup at
+  SS missed. It started from run 25b's final database, not from a signed-off one.
+- Size: 104,128 cells against the requirements' estimate of 48,000. The specification (section
   Size) corrects the plan to about 104,000 with eight walkers; the size limit of 96,000 is a
   ceiling, which the size check allows 1.5 times.
 - Three mutants of the 30 survive, none of which changes anything the specification defines at
@@ -117,10 +118,14 @@ results, and `make -n` shows what a run would redo.
 | `make ci` | The test command: `make test`, the flow through placement and scan stitching, the early sign-off checks on the placed database, the floorplan check, and the failing cases of the project's own checks |
 | `make test` | `signoff run signoff/boninite_scb.toml --only lock,design,bench,coverage,mutants` |
 | `make bench` | The testbench runs alone (Verilator) |
-| `make synth floorplan pdn place scan cts route shift-hold eco eco-route final` | The flow stages, each saving a checkpoint under `build/` |
-| `make signoff` | Rebuilds to GDS and runs the full sign-off and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `ECO=0` signs off the routing stage's database without the ECO). From an empty build folder, synthesis to the ECO's repairs took about 4 hours 45 minutes on 15 cores, 3 hours 14 minutes of it in routing (run 23); the ECO's routing of its changed nets takes about 56 minutes and the final stage 10 (run 25); sign-off took about 90 minutes in run 25, and needs the machine's memory to itself while a detailed routing runs |
+| `make synth floorplan pdn place scan cts route shift-hold eco eco-route eco2 eco2-shift eco2-route final` | The flow stages, each saving a checkpoint under `build/` |
+| `make signoff` | Rebuilds to GDS, runs the kit-update ECO, builds the views and runs the full sign-off of both levels (`boninite_scb`, `boninite_scb_eco`) and the project's own checks; the ECO part has not yet run to its end in one `make signoff` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `ECO=1` signs off after the first ECO round and `ECO=0` the routing stage's database). From an empty build folder, synthesis to the ECO's first repairs took about 4 hours 45 minutes on 15 cores, 3 hours 14 minutes of it in routing (run 23); each ECO round's routing takes 50 to 60 minutes and the final stage 12 (run 28); sign-off took about 80 minutes in run 28 and needs the machine's memory to itself while a detailed routing runs |
 | `make kit-update` | Writes the updated kit of the ECO under `build/kit_update/` from the installed kit (banned cells, the ECO's dont-use list, layer RC and extraction rules with 10% more M2 to M5 capacitance); `make check-kit-update` compares it with the installed kit |
 | `make kit-trial` | A trial of the kit-update ECO on a routed database (`START_DB`, by default the routing stage's): extraction with the updated rules, swaps of the banned cells and their function check, a bounded repair, and the change count against 8% |
+| `make views` | The hand-off set of the final database under `build/views/boninite_scb/`: GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, SDC of `func` and `shift`; `make keep-views` copies LEF, Liberty and SDC to `views/` |
+| `make reports` | Timing by mode and corner, cell use, sign-off's IR excerpt and the pins, under `build/reports/LEVEL/` |
+| `make eco-kit` | The kit-update ECO on the final database (`ECO_START_DB` names another): extraction with the updated rules, swaps and their check, repair, routing of the changed and scan nets, final step with views and GDS, under `build/eco/` |
+| `make eco-checks` | No banned cell, changes beyond the swaps against 8% with pin swaps counted, SLVT share and clock targets, on the ECO's final files |
 | `make model` | The Murphi models (needs the Debian package rumur; not part of CI) |
 
 ## Layout of the repository
@@ -136,4 +141,6 @@ results, and `make -n` shows what a run would redo.
 | `scripts/` | Bench runner, queue model, floorplan, scan, four-state and layout checks |
 | `tests/cases/` | Bad inputs on which the project's own checks must fail |
 | `doc/` | Specification and notes |
+| `views/` | Kept hand-off views (LEF, Liberty, SDC) of each sign-off level, held to the rebuilt ones by sign-off |
+| `eco/` | The kit-update ECO's scripts and checks |
 | `runs/` | Table of runs and a record of each run that decided something |
