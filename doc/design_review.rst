@@ -189,8 +189,8 @@ run that shows it. Findings still open are also on the pending list.
    * - F1
      - The clock tree is the tool's with patches around it. At SS the register arrivals spread over about 200 ps, the tree builder puts clock gates on its macro tree apart from their registers, and the worst setup path (-218 ps, run 21) is a walker's request into the enable of ``u_state_pipe.u_w2_gate``, whose clock arrives a gated subtree ahead of its registers.
      - serious
-     - Targets for skew (50 ps), insertion (400 ps), clock-pin slew (60 ps at TT) and the SRAM offset are stated in the specification and held by the project's clock check. Copies of each gate per leaf cluster (trial A) and gates moved onto the register leaves (trial C) were tried at the tree stage and did not help (run 26). A designed trunk and tree is still to be built (open).
-     - run 26; the clock check on run 25 (open)
+     - Targets for skew (50 ps), insertion (400 ps), clock-pin slew (60 ps at TT) and the SRAM offset are stated in the specification and held by the project's clock check. Copies of each gate per leaf cluster (trial A) and gates moved onto the register leaves (trial C) were tried at the tree stage and did not help (run 26). A designed tree, with a trunk to the strip's centre, a branch to each region, gate copies per register cluster and balance by measured arrival, gives 58.1 ps of skew and 449.3 ps of insertion at SS at the tree stage, gate clocks 34.9 ps ahead of the registers' mean, and 3,524 hold buffers against 14,197; at global route its skew is 101.8 ps, as branches east of the centre detour round the state macros (run 29). Not yet routed (open).
+     - runs 26 and 29; the clock check on run 28 (open)
    * - F2
      - The hub holds nearly all the logic while the bank groups' channels stay empty. Each bank's 950 arbiter and engine cells are placed 100 to 250 um from its macro (run 23's placement).
      - serious

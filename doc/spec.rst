@@ -483,7 +483,7 @@ Every crossing between the core and fabric domains goes through a synchronizer w
 
 Clock gates take ``scan_en`` as their test enable. They gate idle walkers, idle pipeline stages and buffer entries, the counters and the AHB registers. Every gate's enable is ORed with its domain's reset, so gated registers see their synchronous reset.
 
-Each SRAM has a clock buffer of its own beside its clock pins, on the register tree. It is fed from the input of the nearest flop leaf, and then from higher levels while it is clocked after the registers' mean arrival and the higher level makes it earlier. The east bank group holds no flops, so its macros are fed from a higher level through repeaters. An SRAM clocked no later than its registers gives its read data the whole cycle into the walkers, and its inputs hold more easily.
+The tree is our own (``flow/cts.tcl``). A trunk of inverters runs from the west pin to a centre midway between the outermost register regions, and from there a branch goes to each region of the strip: the west end, the west bank group, the hub in four parts and the east bank group. Below each region's end cell the registers are grouped by distance into leaves of at most 12 within 30 um. Each clock gate is copied once for every cluster of its own registers and placed with it, so a gated register sees as many levels as a free one. The levels are then balanced on their measured arrivals at SS with delay buffers and one-step resizing. Each SRAM has a clock buffer of its own beside its clock pins, which joins the tree one level above the leaves, 60 ps ahead of the registers' mean. An SRAM clocked no later than its registers gives its read data the whole cycle into the walkers, and its inputs hold more easily.
 
 The clock trees are built to these targets, measured at SS from the tree stage on and held by the project's clock check on the final database at SS and FF.
 
@@ -507,7 +507,7 @@ The clock trees are built to these targets, measured at SS from the tree stage o
      - 100 ps before to 30 ps after
      - SRAM clock pins
 
-On run 25's final database the registers of ``core_clk`` arrive between 516 and 698 ps at SS and those of ``fab_clk`` between 566 and 633 ps, and after run 23's tree stage the SRAM clock pins lay between 84 ps before and 47 ps after the registers' mean (placement parasitics), so the skew, insertion and SRAM targets are not met yet.
+On run 28's final database, which still has the earlier tree built around the tool's, the registers of ``core_clk`` arrive between 516 and 699 ps at SS and those of ``fab_clk`` between 566 and 633 ps. The designed tree gives 58.1 ps of skew and 449.3 ps of insertion at SS after the tree stage on placement parasitics, with the SRAM clock pins between 47 ps before and 1 ps after the registers' mean, but its skew grows to 101.8 ps at global route (run 29). The skew and insertion targets are not met yet.
 
 In ``shift`` one clock drives both trees, so every fabric-to-core path sees the difference of their insertion delays as hold skew. The ``fab_clk`` tree therefore starts with delay buffers that bring its mean arrival to the core tree's.
 
