@@ -254,14 +254,14 @@ Views
 
 Each Liberty view has its own session because with several corners loaded the fast view takes the slow clock-to-output, which hides hold at the chip. The driving cells are left out because ``write_timing_model`` would count the clock port's driver into every arc. The sessions read the kit's sequential Liberty through run-time copies without the condition on the clock gates' falling output arc. With that condition, OpenSTA passes no edge through a clock gate whose enable or test enable is held at 1, so the shift mode's constraints and timing would leave every gated register out.
 
-The LEF, the Liberty views and the SDC are kept in the repository under ``views/boninite_scb/``, copied by ``make keep-views``, and the sign-off check ``rebuilt`` holds each kept file to the one just built, Liberty figures within 1%. The files kept now were built from run 25b and must be built again from the signed-off database.
+The LEF, the Liberty views and the SDC are kept in the repository under ``views/boninite_scb/``, copied by ``make keep-views``, and the sign-off check ``rebuilt`` holds each kept file to the one just built, Liberty figures within 1%. The files kept now were built from run 28's final database, which is not signed off, and must be built again from the signed-off database.
 
 ``make reports`` writes under ``build/reports/LEVEL/`` the timing of each mode and corner with its worst paths, the cell use by master and Vt with the SLVT share and the banned cells of the kit update, an excerpt of sign-off's grid, power and IR checks, and the pin table. The IR excerpt reads the folder of a ``signoff run ... --only grid,power,ir`` (``IR_OUT_LEVEL``, by default ``build/signoff/LEVEL``) and fails unless that run judged the same database.
 
 Timing at hand-off
 ==================
 
-Worst slack of run 25b, in one session for each mode and corner on the database's own SPEF, with the failing endpoints in parentheses:
+Worst slack of run 28 as its sign-off read it, with the failing endpoints in parentheses:
 
 .. list-table::
    :header-rows: 1
@@ -273,30 +273,30 @@ Worst slack of run 25b, in one session for each mode and corner on the database'
      - Hold (ps)
    * - func
      - SS
-     - -257.5 (1,400, TNS -58.3 ns)
-     - -4.5 (2)
+     - -223.9 (800, TNS -29.9 ns)
+     - -23.6 (2)
    * - func
      - TT
-     - -2.7 (1)
-     - -14.0 (3)
+     - -89.3 (6)
+     - -27.4 (2)
    * - func
      - FF
-     - 74.3
-     - -17.6 (24)
+     - -14.5 (1)
+     - -27.4 (6)
    * - shift
      - SS
-     - 4,628.2
-     - -73.9 (149)
+     - met
+     - -23.6 (2)
    * - shift
      - TT
-     - 4,715.7
-     - -44.6 (174)
+     - met
+     - -27.4 (2)
    * - shift
      - FF
-     - 4,760.4
-     - -50.3 (132)
+     - met
+     - -27.4 (6)
 
-The misses are on the sign-off's pending list. They lie on paths inside the block, and the Liberty views model only the paths to and from the pins, so chip timing with the views does not show them. Sign-off of run 25 read the same figures, except 131 failing hold endpoints in ``shift`` at FF against 132 here.
+The misses are on the sign-off's pending list. They lie on paths inside the block, and the Liberty views model only the paths to and from the pins, so chip timing with the views does not show them. The other figures of this document come from run 25b, whose clock tree and pins run 28 keeps.
 
 ECO database
 ============
