@@ -111,7 +111,9 @@ marker. The row is removed, and slack, clocks and electrical stay open on the pe
      - -4.5 / -14.0 / -17.6 ps at SS / TT / FF
      - -23.6 / -27.4 / -27.4 ps (2, 2, 6 endpoints)
      - all from ``g_walker[3].u_walker.visit_record[9]_reg/QN`` into scan inputs, after the second
-       round's routing; met before it
+       round's routing; met before it. The first round had routed that register's output net
+       (``_11173_``) over 255.4 um; the second round's slew repair split it with a buffer
+       (``load_slew54886``), and its output net is now 0.3 um
    * - Hold, shift
      - -73.9 / -44.6 / -50.3 ps (149, 174, 131)
      - -23.6 / -27.4 / -27.4 ps (2, 2, 6), the same paths as in func
