@@ -155,6 +155,47 @@ at 2, 10 and 10 cycles. The clock check fails on run 23's tree, as before: core_
 699.2 ps at SS (skew 182.8 ps) and 124.8 ps of skew at FF, fab_clk 66.4 ps of skew at SS.
 ``runs/signoff.csv`` holds the recorded figures.
 
+Reports
+=======
+
+``flow/reports.tcl`` and ``scripts/reports.py`` (the rules of ``make reports``) were run on the
+final database by hand, one session for each mode and corner, after the clock-tree stage had
+changed in the sources (so make would have rebuilt the database first). Worst slack (ps), total
+(ps) and failing endpoints, which equal sign-off's:
+
+.. code-block:: text
+
+   func   SS    setup  core_clk                     -223.9     -29927.2       800
+   func   SS    setup  fab_clk                       141.8          0.0         0
+   func   SS    hold   core_clk                      -23.6        -28.9         2
+   func   SS    hold   fab_clk                        28.3          0.0         0
+   func   TT    setup  core_clk                      -89.3       -108.0         6
+   func   TT    setup  fab_clk                       395.6          0.0         0
+   func   TT    hold   core_clk                      -27.4        -34.1         2
+   func   TT    hold   fab_clk                        17.9          0.0         0
+   func   FF    setup  core_clk                      -14.5        -14.5         1
+   func   FF    setup  fab_clk                       524.4          0.0         0
+   func   FF    hold   core_clk                      -27.4        -44.5         6
+   func   FF    hold   fab_clk                         9.9          0.0         0
+   shift  SS    setup  shift_clk                    4624.5          0.0         0
+   shift  SS    hold   shift_clk                     -23.6        -28.9         2
+   shift  TT    setup  shift_clk                    4716.4          0.0         0
+   shift  TT    hold   shift_clk                     -27.4        -34.1         2
+   shift  FF    setup  shift_clk                    4759.7          0.0         0
+   shift  FF    hold   shift_clk                     -27.4        -44.5         6
+
+.. code-block:: text
+
+   instances 1,057,080: 140,588 standard cells, 24 macros, 9,751 taps, 906,717 fillers, 0 decaps
+   LVT       113,053   80.41%
+   SLVT        5,226    3.72%
+   RVT        22,309   15.87%
+   aoi_oai_four_input          9,851
+   inv_buf_below_x2           12,981
+   slvt_xor_xnor                  55
+   total banned instances     22,887
+   ir     pass    Worstcase IR drop  9.40e-03 V    Percentage drop    1.34 %
+
 Next
 ====
 
