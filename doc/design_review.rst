@@ -255,7 +255,7 @@ and the sign-off manual before any ECO was run.
    * - E2
      - The exposure counts the exempt swaps, not what the 8% limits (ties, decompositions, repair).
      - serious
-     - A trial ECO (``make kit-trial``) on a routed database reports the changed share.
+     - The ECO on a routed or final database (``make eco-kit ECO_START_DB=...``, which replaced the trial rules of run 27) reports the changed share.
      - run 27: 5.91% changed on run 23's routed database, 5,431 of it hold buffers; run 30: 1.95% changed (2,720 of 139,761) on run 25b's final database after the ECO's repair, 716 of it buffers and 483 of those hold buffers (``make eco-check-changes``, with its failing case in ``make test-eco-checks``)
    * - E3
      - Vt changes of unbanned cells count against the 8%, while the plan fixed each banned cell's replacement.

@@ -121,7 +121,6 @@ results, and `make -n` shows what a run would redo.
 | `make synth floorplan pdn place scan cts route shift-hold eco eco-route eco2 eco2-shift eco2-route final` | The flow stages, each saving a checkpoint under `build/` |
 | `make signoff` | Rebuilds to GDS, runs the kit-update ECO, builds the views and runs the full sign-off of both levels (`boninite_scb`, `boninite_scb_eco`) and the project's own checks; the ECO part has not yet run to its end in one `make signoff` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `ECO=1` signs off after the first ECO round and `ECO=0` the routing stage's database). From an empty build folder, synthesis to the ECO's first repairs took about 4 hours 45 minutes on 15 cores, 3 hours 14 minutes of it in routing (run 23); each ECO round's routing takes 50 to 60 minutes and the final stage 12 (run 28); sign-off took about 80 minutes in run 28 and needs the machine's memory to itself while a detailed routing runs |
 | `make kit-update` | Writes the updated kit of the ECO under `build/kit_update/` from the installed kit (banned cells, the ECO's dont-use list, layer RC and extraction rules with 10% more M2 to M5 capacitance); `make check-kit-update` compares it with the installed kit |
-| `make kit-trial` | A trial of the kit-update ECO on a routed database (`START_DB`, by default the routing stage's): extraction with the updated rules, swaps of the banned cells and their function check, a bounded repair, and the change count against 8% |
 | `make views` | The hand-off set of the final database under `build/views/boninite_scb/`: GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, SDC of `func` and `shift`; `make keep-views` copies LEF, Liberty and SDC to `views/` |
 | `make reports` | Timing by mode and corner, cell use, sign-off's IR excerpt and the pins, under `build/reports/LEVEL/` |
 | `make eco-kit` | The kit-update ECO on the final database (`ECO_START_DB` names another): extraction with the updated rules, swaps and their check, repair, routing of the changed and scan nets, final step with views and GDS, under `build/eco/` |
