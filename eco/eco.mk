@@ -28,7 +28,7 @@ $(call stage_key,eco_route,eco/4_route,$(KEY_DIR)/eco_repair.key eco/eco_route.t
 $(call stage_key,eco_final,eco/5_final,$(KEY_DIR)/eco_route.key eco/eco_final.tcl flow/slack.tcl $(STAGE_SDC) \
   $(FLOW_SETTINGS))
 $(foreach corner,$(VIEW_CORNERS),$(call stage_key,eco_views_$(corner),eco/5_final,$(KEY_DIR)/eco_final.key \
-  eco/eco_views.tcl $(STAGE_SDC) $(FLOW_SETTINGS)))
+  flow/views.tcl $(STAGE_SDC) $(FLOW_SETTINGS)))
 $(call stage_key,eco_stream,eco/5_final,$(KEY_DIR)/eco_final.key flow/stream.py)
 
 # eco_stage folder, key, command: logs to the step's folder and keeps its
@@ -67,7 +67,8 @@ $(ECO_FINAL).odb: $(KEY_DIR)/eco_final.key | $(ECO_DIR)/4_route/eco_route.odb
 	$(call eco_stage,5_final,eco_final,$(ECO_ENV) $(OPENROAD) eco/eco_final.tcl)
 
 $(ECO_FINAL)_%.lib: $(KEY_DIR)/eco_views_%.key | $(ECO_FINAL).odb
-	$(call eco_stage,5_final,eco_views_$*,VIEW_CORNER=$* $(OPENROAD) eco/eco_views.tcl)
+	$(call eco_stage,5_final,eco_views_$*,VIEW_CORNER=$* VIEW_THREADS=3 VIEW_DB=$(ECO_FINAL).odb \
+	  VIEW_SPEF=$(ECO_FINAL)_$*.spef VIEW_LIB=$@ $(OPENROAD) flow/views.tcl)
 
 $(ECO_FINAL).gds: $(KEY_DIR)/eco_stream.key | $(ECO_FINAL).odb
 	$(call eco_stage,5_final,eco_stream,klayout -zz -r flow/stream.py -rd def_file=$(ECO_FINAL).def -rd gds_file=$@ \
