@@ -10,17 +10,8 @@ file mkdir $out_dir
 # DESIGN
 # A routed database with its changed nets routed, repaired again on its own
 # extraction. TT joins SS and FF, since run 25 missed func hold at TT by
-# more than at FF (-14.0 against -4.5 ps at SS). The flops and clock gates
-# come from copies whose clock-gate arcs carry no when condition (see
-# icg_liberty.sed), so shift mode times the gated registers.
-define_corners ss tt ff
-suppress_message STA 1212
-foreach corner {SS TT FF} {
-  foreach lib [concat [corner_libs $corner $vt_tags] $macro_libs] {
-    set lib [string map [list $lib_dir/asap7sc7p5t_SEQ_ $lib_dir/icg/asap7sc7p5t_SEQ_] $lib]
-    read_liberty -corner [string tolower $corner] $lib
-  }
-}
+# more than at FF (-14.0 against -4.5 ps at SS).
+read_corner_libraries {SS TT FF} $lib_dir/icg
 read_db $::env(REPAIR_DB)
 
 # ROUTED PARASITICS

@@ -122,6 +122,14 @@ set route_thread_count 8
 # 0.05 there, 30 passes left 7 overflows at the north pins.
 set layer_adjustments {M2 0.2 M3 0.15 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 set congestion_iterations 50
+# Repairs on global-route parasitics. Setup lost 64 ps and hold 17 ps between
+# global routes and the extracted routed wires in run 23, so those are the
+# margins, rounded up. Nets of repair buffers over about 80 um of routed
+# wire missed the slew limit at sign-off (run 24) and shorter ones did not.
+set route_setup_margin 65          ;# ps
+set route_setup_tns_percent 100
+set route_hold_margin 20           ;# ps
+set routed_wire_length 80          ;# um
 # Detailed routing is bounded and the database is kept with whatever
 # violations are left. The first three iterations take about 20 minutes each
 # at this size and the later ones 4 to 6. Run 10 stopped after seven with
@@ -189,17 +197,9 @@ set scan_column_width 2.0
 set clock_wire_layer M5
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_root_buffer BUFx24_ASAP7_75t_L
-set macro_clock_buffer BUFx12_ASAP7_75t_L
 set sink_cluster_size 12
 set sink_cluster_diameter 30.0     ;# um
-set clock_leaf_span 40.0           ;# um, widest register clock pins on one net before it is split
-set macro_clock_rounds 4
-set macro_clock_tolerance 30.0     ;# ps after the registers' mean
-set macro_feed_lead 150.0          ;# ps, allowance for a buffered feed wire
-set clock_wire_reach 100.0         ;# um between feed repeaters
-set macro_feed_passes 2
 set fabric_delay_buffer BUFx4_ASAP7_75t_L
-set fabric_delay_step 20.0         ;# ps, about one buffer at SS
 set setup_repair_passes 5
 set setup_repair_tns_percent 5
 set hold_margin 10                 ;# ps

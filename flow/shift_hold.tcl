@@ -10,7 +10,7 @@ file mkdir $out_dir
 # the domains, which are crossings in func mode, get a hold check. The ECO
 # stage reads one mode, so shift-mode hold is repaired here first, on the
 # routed wires.
-read_corner_libraries
+read_corner_libraries {SS FF} $lib_dir/icg
 read_db $build_dir/7_route/7_route.odb
 set ::clock_tree_built 1
 read_sdc sdc/shift.sdc

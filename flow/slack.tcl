@@ -19,17 +19,23 @@ proc corner_slack {corner path_delay clocks} {
   return [join $lines \n]
 }
 
-# Slow and fast Liberty as the corners ss and ff. The macros have only a
-# typical view, which stands in at both.
-proc read_corner_libraries {} {
-  global slow_libs fast_libs macro_libs
-  define_corners ss ff
+# Liberty of each corner, slow and fast unless named, as corners of the same
+# name in lower case. The macros have only a typical view, which stands in
+# at every corner. A session that times shift mode reads the flops and clock
+# gates from copies whose clock-gate arcs carry no when condition (see
+# icg_liberty.sed), since with scan_en held at 1 the timer drops the kit's
+# first clock-to-output arc and leaves every gated register untimed.
+proc read_corner_libraries {{corners {SS FF}} {seq_dir ""}} {
+  global vt_tags macro_libs lib_dir
+  define_corners {*}[string tolower $corners]
   suppress_message STA 1212
-  foreach lib [concat $slow_libs $macro_libs] {
-    read_liberty -corner ss $lib
-  }
-  foreach lib [concat $fast_libs $macro_libs] {
-    read_liberty -corner ff $lib
+  foreach corner $corners {
+    foreach lib [concat [corner_libs $corner $vt_tags] $macro_libs] {
+      if {$seq_dir ne ""} {
+        set lib [string map [list $lib_dir/asap7sc7p5t_SEQ_ $seq_dir/asap7sc7p5t_SEQ_] $lib]
+      }
+      read_liberty -corner [string tolower $corner] $lib
+    }
   }
 }
 
@@ -55,11 +61,14 @@ proc stage_timing_reports {out_dir clocks} {
 # Design repair with the mode ports free. The repair skips nets that case
 # analysis holds constant, and scan_en and test_mode reach every scan flop,
 # clock gate and reset gate, so their trees are repaired with the case lifted.
-proc repair_design_both_modes {} {
+proc repair_design_both_modes {{wire_length ""}} {
   global max_fanout max_wire_length
+  if {$wire_length eq ""} {
+    set wire_length $max_wire_length
+  }
   set_max_fanout $max_fanout [current_design]
   set mode_ports [get_ports {scan_en test_mode}]
   unset_case_analysis $mode_ports
-  repair_design -max_wire_length $max_wire_length
+  repair_design -max_wire_length $wire_length
   set_case_analysis 0 $mode_ports
 }
