@@ -85,8 +85,10 @@ proc place_cell {master_name name x y} {
   return $inst
 }
 
+# A net named as its driver reads back from SPEF with every internal node
+# taken for a pin of that cell (STA-1652), so the net takes a suffix.
 proc clock_net {name} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_out]
   if {$net eq "NULL"} {
     error "cannot create clock net $name"
   }
