@@ -27,41 +27,42 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $out_dir/congestion.rpt -verbose
 puts "global route overflow 0"
 
-estimate_parasitics -global_routing
+# The global routes' parasitics are written out and read back as SPEF. With
+# global routing as the parasitics' source, the repairs route each changed
+# net again before its next timing query, and on this design that took
+# repair_design more than 25 minutes without finishing. Read from SPEF, the
+# unchanged nets keep their routed parasitics and the changed ones take the
+# placement estimate until the incremental global route below.
+estimate_parasitics -global_routing -spef_file $out_dir/global_route.spef
 set report [open $out_dir/timing_global_route.rpt w]
 puts $report "global routes"
 puts $report [corner_slack ss max $clocks]
 puts $report [corner_slack ff min $clocks]
 flush $report
 
-# DESIGN REPAIR
+# The estimate writes one file a corner, named with the corner.
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef -corner $corner $out_dir/global_route_$corner.spef
+}
+
+# REPAIRS
 # Routes run longer than placement's estimate, and nets of repair buffers
 # that span more than about 80 um of routed wire missed the slew limit at
-# sign-off, so the repair here takes the shorter wire length.
-repair_design_both_modes $routed_wire_length
+# sign-off, so the design repair here takes the shorter wire length. Setup
+# and hold are then repaired with margins that cover what they lose between
+# global routes and the extracted routed wires, so that the routed database
+# needs only a small ECO. The tree's buffers and nets keep the tree stage's
+# dont-touch marks.
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/congestion_design_repair.rpt
-
-estimate_parasitics -global_routing
-puts $report "after design repair"
-puts $report [corner_slack ss max $clocks]
-puts $report [corner_slack ff min $clocks]
-flush $report
-
-# TIMING REPAIR
-# Setup and hold are repaired with margins that cover what they lose between
-# these parasitics and the extracted routed wires, so that the routed
-# database needs only a small ECO. The tree's buffers and nets keep the
-# tree stage's dont-touch marks.
+repair_design_both_modes $routed_wire_length
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns $route_setup_tns_percent -verbose
 repair_timing -hold -hold_margin $route_hold_margin -verbose
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/congestion_timing_repair.rpt
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 
 estimate_parasitics -global_routing
-puts $report "after timing repair"
+puts $report "after repairs"
 puts $report [corner_slack ss max $clocks]
 puts $report [corner_slack ff min $clocks]
 close $report
