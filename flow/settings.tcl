@@ -113,7 +113,9 @@ set pin_ver_layers {M5 M7}
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
-set route_thread_count 8
+# Detailed routing of the whole design peaked at 30.0 GB with 8 threads
+# (run 23) and at 29.7 GB with 12 (run 24), so the machine takes no second one.
+set route_thread_count 12
 
 # Global-route capacity held back on each layer for detailed routing. The
 # hub's horizontal demand falls on M4 and M6, which keep none back: with 0.1
