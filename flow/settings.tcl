@@ -126,10 +126,12 @@ set layer_adjustments {M2 0.2 M3 0.15 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 set congestion_iterations 50
 # Repairs on global-route parasitics. Setup lost 64 ps and hold 17 ps between
 # global routes and the extracted routed wires in run 23, so those are the
-# margins, rounded up. Nets of repair buffers over about 80 um of routed
-# wire missed the slew limit at sign-off (run 24) and shorter ones did not.
+# margins, rounded up. With the margin about 3,500 endpoints fail, and the
+# setup repair took 30 minutes for the worst 1,100 of them, so it stops at
+# the worst 30%. Nets of repair buffers over about 80 um of routed wire
+# missed the slew limit at sign-off (run 24) and shorter ones did not.
 set route_setup_margin 65          ;# ps
-set route_setup_tns_percent 100
+set route_setup_tns_percent 30
 set route_hold_margin 20           ;# ps
 set routed_wire_length 80          ;# um
 # Detailed routing is bounded and the database is kept with whatever
