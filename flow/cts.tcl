@@ -15,6 +15,7 @@ set region_fanout 8                    ;# most loads on a region's end cell
 set tree_diameters {60.0 120.0 240.0}  ;# um, widest group at each level above the leaves
 set trunk_inverter INVx13_ASAP7_75t_L  ;# trunk and branch repeaters
 set trunk_spacing 100.0                ;# um between trunk repeaters
+set macro_clearance 6.0                ;# um from a state macro's side to a branch's turn
 set macro_lead 60.0                    ;# ps, SRAM clock pins ahead of the registers' mean
 set balance_tolerance 6.0              ;# ps
 set balance_rounds 4                   ;# timing updates for each level of the balance
@@ -162,7 +163,7 @@ proc build_levels {leaves macros prefix} {
     }
     if {[llength $sinks]} {
       set diameter [lindex $::tree_diameters [expr {min($level - 2, [llength $::tree_diameters] - 1)}]]
-      set groups [split_points $sinks $::tree_fanout $diameter]
+      set groups [split_in_bays $sinks $::tree_fanout $diameter]
       if {[llength $groups] == [llength $sinks] && $level - 1 > [llength $::tree_diameters]} {
         error "$prefix: [llength $sinks] clock sinks do not merge within $diameter um"
       }
@@ -174,20 +175,18 @@ proc build_levels {leaves macros prefix} {
   return $sinks
 }
 
-# Inverters along a path, every spacing or less, from its start to its end,
-# as many as the parity asks (0 even, 1 odd, empty for any).
-# The first cell can be a buffer instead, which the parity leaves out. The
-# path runs along x first, or along y first.
-proc repeat_wire {from to y_first parity prefix {first_master ""}} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  if {$y_first} {
-    set corner [list $x0 $y1]
-  } else {
-    set corner [list $x1 $y0]
+# Inverters along a path of straight legs through the points, every spacing
+# or less, from its start to its end, as many as the parity asks (0 even, 1
+# odd, empty for any). The first cell can be a buffer instead, which the
+# parity leaves out.
+proc repeat_wire {points parity prefix {first_master ""}} {
+  set legs {}
+  set length 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set leg [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    lappend legs [list $from $to $length $leg]
+    set length [expr {$length + $leg}]
   }
-  set first_leg [expr {abs([lindex $corner 0] - $x0) + abs([lindex $corner 1] - $y0)}]
-  set length [expr {$first_leg + abs($x1 - [lindex $corner 0]) + abs($y1 - [lindex $corner 1])}]
   set count [expr {max(1, int(ceil($length / $::trunk_spacing)))}]
   set inverters [expr {$first_master eq "" ? $count + 1 : $count}]
   if {$parity ne "" && $inverters % 2 != $parity} {
@@ -198,14 +197,14 @@ proc repeat_wire {from to y_first parity prefix {first_master ""}} {
   set net ""
   for {set step 0} {$step <= $count} {incr step} {
     set distance [expr {$length * $step / $count}]
-    if {$distance <= $first_leg} {
-      set fraction [expr {$first_leg > 0 ? $distance / $first_leg : 0.0}]
-      set x [expr {$x0 + $fraction * ([lindex $corner 0] - $x0)}]
-      set y [expr {$y0 + $fraction * ([lindex $corner 1] - $y0)}]
-    } else {
-      set fraction [expr {($distance - $first_leg) / ($length - $first_leg)}]
-      set x [expr {[lindex $corner 0] + $fraction * ($x1 - [lindex $corner 0])}]
-      set y [expr {[lindex $corner 1] + $fraction * ($y1 - [lindex $corner 1])}]
+    lassign [lindex $points 0] x y
+    foreach leg $legs {
+      lassign $leg from to start size
+      if {$distance >= $start && $size > 0} {
+        set fraction [expr {min(1.0, ($distance - $start) / $size)}]
+        set x [expr {[lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0])}]
+        set y [expr {[lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1])}]
+      }
     }
     set master [expr {$step == 0 && $first_master ne "" ? $first_master : $::trunk_inverter}]
     set cell [place_cell $master ${prefix}_$step $x $y]
@@ -218,6 +217,87 @@ proc repeat_wire {from to y_first parity prefix {first_master ""}} {
     [$cell findITerm Y] connect $net
   }
   return [list $input $net $inverters $cell]
+}
+
+# STATE MACROS
+# The state macros stand flush south across the core's middle. Below their
+# top the spaces between them are bays, joined only through the rows above
+# the macros, so a net with pins in two bays detours over a macro: in run 29
+# a level-3 net of the hub with 88.5 um of pins was routed over 206.9 um.
+set state_boxes {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $state_macros [[$inst getMaster] getName]] >= 0} {
+    set box [$inst getBBox]
+    lappend state_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+  }
+}
+if {![llength $state_boxes]} {
+  error "no $state_macros macros found"
+}
+set state_west [tcl::mathfunc::min {*}[lmap box $state_boxes {lindex $box 0}]]
+set state_east [tcl::mathfunc::max {*}[lmap box $state_boxes {lindex $box 2}]]
+set state_top [tcl::mathfunc::max {*}[lmap box $state_boxes {lindex $box 3}]]
+set lane [expr {($state_top + [[$block getCoreArea] yMax] / double($dbu)) / 2.0}]
+
+# Points {iterm x y} below the macros' top are in the bay of the macros west
+# of them, and those above them in bay "above".
+proc bay_of {point} {
+  lassign $point iterm x y
+  if {$y >= $::state_top && $x > $::state_west - $::macro_clearance && $x < $::state_east + $::macro_clearance} {
+    return above
+  }
+  set bay 0
+  foreach box $::state_boxes {
+    if {$x > [lindex $box 2]} {
+      incr bay
+    }
+  }
+  return $bay
+}
+
+proc split_in_bays {points size diameter} {
+  set bays {}
+  foreach point $points {
+    dict lappend bays [bay_of $point] $point
+  }
+  set groups {}
+  foreach part [dict values $bays] {
+    lappend groups {*}[split_points $part $size $diameter]
+  }
+  return $groups
+}
+
+# A branch runs along the core's middle and then to its region's end. Where
+# the middle crosses the state macros, the branch climbs into the lane above
+# them before the first and comes back after the last. Over the macros M1 to
+# M4 are blocked and M5 to M7 carry their straps, and in run 29 such branches
+# were routed round them (58.8 um of pins, 161.9 um routed, 47 ps of wire
+# against 13.5 ps estimated).
+proc branch_path {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  if {max($x0, $x1) < $::state_west || min($x0, $x1) > $::state_east} {
+    return [list $from [list $x1 $y0] $to]
+  }
+  set sign [expr {$x1 >= $x0 ? 1 : -1}]
+  set before [expr {$sign > 0 ? $::state_west - $::macro_clearance : $::state_east + $::macro_clearance}]
+  set after [expr {$sign > 0 ? $::state_east + $::macro_clearance : $::state_west - $::macro_clearance}]
+  set points [list $from [list $before $y0] [list $before $::lane]]
+  if {$sign * ($x1 - $after) > 0 && ($x1 < $::state_west || $x1 > $::east_start - $::macro_clearance)} {
+    lappend points [list $after $::lane] [list $after $y0] [list $x1 $y0]
+  } else {
+    lappend points [list $x1 $::lane]
+  }
+  lappend points $to
+  return $points
+}
+
+proc path_length {points} {
+  set length 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  return $length
 }
 
 # REGIONS
@@ -276,12 +356,15 @@ proc region_of {x} {
 #
 # Above the leaves each region gets a tree of its own, built bottom-up from
 # groups of at most the fanout within each level's diameter, up to at most
-# the region fanout. The trunk runs from a root buffer at the clock pin down
-# to the core's middle and along it to the tree's centre, midway between the
-# outermost register regions, and from there a branch goes to each region's
-# end cell, which drives the region's top level. Trunk and branches are
-# inverters, since a buffer's two stages cost about 15 ps more for each
-# repeater, and each branch has as many as keep its registers upright.
+# the region fanout. No cluster or group joins two bays. The trunk runs from
+# a root buffer at the clock pin down to the core's middle and along it to
+# the tree's centre, the point from which the farthest register region is
+# nearest along its branch, and from there a branch goes to each region's end
+# cell, which drives the region's top level. An end cell whose loads stand in
+# more than one bay is placed in the lane above the state macros. Trunk and
+# branches are inverters, since a buffer's two stages cost about 15 ps more
+# for each repeater, and each branch has as many as keep its registers
+# upright.
 proc gate_master {count} {
   foreach {largest master} $::gate_masters {
     if {$count <= $largest} {
@@ -312,7 +395,7 @@ proc build_clock_tree {clock} {
   }
 
   # FREE REGISTER LEAVES
-  set leaves [drive_groups [split_points $registers $::sink_cluster_size $::sink_cluster_diameter] \
+  set leaves [drive_groups [split_in_bays $registers $::sink_cluster_size $::sink_cluster_diameter] \
     $::leaf_buffer ${clock}_leaf]
   set free_leaves [llength $leaves]
 
@@ -333,7 +416,7 @@ proc build_clock_tree {clock} {
     set enable [[$gate findITerm ENA] getNet]
     set test_enable [[$gate findITerm SE] getNet]
     set index 0
-    foreach cluster [split_points $points $::sink_cluster_size $::sink_cluster_diameter] {
+    foreach cluster [split_in_bays $points $::sink_cluster_size $::sink_cluster_diameter] {
       set master [gate_master [llength $cluster]]
       lassign [centre $cluster] x y
       if {$index == 0} {
@@ -383,6 +466,7 @@ proc build_clock_tree {clock} {
     dict lappend by_region [region_of [lindex $leaf 1]] $kind $leaf
   }
   set tops {}
+  set end_points {}
   set register_tops {}
   foreach {region east} $::regions {
     if {![dict exists $by_region $region]} {
@@ -399,8 +483,20 @@ proc build_clock_tree {clock} {
     }
     set top_sinks [build_levels $leaf_sinks $macro_sinks ${clock}_$region]
     dict set tops $region $top_sinks
+    set end [centre $top_sinks]
+    set bays {}
+    foreach sink $top_sinks {
+      set bay [bay_of $sink]
+      if {$bay ne "above" && [lsearch -exact $bays $bay] < 0} {
+        lappend bays $bay
+      }
+    }
+    if {[llength $bays] > 1} {
+      set end [list [lindex $end 0] $::lane]
+    }
+    dict set end_points $region $end
     if {[llength $leaf_sinks]} {
-      lappend register_tops [lindex [centre $top_sinks] 0]
+      lappend register_tops $end
     }
   }
 
@@ -412,19 +508,29 @@ proc build_clock_tree {clock} {
   if {[dict size $tops] == 1} {
     set top_sinks [lindex [dict values $tops] 0]
     set centre [centre $top_sinks]
-    lassign [repeat_wire $pin $centre 1 0 ${clock}_trunk $::clock_root_buffer] trunk_input trunk_net inverters end
+    lassign [repeat_wire [list $pin [list [lindex $pin 0] [lindex $centre 1]] $centre] 0 ${clock}_trunk \
+      $::clock_root_buffer] trunk_input trunk_net inverters end
     $trunk_input connect $root_net
     attach $top_sinks $trunk_net
     dict set ends [lindex [dict keys $tops] 0] $end
   } else {
-    set centre [list [expr {([tcl::mathfunc::min {*}$register_tops] + [tcl::mathfunc::max {*}$register_tops]) / 2.0}] \
-      $::core_middle]
-    lassign [repeat_wire $pin $centre 1 "" ${clock}_trunk $::clock_root_buffer] trunk_input trunk_net inverters
+    set xs [lmap point $register_tops {lindex $point 0}]
+    set centre ""
+    set longest ""
+    for {set x [tcl::mathfunc::min {*}$xs]} {$x <= [tcl::mathfunc::max {*}$xs]} {set x [expr {$x + 1.0}]} {
+      set reach [tcl::mathfunc::max {*}[lmap point $register_tops {path_length [branch_path [list $x $::core_middle] $point]}]]
+      if {$longest eq "" || $reach < $longest} {
+        set longest $reach
+        set centre [list $x $::core_middle]
+      }
+    }
+    lassign [repeat_wire [list $pin [list [lindex $pin 0] [lindex $centre 1]] $centre] "" ${clock}_trunk \
+      $::clock_root_buffer] trunk_input trunk_net inverters
     $trunk_input connect $root_net
 
     dict for {region top_sinks} $tops {
-      lassign [repeat_wire $centre [centre $top_sinks] 0 [expr {$inverters % 2}] ${clock}_${region}_branch] \
-        branch_input branch_net branch_inverters end
+      lassign [repeat_wire [branch_path $centre [dict get $end_points $region]] [expr {$inverters % 2}] \
+        ${clock}_${region}_branch] branch_input branch_net branch_inverters end
       $branch_input connect $trunk_net
       attach $top_sinks $branch_net
       dict set ends $region $end
@@ -446,6 +552,27 @@ puts "[llength $tree_cells] clock tree cells placed"
 # Legalized now, so that the balance is measured on the final places.
 detailed_placement
 set_propagated_clock [all_clocks]
+
+# TREE ROUTES
+# The balance is measured on global routes of the whole design, with the
+# routing stage's layers and adjustments. On placement parasitics run 29's
+# tree had 58.1 ps of skew and on global routes 101.8 ps, because the routes
+# detour round the state macros and in the hub, and because the router keeps
+# its clock layers for nets that drive no register, so every leaf net is
+# routed on M2 and M3. Each timing update of the balance first routes the
+# nets that its changes touched.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $congestion_iterations -allow_congestion \
+  -congestion_report_file $out_dir/congestion_tree.rpt
+global_route -start_incremental
+
+proc update_tree_timing {} {
+  global_route -end_incremental -congestion_report_file $::out_dir/congestion_balance.rpt
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
 
 # BALANCE
 proc tree_output {inst} {
@@ -592,7 +719,7 @@ proc balance_groups {groups label} {
   set reversed {}
   set turned {}
   for {set round 0} {$round <= $::balance_rounds} {incr round} {
-    estimate_parasitics -placement
+    update_tree_timing
     set delays 0
     set resized 0
     set widest 0.0
@@ -838,7 +965,7 @@ set fabric_root [[lindex [[[$block findBTerm fab_clk] getNet] getITerms] 0] getI
 set fabric_delay_buffers 0
 set step $delay_step
 for {set round 0} {$round <= $balance_rounds} {incr round} {
-  estimate_parasitics -placement
+  update_tree_timing
   set lag [expr {[mean_clock_arrival core_clk ss] - [mean_clock_arrival fab_clk ss]}]
   if {[info exists last_lag] && abs($last_lag - $lag) > 1.0} {
     set step [expr {($last_lag - $lag) / $count}]
@@ -857,6 +984,13 @@ for {set round 0} {$round <= $balance_rounds} {incr round} {
 }
 puts [format "fab_clk delayed by %d buffers, core_clk mean arrival %.1f ps after fab_clk's" \
   $fabric_delay_buffers $lag]
+
+# The delay buffers stand on the pins they delay until they are legalized.
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_balance.rpt
+estimate_parasitics -global_routing
+report_clock_regions $out_dir/clock_regions_global_route.rpt
+puts [exec cat $out_dir/clock_regions_global_route.rpt]
 global_connect
 
 set_propagated_clock [all_clocks]
