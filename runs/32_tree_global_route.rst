@@ -280,8 +280,8 @@ hub part arrives 35 ps later on those routes than on placement, against 25 ps fo
 segment ``core_clk_hub4_branch_1`` (77.1 um between its pins) was routed over 133.4 um in I's
 judging session and 110.6 um in H's. The global routes of two nearly equal netlists differ that
 much on the lane, and between the stage's routes and the judging session's the repairs add about
-3,000 hold buffers, so a balance finer than about 10 ps on one route does not carry to the next. I also has 469 more failing setup
-endpoints on the global routes.
+3,000 hold buffers, so a balance finer than about 10 ps on one route does not carry to the next.
+I also has 469 more failing setup endpoints on the global routes.
 
 What is left
 ============
