@@ -559,10 +559,9 @@ set_propagated_clock [all_clocks]
 # The balance is measured on global routes of the whole design, with the
 # routing stage's layers and adjustments. On placement parasitics run 29's
 # tree had 58.1 ps of skew and on global routes 101.8 ps, because the routes
-# detour round the state macros and in the hub, and because the router keeps
-# its clock layers for nets that drive no register, so every leaf net is
-# routed on M2 and M3. Each timing update of the balance first routes the
-# nets that its changes touched.
+# of its branches and of some region groups detoured round the state macros.
+# Each timing update of the balance first routes the nets that its changes
+# touched.
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
