@@ -23,7 +23,8 @@ $(call stage_key,eco_swap,eco/2_swap,$(KEY_DIR)/eco_extract.key eco/eco_swap.tcl
 $(call stage_key,eco_check_swaps,eco/2_swap,$(KEY_DIR)/eco_swap.key eco/check_swaps.py scripts/kit_update.py)
 $(call stage_key,eco_repair,eco/3_repair,$(KEY_DIR)/eco_check_swaps.key eco/eco_repair.tcl eco/kit.tcl \
   flow/legalize.tcl flow/slack.tcl $(STAGE_SDC) $(FLOW_SETTINGS))
-$(call stage_key,eco_route,eco/4_route,$(KEY_DIR)/eco_repair.key eco/eco_route.tcl flow/slack.tcl $(STAGE_SDC) \
+$(call stage_key,eco_pin_ends,eco/4_route,$(KEY_DIR)/eco_repair.key eco/pin_ends.py)
+$(call stage_key,eco_route,eco/4_route,$(KEY_DIR)/eco_pin_ends.key flow/route_changed.tcl flow/slack.tcl $(STAGE_SDC) \
   $(FLOW_SETTINGS))
 $(call stage_key,eco_final,eco/5_final,$(KEY_DIR)/eco_route.key eco/eco_final.tcl flow/slack.tcl $(STAGE_SDC) \
   $(FLOW_SETTINGS))
@@ -60,8 +61,19 @@ $(ECO_DIR)/2_swap/check_swaps.log: $(KEY_DIR)/eco_check_swaps.key | $(ECO_SWAPS)
 $(ECO_DIR)/3_repair/eco_repair.odb: $(KEY_DIR)/eco_repair.key | $(ECO_DIR)/2_swap/check_swaps.log
 	$(call eco_stage,3_repair,eco_repair,$(ECO_ENV) $(OPENROAD) eco/eco_repair.tcl)
 
-$(ECO_DIR)/4_route/eco_route.odb: $(KEY_DIR)/eco_route.key | $(ECO_DIR)/3_repair/eco_repair.odb
-	$(call eco_stage,4_route,eco_route,$(ECO_ENV) $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(OPENROAD) eco/eco_route.tcl)
+$(ECO_DIR)/4_route/pin_ends.txt: $(KEY_DIR)/eco_pin_ends.key | $(ECO_DIR)/3_repair/eco_repair.odb
+	$(call eco_stage,4_route,eco_pin_ends,$(OPENROAD) -python eco/pin_ends.py --database $(ECO_DIR)/3_repair/eco_repair.odb \
+	  --out $@)
+
+# The flow's routing of changed nets, with the ECO's own choice of nets,
+# the updated kit's RC and eight threads.
+ECO_ROUTE_ENV = STAGE=eco/4_route ROUTE_NAME=eco_route ROUTE_DB=$(ECO_DIR)/3_repair/eco_repair.odb \
+  ROUTE_START_CELLS=$(ECO_DIR)/2_swap/start_cells.txt ROUTE_PIN_ENDS=$(ECO_DIR)/4_route/pin_ends.txt \
+  ROUTE_RC_DIR=$(KIT_UPDATE_DIR) ROUTE_THREADS=8
+
+$(ECO_DIR)/4_route/eco_route.odb: $(KEY_DIR)/eco_route.key | $(ECO_DIR)/4_route/pin_ends.txt
+	$(call eco_stage,4_route,eco_route,$(ECO_ROUTE_ENV) $(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(OPENROAD) \
+	  flow/route_changed.tcl)
 
 $(ECO_FINAL).odb: $(KEY_DIR)/eco_final.key | $(ECO_DIR)/4_route/eco_route.odb
 	$(call eco_stage,5_final,eco_final,$(ECO_ENV) $(OPENROAD) eco/eco_final.tcl)
