@@ -1,9 +1,7 @@
 source flow/settings.tcl
 source flow/slack.tcl
 
-# Detailed routing of the whole design peaked at 30.0 GB with 8 threads
-# (run 23) and this routing at 29.7 GB with 12 (run 24).
-set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 12}]
+set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $route_thread_count}]
 set stage $::env(STAGE)
 set name [expr {[info exists ::env(ROUTE_NAME)] ? $::env(ROUTE_NAME) : $stage}]
 set out_dir $build_dir/$stage
