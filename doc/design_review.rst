@@ -189,8 +189,8 @@ run that shows it. Findings still open are also on the pending list.
    * - F1
      - The clock tree is the tool's with patches around it. At SS the register arrivals spread over about 200 ps, the tree builder puts clock gates on its macro tree apart from their registers, and the worst setup path (-218 ps, run 21) is a walker's request into the enable of ``u_state_pipe.u_w2_gate``, whose clock arrives a gated subtree ahead of its registers.
      - serious
-     - Targets for skew (50 ps), insertion (400 ps), clock-pin slew (60 ps at TT) and the SRAM offset are stated in the specification and held by the project's clock check. Copies of each gate per leaf cluster (trial A) and gates moved onto the register leaves (trial C) were tried at the tree stage and did not help (run 26). A designed tree, with a trunk to the strip's centre, a branch to each region, gate copies per register cluster and balance by measured arrival, gives 58.1 ps of skew and 449.3 ps of insertion at SS at the tree stage, gate clocks 34.9 ps ahead of the registers' mean, and 3,524 hold buffers against 14,197; at global route its skew is 101.8 ps, as branches east of the centre detour round the state macros (run 29). Not yet routed (open).
-     - runs 26 and 29; the clock check on run 28 (open)
+     - Targets for skew (50 ps), insertion (400 ps), clock-pin slew (60 ps at TT) and the SRAM offset are stated in the specification and held by the project's clock check. Copies of each gate per leaf cluster (trial A) and gates moved onto the register leaves (trial C) were tried at the tree stage and did not help (run 26). A designed tree, with a trunk to the strip's centre, a branch to each region, gate copies per register cluster and balance by measured arrival, gives 58.1 ps of skew and 449.3 ps of insertion at SS at the tree stage, gate clocks 34.9 ps ahead of the registers' mean, and 3,524 hold buffers against 14,197; at global route its skew is 101.8 ps, as branches east of the centre detour round the state macros (run 29). Branches that climb over the state macros into a lane above them, region groups that never join two bays between the macros, and a balance on global routes of the whole design inside the tree stage take the skew at global route to 62.5 ps at SS and 50.3 ps at FF, with the latest register at 497.7 ps (run 32, variant H). Setup at global route is -146.0 ps on a walker's register-to-register path, against -103.5 ps for run 29's tree. Skew and insertion are still over the targets, and the tree has not been routed (open).
+     - runs 26, 29 and 32; the clock check on run 28 (open)
    * - F2
      - The hub holds nearly all the logic while the bank groups' channels stay empty. Each bank's 950 arbiter and engine cells are placed 100 to 250 um from its macro (run 23's placement).
      - serious
@@ -199,13 +199,13 @@ run that shows it. Findings still open are also on the pending list.
    * - F3
      - Placement closed to -3.2 ps with ideal clocks, and setup lost about 64 ps between global route and the extracted routed wires (run 23: -137.4 to -201.4 ps), with no repair in between.
      - serious
-     - Not yet fixed. The fix is a global-route stage of its own that repairs setup to a margin of about 65 ps and hold to about 20 ps, measured from run 23 (open).
-     - not run yet
+     - A global-route stage of its own (``make groute``) repairs slew, setup to a 65 ps margin and hold to a 20 ps margin on the global routes' parasitics, read back as SPEF, in two passes. On run 29's tree one pass took setup from -103.5 ps (1,271 endpoints) to -166.6 ps (501), as the changed nets' routes came out far longer than their estimate, and a second pass to -75.9 ps (54); hold at FF then misses by 52.6 ps, and the stage as committed repairs hold in both passes, which has not run (run 33). What the stage's database loses to the extracted wires is not measured yet (open).
+     - run 33 (open)
    * - F4
      - 639 pins over the 320 ps slew limit at SS on repair buffers' nets that span 90 to 110 um of the crossbar (run 21), with ``max_wire_length`` at 150 um.
      - minor
-     - Not yet fixed. The placement estimate gives 107 to 178 ps of slew at 100 um for BUFx4 to BUFx12f drivers on M2 to M4, far below what the extracted nets show. On run 24's final database no buffer-driven net under 80 um of routed wire is over the limit and 81 longer ones are, so about 80 um is the setting to try (open).
-     - run 25: 711 pins over at SS (open)
+     - The placement estimate gives 107 to 178 ps of slew at 100 um for BUFx4 to BUFx12f drivers on M2 to M4, far below what the extracted nets show. On run 24's final database no buffer-driven net under 80 um of routed wire is over the limit and 81 longer ones are, so the global-route stage repairs to an 80 um wire length (4,545 buffers in 4,275 nets on run 29's tree, run 33). Not yet measured on routed wires (open).
+     - run 25: 711 pins over at SS; run 33 (open)
    * - F5
      - The ECO routed every net again (run 21), and its routing of the changed nets alone stopped on DRT-1231 at a scan pin (run 23).
      - serious
@@ -224,13 +224,18 @@ run that shows it. Findings still open are also on the pending list.
    * - F8
      - With one shift clock on both trees, the core's read data into ``u_ahb_slave.dbg_data`` missed hold by 70 ps at SS (run 21).
      - serious
-     - Our shift-mode sessions timed no register behind a clock gate, because the kit's clock gates have their clock arc under a when condition that the timer drops with ``scan_en`` held at 1 (run 28); run 25's record had blamed the func ECO. The ECO's second round reads flop Liberty copies without that condition (``flow/icg_liberty.sed``) and repairs shift-mode hold after the func repair: -73.9 ps at SS (147 endpoints) to met, 534 hold buffers (run 28). The first round's shift-mode stage still reads the kit's files.
+     - Our shift-mode sessions timed no register behind a clock gate, because the kit's clock gates have their clock arc under a when condition that the timer drops with ``scan_en`` held at 1 (run 28); run 25's record had blamed the func ECO. The ECO's second round reads flop Liberty copies without that condition (``flow/icg_liberty.sed``) and repairs shift-mode hold after the func repair: -73.9 ps at SS (147 endpoints) to met, 534 hold buffers (run 28). The first round's shift-mode stage now reads the same copies (not yet run).
      - run 28's sign-off
    * - F9
      - 45 LVS shorts, VDD and VSS among them, from the 245 violations that the full reroute left (run 21).
      - serious
      - The ECO no longer routes every net again, and its routing stage ends with 2 violations (run 24). Sign-off's LVS and DRC pass on run 25.
      - run 25's sign-off
+   * - F10
+     - Each net of the designed tree was named after the cell that drives it. Read back from SPEF, the net's inner nodes (``core_clk_hub4_branch_1:12``) were taken for pins of that cell and dropped (STA-1652 on 625 tree nets of run 29's database), so a session that read the global routes' SPEF timed those nets without their wire. Extracted SPEF of such a tree was not checked, as none has been routed.
+     - serious
+     - Tree nets take the suffix ``_out``.
+     - run 33
 
 ECO plan review
 ===============

@@ -319,3 +319,33 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - not run
      - 115,916 after the first iteration of a routing attempt that stopped on DRT-1231
      - 68,024
+   * - 31
+     - kit-update ECO (9696d65 to the repair, 76044fe for the routing) on run 28's final database
+     - ECO routing of the changed and scan nets
+     - 139,761 standard cells at the start
+     - -187.0 on the updated RC after repair; -381.9 on the routing step's extraction
+     - -58.3
+     - -46.1 ps at FF (42 endpoints) on the routing step's extraction
+     - 0 at the ECO's global routes
+     - 1 after 15 iterations (1 h 24 min)
+     - 68,024
+   * - 32
+     - 9a694f4 (designed tree, variant H) on copies of run 29's synthesis to scan stages
+     - clock tree; global route in a session of its own
+     - 1,723 tree cells (1,380 gate copies of core_clk)
+     - -44.9 after the tree stage's repairs; -146.0 at global route, before repair
+     - -1.19; -32.5
+     - met after the tree stage; -30.1 ps at FF at global route (14 endpoints)
+     - 0 at global route
+     - not run
+     - 68,024
+   * - 33
+     - 073a6d1 to de224dc (global-route stage, one pass) on run 29's tree-stage database, and a second pass in a session of its own
+     - global route with repairs
+     - 36,751 um2 of cells after both passes (34,925 after the tree stage)
+     - -103.5 at global route before repair; -166.6 after pass 1; -75.9 after pass 2
+     - -37.6; -28.5; -0.8
+     - -52.6 ps at FF (377 endpoints) after pass 2, which repaired no hold
+     - 0 on every global route
+     - not run
+     - 68,024
