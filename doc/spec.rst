@@ -483,7 +483,7 @@ Every crossing between the core and fabric domains goes through a synchronizer w
 
 Clock gates take ``scan_en`` as their test enable. They gate idle walkers, idle pipeline stages and buffer entries, the counters and the AHB registers. Every gate's enable is ORed with its domain's reset, so gated registers see their synchronous reset.
 
-The tree is our own (``flow/cts.tcl``). A trunk of inverters runs from the west pin to a centre midway between the outermost register regions, and from there a branch goes to each region of the strip: the west end, the west bank group, the hub in four parts and the east bank group. Below each region's end cell the registers are grouped by distance into leaves of at most 12 within 30 um. Each clock gate is copied once for every cluster of its own registers and placed with it, so a gated register sees as many levels as a free one. The levels are then balanced on their measured arrivals at SS with delay buffers and one-step resizing. Each SRAM has a clock buffer of its own beside its clock pins, which joins the tree one level above the leaves, 60 ps ahead of the registers' mean. An SRAM clocked no later than its registers gives its read data the whole cycle into the walkers, and its inputs hold more easily.
+The tree is our own (``flow/cts.tcl``). A trunk of inverters runs from the west pin to a centre on the core's middle, placed so that the farthest register region is as near as possible along its branch, and from there a branch goes to each region of the strip: the west end, the west bank group, the hub in four parts and the east bank group. A branch that would cross the state macros climbs into a lane between the macros' top and the core's top edge and runs along it, because routes across the macros left the straight line. Below each region's end cell the registers are grouped by distance into leaves of at most 12 within 30 um, and no leaf or group joins two of the bays between the state macros. Each clock gate is copied once for every cluster of its own registers and placed with it, so a gated register sees as many levels as a free one. The levels are then balanced on their measured arrivals at SS on global routes of the whole design, with delay buffers and one-step resizing. Each SRAM has a clock buffer of its own beside its clock pins, which joins the tree one level above the leaves, 60 ps ahead of the registers' mean. An SRAM clocked no later than its registers gives its read data the whole cycle into the walkers, and its inputs hold more easily.
 
 The clock trees are built to these targets, measured at SS from the tree stage on and held by the project's clock check on the final database at SS and FF.
 
@@ -507,7 +507,7 @@ The clock trees are built to these targets, measured at SS from the tree stage o
      - 100 ps before to 30 ps after
      - SRAM clock pins
 
-On run 28's final database, which still has the earlier tree built around the tool's, the registers of ``core_clk`` arrive between 516 and 699 ps at SS and those of ``fab_clk`` between 566 and 633 ps. The designed tree gives 58.1 ps of skew and 449.3 ps of insertion at SS after the tree stage on placement parasitics, with the SRAM clock pins between 47 ps before and 1 ps after the registers' mean, but its skew grows to 101.8 ps at global route (run 29). The skew and insertion targets are not met yet.
+On run 28's final database, which still has the earlier tree built around the tool's, the registers of ``core_clk`` arrive between 516 and 699 ps at SS and those of ``fab_clk`` between 566 and 633 ps. The designed tree gives 58.1 ps of skew and 449.3 ps of insertion at SS after the tree stage on placement parasitics, with the SRAM clock pins between 47 ps before and 1 ps after the registers' mean, but its skew grows to 101.8 ps at global route (run 29). With the lane over the state macros and the balance on global routes, the skew at global route is 62.5 ps at SS and 50.3 ps at FF, with the latest register at 497.7 ps (run 32). The skew and insertion targets are not met yet.
 
 In ``shift`` one clock drives both trees, so every fabric-to-core path sees the difference of their insertion delays as hold skew. The ``fab_clk`` tree therefore starts with delay buffers that bring its mean arrival to the core tree's.
 
