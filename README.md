@@ -20,10 +20,11 @@ nothing left under it and is removed; setup, hold, slew, clock-pin slew and one 
 open on the pending list. Its figures are in `runs/signoff.csv`. Each figure below names its run and
 commit, and the runs are described in `runs/runs.rst`.
 
-Since run 28 the clock-tree stage has been replaced by a designed tree (run 29, judged at the tree
-stage and at global route only) and the kit-update ECO has a flow, a sign-off level and its own
-checks (run 30, a trial that did not finish routing). Neither has been through detailed routing, so
-no figure of the signed-off level below comes from them.
+Since run 28 the clock-tree stage has been replaced by a designed tree (runs 29 and 32, judged at
+the tree stage and at global route only), and a global-route stage now repairs slew, setup and
+hold on the global routes before detailed routing (run 33, on run 29's tree). Neither has been
+through detailed routing, so no figure of the signed-off level below comes from them. The
+kit-update ECO has been run and routed on run 28's final database (run 31).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -35,7 +36,7 @@ no figure of the signed-off level below comes from them.
 | Slew and capacitance | kit limits (320 ps at SS) | 534 pins over at SS (worst 709.5 ps), 334 at TT, 332 at FF; 1 pin over its capacitance (sign-off; missed, listed). Run 25: 711 at SS | run 28, 337063f, 6443ce4 |
 | Clock-pin slew at TT | <= 60 ps | 92.0 ps, 22 of 15,001 pins over (sign-off; missed, listed). Designed tree: 51.1 ps at the tree stage, not routed (run 29) | run 28, 337063f |
 | Port registers from the mean clock arrival | <= 55.6 ps | 68.0 ps at SS, 1 of 945 over (u_req_fifo.full_reg) (sign-off; missed, listed) | run 28, 337063f |
-| Register clock skew and insertion at SS (specification, section Clocks and modes) | <= 50 ps, <= 400 ps | core_clk 182.8 ps and 699.2 ps; fab_clk 66.4 ps and 632.8 ps (project's clock check; missed, listed). Designed tree: 58.1 ps and 449.3 ps at the tree stage, 101.8 ps of skew at global route (run 29, e2265ec) | run 28, 337063f |
+| Register clock skew and insertion at SS (specification, section Clocks and modes) | <= 50 ps, <= 400 ps | core_clk 182.8 ps and 699.2 ps; fab_clk 66.4 ps and 632.8 ps (project's clock check; missed, listed). Designed tree at global route: 62.5 ps of skew, latest register 497.7 ps (run 32, 9a694f4; run 29's tree: 101.8 ps) | run 28, 337063f |
 | Sends accepted per 1,000 cycles, workload | >= 990 | 995 | run 28 (sign-off bench), 337063f |
 | Lone acknowledgment, state update and release | <= 10 cycles | 10 cycles for a record alone and 10 for a record with a successor (met, at the bound) | `make check-bench-bounds`, run 28 |
 | Next record read of a walker | <= 2 cycles | 2 cycles at most over the workload's reads, and an RTL assertion held in all twelve runs | `make check-bench-bounds`, run 28 |
@@ -83,15 +84,16 @@ Open (each also in `signoff/pending`):
 - Hold misses by up to 27.4 ps, in func and shift alike, on one walker register's output into scan
   inputs after the second round's routing.
 - Clock tree: skew and insertion far over the specification's targets, clock-pin slew at 22
-  pins, one port register. The designed tree (run 29) comes near the targets at the tree stage but
-  loses its balance at global route, and has not been routed.
+  pins, one port register. The designed tree keeps 62.5 ps of skew at global route (run 32) but
+  its latest register arrives at 497.7 ps, and it has not been routed.
+- The global-route stage (run 33) has run on run 29's tree only, and not in its committed form
+  (hold repair in both passes). What its database loses to the extracted wires is not measured.
 - Floorplan: each bank's arbiter and engine cells are placed in the hub, 100 to 250 um from their
   macro. Fences for them stopped the global placer (run 26).
-- Slew at 534 pins at SS; the repairs' wire length is to be set from the extracted nets (about
-  80 um, from run 24's final database).
-- The first ECO round's shift-mode stage still reads the kit's clock-gate Liberty, in which the
-  registers behind clock gates go untimed in shift mode; the second round and the views read the
-  copies without that condition (run 28).
+- Slew at 534 pins at SS (run 28). The global-route stage now repairs to an 80 um wire length,
+  from run 24's final database; not yet measured on routed wires.
+- The first ECO round's shift-mode stage now reads the clock-gate Liberty copies without the
+  when condition, as the second round does; not yet run.
 - The kit-update ECO (run 30): routing, final views and the level's sign-off not finished; setup at
   SS missed. It started from run 25b's final database, not from a signed-off one.
 - Size: 104,128 cells against the requirements' estimate of 48,000. The specification (section
@@ -118,8 +120,8 @@ results, and `make -n` shows what a run would redo.
 | `make ci` | The test command: `make test`, the flow through placement and scan stitching, the early sign-off checks on the placed database, the floorplan check, and the failing cases of the project's own checks |
 | `make test` | `signoff run signoff/boninite_scb.toml --only lock,design,bench,coverage,mutants` |
 | `make bench` | The testbench runs alone (Verilator) |
-| `make synth floorplan pdn place scan cts route shift-hold eco eco-route eco2 eco2-shift eco2-route final` | The flow stages, each saving a checkpoint under `build/` |
-| `make signoff` | Rebuilds to GDS, runs the kit-update ECO, builds the views and runs the full sign-off of both levels (`boninite_scb`, `boninite_scb_eco`) and the project's own checks; the ECO part has not yet run to its end in one `make signoff` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `ECO=1` signs off after the first ECO round and `ECO=0` the routing stage's database). From an empty build folder, synthesis to the ECO's first repairs took about 4 hours 45 minutes on 15 cores, 3 hours 14 minutes of it in routing (run 23); each ECO round's routing takes 50 to 60 minutes and the final stage 12 (run 28); sign-off took about 80 minutes in run 28 and needs the machine's memory to itself while a detailed routing runs |
+| `make synth floorplan pdn place scan cts groute route shift-hold eco eco-route eco2 eco2-shift eco2-route final` | The flow stages, each saving a checkpoint under `build/` (`groute` is global routing with its repairs, `route` the detailed routing) |
+| `make signoff` | Rebuilds to GDS, runs the kit-update ECO, builds the views and runs the full sign-off of both levels (`boninite_scb`, `boninite_scb_eco`) and the project's own checks; the ECO part has not yet run to its end in one `make signoff` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `ECO=1` signs off after the first ECO round and `ECO=0` the routing stage's database). From an empty build folder, synthesis to the ECO's first repairs took about 4 hours 45 minutes on 15 cores, 3 hours 14 minutes of it in routing (run 23), before the global-route stage, whose two repair passes took about two hours at 4 threads (run 33); each ECO round's routing takes 50 to 60 minutes and the final stage 12 (run 28); sign-off took about 80 minutes in run 28 and needs the machine's memory to itself while a detailed routing runs |
 | `make kit-update` | Writes the updated kit of the ECO under `build/kit_update/` from the installed kit (banned cells, the ECO's dont-use list, layer RC and extraction rules with 10% more M2 to M5 capacitance); `make check-kit-update` compares it with the installed kit |
 | `make views` | The hand-off set of the final database under `build/views/boninite_scb/`: GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, SDC of `func` and `shift`; `make keep-views` copies LEF, Liberty and SDC to `views/` |
 | `make reports` | Timing by mode and corner, cell use, sign-off's IR excerpt and the pins, under `build/reports/LEVEL/` |
