@@ -29,6 +29,7 @@ include eco/eco.mk
 
 early: build/4_place/4_place.odb
 	signoff run $(CONFIG) --early build/4_place/4_place.odb
+	signoff run $(ECO_CONFIG) --early build/4_place/4_place.odb
 
 # The scan and layout checks' failing cases run on the placed design, since CI
 # stops before the clock tree.

@@ -117,7 +117,7 @@ results, and `make -n` shows what a run would redo.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `make test`, the flow through placement and scan stitching, the early sign-off checks on the placed database, the floorplan check, and the failing cases of the project's own checks |
+| `make ci` | The test command: `make test`, the flow through placement and scan stitching, the early sign-off checks of both levels on the placed database, the floorplan check, and the failing cases of the project's own checks |
 | `make test` | `signoff run signoff/boninite_scb.toml --only lock,design,bench,coverage,mutants` |
 | `make bench` | The testbench runs alone (Verilator) |
 | `make synth floorplan pdn place scan cts groute route shift-hold eco eco-route eco2 eco2-shift eco2-route final` | The flow stages, each saving a checkpoint under `build/` (`groute` is global routing with its repairs, `route` the detailed routing) |
