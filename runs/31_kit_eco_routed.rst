@@ -175,6 +175,184 @@ Run time
      - 6,885 s (global route 10 min 47 s, pin access 6 min 40 s, detailed route 1 h 24 min)
    * - Final step, stream and views
      - not run
-     - {{FINAL_TIME}}
+     - 727 s, 34 s and 490 s (SS 179 s, TT 190 s, FF 121 s)
 
-{{RESULTS}}
+Final step and timing
+=====================
+
+The final step placed 910,071 fillers, connected the supplies (every VDD and VSS shape connected),
+renamed 69 tie nets apart from their cells and found no antenna violation. On its own extraction
+with the updated rules the timing is that of the routing step, with setup at FF and hold at SS
+added:
+
+::
+
+    ss  setup  core_clk WNS   -381.9 ps  TNS   -58277.2 ps  failing endpoints 1281
+    ff  setup  core_clk WNS    -41.2 ps  TNS      -73.6 ps  failing endpoints 2
+    ss  hold   core_clk WNS     -7.3 ps  TNS      -25.7 ps  failing endpoints 7
+    ff  hold   core_clk WNS    -46.1 ps  TNS     -685.5 ps  failing endpoints 42
+
+fab_clk has no violation. The worst setup path starts at ``u_send_path.append_entry[71]_reg``,
+whose QN drives 37.1 fF at a slew of 485.5 ps into the setup repair's clone ``clone55917``, and
+ends at the write data of ``u_state_pipe.g_macro[0].u_sram.u_macro``. The worst hold path runs from
+``g_walker[1].u_walker.srtt_decay[7]_reg`` into ``u_state_pipe.w_rsp_state[49]_reg``. Neither was
+looked into further.
+
+ECO checks
+==========
+
+``make eco-checks`` with the run's variables ran on the final files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Banned cells
+     - pass, 0 of 1,061,244 instances
+   * - Changes beyond the swaps
+     - pass, 1,890 of 140,588 start instances (1.34%, budget 11,247); 22,887 one-for-one swaps,
+       225 of them resized after the swap; 7,266 changed or swapped cells moved, no unchanged cell
+   * - SLVT share
+     - pass, 6,403 of 141,398 standard-cell instances (4.53%, limit 25%)
+   * - Clock targets at SS
+     - fail: core_clk skew 197.6 ps and insertion 731.1 ps, fab_clk skew 70.3 ps and insertion
+       643.2 ps (targets 50 ps and 400 ps)
+   * - Clock targets at FF
+     - fail: core_clk skew 137.0 ps and insertion 494.7 ps, fab_clk skew 52.0 ps
+
+The changes are 119 resizes, 891 Vt changes, 70 pin swaps, 604 buffers, 69 tie cells, 133
+decomposition inverters and 4 other clones. The latest core_clk register at both corners is
+``u_state_pipe.w_rsp_state[67]_reg``, and run 28's final database had core_clk from 516.4 to
+699.2 ps at SS (skew 182.8 ps). The tree's cells were held, but the 248 leaf nets of the swapped
+dummy loads were routed again.
+
+Sign-off
+========
+
+The level was run as ``make signoff`` runs it, from the worktree with the build folder linked as
+``build`` (the faults name it so) and the signed-off database's folder given apart, since run 28's
+copy has no synthesis folder:
+
+::
+
+    signoff run signoff/boninite_scb_eco.toml -D signed=/var/cache/boninite/w23-build --out /var/cache/boninite/e31/signoff_eco
+
+It started at 18:20 with 32 GB available, beside ``make eco-checks``.
+
+The routing, goals, faults, levels and record checks had not reported when this record was
+written (19:40), so there is no verdict yet. The checks that had reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, coverage, mutants, gatesim
+     - pass
+   * - size, structure, equiv, rtl, crossings
+     - pass; rtl rests on random cycles for 1 of 47,440 compare points
+       (``u_send_path.released_total[1]``)
+   * - frozen
+     - pass, 5 of 5 items (ports, pins, pin order, outline, clock tree)
+   * - placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, power
+     - pass
+   * - ir
+     - pass, 1.23% VDD and 1.34% VSS (at most 2%)
+   * - drc
+     - pass; the deck ran on 154 of the die's 767 windows
+   * - lvs
+     - pass, metal and vias traced to the cells' pins (asap7 has no LVS deck)
+   * - antenna, rebuilt
+     - N/A (the kit has no antenna rules; no view is listed)
+   * - slack
+     - fail, 33 of 42 items: setup func SS -381.9 ps (1,272 of 32,541 endpoints, TNS -58.2 ns), TT
+       -120.9 ps (15), FF -41.2 ps (2); hold func -7.3 / -32.1 / -46.1 ps at SS / TT / FF (7, 22,
+       42 endpoints) and shift -8.2 / -32.1 / -46.1 ps (13, 22, 42)
+   * - electrical
+     - fail, 3 of 13 items: slew over 320 ps at 1,208 / 873 / 911 pins at SS / TT / FF (worst
+       951.0 ps at ``u_crossbar.c967/A2`` and ``A3``), capacitance at 1 pin at TT and 1 at FF
+   * - clocks
+     - fail, 10 of 13 items: clock-pin slew at TT 98.9 ps at 36 of 15,001 pins (at most 60 ps, worst
+       ``g_walker[3].u_walker.newest_time[0]_reg/CLK``), and ``u_req_fifo.full_reg`` 68.4 ps from
+       the core_clk mean at SS (at most 55.6 ps)
+
+The level has no rows in ``signoff/pending``, so every miss fails rather than stays open.
+
+Before and after
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 30 (run 25b's database, not routed)
+     - Run 31 (run 28's database)
+     - Run 28 sign-off (original kit)
+   * - Banned instances
+     - 0 after the swaps, of 22,876
+     - 0, of 22,887
+     - 22,887
+   * - Changed beyond the swaps
+     - 2,720 of 139,761 (1.95%), repaired database
+     - 1,890 of 140,588 (1.34%), final database
+     - none
+   * - SLVT share
+     - 3.78%
+     - 4.53%
+     - 3.72%
+   * - Setup func SS
+     - -145.8 ps after repair, before routing
+     - -381.9 ps, 1,272 endpoints, TNS -58.2 ns
+     - -223.9 ps, 800 endpoints, TNS -29.9 ns
+   * - Hold func FF
+     - met after repair, before routing
+     - -46.1 ps, 42 endpoints
+     - -27.4 ps, 6 endpoints
+   * - Slew at SS
+     - not measured
+     - 1,208 pins, worst 951.0 ps
+     - 534 pins, worst 709.5 ps
+   * - Clock-pin slew at TT
+     - not measured
+     - 98.9 ps, 36 pins over
+     - 92.0 ps, 22 pins over
+   * - core_clk skew and insertion at SS (project's check)
+     - not measured
+     - 197.6 ps, 731.1 ps
+     - 182.8 ps, 699.2 ps
+   * - Router's violations
+     - not finished (115,916 after the first iteration)
+     - 1 (M3 spacing)
+     - 0
+   * - IR drop VDD, VSS
+     - not measured
+     - 1.23%, 1.34%
+     - 1.20%, 1.34%
+   * - Routing of changed nets
+     - stopped by DRT-1231, not finished
+     - 6,885 s, 57,727 nets
+     - 3,020 s, 21,398 nets (second round)
+
+What failed or was not checked
+==============================
+
+- The level does not sign off. Setup, hold, slew, capacitance and clock-pin slew miss at every
+  corner, and by more than in run 28. The repair ran on the start's extracted wires with lumped
+  loads, and routing cost 195 ps of setup and 46 ps of hold against its figures. No repair on the
+  routed ECO database was run, and the ECO flow has no such step.
+- One router violation is left, a metal spacing on M3 between net ``_39846_`` and VDD at
+  (224.046, 65.593). The routing step was not run again for it. Removing that net's wire and
+  routing it again under the lock is the next step, before a repair round.
+- The project's clock check fails at SS and FF. The tree was held, but 248 leaf nets were routed
+  again after the swaps of their dummy loads, and the latest register moved from 699.2 to 731.1 ps.
+- The pin-end list caught two of the three pins that stopped run 30, and none stopped this run.
+  It takes the access points of every class of a pin together, since the database does not say
+  which class an instance uses, so it can miss a pin. It has no failing case under
+  ``tests/cases``, because it chooses nets for routing and judges nothing.
+- The flow's stages ``7_eco_route`` and ``7_eco2_route`` were not run again with the changed
+  ``flow/route_changed.tcl``. ``make -n test`` parses. Their key includes the script, so a build
+  of those stages will run them again.
+- The ECO repairs hold in func mode only. Shift-mode hold misses on the same scan inputs as func
+  at TT and FF, and on 13 data inputs of ``u_ahb_slave`` at SS.
+
