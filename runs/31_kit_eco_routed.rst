@@ -11,7 +11,8 @@ Run 30 is the same ECO on run 25b's database, whose routing did not finish.
 Start
 =====
 
-The start has 22,887 banned instances (12,981 INVx1, 9,851 four-input AOI and OAI, 55 SLVT XOR and
+The start holds 140,588 standard-cell instances once taps, fillers and the 24 macros are left
+out, so 8% of it is 11,247. It has 22,887 banned instances (12,981 INVx1, 9,851 four-input AOI and OAI, 55 SLVT XOR and
 XNOR), none of them on a clock net and 248 of them dummy loads of the clock tree with no output
 net. On the updated RC (extraction 98 s) setup at SS is -258.0 ps (TNS -68.8 ns, 1,857
 endpoints) and hold at FF -28.2 ps (8 endpoints), both on core_clk.
@@ -108,8 +109,8 @@ stop naming several pins removes all of their wires.
     10979 nets on scan pins routed again
     7 kept wires ending on a pin in a gcell without access point routed again
 
-The pin-end list named 2,107 nets (17 wire ends in a gcell without access point, 2,095 pins of
-masters that run 28 did not use), and 7 of them still had wires after the net choice. Global
+The pin-end list named 2,107 nets (17 wire ends in a gcell without access point and 2,095 pins
+with no stored access point), and 7 of them still had wires after the net choice. Global
 routing took 28 of the 50 extra iterations (10 min 47 s) and ended without overflow on 57,727 nets
 and 767,995 um. Pin access took 6 min 40 s and found an access point for every pin.
 
@@ -129,8 +130,8 @@ to 30.6 GB and ended with one violation, a metal spacing between a signal wire a
         bbox = (224.0460, 65.5930) - (224.0490, 65.6270) on Layer M3
 
 The count fell by iteration as 128,949, 17,792, 11,803, 2,005, 763, 313, 182, 98, 31, 29, 8, 8 and
-then 1 in each of the last three, slower than in run 28's own ECO routing, which routed 37% as many nets. The router's
-antenna check found no violation, and the wire length is 1,598,001 um with 1,919,253 vias. On the
+then 1 in each of the last three, slower than in run 28's own ECO routing, which routed 37% as
+many nets. The router's antenna check found no violation, and the wire length is 1,598,001 um with 1,919,253 vias. On the
 step's own extraction with the updated rules:
 
 ::
@@ -194,7 +195,7 @@ added:
 
 fab_clk has no violation. The worst setup path starts at ``u_send_path.append_entry[71]_reg``,
 whose QN drives 37.1 fF at a slew of 485.5 ps into the setup repair's clone ``clone55917``, and
-ends at the write data of ``u_state_pipe.g_macro[0].u_sram.u_macro``. The worst hold path runs from
+ends at ``addr_in[3]`` of ``u_state_pipe.g_macro[0].u_sram.u_macro``. The worst hold path runs from
 ``g_walker[1].u_walker.srtt_decay[7]_reg`` into ``u_state_pipe.w_rsp_state[49]_reg``. Neither was
 looked into further.
 
@@ -232,7 +233,7 @@ Sign-off
 
 The level was run as ``make signoff`` runs it, from the worktree with the build folder linked as
 ``build`` (the faults name it so) and the signed-off database's folder given apart, since run 28's
-copy has no synthesis folder:
+copy has no synthesis folder (the final database there is the same file as the copy):
 
 ::
 
@@ -337,8 +338,9 @@ Before and after
 What failed or was not checked
 ==============================
 
-- The level does not sign off. Setup, hold, slew, capacitance and clock-pin slew miss at every
-  corner, and by more than in run 28. The repair ran on the start's extracted wires with lumped
+- The level does not sign off. Setup, hold and slew miss at every corner, capacitance at TT and
+  FF, and clock-pin slew at TT. All but hold at SS (-7.3 ps against -23.6 ps) miss by more than in
+  run 28. The repair ran on the start's extracted wires with lumped
   loads, and routing cost 195 ps of setup and 46 ps of hold against its figures. No repair on the
   routed ECO database was run, and the ECO flow has no such step.
 - One router violation is left, a metal spacing on M3 between net ``_39846_`` and VDD at
@@ -354,5 +356,5 @@ What failed or was not checked
   ``flow/route_changed.tcl``. ``make -n test`` parses. Their key includes the script, so a build
   of those stages will run them again.
 - The ECO repairs hold in func mode only. Shift-mode hold misses on the same scan inputs as func
-  at TT and FF, and on 13 data inputs of ``u_ahb_slave`` at SS.
+  at TT and FF, and at SS on 13 endpoints, the worst ``u_ahb_slave.dbg_data[84]_reg/D``.
 
