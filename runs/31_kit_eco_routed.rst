@@ -241,8 +241,19 @@ copy has no synthesis folder (the final database there is the same file as the c
 
 It started at 18:20 with 32 GB available, beside ``make eco-checks``.
 
-The routing, goals, faults, levels and record checks had not reported when this record was
-written (19:40), so there is no verdict yet. The checks that had reported:
+It ended at 19:46 (86 minutes), with exit 1:
+
+::
+
+    FAIL  routing      5 of 6 items passed, 5108 s
+            fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: VDD and _39846_ at 224.048 65.610 um
+    PASS  faults       2 of 2 items passed, 32 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for boninite_scb_eco: run once with --record, and commit it
+    SIGNOFF FAIL boninite_scb_eco (not signed off): 26 passed; failed: routing, slack, clocks, electrical, record; not applicable: antenna, rebuilt, levels
+
+Power is 160.1 mW. The frozen check's figures are 810 cells added, none removed, 23,897 resized
+(the swaps among them), 7,266 moved and 57,578 nets routed again.
 
 .. list-table::
    :header-rows: 1
@@ -277,6 +288,16 @@ written (19:40), so there is no verdict yet. The checks that had reported:
      - fail, 10 of 13 items: clock-pin slew at TT 98.9 ps at 36 of 15,001 pins (at most 60 ps, worst
        ``g_walker[3].u_walker.newest_time[0]_reg/CLK``), and ``u_req_fifo.full_reg`` 68.4 ps from
        the core_clk mean at SS (at most 55.6 ps)
+   * - routing
+     - fail, 5 of 6 items: the router's M3 spacing violation between VDD and ``_39846_``
+   * - goals, faults
+     - pass; both faults (a planted INVx1, a swap that changes the function) are caught by the
+       project's ECO checks
+   * - levels
+     - N/A (no hardened block)
+   * - record
+     - error: ``runs/signoff.csv`` has no row for the level, and the run was made without
+       ``--record``
 
 The level has no rows in ``signoff/pending``, so every miss fails rather than stays open.
 
@@ -344,8 +365,11 @@ What failed or was not checked
   loads, and routing cost 195 ps of setup and 46 ps of hold against its figures. No repair on the
   routed ECO database was run, and the ECO flow has no such step.
 - One router violation is left, a metal spacing on M3 between net ``_39846_`` and VDD at
-  (224.046, 65.593). The routing step was not run again for it. Removing that net's wire and
+  (224.046, 65.593), and sign-off's routing check fails on it. The DRC deck passed, but it ran on
+  154 of the 767 windows. The routing step was not run again for it. Removing that net's wire and
   routing it again under the lock is the next step, before a repair round.
+- The record check errs, because ``runs/signoff.csv`` holds no figures of the level and this run
+  was not recorded.
 - The project's clock check fails at SS and FF. The tree was held, but 248 leaf nets were routed
   again after the swaps of their dummy loads, and the latest register moved from 699.2 to 731.1 ps.
 - The pin-end list caught two of the three pins that stopped run 30, and none stopped this run.
