@@ -302,3 +302,27 @@ ECO database
 ============
 
 The ECO re-closes the signed-off database on the updated kit, and its hand-off set is built by the same rules from its own final database, as the level ``boninite_scb_eco``. For integration the ECO keeps the pins, the outline and the clock tree, so the LEF and the pin table stay the same and the chip's tree needs no new branch. The Liberty views and the SPEF are built again on the updated RC (10% more wire capacitance on M2 to M5), which moves the clock arrivals and the port timing, so the mean arrivals, the Liberty views and the IR drop must be read again from the ECO database before the chip signs off with it.
+
+The first ECO database comes from run 31, which ran the ECO on run 28's final database. It has no banned cell and changes 1.34% of the instances beyond the one-for-one swaps, and its frozen checks confirm that ports, pins, pin order, outline and clock tree are those of run 28. Its timing on the updated kit is worse than run 28's, so it is not a hand-off candidate yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 31, updated kit)
+     - SS
+     - TT
+     - FF
+   * - Setup func, WNS ps (failing endpoints)
+     - -381.9 (1,272)
+     - -120.9 (15)
+     - -41.2 (2)
+   * - Hold func, WNS ps (failing endpoints)
+     - -7.3 (7)
+     - -32.1 (22)
+     - -46.1 (42)
+   * - Pins over the slew limit
+     - 1,208
+     - 873
+     - 911
+
+Its static IR drop is 1.23% on VDD and 1.34% on VSS, and its power 160.1 mW. Its Liberty views, SPEF and GDS are built under ``build/eco/5_final/`` by ``make eco-kit`` and are not kept in ``views/``.

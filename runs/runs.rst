@@ -321,11 +321,11 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - 68,024
    * - 31
      - kit-update ECO (9696d65 to the repair, 76044fe for the routing) on run 28's final database
-     - ECO routing of the changed and scan nets
-     - 139,761 standard cells at the start
-     - -187.0 on the updated RC after repair; -381.9 on the routing step's extraction
-     - -58.3
-     - -46.1 ps at FF (42 endpoints) on the routing step's extraction
+     - ECO final step and the level's sign-off (SIGNOFF FAIL, 26 checks passed)
+     - 140,588 standard cells at the start
+     - -187.0 on the updated RC after repair; -381.9 at sign-off
+     - -58.2
+     - -46.1 ps at FF (42 endpoints), -32.1 ps at TT, -7.3 ps at SS at sign-off
      - 0 at the ECO's global routes
      - 1 after 15 iterations (1 h 24 min)
      - 68,024

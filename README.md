@@ -24,7 +24,8 @@ Since run 28 the clock-tree stage has been replaced by a designed tree (runs 29 
 the tree stage and at global route only), and a global-route stage now repairs slew, setup and
 hold on the global routes before detailed routing (run 33, on run 29's tree). Neither has been
 through detailed routing, so no figure of the signed-off level below comes from them. The
-kit-update ECO has been run and routed on run 28's final database (run 31).
+kit-update ECO has been run, routed and signed off as its own level on run 28's final database
+(run 31, SIGNOFF FAIL with 26 checks passed; its misses are listed).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -44,7 +45,9 @@ kit-update ECO has been run and routed on run 28's final database (run 31).
 | Utilization at floorplan | 48% | 48.00% (core 583.2 x 116.6 um, fixed at freeze); 53.78% in the final database | run 28, 337063f |
 | Standard cells | about 48,000 | 104,128 at synthesis, eight walkers (plan corrected in the specification, section Size) | run 28, 337063f |
 | Banned cells of the kit update (exposure) | counted | 23,391 at synthesis; 22,887 on the final database (12,981 INVx1, 9,851 four-input AOI and OAI, 55 SLVT XOR and XNOR) | run 15 (synthesis), run 28 (final), 337063f |
-| Kit-update ECO | 0 banned, <= 8% changed, every target met | on run 25b's final database: 0 banned of 22,876 after the swaps; 1.95% changed beyond them (2,720 of 139,761); setup -145.8 ps on the updated RC before routing; the level's frozen, equivalence, RTL and gate-level checks pass before routing; routing not finished (missed, listed) | run 30, 361bf88 to d0afeb8 |
+| Kit-update ECO: banned cells | 0 | 0 of 22,887 banned instances left (project's check; met) | run 31, 9696d65 and 76044fe, on run 28's final database |
+| Kit-update ECO: changes beyond the one-for-one swaps | <= 8% | 1.34% (1,890 of 140,588 start instances; project's check; met) | run 31 |
+| Kit-update ECO: every target above, on the updated kit | met | not met, SIGNOFF FAIL of the level `boninite_scb_eco`: setup SS -381.9 ps (1,272 endpoints), TT -120.9 ps, FF -41.2 ps; hold -7.3 / -32.1 / -46.1 ps at SS / TT / FF; slew at 1,208 pins at SS; clock-pin slew 98.9 ps at TT; one router violation (M3 spacing); IR 1.23% and 1.34%, DRC, LVS, equivalence, frozen ports, pins, outline and clock tree pass (listed) | run 31 |
 | Testbench coverage | >= 90% | lines 98.4%, branches 97.1% (sign-off coverage check passes) | run 28, 337063f |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run 28, 337063f |
 
@@ -94,8 +97,12 @@ Open (each also in `signoff/pending`):
   from run 24's final database; not yet measured on routed wires.
 - The first ECO round's shift-mode stage now reads the clock-gate Liberty copies without the
   when condition, as the second round does; not yet run.
-- The kit-update ECO (run 30): routing, final views and the level's sign-off not finished; setup at
-  SS missed. It started from run 25b's final database, not from a signed-off one.
+- The kit-update ECO (run 31, on run 28's final database, which is not signed off): no banned cell
+  and 1.34% changed, but setup, hold, slew, clock-pin slew and one router violation miss on the
+  updated kit, each worse than run 28 except hold at SS. Its repair runs before routing on lumped
+  loads, and routing cost 195 ps of setup against its figures; the ECO has no repair on its routed
+  database yet. The hand-off views of the ECO database are built (`make eco-kit`) but not kept in
+  `views/`.
 - Size: 104,128 cells against the requirements' estimate of 48,000. The specification (section
   Size) corrects the plan to about 104,000 with eight walkers; the size limit of 96,000 is a
   ceiling, which the size check allows 1.5 times.
