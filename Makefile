@@ -27,7 +27,8 @@ include eco/kit.mk
 include flow/views.mk
 include eco/eco.mk
 
-early: build/4_place/4_place.odb
+# The ECO level's corners read the updated kit's extraction rules.
+early: build/4_place/4_place.odb $(KIT_UPDATE_FILES)
 	signoff run $(CONFIG) --early build/4_place/4_place.odb
 	signoff run $(ECO_CONFIG) --early build/4_place/4_place.odb
 
