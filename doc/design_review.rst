@@ -199,7 +199,7 @@ run that shows it. Findings still open are also on the pending list.
    * - F3
      - Placement closed to -3.2 ps with ideal clocks, and setup lost about 64 ps between global route and the extracted routed wires (run 23: -137.4 to -201.4 ps), with no repair in between.
      - serious
-     - A global-route stage of its own (``make groute``) repairs slew, setup to a 65 ps margin and hold to a 20 ps margin on the global routes' parasitics, read back as SPEF, in two passes. On run 29's tree one pass took setup from -103.5 ps (1,271 endpoints) to -166.6 ps (501), as the changed nets' routes came out far longer than their estimate, and a second pass to -75.9 ps (54); hold at FF then misses by 52.6 ps, and the stage as committed repairs hold in both passes, which has not run (run 33). What the stage's database loses to the extracted wires is not measured yet (open).
+     - A global-route stage of its own (``make groute``) repairs slew, setup to a 65 ps margin and hold to a 20 ps margin on the global routes' parasitics, read back as SPEF, in two passes. On run 29's tree one pass took setup from -103.5 ps (1,271 endpoints) to -166.6 ps (501), as the changed nets' routes came out far longer than their estimate, and a second pass to -75.9 ps (54); hold at FF then misses by 52.6 ps, so the stage repairs hold in both passes. On run 32's tree the stage takes setup from -146.0 ps (1,137 endpoints) to -67.2 ps (78) and hold at FF to met, in 76 minutes (run 33). What the stage's database loses to the extracted wires is not measured yet (open).
      - run 33 (open)
    * - F4
      - 639 pins over the 320 ps slew limit at SS on repair buffers' nets that span 90 to 110 um of the crossbar (run 21), with ``max_wire_length`` at 150 um.

@@ -10,8 +10,8 @@ parasitics with margins, and writes a database with its guides, which the routin
 (``flow/route.tcl``) now only routes in detail.
 
 The stage ran on a copy of run 29's tree-stage database (variant G, frozen RTL 337063f) in
-``/var/cache/boninite/g32``, at 4 threads. Its tree nets were renamed first (see below). Run 32's
-tree (variant H) came later, and the stage has not run on it.
+``/var/cache/boninite/g32``, at 4 threads. Its tree nets were renamed first (see below). The
+committed stage then ran on run 32's tree (variant H), last section.
 
 Settings
 ========
@@ -121,16 +121,39 @@ database was at -103.5 ps and 1,271 on its global routes, but hold at FF moved f
 -52.6 ps with a fresh global route of the same cells. The stage now runs both passes with hold
 repair in each (d4b9a43), so that the second pass also repairs hold on its routes.
 
+The committed stage on run 32's tree
+====================================
+
+The stage as committed (d4b9a43) then ran under make in ``/var/cache/boninite/f32``, a build from an
+empty folder of the same flow with run 32's tree (variant H), whose tree stage it reproduced
+exactly (setup -44.9 ps at 87 endpoints after the stage, hold met). It took 4,537 s at 4
+threads and wrote ``7_groute.odb`` with its guides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point, global-route parasitics
+     - Setup at SS (WNS ps; endpoints; TNS ns)
+     - Hold at FF (WNS ps; endpoints)
+   * - Tree stage's database, global route
+     - -146.0; 1,137; -32.5
+     - -30.1; 14
+   * - After pass 1 (4,552 long-wire buffers, 2,756 resized, 10,459 hold buffers)
+     - -101.0; 205; -5.7
+     - -1.8; 1
+   * - After pass 2 (245 long-wire buffers, 1,369 resized, 501 hold buffers)
+     - -67.2; 78; -2.5
+     - met
+
+101 pins are over the slew limit at the end.
+
 What was not run
 ================
 
-- The stage as committed (two passes, each with hold repair, the second on the first pass's
-  incremental routes) has not run. Its figures will differ from the table, whose second pass
-  started from a fresh global route.
-- The stage on run 32's tree (variant H), detailed routing from its database, the ECO rounds and
-  sign-off. The routing-stage figures of F3's margin (how much setup and hold the stage's
-  database loses to the extracted wires) are therefore not measured yet.
-- Stage time: about two hours at 4 threads for both passes, most of it in hold repair.
+- Detailed routing from the stage's database, the ECO rounds and sign-off. The routing-stage
+  figures of F3's margin (how much setup and hold the stage's database loses to the extracted
+  wires) are therefore not measured yet.
+- Stage time: 76 minutes at 4 threads for both passes on run 32's tree, most of it in hold repair.
 - Twelve repeaters on a 260 um crossbar path cost about 450 ps. The resizer warns that a wire
   length under 151 um slows wires (RSZ-0065). Whether 80 um is the right length for these nets
   was not judged.

@@ -349,3 +349,13 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - 0 on every global route
      - not run
      - 68,024
+   * - 33 (H)
+     - d4b9a43 (global-route stage, two passes) on run 32's tree, from an empty build folder
+     - global route with repairs
+     - 104,128 at synthesis
+     - -146.0 at global route before repair; -101.0 after pass 1; -67.2 after pass 2
+     - -32.5; -5.7; -2.5
+     - met at FF after pass 2
+     - 0
+     - not run
+     - 68,024

@@ -22,7 +22,8 @@ commit, and the runs are described in `runs/runs.rst`.
 
 Since run 28 the clock-tree stage has been replaced by a designed tree (runs 29 and 32, judged at
 the tree stage and at global route only), and a global-route stage now repairs slew, setup and
-hold on the global routes before detailed routing (run 33, on run 29's tree). Neither has been
+hold on the global routes before detailed routing (run 33: on run 32's tree, setup at SS -67.2 ps at
+78 endpoints and hold met on its global routes, against -146.0 ps before its repairs). Neither has been
 through detailed routing, so no figure of the signed-off level below comes from them. The
 kit-update ECO has been run, routed and signed off as its own level on run 28's final database
 (run 31, SIGNOFF FAIL with 26 checks passed; its misses are listed).
@@ -89,8 +90,9 @@ Open (each also in `signoff/pending`):
 - Clock tree: skew and insertion far over the specification's targets, clock-pin slew at 22
   pins, one port register. The designed tree keeps 62.5 ps of skew at global route (run 32) but
   its latest register arrives at 497.7 ps, and it has not been routed.
-- The global-route stage (run 33) has run on run 29's tree only, and not in its committed form
-  (hold repair in both passes). What its database loses to the extracted wires is not measured.
+- The global-route stage (run 33) ends at setup -67.2 ps on its global routes, over the 65 ps
+  margin that it aims at, with 101 pins over the slew limit. Its database has not been routed in
+  detail, so what it loses to the extracted wires is not measured.
 - Floorplan: each bank's arbiter and engine cells are placed in the hub, 100 to 250 um from their
   macro. Fences for them stopped the global placer (run 26).
 - Slew at 534 pins at SS (run 28). The global-route stage now repairs to an 80 um wire length,
