@@ -301,6 +301,15 @@ Power is 160.1 mW. The frozen check's figures are 810 cells added, none removed,
 
 The level has no rows in ``signoff/pending``, so every miss fails rather than stays open.
 
+Layout
+======
+
+.. image:: figures/eco_31.png
+   :alt: Placement of the ECO's final database
+
+The picture is drawn from the final step's DEF by ``flow/image.py``. The cells keep run 28's places
+apart from the swapped and added ones, and the macros, pins and outline are run 28's.
+
 Before and after
 ================
 
