@@ -11,9 +11,6 @@ file mkdir $out_dir
 # DESIGN
 read_corner_libraries
 read_db $build_dir/eco/4_route/eco_route.odb
-set ::clock_tree_built 1
-read_sdc sdc/func.sdc
-set_propagated_clock [all_clocks]
 
 # FILL
 # global_connect skips dont-touch cells, so the clock tree's flags are
@@ -71,6 +68,10 @@ foreach corner $view_corners {
 }
 read_spef -corner ss $out_dir/eco_final_SS.spef
 read_spef -corner ff $out_dir/eco_final_FF.spef
+# After the parasitics, as in sign-off: the port delays count from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc sdc/func.sdc
+set_propagated_clock [all_clocks]
 
 # TIMING
 set clocks {core_clk fab_clk}

@@ -10,9 +10,6 @@ file mkdir $out_dir
 # DESIGN
 read_corner_libraries
 read_db $build_dir/eco/2_swap/eco_swap.odb
-set ::clock_tree_built 1
-read_sdc sdc/func.sdc
-set_propagated_clock [all_clocks]
 
 # UPDATED KIT
 # The flow's own list would ban the swap targets, so the ECO's list is used
@@ -27,6 +24,10 @@ set_dont_use [concat [kit_list $kit_dir/dont_use.txt] DFFHQx4*]
 # decompositions' inner nets) have no parasitics until routed.
 read_spef -corner ss $build_dir/eco/1_extract/eco_extract_SS.spef
 read_spef -corner ff $build_dir/eco/1_extract/eco_extract_FF.spef
+# After the parasitics, as in sign-off: the port delays count from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc sdc/func.sdc
+set_propagated_clock [all_clocks]
 source $build_dir/eco/2_swap/wire_loads.tcl
 
 set clocks {core_clk fab_clk}

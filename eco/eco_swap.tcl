@@ -13,9 +13,6 @@ file mkdir $out_dir
 read_corner_libraries
 read_db $::env(ECO_START_DB)
 remove_fillers
-set ::clock_tree_built 1
-read_sdc sdc/func.sdc
-set_propagated_clock [all_clocks]
 
 # START LAYOUT
 # Every standard cell's master, place and nets before the swaps. The routing
@@ -45,6 +42,10 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 read_spef -corner ss $build_dir/eco/1_extract/eco_extract_SS.spef
 read_spef -corner ff $build_dir/eco/1_extract/eco_extract_FF.spef
+# After the parasitics, as in sign-off: the port delays count from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc sdc/func.sdc
+set_propagated_clock [all_clocks]
 
 set banned [kit_list $kit_dir/banned_cells.txt]
 set eco_dont_use [kit_list $kit_dir/dont_use.txt]

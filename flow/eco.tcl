@@ -8,10 +8,6 @@ file mkdir $out_dir
 # DESIGN
 read_corner_libraries
 read_db $build_dir/7_shift_hold/7_shift_hold.odb
-set ::clock_tree_built 1
-read_sdc sdc/func.sdc
-set_propagated_clock [all_clocks]
-
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -22,6 +18,10 @@ set_dont_use $dont_use
 # does, and not on the estimates that the tree and the router worked from.
 read_spef -corner ss $build_dir/7_shift_hold/7_shift_hold.spef
 read_spef -corner ff $build_dir/7_shift_hold/7_shift_hold.spef
+# After the parasitics, as in sign-off: the port delays count from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc sdc/func.sdc
+set_propagated_clock [all_clocks]
 
 set clocks {core_clk fab_clk}
 set report [open $out_dir/timing_eco.rpt w]

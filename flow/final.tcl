@@ -9,9 +9,6 @@ read_corner_libraries
 # The ECO database with its changed nets routed, or the routing stage's
 # with ECO=0 (see the Makefile).
 read_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$build_dir/7_eco_route/7_eco_route.odb"}]
-set ::clock_tree_built 1
-read_sdc sdc/func.sdc
-set_propagated_clock [all_clocks]
 
 # FILL
 # The ECO keeps the clock tree dont-touch, and global_connect skips such
@@ -57,6 +54,10 @@ foreach corner $view_corners {
 }
 read_spef -corner ss $out_dir/8_final_SS.spef
 read_spef -corner ff $out_dir/8_final_FF.spef
+# After the parasitics, as in sign-off: the port delays count from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc sdc/func.sdc
+set_propagated_clock [all_clocks]
 
 # TIMING
 set clocks {core_clk fab_clk}

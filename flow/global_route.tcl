@@ -7,9 +7,6 @@ file mkdir $out_dir
 # DESIGN
 read_corner_libraries
 read_db $build_dir/6_cts/6_cts.odb
-set ::clock_tree_built 1
-read_sdc sdc/func.sdc
-set_propagated_clock [all_clocks]
 
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -26,6 +23,12 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $out_dir/congestion.rpt -verbose
 puts "global route overflow 0"
+
+# After the parasitics, as in sign-off: the port delays count from the mean clock arrival
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc sdc/func.sdc
+set_propagated_clock [all_clocks]
 
 set report [open $out_dir/timing_global_route.rpt w]
 

@@ -16,9 +16,6 @@ set rc_dir [expr {[info exists ::env(ROUTE_RC_DIR)] ? $::env(ROUTE_RC_DIR) : $pl
 # wires of the changed nets.
 read_corner_libraries
 read_db $::env(ROUTE_DB)
-set ::clock_tree_built 1
-read_sdc sdc/func.sdc
-set_propagated_clock [all_clocks]
 
 source $rc_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -274,6 +271,10 @@ extract_parasitics -ext_model_file $rc_dir/rcx_patterns.rules
 write_spef $out_dir/routed.spef
 read_spef -corner ss $out_dir/routed.spef
 read_spef -corner ff $out_dir/routed.spef
+# After the parasitics, as in sign-off: the port delays count from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc sdc/func.sdc
+set_propagated_clock [all_clocks]
 puts $report "after routing the changed nets (own extraction)"
 puts $report [corner_slack ss max $clocks]
 puts $report [corner_slack ff min $clocks]

@@ -12,10 +12,6 @@ file mkdir $out_dir
 # routed wires.
 read_corner_libraries {SS FF} $lib_dir/icg
 read_db $build_dir/7_route/7_route.odb
-set ::clock_tree_built 1
-read_sdc sdc/shift.sdc
-set_propagated_clock [all_clocks]
-
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -24,6 +20,10 @@ set_dont_use $dont_use
 # ROUTED PARASITICS
 read_spef -corner ss $build_dir/7_route/7_route.spef
 read_spef -corner ff $build_dir/7_route/7_route.spef
+# After the parasitics, as in sign-off: the port delays count from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc sdc/shift.sdc
+set_propagated_clock [all_clocks]
 
 set report [open $out_dir/timing_shift_hold.rpt w]
 puts $report "before repair"

@@ -61,10 +61,10 @@ if {[info exists ::env(VIEW_SDC)]} {
 # The outside driver is left out of the views, since write_timing_model
 # counts the clock port's driving cell into every arc.
 proc set_driving_cell {args} {}
+read_spef $view_spef
 set ::clock_tree_built 1
 read_sdc sdc/func.sdc
 set_propagated_clock [all_clocks]
-read_spef $view_spef
 
 # CLOCK PIN SLEW
 set clock_pins [concat [all_registers -clock_pins] [get_pins -of_objects [get_cells -filter "is_memory" *] -filter "is_clock"]]
