@@ -247,7 +247,7 @@ Views
      - the final stage's extraction, one file for each corner from the kit's single set of rules, copied
    * - Liberty
      - ``boninite_scb_SS.lib``, ``_TT``, ``_FF``
-     - ``write_timing_model`` in a session of its own for each corner, with only that corner's Liberty loaded, on the ``func`` SDC without its driving cells and on the corner's SPEF
+     - ``write_timing_model`` in a session of its own for each corner, with only that corner's Liberty loaded, on the ``func`` SDC without its driving cells and on the corner's SPEF. Their arcs through the SRAM macros are estimates, from the macros' typical-only timing derated by 10%
    * - SDC
      - ``boninite_scb_func.sdc``, ``_shift.sdc``
      - ``write_sdc`` in a session of its own for each mode at SS, with the SPEF read before the SDC so that the port budgets take their reference registers on the extracted tree
@@ -261,7 +261,7 @@ The LEF, the Liberty views and the SDC are kept in the repository under ``views/
 Timing at hand-off
 ==================
 
-Worst slack of run 28 as its sign-off read it, with the failing endpoints in parentheses:
+Worst slack of run 28 as its sign-off read it, with the failing endpoints in parentheses. Every figure is an estimate, because the SRAM macros' timing is typical only, derated by 10% at every corner, and the TT and FF setup misses are SRAM paths (bank 15's read data into its own write data):
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +308,7 @@ The first ECO database comes from run 31, which ran the ECO on run 28's final da
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 31, updated kit)
+   * - Figure (run 31, updated kit; estimates, since the macros' timing is typical only)
      - SS
      - TT
      - FF

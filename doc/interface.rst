@@ -127,9 +127,9 @@ Request (``lrq_data``):
 Time and order
 ==============
 
-Time is a 21-bit tick count that advances once every four core cycles (4.44 ns) and restarts at 0 when the core reset ends. It wraps after 9.3 ms. Send times, the reorder window and the probe timeouts are in ticks.
+Time is a 21-bit tick count that advances once every four core cycles (4.44 ns). The count is 0 at the third rising edge of ``core_clk`` after ``core_rst_n`` rises, so a descriptor taken at that edge would have send time 0 (the ports open only after the clearing sweep), and it advances at every fourth edge from there. It wraps after 9.3 ms. Send times, the reorder window and the probe timeouts are in ticks.
 
-Two times are compared modulo 2^21 (a is before b when (a - b) mod 2^21 is at least 2^20), and two PSNs modulo 2^24 (a is before b when (a - b) mod 2^24 is at least 2^23). For these compares to hold, the environment must keep every packet acknowledged, declared lost or probed within 2^20 ticks (4.66 ms) of its send, and the outstanding PSNs of one connection within half the PSN space.
+Two times are compared modulo 2^21 (a is before b when (a - b) mod 2^21 is at least 2^20), and two PSNs modulo 2^24 (a is before b when (a - b) mod 2^24 is at least 2^23). For these compares to hold, the environment must keep every packet acknowledged, declared lost or probed within 2^20 ticks (4.66 ms) less REORDER_WINDOW of its send, and the outstanding PSNs of one connection within half the PSN space. The descriptors of one connection without the retransmission flag must carry PSNs that increase, modulo 2^24, in the order in which they are taken, since the first pass's stop rule depends on it.
 
 Function at the ports
 =====================
@@ -233,7 +233,7 @@ The AHB-Lite slave decodes a 4 KB window of 32-bit words. Every access is a word
      - CNT_STALLS
      - RO, core
      - 0
-     - Cycles with ``snd_valid`` high and ``snd_ready`` low
+     - Cycles with ``snd_valid`` high and ``snd_ready`` low, from the third rising edge of ``core_clk`` after ``core_rst_n`` rises (the clearing sweep counts, the two release cycles do not)
    * - 0x040
      - DBG_ADDR
      - RW, core on write
@@ -247,7 +247,7 @@ The AHB-Lite slave decodes a 4 KB window of 32-bit words. Every access is a word
 
 Unused bits read 0. Other addresses in the window read 0 and ignore writes, and writes to read-only registers are ignored. Both complete with OKAY.
 
-- STATUS.core_active is 1 when the core is out of reset, has finished its clearing sweep and has taken the configuration since the fabric side last saw it come up. STATUS.cfg_busy is 1 from the end of a configuration write, and from a fabric reset or a core restart, until the core has taken the configuration.
+- STATUS.core_active is 1 when the core is out of reset, has finished its clearing sweep and has taken the configuration since the fabric side last saw it come up. STATUS.cfg_busy is 1 from the end of a configuration write, and from a fabric reset or a core restart, until the configuration handshake is idle again, a few fabric cycles after the core has taken the configuration. After a fabric reset or a core restart, core_active rises first, and STATUS can read 0x3 in between.
 - REORDER_WINDOW, PROBE_MULT and INIT_TIMEOUT live in the fabric domain and are read back at once. The core uses the values of the last configuration it has taken. Once STATUS.cfg_busy reads 0 after a write, the core uses the written values.
 - The counters are 32 bits wide and wrap. A core reset clears them and a fabric reset does not. A read returns the counter's value in some cycle while the read is in flight.
 
@@ -376,7 +376,7 @@ No port takes a transfer while the logic behind it is in reset.
 - When ``core_rst_n`` falls, ``snd_ready``, ``ack_ready`` and ``lrq_valid`` fall with it, without waiting for a clock edge. A testbench that asserts the reset between two edges of ``core_clk`` sees no transfer complete at the second edge. They stay low until the core is active again, as the specification describes in section Clearing sweep. A descriptor or acknowledgment offered in the first cycle after the reset waits until then.
 - After a core reset, FREE_COUNT reads 4,096, the counters read 0, every list is empty and every deadline is disarmed. Requests that were in the FIFO are dropped. Records outstanding before the reset are forgotten.
 - During a fabric reset the slave drives ``ahb_readyout`` high and ``ahb_resp`` low, as AHB-Lite requires of a slave in reset, and takes no action on transfers. Read data is undefined.
-- After a fabric reset the registers hold their reset values, and an access in the first cycle completes normally. Core registers answer ERROR until STATUS.core_active reads 1, which follows once the core has taken the reset-value configuration.
+- After a fabric reset the registers hold their reset values, and an access whose address phase is at the first rising edge of ``fab_clk`` at which ``fab_rst_n`` is high completes normally. Core registers answer ERROR until STATUS.core_active reads 1, which follows once the core has taken the reset-value configuration.
 
 Requests that meet
 ==================

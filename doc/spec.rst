@@ -40,7 +40,7 @@ A send descriptor takes a free record, which is written in full to its bank and 
      - Rearms deadlines, sweeps them and raises probe jobs.
    * - Request output
      - ``scb_req_arb``, ``scb_req_fifo``
-     - Round-robin arbiter and 16-entry FIFO in front of ``lrq_*``.
+     - Round-robin arbiter and a FIFO in front of ``lrq_*`` that holds 16 requests, the one on ``lrq_data`` included.
    * - Registers
      - ``scb_ahb_slave``, ``scb_core_regs``, ``scb_counters``
      - AHB-Lite slave in the fabric domain, its handshakes with the core, counters and debug reads.
@@ -212,7 +212,7 @@ A send stream that keeps reading one macro starves its write buffer, and each se
 
 The workload target is 990 sends per 1,000 cycles. At the chosen depth of 8 the model gives 996.9, and it clears the target from a depth of 6. We keep 8 entries for two reasons. Bank conflicts of the new-record writes and deadline back-pressure come on top of the model, and the testbench's workload run measures 995 on the whole block at this depth. The depth also sets how many connections of one macro a send stream can cycle over at full rate, which is one fewer than the number of entries.
 
-The remaining limitation is stated here for the scheduler. A stream of sends that cycles over more than 7 connections of one state macro (connections equal in bits 1:0) gets one send every two cycles. Its rows fill the buffer, and because a send waits on a full buffer even when its row is held there, the drains evict rows that the following sends must read again. Up to 7 such connections, and any stream spread over the four macros, run at one send a cycle.
+The remaining limitation is stated here for the scheduler. A stream of sends that cycles over more than 7 connections of one state macro (connections equal in bits 1:0) can be limited to one send every two cycles. Its rows fill the buffer, and because a send waits on a full buffer even when its row is held there, the drains evict rows that the following sends must read again. Up to 7 such connections, and any stream spread over the four macros, run at one send a cycle.
 
 Acknowledgment dispatch
 =======================
@@ -276,7 +276,7 @@ The first pass starts at the head and keeps ``at_head`` true until it retains a 
 - A record in the range and not yet marked is marked selectively acknowledged and retained.
 - Any other record is retained. The first retained record that is not marked selectively acknowledged is F, the first record passed unacknowledged.
 
-The walk also computes the newest acknowledged send time, which is the latest of the stored one and the send times of all newly acknowledged records, and the newest acknowledged PSN that goes with it.
+The walk also computes the newest acknowledged send time, which is the latest of the stored one and the send times of all newly acknowledged records, and the newest acknowledged PSN that goes with it: the PSN of the last such record in list order, which replaces the stored PSN when its send time equals the stored time.
 
 The first pass stops by this rule:
 
@@ -313,14 +313,14 @@ The walker drains its pending writes before the second pass and before every COM
 Probe job walk
 --------------
 
-A probe job reads the state. If the list is empty, the job ends without a COMMIT. Otherwise the walker reads the head record H. If the request FIFO is full, it commits the state unchanged, which rearms the deadline. Otherwise it queues a probe request with H's PSN and tag, removes H as a retired record at the head (the tail rule included) and commits.
+A probe job reads the state. If the list is empty, the job ends without a COMMIT. Otherwise the walker reads the head record H. If the request FIFO is full, it commits the state unchanged, which rearms the deadline. Otherwise it queues a probe request with H's PSN and tag, removes H as a retired record at the head (the tail rule included) and commits. Its COMMIT keeps loss recheck as the START read it.
 
 A probe and a loss request both free their record when they are queued. An earlier plan kept every record until acknowledged and needed a free record for each retransmission, so a full scoreboard hung when PSN 0 of a connection with all 4,096 records was lost, or after an outage in which every connection had fired its probe once. Naming the head record in the probe also means that the packet resent by the probe carries the retransmission flag, so it can never set the RTT.
 
 RTT update
 ==========
 
-The RTT is sampled from the newly acknowledged record with the latest send time that is neither RTT-ineligible nor lost. The sample S is the tick count at the visit minus the record's send time, modulo 2^21. SRTT is held with three fraction bits (srtt8) and the variance with two (var4).
+The RTT is sampled from the newly acknowledged record with the latest send time that is neither RTT-ineligible nor lost nor marked selectively acknowledged by an earlier walk. A record that a range marked gave its sample when the range arrived, and a second sample when a cumulative PSN later covers it would include the wait for the hole. The sample S is the tick count at the visit minus the record's send time, modulo 2^21. SRTT is held with three fraction bits (srtt8) and the variance with two (var4).
 
 - The first sample, taken while RTT valid is clear, sets srtt8 = S << 3 and var4 = S << 1, and sets RTT valid.
 - A later sample computes err8 = (S << 3) - srtt8 as a signed value, then srtt8' = srtt8 + (err8 >>> 3), abs4 = abs(err8) >> 1 and var4' = var4 + ((abs4 - var4) >>> 2).
@@ -363,12 +363,12 @@ An expired lane is disarmed by a masked write through the same queue and becomes
 Probe timing
 ------------
 
-A deadline rearmed at tick t with interval I has deadline_units times 64 between t + I + 64 and t + I + 127 ticks. The sweep reaches the lane within one unit after that, so the probe job is raised between t + I + 64 and t + I + 191 ticks, with a few cycles more for the pipeline, the queue and the judgement. The probe request follows after the probe's walk. A probe therefore never fires early, and without contention fires at most about 0.85 us late.
+A deadline rearmed at tick t with interval I has deadline_units times 64 between t + I + 64 and t + I + 127 ticks. The sweep reaches the lane within one unit after that, so the probe job is raised between t + I + 64 and t + I + 191 ticks, with a few cycles more for the pipeline, the queue and the judgement. The probe request follows after the probe's walk. A probe therefore never fires early, and without contention fires at most about 0.85 us late. Acknowledgments go first at the dispatcher, so under acknowledgment load the probe job waits, with no bound, for a cycle with no dispatch and a free walker.
 
 Request output
 ==============
 
-Walkers offer loss and probe requests to a round-robin arbiter, which pushes at most one a cycle into a 16-entry FIFO of 40-bit entries. ``lrq_valid`` and ``lrq_data`` come from the FIFO's output flops. The FIFO's full flag is registered and seen by every walker. A walker waits for its grant while the FIFO is not full and gives up, as described under Second pass and loss, once it is full.
+Walkers offer loss and probe requests to a round-robin arbiter, which pushes at most one a cycle into a FIFO of 40-bit entries that holds 16 requests, the one on ``lrq_data`` included. ``lrq_valid`` and ``lrq_data`` come from the FIFO's output flops. The FIFO's full flag is registered and seen by every walker. A walker waits for its grant while the FIFO is not full and gives up, as described under Second pass and loss, once it is full.
 
 Latency
 =======
@@ -762,7 +762,7 @@ The M1 and M2 rails are fed through M5 straps (0.216 um every 5.4 um), M6 straps
 
 The grid was sized from the first full pass, whose grid (0.12 um M5 straps, M7 every 21.6 um, macros fed only where a core M5 strap crossed their pins) dropped 8.2% on VDD and 8.9% on VSS, worst at the register files. Halving the M5 pitch instead of widening the straps lowered the drop further but took M4 tracks in the hub under the via stacks, so global routing overflowed.
 
-For IR analysis the block is fed as the chip's bump array would feed it. Each rail has a 16 um bump every 50 um in x and y, and the VSS array is offset by 25 um in both. With the array started 12.5 um in from the core's lower-left corner, each rail gets two rows of ten bumps on this outline. Every strap crossing under a bump is a source.
+For IR analysis the block is fed as the chip's bump array would feed it. Each rail has a 16 um bump every 50 um in x and y, the VDD bumps centred at (25 + 50i, 25 + 50j) um from the block's origin and the VSS bumps offset by 25 um in both. Every M9 strap under a bump is a source, at points 4 um apart, which gives 207 VDD and 198 VSS points with the bumps that overlap the north (VDD) and south (VSS) edges. These are the points that the IR sign-off uses.
 
 The static drop limit is 2% per rail, 14 mV at the typical corner's 0.7 V. The macros draw 2.5 mW per 256x64, 4 mW per 256x128 and 1.5 mW per 64x64, 62 mW together, which is about 1.25 W/mm2 over the core before the cells are counted. The cells' power comes from the workload's activity on the final netlist. When the block sits in a chip, its drop adds to the chip's, so the chip's budget must leave this 2% to the block.
 

@@ -31,8 +31,8 @@ kit-update ECO has been run, routed and signed off as its own level on run 28's 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Setup at SS at placement, 5% OCV, core_clk 1.111 ns | within 5% of the period (WNS >= -56 ps) | -3.2 ps, TNS -18 ps, 11 endpoints, ideal clocks (met) | run 17, 337063f (RTL), 5944f27 |
-| Setup at SS, routed, extracted | WNS >= 0 | -223.9 ps, TNS -29.9 ns, 800 endpoints; TT -89.3 ps (6), FF -14.5 ps (1) (sign-off; missed, listed). -118.5 ps after the second ECO round's repairs, before its routing (own extraction). Run 25: -257.5 ps | run 28, 337063f, 6443ce4 |
-| Hold at SS, TT and FF | met | func and shift alike: -23.6 ps at SS (2 endpoints), -27.4 ps at TT (2), -27.4 ps at FF (6), all from one walker register's output into scan inputs (sign-off; missed, listed). Run 25: shift -73.9 ps at 149 endpoints | run 28, 337063f, 6443ce4 |
+| Setup at SS, routed, extracted | WNS >= 0 | -223.9 ps, TNS -29.9 ns, 800 endpoints; TT -89.3 ps (6), FF -14.5 ps (1), both SRAM paths (sign-off; missed, listed; estimates, since the macros' timing is typical only with a 10% derate). -118.5 ps after the second ECO round's repairs, before its routing (own extraction). Run 25: -257.5 ps | run 28, 337063f, 6443ce4 |
+| Hold at SS, TT and FF | met | func and shift alike: -23.6 ps at SS (2 endpoints), -27.4 ps at TT (2), -27.4 ps at FF (6), all from one walker register's output into scan inputs (sign-off; missed, listed; estimates, as for setup). Run 25: shift -73.9 ps at 149 endpoints | run 28, 337063f, 6443ce4 |
 | Static IR drop per rail | <= 2% | 1.20% VDD, 1.34% VSS with the plan's bump feed (sign-off; met) | run 28, 337063f, 6443ce4 |
 | DRC and LVS | clean | deck passes (258 rules); LVS 0 shorts, 0 of 141,740 nets open; router's checker 0 markers (sign-off; met) | run 28, 337063f, 6443ce4 |
 | Slew and capacitance | kit limits (320 ps at SS) | 534 pins over at SS (worst 709.5 ps), 334 at TT, 332 at FF; 1 pin over its capacitance (sign-off; missed, listed). Run 25: 711 at SS | run 28, 337063f, 6443ce4 |
@@ -48,7 +48,7 @@ kit-update ECO has been run, routed and signed off as its own level on run 28's 
 | Banned cells of the kit update (exposure) | counted | 23,391 at synthesis; 22,887 on the final database (12,981 INVx1, 9,851 four-input AOI and OAI, 55 SLVT XOR and XNOR) | run 15 (synthesis), run 28 (final), 337063f |
 | Kit-update ECO: banned cells | 0 | 0 of 22,887 banned instances left (project's check; met) | run 31, 9696d65 and 76044fe, on run 28's final database |
 | Kit-update ECO: changes beyond the one-for-one swaps | <= 8% | 1.34% (1,890 of 140,588 start instances; project's check; met) | run 31 |
-| Kit-update ECO: every target above, on the updated kit | met | not met, SIGNOFF FAIL of the level `boninite_scb_eco`: setup SS -381.9 ps (1,272 endpoints), TT -120.9 ps, FF -41.2 ps; hold -7.3 / -32.1 / -46.1 ps at SS / TT / FF; slew at 1,208 pins at SS; clock-pin slew 98.9 ps at TT; one router violation (M3 spacing); IR 1.23% and 1.34%, DRC, LVS, equivalence, frozen ports, pins, outline and clock tree pass (listed) | run 31 |
+| Kit-update ECO: every target above, on the updated kit | met | not met, SIGNOFF FAIL of the level `boninite_scb_eco`: setup SS -381.9 ps (1,272 endpoints), TT -120.9 ps, FF -41.2 ps; hold -7.3 / -32.1 / -46.1 ps at SS / TT / FF (timing figures are estimates, as above); slew at 1,208 pins at SS; clock-pin slew 98.9 ps at TT; one router violation (M3 spacing); IR 1.23% and 1.34%, DRC, LVS, equivalence, frozen ports, pins, outline and clock tree pass (listed) | run 31 |
 | Testbench coverage | >= 90% | lines 98.4%, branches 97.1% (sign-off coverage check passes) | run 28, 337063f |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run 28, 337063f |
 
@@ -112,8 +112,8 @@ Open (each also in `signoff/pending`):
   the ports: a lost merge in a deadline queue (the newer value still lands last), a read enable
   whose extra reads no output uses, and in the walker a hold value of `reread` in a branch where it
   is always 1. One of the 20 control mutants survives for the same reason as the last.
-- A send stream that cycles over more than 7 connections of one state macro gets one send every
-  two cycles. The specification (section Write buffer depth) states this limit and its cause,
+- A send stream that cycles over more than 7 connections of one state macro can be limited to one
+  send every two cycles. The specification (section Write buffer depth) states this limit and its cause,
   and the queue model follows the RTL's rules. The bench checks four and sixteen connections.
 
 ## Building
