@@ -153,20 +153,39 @@ module scb_ahb_slave
   assign read_abort = rd_req_q & ~core_active;
   assign read_debug = rd_kind != RD_COUNTER && rd_kind != RD_FREE;
 
+  // RESET ASSERTION
+  logic [1:0] reset_seen;   // rst at the last two edges
+  logic       reset_taken;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= {reset_seen[0], rst};
+  end
+
+  assign reset_taken = &reset_seen;
+
   // DATA PHASE CONTROL
   // The bus leaves reset two edges before this slave, so a transfer may start while rst is still high.
-  // Such a transfer is taken with no wait state, because ahb_readyout is forced high until rst falls.
+  // Such a transfer is decoded as usual and held with wait states until rst falls, and a phase still held at its third edge is dropped, because the reset was asserted again.
+  logic phase_drop;
+
+  assign phase_drop = rst & ~(reset_taken & (address_valid | phase_first));
+
   always_ff @(posedge clk) begin
-    if (address_valid) begin
+    if (phase_drop) begin
+      phase_active <= 1'b0;
+      phase_write <= 1'b0;
+      phase_word <= '0;
+      phase_first <= 1'b0;
+      phase_class <= PHASE_LOCAL;
+      readyout_q <= 1'b1;
+      resp_q <= 1'b0;
+    end else if (address_valid) begin
       phase_active <= 1'b1;
       phase_write <= ahb_write;
       phase_word <= word;
       phase_first <= 1'b1;
       resp_q <= 1'b0;
-      if (rst) begin
-        phase_class <= PHASE_LOCAL;
-        readyout_q <= 1'b1;
-      end else if (address_core && !core_active) begin
+      if (address_core && !core_active) begin
         phase_class <= PHASE_ERROR;
         readyout_q <= 1'b0;
         resp_q <= 1'b1;
@@ -181,16 +200,10 @@ module scb_ahb_slave
         readyout_q <= 1'b0;
       end else begin
         phase_class <= PHASE_LOCAL;
-        readyout_q <= 1'b1;
+        readyout_q <= ~rst;
       end
     end else if (rst) begin
-      phase_active <= 1'b0;
-      phase_write <= 1'b0;
-      phase_word <= '0;
       phase_first <= 1'b0;
-      phase_class <= PHASE_LOCAL;
-      readyout_q <= 1'b1;
-      resp_q <= 1'b0;
     end else if (complete) begin
       phase_active <= 1'b0;
       resp_q <= 1'b0;
@@ -227,12 +240,12 @@ module scb_ahb_slave
     end
   end
 
-  // During a reset the bus sees a ready, OKAY slave, because the output flops reset only at the next edge.
-  assign ahb_readyout = readyout_q | rst;
+  // The flops take a reset only at an edge, so a ready OKAY is forced from its assertion until two edges have seen it.
+  // The response is also held to OKAY for as long as rst is high, which turns an ERROR decoded then into wait states.
+  assign ahb_readyout = readyout_q | (rst & ~reset_taken);
   assign ahb_resp = resp_q & ~rst;
 
   // REGISTER WRITES
-  // A write that completes in the last reset cycle wins over the reset, so a write in the first cycle after a fabric reset is kept.
   logic write_now;
   logic window_write;
   logic mult_write;
