@@ -147,7 +147,7 @@ module scb_ahb_slave
   assign cfg_done = cfg_req_q & cfg_ack_sync & core_alive_sync;
   assign cfg_abort = cfg_req_q & ~core_alive_sync;
 
-  assign read_wanted = phase_class == PHASE_CORE_READ || (phase_class == PHASE_DEBUG && !phase_first);
+  assign read_wanted = phase_class == PHASE_CORE_READ || (phase_class == PHASE_DEBUG && ahb_wdata[13:12] != DEBUG_RESERVED);
   assign read_start = phase_waiting & ~resp_q & read_wanted & ~rd_req_q & ~rd_ack_sync & core_active;
   assign read_done = rd_req_q & rd_ack_sync & core_active;
   assign read_abort = rd_req_q & ~core_active;
@@ -258,7 +258,7 @@ module scb_ahb_slave
   assign mult_write = write_now & phase_word == WORD_MULT;
   assign init_timeout_write = write_now & phase_word == WORD_INIT_TIMEOUT;
   assign cfg_written = window_write | mult_write | init_timeout_write;
-  assign dbg_addr_write = phase_active & phase_first & phase_class == PHASE_DEBUG;
+  assign dbg_addr_write = write_now & phase_word == WORD_DBG_ADDR;
 
   logic window_clk;
   logic mult_clk;
@@ -371,11 +371,12 @@ module scb_ahb_slave
 
   // READ HANDSHAKE
   // Kind and index have no reset, so a fabric reset cannot change them while the core samples them.
+  // A debug read takes them from the write data, because DBG_ADDR is written only when the write completes with OKAY.
   always_ff @(posedge clk) begin
     if (read_start) begin
       if (phase_class == PHASE_DEBUG) begin
-        rd_kind <= RD_RECORD + {1'b0, dbg_addr[13:12]};
-        rd_index <= dbg_addr[11:0];
+        rd_kind <= RD_RECORD + {1'b0, ahb_wdata[13:12]};
+        rd_index <= ahb_wdata[11:0];
       end else if (phase_word == WORD_FREE_COUNT) begin
         rd_kind <= RD_FREE;
         rd_index <= '0;
