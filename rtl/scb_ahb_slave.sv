@@ -165,7 +165,7 @@ module scb_ahb_slave
 
   // DATA PHASE CONTROL
   // The bus leaves reset two edges before this slave, so a transfer may start while rst is still high.
-  // Such a transfer is decoded as usual and held with wait states until rst falls, and a phase still held at its third edge is dropped, because the reset was asserted again.
+  // Such a transfer is decoded as usual and waits until rst falls. One still waiting at its third edge under rst is dropped, because the reset was asserted again.
   logic phase_drop;
 
   assign phase_drop = rst & ~(reset_taken & (address_valid | phase_first));
@@ -240,8 +240,8 @@ module scb_ahb_slave
     end
   end
 
-  // The flops take a reset only at an edge, so a ready OKAY is forced from its assertion until two edges have seen it.
-  // The response is also held to OKAY for as long as rst is high, which turns an ERROR decoded then into wait states.
+  // The flops take a reset only at an edge, and its assertion can miss the first, so a ready OKAY is forced until two edges have seen it.
+  // ahb_resp stays low while rst is high, so an ERROR decoded in the first cycle after a fabric reset starts one cycle later.
   assign ahb_readyout = readyout_q | (rst & ~reset_taken);
   assign ahb_resp = resp_q & ~rst;
 
