@@ -147,26 +147,45 @@ module scb_ahb_slave
   assign cfg_done = cfg_req_q & cfg_ack_sync & core_alive_sync;
   assign cfg_abort = cfg_req_q & ~core_alive_sync;
 
-  assign read_wanted = phase_class == PHASE_CORE_READ || (phase_class == PHASE_DEBUG && !phase_first);
+  assign read_wanted = phase_class == PHASE_CORE_READ || (phase_class == PHASE_DEBUG && ahb_wdata[13:12] != DEBUG_RESERVED);
   assign read_start = phase_waiting & ~resp_q & read_wanted & ~rd_req_q & ~rd_ack_sync & core_active;
   assign read_done = rd_req_q & rd_ack_sync & core_active;
   assign read_abort = rd_req_q & ~core_active;
   assign read_debug = rd_kind != RD_COUNTER && rd_kind != RD_FREE;
 
+  // RESET ASSERTION
+  logic [1:0] reset_seen;   // rst at the last two edges
+  logic       reset_taken;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= {reset_seen[0], rst};
+  end
+
+  assign reset_taken = &reset_seen;
+
   // DATA PHASE CONTROL
   // The bus leaves reset two edges before this slave, so a transfer may start while rst is still high.
-  // Such a transfer is taken with no wait state, because ahb_readyout is forced high until rst falls.
+  // Such a transfer is decoded as usual and waits until rst falls. One still waiting at its third edge under rst is dropped, because the reset was asserted again.
+  logic phase_drop;
+
+  assign phase_drop = rst & ~(reset_taken & (address_valid | phase_first));
+
   always_ff @(posedge clk) begin
-    if (address_valid) begin
+    if (phase_drop) begin
+      phase_active <= 1'b0;
+      phase_write <= 1'b0;
+      phase_word <= '0;
+      phase_first <= 1'b0;
+      phase_class <= PHASE_LOCAL;
+      readyout_q <= 1'b1;
+      resp_q <= 1'b0;
+    end else if (address_valid) begin
       phase_active <= 1'b1;
       phase_write <= ahb_write;
       phase_word <= word;
       phase_first <= 1'b1;
       resp_q <= 1'b0;
-      if (rst) begin
-        phase_class <= PHASE_LOCAL;
-        readyout_q <= 1'b1;
-      end else if (address_core && !core_active) begin
+      if (address_core && !core_active) begin
         phase_class <= PHASE_ERROR;
         readyout_q <= 1'b0;
         resp_q <= 1'b1;
@@ -181,16 +200,10 @@ module scb_ahb_slave
         readyout_q <= 1'b0;
       end else begin
         phase_class <= PHASE_LOCAL;
-        readyout_q <= 1'b1;
+        readyout_q <= ~rst;
       end
     end else if (rst) begin
-      phase_active <= 1'b0;
-      phase_write <= 1'b0;
-      phase_word <= '0;
       phase_first <= 1'b0;
-      phase_class <= PHASE_LOCAL;
-      readyout_q <= 1'b1;
-      resp_q <= 1'b0;
     end else if (complete) begin
       phase_active <= 1'b0;
       resp_q <= 1'b0;
@@ -227,12 +240,12 @@ module scb_ahb_slave
     end
   end
 
-  // During a reset the bus sees a ready, OKAY slave, because the output flops reset only at the next edge.
-  assign ahb_readyout = readyout_q | rst;
+  // The flops take a reset only at an edge, and its assertion can miss the first, so a ready OKAY is forced until two edges have seen it.
+  // ahb_resp stays low while rst is high, so an ERROR decoded in the first cycle after a fabric reset starts one cycle later.
+  assign ahb_readyout = readyout_q | (rst & ~reset_taken);
   assign ahb_resp = resp_q & ~rst;
 
   // REGISTER WRITES
-  // A write that completes in the last reset cycle wins over the reset, so a write in the first cycle after a fabric reset is kept.
   logic write_now;
   logic window_write;
   logic mult_write;
@@ -245,7 +258,7 @@ module scb_ahb_slave
   assign mult_write = write_now & phase_word == WORD_MULT;
   assign init_timeout_write = write_now & phase_word == WORD_INIT_TIMEOUT;
   assign cfg_written = window_write | mult_write | init_timeout_write;
-  assign dbg_addr_write = phase_active & phase_first & phase_class == PHASE_DEBUG;
+  assign dbg_addr_write = write_now & phase_word == WORD_DBG_ADDR;
 
   logic window_clk;
   logic mult_clk;
@@ -358,11 +371,12 @@ module scb_ahb_slave
 
   // READ HANDSHAKE
   // Kind and index have no reset, so a fabric reset cannot change them while the core samples them.
+  // A debug read takes them from the write data, because DBG_ADDR is written only when the write completes with OKAY.
   always_ff @(posedge clk) begin
     if (read_start) begin
       if (phase_class == PHASE_DEBUG) begin
-        rd_kind <= RD_RECORD + {1'b0, dbg_addr[13:12]};
-        rd_index <= dbg_addr[11:0];
+        rd_kind <= RD_RECORD + {1'b0, ahb_wdata[13:12]};
+        rd_index <= ahb_wdata[11:0];
       end else if (phase_word == WORD_FREE_COUNT) begin
         rd_kind <= RD_FREE;
         rd_index <= '0;
