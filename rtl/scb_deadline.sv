@@ -149,16 +149,16 @@ module scb_deadline
     logic [63:0]      wr_data;
     logic [63:0]      wr_mask;
 
-    assign in_valid[0] = r1_valid[0] & (r1_conn[0][9:8] == q);
-    assign in_valid[1] = r1_valid[1] & (r1_conn[1][9:8] == q);
+    assign in_valid[0] = r1_valid[0] & (r1_conn[0][1:0] == q);
+    assign in_valid[1] = r1_valid[1] & (r1_conn[1][1:0] == q);
     assign in_valid[2] = disarm_valid & (probe_ptr[1:0] == q);
 
     // Count every event already past the pipeline as a new entry, since merging cannot be known ahead.
     // The head entry leaves in this cycle whenever the queue holds one.
     assign staying = queue_count[q] - 4'(queue_count[q] != 4'd0);
     assign incoming = 3'(in_valid[0]) + 3'(in_valid[1]) + 3'(in_valid[2])
-                    + 3'(dl_valid[0] & (dl_conn[0][9:8] == q))
-                    + 3'(dl_valid[1] & (dl_conn[1][9:8] == q));
+                    + 3'(dl_valid[0] & (dl_conn[0][1:0] == q))
+                    + 3'(dl_valid[1] & (dl_conn[1][1:0] == q));
     assign room_event[q] = (5'(staying) + 5'(incoming)) <= 5'(DQ_DEPTH - DQ_RESERVE);
     assign room_disarm[q] = (5'(staying) + 5'(incoming)) < 5'(DQ_DEPTH - DQ_RESERVE);
 
@@ -169,8 +169,8 @@ module scb_deadline
       .clearing     (clearing),
       .clear_row    (clear_count[5:0]),
       .in_valid     (in_valid),
-      .in_row       ({probe_ptr[7:2], r1_conn[1][7:2], r1_conn[0][7:2]}),
-      .in_lane      ({probe_lane, r1_conn[1][1:0], r1_conn[0][1:0]}),
+      .in_row       ({probe_ptr[7:2], r1_conn[1][9:4], r1_conn[0][9:4]}),
+      .in_lane      ({probe_lane, r1_conn[1][3:2], r1_conn[0][3:2]}),
       .in_value     (lane_value),
       .count        (queue_count[q]),
       .read_row     (sweep_ptr[7:2]),
@@ -208,8 +208,8 @@ module scb_deadline
   assign dbg_gnt = dbg_valid & clear_done;
   assign sweep_read = clear_done & ~dbg_valid & (probe_mask == 4'b0000);
   assign read_now = dbg_gnt | sweep_read;
-  assign rd_macro = dbg_gnt ? dbg_word[7:6] : sweep_ptr[1:0];
-  assign rd_row = dbg_gnt ? dbg_word[5:0] : sweep_ptr[7:2];
+  assign rd_macro = dbg_gnt ? dbg_word[1:0] : sweep_ptr[1:0];
+  assign rd_row = dbg_gnt ? dbg_word[7:2] : sweep_ptr[7:2];
 
   logic [63:0] read_word;
 
@@ -240,11 +240,11 @@ module scb_deadline
     end
     in_flight = judge_written | queue_judge_held[judge_ptr[1:0]];
     for (int i = 0; i < 2; i++) begin
-      if (r1_valid[i] && ({r1_conn[i][9:8], r1_conn[i][7:2]} == {judge_ptr[1:0], judge_ptr[7:2]})) begin
-        in_flight[r1_conn[i][1:0]] = 1'b1;
+      if (r1_valid[i] && ({r1_conn[i][9:4], r1_conn[i][1:0]} == judge_ptr)) begin
+        in_flight[r1_conn[i][3:2]] = 1'b1;
       end
-      if (dl_valid[i] && ({dl_conn[i][9:8], dl_conn[i][7:2]} == {judge_ptr[1:0], judge_ptr[7:2]})) begin
-        in_flight[dl_conn[i][1:0]] = 1'b1;
+      if (dl_valid[i] && ({dl_conn[i][9:4], dl_conn[i][1:0]} == judge_ptr)) begin
+        in_flight[dl_conn[i][3:2]] = 1'b1;
       end
     end
   end
@@ -313,6 +313,6 @@ module scb_deadline
   end
 
   assign pj_valid = |probe_mask;
-  assign pj_conn = {probe_ptr[1:0], probe_ptr[7:2], probe_lane};
+  assign pj_conn = {probe_ptr[7:2], probe_lane, probe_ptr[1:0]};
 
 endmodule
