@@ -930,22 +930,22 @@ module boninite_scb_tb;
     bit ready;
     ready = 1;
     for (int l = 0; l < 4; l++) begin
-      id = (word / 64) * 256 + (word % 64) * 4 + l;
+      id = deadline_connection(word, l);
       if (traffic != null) traffic.paused[id] = 1;
     end
     for (int l = 0; l < 4; l++) begin
-      id = (word / 64) * 256 + (word % 64) * 4 + l;
+      id = deadline_connection(word, l);
       wait_settled(id, 400, 1);
       ready = ready && quiet(id);
     end
     if (ready) debug_read(DEBUG_DEADLINE, word, data);
     for (int l = 0; l < 4; l++) begin
-      id = (word / 64) * 256 + (word % 64) * 4 + l;
+      id = deadline_connection(word, l);
       if (traffic != null) traffic.paused[id] = 0;
     end
     if (!ready) return;
     for (int l = 0; l < 4; l++) begin
-      id = (word / 64) * 256 + (word % 64) * 4 + l;
+      id = deadline_connection(word, l);
       c = model.connection[id];
       lane = data[16*l +: 16];
       if (lane[15] !== (c.armed && c.records.size() != 0)) begin
@@ -1988,8 +1988,7 @@ module boninite_scb_tb;
 
   // PROBE DEADLINES
   task automatic test_deadline();
-    localparam int QUEUED = 12'h0B4;      // lane 0 of word 45, deadline macro 0
-    localparam int QUEUED_WORD = 45;
+    localparam int QUEUED = 12'h0B4;      // lane 1 of word 44, deadline macro 0
     localparam int STREAM_FIRST = 130;
     localparam int STREAM_COUNT = 25;
     localparam int ROUNDS = 11;
@@ -2002,8 +2001,9 @@ module boninite_scb_tb;
     longint acked;
     int id;
     int offset;
-    int rows[4] = '{30, 40, 55, 60};
+    int rows[4] = '{30, 41, 55, 60};      // lanes 2, 1, 3 and 0
     int unsigned head_psn;
+    bit words[int];
 
     watchdog_cycles = 60000;
     bring_up(RESET_WINDOW, RESET_MULT, 256);
@@ -2063,12 +2063,11 @@ module boninite_scb_tb;
     foreach (ys[k]) wait_request(KIND_PROBE_CODE, ys[k], 24'h600001 + 16 * k, 6000, when);
     foreach (all_ids[k]) wait_request(KIND_PROBE_CODE, all_ids[k], 24'h800000 + all_ids[k], 6000, when);
     wait_quiet();
-    for (int m = 0; m < 4; m++) begin
-      for (int r = 0; r < 4; r++) check_deadline_word(m * 64 + rows[r], "after probes");
-    end
-    for (int w = 0; w <= 24; w++) check_deadline_word(w, "after probes");
-    check_deadline_word(50, "after probes");
-    check_deadline_word(3 * 64 + 56, "after probes");
+    foreach (all_ids[k]) words[deadline_word_of(all_ids[k])] = 1;
+    foreach (xs[k]) words[deadline_word_of(xs[k])] = 1;
+    foreach (ys[k]) words[deadline_word_of(ys[k])] = 1;
+    words[deadline_word_of(12'h3E0)] = 1;
+    foreach (words[w]) check_deadline_word(w, "after probes");
 
     // commit rearm behind a send stream
     // The connection's own probe comes first, so the sweep's last disarm was for this lane. In
@@ -2092,7 +2091,7 @@ module boninite_scb_tb;
       end
       void'(queue_ack(QUEUED, head_psn + 1, 0, 0));
       foreach (tickets[k]) wait_send(tickets[k], when);
-      check_deadline_word(QUEUED_WORD, $sformatf("commit rearm in round %0d", round));
+      check_deadline_word(deadline_word_of(QUEUED), $sformatf("commit rearm in round %0d", round));
       head_psn++;
       send_packet(QUEUED, head_psn + 1, 1, 3, when);
     end
@@ -2582,7 +2581,7 @@ module boninite_scb_tb;
         end
         default: begin
           id = traffic.active[random.below(traffic.active.size())];
-          check_deadline_word((id / 256) * 64 + (id % 256) / 4, "random");
+          check_deadline_word(deadline_word_of(id), "random");
         end
       endcase
       wait_cycles(random.between(10, 80));

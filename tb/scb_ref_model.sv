@@ -73,6 +73,16 @@ package scb_ref_model;
     return q;
   endfunction
 
+  // DEADLINE WORDS
+  // Word {C[9:4], C[1:0]} holds four connections, and C[3:2] picks the lane.
+  function automatic int deadline_word_of(int id);
+    return ((id >> 4) << 2) | (id & 3);
+  endfunction
+
+  function automatic int deadline_connection(int word, int lane);
+    return ((word >> 2) << 4) | (lane << 2) | (word & 3);
+  endfunction
+
   // PSEUDO-RANDOM SOURCE
   // The bench keeps its own generator so that a run repeats exactly whatever $urandom is seeded with.
   class bench_random;
