@@ -873,16 +873,16 @@ module boninite_scb_tb;
       bench_fail($sformatf("%s: connection %0d loss_recheck %0b, expected %0b", where, id, state.loss_recheck,
                            c.loss_recheck));
     end
+    if (c.retx_known && state.retx_on_list !== c.retx_on_list) begin
+      bench_fail($sformatf("%s: connection %0d retx_on_list %0b, expected %0b", where, id, state.retx_on_list,
+                           c.retx_on_list));
+    end
     if (count == 0) return;
     if (model.calibrated && c.nat_known && state.nat !== c.nat[20:0]) begin
       bench_fail($sformatf("%s: connection %0d nat %0d, expected %0d", where, id, state.nat, c.nat));
     end
     if (c.nap_known && state.nap !== c.nap[23:0]) begin
       bench_fail($sformatf("%s: connection %0d nap %06h, expected %06h", where, id, state.nap, c.nap));
-    end
-    if (c.retx_known && state.retx_on_list !== c.retx_on_list) begin
-      bench_fail($sformatf("%s: connection %0d retx_on_list %0b, expected %0b", where, id, state.retx_on_list,
-                           c.retx_on_list));
     end
 
     // list order from the head
@@ -2301,6 +2301,7 @@ module boninite_scb_tb;
     localparam int RETX_PLAIN = 500;
     localparam int RETX_RANGE = 501;
     localparam int NO_RETX = 502;
+    localparam int RETX_ALONE = 503;
     localparam int SHRINK = 520;
     localparam int LOST_TAIL = 530;
     localparam int UNLINKED = 540;
@@ -2366,6 +2367,13 @@ module boninite_scb_tb;
     wait_settled(RETX_PLAIN);
     check_connection(RETX_PLAIN, 4, "new list without resends");
     send_ack(RETX_PLAIN, 23, 0, 0, when);
+
+    // a resend alone on its list, then acknowledged
+    send_packet(RETX_ALONE, 60, 1, 6, when);
+    wait_cycles(40);
+    send_ack(RETX_ALONE, 61, 0, 0, when);
+    wait_settled(RETX_ALONE);
+    check_connection(RETX_ALONE, 4, "resend alone, acknowledged");
 
     // resends unlinked behind retained records, in every walker, while sends link
     // Each list repeats a new packet and two resends of older PSNs, and an acknowledgment that
