@@ -1444,6 +1444,56 @@ module boninite_scb_tb;
     wait_quiet();
     check_connection(PROBE_AFTER, 4, "after the debug read across a fabric reset");
     check_counters("debug read across a fabric reset", 1);
+
+    // accesses at the first edges after a fabric reset
+    // A core register read and a DBG_ADDR write answer ERROR there, and the write is not
+    // stored. A configuration write is local and is stored.
+    note("first edges after a fabric reset");
+    expect_read(ADDR_FREE, 32'(NUM_RECORDS - model.outstanding), "FREE_COUNT before a fabric reset");
+    fab_reset_from_edge(0);
+    ahb_transfer(1'b0, ADDR_SENDS, '0, value, status, 1'b1);
+    if (status != AHB_ERROR) begin
+      bench_fail($sformatf("CNT_SENDS read at the first edge after a fabric reset: status %0d data %08h, expected an ERROR response",
+                           status, value));
+    end
+    wait_core_active();
+    model.set_config(RESET_WINDOW, RESET_MULT, RESET_INIT);
+    expect_read(ADDR_SENDS, 32'(model.sends), "CNT_SENDS after a fabric reset");
+    for (int edge_index = 0; edge_index < 2; edge_index++) begin
+      fab_reset_from_edge(edge_index);
+      ahb_transfer(1'b1, ADDR_DBG_ADDR, {18'd0, 2'(DEBUG_STATE), 12'(PROBE_AFTER)}, value, status, 1'b1);
+      if (status != AHB_ERROR) begin
+        bench_fail($sformatf("DBG_ADDR write at edge %0d after a fabric reset: status %0d, expected an ERROR response",
+                             edge_index + 1, status));
+      end
+      expect_read(ADDR_DBG_ADDR, 0, $sformatf("DBG_ADDR after a write at edge %0d after a fabric reset", edge_index + 1));
+      wait_core_active();
+      model.set_config(RESET_WINDOW, RESET_MULT, RESET_INIT);
+    end
+    fab_reset_from_edge(0);
+    ahb_transfer(1'b1, ADDR_WINDOW, 32'd48, value, status, 1'b1);
+    if (status != AHB_OKAY) bench_fail($sformatf("REORDER_WINDOW write at the first edge after a fabric reset: status %0d", status));
+    expect_read(ADDR_WINDOW, 48, "REORDER_WINDOW written at the first edge after a fabric reset");
+    wait_config_idle();
+    model.set_config(48, RESET_MULT, RESET_INIT);
+    gap_check(GAP_AFTER, 24'h125000, 56, 1, "window written at the first edge after a fabric reset");
+    configure(RESET_WINDOW, RESET_MULT, RESET_INIT);
+    check_counters("fab_reset end", 1);
+  endtask
+
+  // Fabric reset of five fabric cycles, the minimum on that clock's edges, released just after
+  // an edge. The caller's immediate transfer then has its address phase at the given edge
+  // (0 for the first edge at which fab_rst_n is high).
+  task automatic fab_reset_from_edge(int edge_index);
+    @(posedge fab_clk);
+    #(0.4);
+    fab_rst_n = 1'b0;
+    model.widen_config(RESET_MULT, RESET_INIT);
+    repeat (5) @(posedge fab_clk);
+    #(0.4);
+    fab_rst_n = 1'b1;
+    repeat (edge_index) @(posedge fab_clk);
+    if (edge_index != 0) #(0.4);
   endtask
 
   // RESETS AT MINIMUM LENGTH
@@ -1486,6 +1536,7 @@ module boninite_scb_tb;
     localparam int GAP_BASE = 900;
     logic [31:0] value;
     logic [31:0] written;
+    logic [31:0] earlier;
     int status;
     int gap_id;
     int unsigned gap_psn;
@@ -1581,6 +1632,33 @@ module boninite_scb_tb;
     end
     calibrate_time();
     gap_check(gap_id + 2, gap_psn, 32, 0, "window after the read sweep");
+
+    // a core reset in each cycle of a state read: a write answered ERROR leaves DBG_ADDR alone
+    note("debug address sweep");
+    for (int offset = 0; offset < 12; offset++) begin
+      earlier = {18'd0, 2'(DEBUG_STATE), 12'(12'h100 + offset)};
+      written = {18'd0, 2'(DEBUG_STATE), 12'(12'h200 + offset)};
+      write_ok(ADDR_DBG_ADDR, earlier);
+      fork
+        ahb_write_word(ADDR_DBG_ADDR, written, status);
+        begin
+          do @(posedge fab_clk); while (!(ahb_sel && ahb_trans[1] && ahb_ready === 1'b1));
+          repeat (offset) @(posedge core_clk);
+          core_reset_pulse(RESET_MIN_CORE_EDGES);
+        end
+      join
+      read_ok(ADDR_DBG_ADDR, value);
+      if (status == AHB_ERROR && value !== earlier) begin
+        bench_fail($sformatf("DBG_ADDR reads %08h after a write answered ERROR, %0d core cycles before a core reset, expected %08h",
+                             value, offset, earlier));
+      end else if (status == AHB_OKAY && value !== written) begin
+        bench_fail($sformatf("DBG_ADDR reads %08h after a write answered OKAY, expected %08h", value, written));
+      end else if (status != AHB_OKAY && status != AHB_ERROR) begin
+        bench_fail($sformatf("DBG_ADDR write %0d core cycles before a core reset ended with status %0d", offset, status));
+      end
+      wait_core_active();
+    end
+    calibrate_time();
 
     // test mode passes the reset input to the logic without the synchronizer
     note("test mode");
