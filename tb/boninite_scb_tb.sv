@@ -48,6 +48,8 @@ module boninite_scb_tb;
 
   localparam int CALIBRATION_BASE = 1019;
 
+  localparam int WORKLOAD_TARGET = 990;       // sends per 1,000 cycles
+
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
   logic fab_clk = 1'b0;
@@ -1133,58 +1135,57 @@ module boninite_scb_tb;
 
   // WORKLOAD
   task automatic test_workload();
-    int chosen[$];
-    bit taken[int];
+    localparam int ONE_WAY = 150;
+    localparam int ACK_EVERY = 4;
+    localparam int WARM_UP = 4500;
+    localparam int WINDOW = 8000;
     int id;
+    int figure;
     longint window_start;
-    longint window_end;
     longint sends_start;
     longint acks_start;
     longint retired_start;
     longint losses_start;
-    longint span;
 
     watchdog_cycles = 60000;
     bring_up(RESET_WINDOW, 15, RESET_INIT);
     model.contention_cycles = 64;
 
-    // 256 active connections drawn uniformly, so four packets of one connection arrive within a
-    // round trip or two and the outstanding count stays far below 4,096
+    // every connection active and drawn uniformly for each send
+    // Every fourth cycle the next receiver in turn acknowledges what it has received, which is
+    // about four packets of its connection.
     traffic = new(seed * 7919 + 17, model);
     traffic.loss_per_mille = 10;
     traffic.send_per_mille = 1000;
-    traffic.ack_timeout = 600;
-    while (chosen.size() < 256) begin
-      id = random.below(CALIBRATION_BASE);
-      if (taken.exists(id)) continue;
-      taken[id] = 1;
-      chosen.push_back(id);
-      traffic.add_connection(id, 200, (chosen.size() % 8 == 0) ? 24'hFFFFE0 : random.below(32'h0100_0000), 4);
+    traffic.ack_every = ACK_EVERY;
+    for (id = 0; id < NUM_CONNECTIONS; id++) begin
+      traffic.add_connection(id, ONE_WAY, (id % 8 == 0) ? 24'hFFFFE0 : random.below(32'h0100_0000), 0);
     end
     traffic.sending = 1;
 
     // measurement window after the lists have filled
-    wait_cycles(1500);
+    wait_cycles(WARM_UP);
     window_start = cycle;
     sends_start = sends_accepted;
     acks_start = acks_accepted;
     retired_start = model.retired;
     losses_start = model.losses;
-    wait_cycles(8000);
-    window_end = cycle;
-    span = window_end - window_start;
-    $display("FIGURE sends_per_kcycle %0d", (sends_accepted - sends_start) * 1000 / span);
-    $display("FIGURE acks_per_kcycle %0d", (acks_accepted - acks_start) * 1000 / span);
-    $display("FIGURE retired_per_kcycle %0d", (model.retired - retired_start) * 1000 / span);
-    $display("FIGURE losses_per_kcycle %0d", (model.losses - losses_start) * 1000 / span);
+    wait_cycles(WINDOW);
+    figure = int'((sends_accepted - sends_start) * 1000 / (cycle - window_start));
+    $display("FIGURE sends_per_kcycle %0d", figure);
+    $display("FIGURE acks_per_kcycle %0d", (acks_accepted - acks_start) * 1000 / (cycle - window_start));
+    $display("FIGURE retired_per_kcycle %0d", (model.retired - retired_start) * 1000 / (cycle - window_start));
+    $display("FIGURE losses_per_kcycle %0d", (model.losses - losses_start) * 1000 / (cycle - window_start));
     workload_measured = 1;
+    if (figure < WORKLOAD_TARGET) begin
+      bench_fail($sformatf("workload: %0d sends per 1,000 cycles, target %0d", figure, WORKLOAD_TARGET));
+    end
 
+    // the receivers answer every cycle to drain
+    traffic.ack_every = 1;
     stop_traffic();
     check_counters("workload end");
-    for (int k = 0; k < 12; k++) begin
-      id = chosen[random.below(chosen.size())];
-      check_connection(id, 12, "workload end", 1);
-    end
+    for (int k = 0; k < 12; k++) check_connection(random.below(NUM_CONNECTIONS), 12, "workload end", 1);
     for (int k = 0; k < 4; k++) check_deadline_word(random.below(256), "workload end");
   endtask
 

@@ -66,6 +66,8 @@ package scb_traffic;
     int              loss_per_mille;
     int              duplicate_per_mille;
     int              ack_timeout;
+    int              ack_every;          // cycles between paced acknowledgments, 0 to coalesce
+    int              ack_turn;
     int              hot_id;
     bit              hot_turn;
     longint          packets_lost;
@@ -90,6 +92,8 @@ package scb_traffic;
       loss_per_mille = 0;
       duplicate_per_mille = 0;
       ack_timeout = 400;
+      ack_every = 0;
+      ack_turn = 0;
       hot_id = -1;
       hot_turn = 0;
       packets_lost = 0;
@@ -204,7 +208,7 @@ package scb_traffic;
       r.newest = psn;
       if (r.unacked == 0) r.first_unacked_cycle = cycle;
       r.unacked++;
-      if (r.unacked >= coalesce[id]) make_ack(id, cycle);
+      if (ack_every == 0 && r.unacked >= coalesce[id]) make_ack(id, cycle);
     endfunction
 
     // The one selective range is the received block that holds the newest arrival, else the
@@ -253,6 +257,7 @@ package scb_traffic;
     // ONE CYCLE OF THE NETWORK
     function void step(longint cycle);
       int slot;
+      int id;
       packet_t p;
       slot = cycle % WHEEL;
       while (arrivals[slot].size() != 0) begin
@@ -260,7 +265,19 @@ package scb_traffic;
         in_flight--;
         receive(p.id, p.psn, cycle);
       end
-      if (cycle % 16 == 0) begin
+
+      // paced acknowledgments, the receivers in turn
+      if (ack_every != 0 && cycle % ack_every == 0) begin
+        for (int n = 0; n < active.size(); n++) begin
+          id = active[ack_turn];
+          ack_turn = (ack_turn + 1) % active.size();
+          if (receiver[id].unacked != 0) begin
+            make_ack(id, cycle);
+            break;
+          end
+        end
+      end
+      if (ack_every == 0 && cycle % 16 == 0) begin
         foreach (active[i]) begin
           if (receiver[active[i]].unacked != 0 && cycle - receiver[active[i]].first_unacked_cycle >= ack_timeout) begin
             make_ack(active[i], cycle);
