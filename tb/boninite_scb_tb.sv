@@ -46,6 +46,11 @@ module boninite_scb_tb;
   // accepting edge.
   localparam int LONE_PORT_BOUND = 16;
 
+  // Port bounds for walks and sends under load, set wide of the cycles they measure
+  localparam int STREAM_WALK_BOUND = 200;     // acknowledgment to loss request beside a send stream
+  localparam int DEBUG_WALK_BOUND = 40;       // the same beside a waiting state read
+  localparam int SEND_STALL_BOUND = 200;      // snd_ready low with a record free and no walk
+
   localparam int CALIBRATION_BASE = 1019;
 
   localparam int WORKLOAD_TARGET = 990;       // sends per 1,000 cycles
@@ -171,6 +176,25 @@ module boninite_scb_tb;
   longint      ack_accepted[int];
   int          next_ticket = 1;
 
+  // The next directed acknowledgment is taken no sooner than ack_release_cycle, which the send
+  // with ack_release_ticket sets ack_release_delay cycles after its own.
+  longint      ack_release_cycle = 0;
+  int          ack_release_ticket = 0;
+  int          ack_release_delay = 0;
+
+  // send stream, offered whenever no directed send waits
+  typedef struct {
+    int unsigned psn;
+    longint      cycle;
+  } stream_send_t;
+
+  int           stream_ids[$];
+  bit           stream_uniform = 0;       // draw each connection instead of taking turns
+  int           stream_turn = 0;
+  int unsigned  stream_psn[NUM_CONNECTIONS];
+  stream_send_t stream_log[NUM_CONNECTIONS][$];
+  scb_ref_model::bench_random stream_random = null;
+
   // request port
   int          lrq_mode = 0;              // 0 ready, 1 held low, 2 random
   int          lrq_low_per_mille = 0;
@@ -196,6 +220,11 @@ module boninite_scb_tb;
 
   // Three cycles allow for a START that the walker lane does not take at once.
   localparam int ACK_LOW_LIMIT = 3;
+
+  // send watch
+  bit          stall_watch = 0;
+  int          stall_streak = 0;
+  bit          send_deadlock = 0;
 
   // walkers built, as the specification's section Size gives them
   localparam int WALKERS = 8;
@@ -258,7 +287,9 @@ module boninite_scb_tb;
       if (send_done) begin
         model.send(offered_send.id, offered_send.psn, offered_send.retx, offered_send.tag, cycle);
         if (traffic != null) traffic.accepted(offered_send, cycle);
-        if (offered_send_ticket != 0) send_accepted[offered_send_ticket] = cycle;
+        if (offered_send_ticket > 0) send_accepted[offered_send_ticket] = cycle;
+        if (offered_send_ticket < 0) stream_log[offered_send.id].push_back('{psn: offered_send.psn, cycle: cycle});
+        if (offered_send_ticket > 0 && offered_send_ticket == ack_release_ticket) ack_release_cycle = cycle + ack_release_delay;
         sends_accepted++;
         offering_send = 0;
       end
@@ -274,6 +305,20 @@ module boninite_scb_tb;
         offering_ack = 0;
       end
       if (request_done) take_request(lrq_data);
+
+      // A descriptor may wait long only while every record is outstanding or a walk may still
+      // free one.
+      if (stall_watch && snd_valid && snd_ready !== 1'b1) begin
+        stall_streak++;
+        if (stall_streak >= SEND_STALL_BOUND && !send_deadlock && model.outstanding < NUM_RECORDS
+            && cycle - last_ack_cycle > SEND_STALL_BOUND) begin
+          bench_fail($sformatf("snd_ready low for %0d cycles with %0d records free", SEND_STALL_BOUND,
+                               NUM_RECORDS - model.outstanding));
+          send_deadlock = 1;
+        end
+      end else begin
+        stall_streak = 0;
+      end
       if (!lrq_ready) model.lrq_last_low_cycle = cycle;
       model.lrq_held_low = (lrq_mode == 1) && (cycle - lrq_low_since > 64);
 
@@ -301,6 +346,17 @@ module boninite_scb_tb;
         offered_send = directed_sends.pop_front();
         offered_send_ticket = directed_send_tickets.pop_front();
         offering_send = 1;
+      end else if (stream_ids.size() != 0 && core_rst_n && judging) begin
+        if (stream_uniform) d.id = stream_ids[stream_random.below(stream_ids.size())];
+        else d.id = stream_ids[stream_turn % stream_ids.size()];
+        stream_turn++;
+        d.psn = stream_psn[d.id];
+        d.retx = 0;
+        d.tag = stream_psn[d.id] & 4'hF;
+        stream_psn[d.id] = psn_add(stream_psn[d.id], 1);
+        offered_send = d;
+        offered_send_ticket = -1;
+        offering_send = 1;
       end else if (traffic != null && core_rst_n && judging) begin
         if (traffic.next_send(cycle, d)) begin
           offered_send = d;
@@ -315,9 +371,11 @@ module boninite_scb_tb;
     // next acknowledgment
     if (!offering_ack) begin
       if (directed_acks.size() != 0) begin
-        offered_ack = directed_acks.pop_front();
-        offered_ack_ticket = directed_ack_tickets.pop_front();
-        offering_ack = 1;
+        if (cycle + 1 >= ack_release_cycle) begin
+          offered_ack = directed_acks.pop_front();
+          offered_ack_ticket = directed_ack_tickets.pop_front();
+          offering_ack = 1;
+        end
       end else if (traffic != null && core_rst_n && judging) begin
         if (traffic.next_ack(cycle, a)) begin
           offered_ack = a;
@@ -1106,6 +1164,51 @@ module boninite_scb_tb;
     wait_quiet();
   endtask
 
+  // SEND STREAM
+  // Callers set stream_psn of each connection first.
+  task automatic start_stream(int ids[$], bit uniform = 0);
+    foreach (ids[k]) stream_log[ids[k]].delete();
+    stream_uniform = uniform;
+    stream_turn = 0;
+    stream_ids = ids;
+  endtask
+
+  task automatic stop_stream(int limit = 20000);
+    int waited;
+    stream_ids.delete();
+    waited = 0;
+    while (offering_send && offered_send_ticket < 0 && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= limit) bench_fail("the last descriptor of a stream was not accepted");
+  endtask
+
+  // one acknowledgment for each connection that retires its whole list
+  task automatic retire_lists(int ids[$]);
+    int tickets[$];
+    longint when;
+    scb_ref_model::connection_model c;
+    int unsigned cum;
+    to_falling_edge();
+    foreach (ids[k]) begin
+      c = model.connection[ids[k]];
+      if (c.records.size() == 0) continue;
+      cum = c.records[0].psn;
+      foreach (c.records[j]) if (psn_before(cum, c.records[j].psn)) cum = c.records[j].psn;
+      tickets.push_back(queue_ack(ids[k], psn_add(cum, 1), 0, 0));
+    end
+    foreach (tickets[k]) wait_ack(tickets[k], when);
+    foreach (ids[k]) wait_settled(ids[k]);
+  endtask
+
+  function automatic longint request_cycle(int kind, int id, int unsigned psn);
+    foreach (request_log[i]) begin
+      if (request_log[i].kind == kind && request_log[i].id == id && request_log[i].psn == psn) return request_log[i].cycle;
+    end
+    return -1;
+  endfunction
+
   // RUN SELECTION
   initial begin : main
     int unsigned seed_value;
@@ -1113,6 +1216,7 @@ module boninite_scb_tb;
     seed_value = 1;
     if ($value$plusargs("seed=%d", seed_value)) seed = seed_value;
     random = new(seed);
+    stream_random = new(seed * 31 + 7);
     if ($value$plusargs("trace=%d", seed_value)) model.trace_id = seed_value;
     verbose = $test$plusargs("verbose");
     case (test_name)
@@ -1708,7 +1812,7 @@ module boninite_scb_tb;
     int unsigned base;
     conn_state_t state;
 
-    watchdog_cycles = 90000;
+    watchdog_cycles = 150000;
 
     // The largest probe multiplier keeps every probe beyond the time the request port is closed.
     bring_up(RESET_WINDOW, 15, RESET_INIT);
@@ -1824,7 +1928,95 @@ module boninite_scb_tb;
     wait_quiet();
     check_connection(FIRST_ZERO, 4, "PSN 0 lost");
     check_connection(OUTAGE, 4, "outage");
+    check_counters("after the outage", 1);
+
+    configure(RESET_WINDOW, 15, RESET_INIT);
+    bursts_into_three_banks();
     check_counters("full end", 1);
+  endtask
+
+  // FREE RECORDS IN THREE BANKS
+  // After a core reset the allocator hands out fresh rows bank after bank, so four sends to
+  // every connection in turn leave each list in one bank. Freeing the lists of three banks
+  // leaves free records only there. Bursts over three of the freed connections then run while
+  // walks that retire nothing run on other lists, and after each burst no descriptor comes.
+  // An acknowledgment of each list must still empty it, and every descriptor must be taken
+  // while a record is free.
+  localparam int THREE_BANKS[3] = '{3, 4, 5};
+  localparam int LISTS_PER_BANK = 8;
+  localparam int BANK_BURSTS = 4;
+  localparam int BANK_BURST_SENDS = 24;
+  localparam int WALKED_LISTS = 8;
+
+  task automatic bursts_into_three_banks();
+    int ids[$];
+    int freed[$];
+    int burst[$];
+    int walked[$];
+    int tickets[$];
+    int unsigned next_psn[3];
+    int ticket;
+    int bank;
+    int first_bank;
+    longint when;
+    conn_state_t state;
+    note("bursts into three banks");
+    core_reset_pulse(RESET_MIN_CORE_EDGES);
+    after_core_reset("before the bursts into three banks");
+
+    to_falling_edge();
+    for (int j = 0; j < 4; j++) begin
+      for (int id = 0; id < NUM_CONNECTIONS; id++) ticket = queue_send(id, 24'h7C0000 + 4 * id + j, 0, j);
+    end
+    for (int id = 0; id < NUM_CONNECTIONS; id++) ids.push_back(id);
+    wait_send(ticket, when, 10000);
+    wait_cycles(64);
+    expect_read(ADDR_FREE, 0, "FREE_COUNT before the bursts into three banks");
+
+    // lists whose head and tail are in the chosen banks
+    read_state(0, state);
+    first_bank = int'(state.head[3:0]);
+    foreach (THREE_BANKS[b]) begin
+      bank = 0;
+      for (int id = (THREE_BANKS[b] - first_bank + 16) % 16; bank < LISTS_PER_BANK && id < NUM_CONNECTIONS; id += 16) begin
+        read_state(id, state);
+        if (state.head[3:0] != 4'(THREE_BANKS[b]) || state.tail[3:0] != 4'(THREE_BANKS[b])) continue;
+        freed.push_back(id);
+        bank++;
+      end
+    end
+    retire_lists(freed);
+    expect_read(ADDR_FREE, 32'(4 * freed.size()), "FREE_COUNT with free records in three banks");
+
+    burst = freed[0:2];
+    foreach (burst[k]) next_psn[k] = 24'h7D0000 + 24'h1000 * k;
+    stall_watch = 1;
+    for (int r = 0; r < BANK_BURSTS; r++) begin
+      walked.delete();
+      for (int id = 512 + WALKED_LISTS * r; walked.size() < WALKED_LISTS; id++) begin
+        if (!(id inside {freed})) walked.push_back(id);
+      end
+      tickets.delete();
+      to_falling_edge();
+      for (int k = 0; k < BANK_BURST_SENDS + r; k++) begin
+        tickets.push_back(queue_send(burst[k % 3], next_psn[k % 3], 0, k));
+        next_psn[k % 3]++;
+      end
+      foreach (walked[w]) void'(queue_ack(walked[w], 24'h7C0000 + 4 * walked[w], 0, 0));
+      while (!send_accepted.exists(tickets[tickets.size() - 1]) && !send_deadlock) begin
+        @(negedge core_clk);
+      end
+      if (send_deadlock) begin
+        bench_fail($sformatf("burst %0d into three banks stopped with records free, and only a reset starts the send path again", r));
+        finish_run();
+      end
+      wait_cycles(100);
+      retire_lists(burst);
+      foreach (burst[k]) check_connection(burst[k], 1, $sformatf("burst %0d into three banks acknowledged", r));
+      expect_read(ADDR_FREE, 32'(NUM_RECORDS - model.outstanding), $sformatf("FREE_COUNT after burst %0d into three banks", r));
+    end
+    stall_watch = 0;
+    retire_lists(ids);
   endtask
 
   // HOT CONNECTION
