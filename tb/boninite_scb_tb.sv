@@ -2035,6 +2035,8 @@ module boninite_scb_tb;
     longint when;
     int tickets[$];
     longint merge_cycles[$];
+    int macro_ids[$];
+    int streamed[$];
 
     watchdog_cycles = 60000;
     bring_up(RESET_WINDOW, 15, RESET_INIT);
@@ -2121,7 +2123,157 @@ module boninite_scb_tb;
     end
     for (int w = 0; w < WALKERS; w++) send_ack(follow_id(w), 24'h5A0000 + 64 * w + FOLLOW_RECORDS, 0, 0, when);
     for (int w = 0; w < WALKERS; w++) wait_settled(follow_id(w));
+    check_counters("after the follow-on entries", 0);
+
+    // walks beside send streams
+    // Each walk declares a loss, and the stream runs on until the loss is due. Connections of
+    // the hot run's traffic are left out, since a declared loss of theirs would be resent. The
+    // model allows each walk the bound before its START.
+    note("walks beside send streams");
+    configure(4, 15, RESET_INIT);
+    model.contention_cycles = STREAM_WALK_BOUND;
+    macro_ids_of(3, 17, macro_ids);
+    streamed = macro_ids[0:0];
+    walk_beside_stream(macro_ids[0], 24'h710000, streamed, "stream_own_walk");
+    streamed = macro_ids[1:8];
+    walk_beside_stream(macro_ids[0], 24'h720000, streamed, "stream_8_walk");
+    streamed = macro_ids[1:16];
+    walk_beside_stream(macro_ids[0], 24'h730000, streamed, "stream_16_walk");
+    model.contention_cycles = 64;
+
+    // walks and sends beside waiting state reads
+    note("state reads beside streams");
+    macro_ids_of(2, 1, streamed);
+    macro_ids_of(1, 1, macro_ids);
+    walk_beside_read(streamed[0], macro_ids[0], 24'h740000, 0, "read_free_walk");
+    walk_beside_read(streamed[0], macro_ids[0], 24'h750000, 1, "read_waiting_walk");
+    macro_ids_of(0, 4, streamed);
+    sends_beside_reads(streamed, 24'h760000, 1000);
+    configure(RESET_WINDOW, 15, RESET_INIT);
     check_counters("hot end", 0);
+  endtask
+
+  // Connections of one state macro from 600 on, outside the traffic
+  task automatic macro_ids_of(int macro, int count, output int ids[$]);
+    ids.delete();
+    for (int id = 600 + macro; ids.size() < count; id += 4) begin
+      if (traffic != null && traffic.owned[id]) continue;
+      ids.push_back(id);
+    end
+  endtask
+
+  // X holds an older record A and a newer B, ten ticks apart, so an acknowledgment of A's PSN
+  // with a range of B declares A lost under a window of 4 ticks.
+  task automatic prepare_pair(int id, int unsigned psn);
+    longint when;
+    send_packet(id, psn, 0, 4'h1, when);
+    wait_cycles(TICK_CYCLES * 10);
+    send_packet(id, psn + 1, 0, 4'h2, when);
+    wait_settled(id);
+  endtask
+
+  // Waits up to the bound for the loss of A, then for it at all.
+  task automatic loss_latency(int id, int unsigned psn, longint acked, int bound, string figure);
+    longint seen;
+    seen = -1;
+    while (seen < 0 && cycle <= acked + bound) begin
+      seen = request_cycle(KIND_LOSS_CODE, id, psn);
+      if (seen < 0) @(negedge core_clk);
+    end
+    if (seen < 0) begin
+      bench_fail($sformatf("%s: no loss request for connection %0d within %0d cycles of its acknowledgment", figure, id,
+                           bound));
+    end
+  endtask
+
+  task automatic loss_figure(int id, int unsigned psn, longint acked, string figure);
+    longint seen;
+    wait_request(KIND_LOSS_CODE, id, psn, 8000, seen);
+    $display("FIGURE %s_cycles %0d", figure, seen - acked);
+  endtask
+
+  // From cycle 0 a descriptor is offered every cycle to the stream, and at cycle 500 X is
+  // acknowledged. X belongs to the stream's state macro.
+  task automatic walk_beside_stream(int id, int unsigned psn, int stream[$], string figure);
+    int ticket;
+    longint start;
+    longint acked;
+    prepare_pair(id, psn);
+    foreach (stream[k]) stream_psn[stream[k]] = (stream[k] == id) ? psn + 2 : psn + 24'h100 * (k + 1);
+    start = cycle;
+    start_stream(stream);
+    wait_until_cycle(start + 498);
+    ticket = queue_ack(id, psn, psn + 1, 1);
+    wait_ack(ticket, acked);
+    loss_latency(id, psn, acked, STREAM_WALK_BOUND, figure);
+    stop_stream();
+    loss_figure(id, psn, acked, figure);
+    if (!(id inside {stream})) stream.push_back(id);
+    retire_lists(stream);
+    check_connection(id, 4, figure);
+  endtask
+
+  // The stream runs over S from cycle 0. At cycle 500 a state read of S starts, when asked for,
+  // and at cycle 700 X of another state macro is acknowledged.
+  task automatic walk_beside_read(int stream_id, int id, int unsigned psn, bit reading, string figure);
+    int ticket;
+    int status;
+    longint start;
+    longint acked;
+    int stream[$];
+    prepare_pair(id, psn);
+    stream_psn[stream_id] = psn + 24'h100;
+    start = cycle;
+    stream.push_back(stream_id);
+    start_stream(stream);
+    fork
+      if (reading) begin
+        wait_until_cycle(start + 500);
+        ahb_write_word(ADDR_DBG_ADDR, {18'd0, 2'(DEBUG_STATE), 12'(stream_id)}, status);
+        if (status != AHB_OKAY) bench_fail($sformatf("%s: state read of connection %0d gave status %0d", figure, stream_id, status));
+      end
+      begin
+        wait_until_cycle(start + 698);
+        ticket = queue_ack(id, psn, psn + 1, 1);
+        wait_ack(ticket, acked);
+        loss_latency(id, psn, acked, DEBUG_WALK_BOUND, figure);
+        stop_stream();
+      end
+    join
+    loss_figure(id, psn, acked, figure);
+    stream.push_back(id);
+    retire_lists(stream);
+    check_connection(id, 4, figure);
+  endtask
+
+  // A stream over four connections of one state macro keeps one send a cycle while their
+  // states are read back to back.
+  task automatic sends_beside_reads(int ids[$], int unsigned psn, int count);
+    int tickets[$];
+    int status;
+    longint first;
+    longint last;
+    bit sending;
+    to_falling_edge();
+    for (int k = 0; k < count; k++) tickets.push_back(queue_send(ids[k % 4], psn + k / 4, 0, k));
+    sending = 1;
+    fork
+      begin
+        wait_send(tickets[0], first);
+        wait_send(tickets[count - 1], last);
+        sending = 0;
+      end
+      for (int k = 0; sending; k++) begin
+        ahb_write_word(ADDR_DBG_ADDR, {18'd0, 2'(DEBUG_STATE), 12'(ids[k % 4])}, status);
+        if (status != AHB_OKAY) bench_fail($sformatf("state read of connection %0d gave status %0d", ids[k % 4], status));
+      end
+    join
+    $display("FIGURE reads_beside_sends_per_kcycle %0d", count * 1000 / (last - first + 1));
+    if (last - first + 1 > count + 2) begin
+      bench_fail($sformatf("%0d sends over four connections of state macro %0d took %0d cycles beside state reads, bound %0d",
+                           count, ids[0] % 4, last - first + 1, count + 2));
+    end
+    retire_lists(ids);
   endtask
 
   // RTT AND PROBES
