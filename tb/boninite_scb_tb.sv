@@ -2522,7 +2522,66 @@ module boninite_scb_tb;
     for (int k = 0; k < STREAM_COUNT; k++) void'(queue_ack(STREAM_FIRST + k, 24'hE10000 + ROUNDS, 0, 0));
     send_ack(QUEUED, head_psn + 2, 0, 0, when);
     wait_quiet();
+    check_counters("after the commit rearms", 1);
+    stream_over_deadline_macro();
     check_counters("deadline end", 1);
+  endtask
+
+  // STREAM OVER ONE DEADLINE MACRO
+  // Connections 0 to 255 share deadline macro 0 and spread over the four state macros. Every
+  // fourth cycle one of them, in turn, is acknowledged up to what it sent 300 cycles before,
+  // so every send and every commit rearms a deadline in that macro.
+  localparam int MACRO_STREAM_TRIP = 300;
+  localparam int MACRO_STREAM_WARM_UP = 600;
+  localparam int MACRO_STREAM_WINDOW = 3000;
+
+  task automatic stream_over_deadline_macro();
+    int ids[$];
+    int id;
+    int figure;
+    int unsigned cum;
+    bit covered;
+    bit acking;
+    longint window_start;
+    longint sends_start;
+    note("stream over one deadline macro");
+    configure(RESET_WINDOW, 15, RESET_INIT);
+    for (id = 0; id < 256; id++) begin
+      ids.push_back(id);
+      stream_psn[id] = 24'h3A0000 + 24'h100 * id;
+    end
+    start_stream(ids, 1);
+    acking = 1;
+    fork
+      for (int turn = 0; acking; turn++) begin
+        wait_cycles(4);
+        id = turn % 256;
+        covered = 0;
+        while (stream_log[id].size() != 0 && stream_log[id][0].cycle <= cycle - MACRO_STREAM_TRIP) begin
+          cum = psn_add(stream_log[id][0].psn, 1);
+          void'(stream_log[id].pop_front());
+          covered = 1;
+        end
+        if (covered) void'(queue_ack(id, cum, 0, 0));
+      end
+      begin
+        wait_cycles(MACRO_STREAM_WARM_UP);
+        window_start = cycle;
+        sends_start = sends_accepted;
+        wait_cycles(MACRO_STREAM_WINDOW);
+        figure = int'((sends_accepted - sends_start) * 1000 / (cycle - window_start));
+        acking = 0;
+      end
+    join
+    $display("FIGURE deadline_macro_sends_per_kcycle %0d", figure);
+    if (figure < WORKLOAD_TARGET) begin
+      bench_fail($sformatf("stream over deadline macro 0: %0d sends per 1,000 cycles, target %0d", figure, WORKLOAD_TARGET));
+    end
+    while (directed_acks.size() != 0 || offering_ack) @(negedge core_clk);
+    stop_stream();
+    retire_lists(ids);
+    check_deadline_word(deadline_word_of(ids[0]), "after the stream over one deadline macro");
+    check_deadline_word(deadline_word_of(ids[255]), "after the stream over one deadline macro");
   endtask
 
   // BURSTS AND RECORD 4095
