@@ -2584,6 +2584,56 @@ module boninite_scb_tb;
     check_deadline_word(deadline_word_of(ids[255]), "after the stream over one deadline macro");
   endtask
 
+  // RESEND BEHIND A LONE TAIL
+  // Each X holds record A (PSN 1000) from well before. With a stream on three other
+  // connections keeping the link port busy, a resend R (PSN 990) is taken for X, and one to
+  // three cycles later an acknowledgment of PSN 1000, which covers R and not A. R must be
+  // marked, its send time becomes the newest acknowledged one, and A is declared lost.
+  localparam int RACE_CASES = 40;
+  localparam int RACE_FIRST = 800;
+  localparam int RACE_STREAM[3] = '{900, 901, 902};
+
+  task automatic resend_behind_tail();
+    int ticket;
+    int ack_ticket;
+    int stream[$];
+    longint sent;
+    longint acked;
+    int delay;
+    note("resends behind a lone tail");
+    to_falling_edge();
+    for (int k = 0; k < RACE_CASES; k++) ticket = queue_send(RACE_FIRST + k, 1000, 0, k);
+    wait_send(ticket, sent);
+    wait_cycles(TICK_CYCLES * RESET_WINDOW + 200);
+    foreach (RACE_STREAM[k]) begin
+      stream.push_back(RACE_STREAM[k]);
+      stream_psn[RACE_STREAM[k]] = 24'h780000 + 24'h1000 * k;
+    end
+    start_stream(stream);
+    for (int k = 0; k < RACE_CASES; k++) begin
+      wait_cycles(6 + (7 * k) % 17);
+      delay = 1 + k % 3;
+      ticket = queue_send(RACE_FIRST + k, 990, 1, 4'hA);
+      ack_release_ticket = ticket;
+      ack_release_delay = delay;
+      ack_release_cycle = NEVER;
+      ack_ticket = queue_ack(RACE_FIRST + k, 1000, 0, 0);
+      wait_ack(ack_ticket, acked);
+      wait_send(ticket, sent);
+      if (acked - sent != delay) begin
+        bench_fail($sformatf("resend behind a lone tail, case %0d: acknowledgment taken %0d cycles after the resend, expected %0d",
+                             k, acked - sent, delay));
+      end
+    end
+    stop_stream();
+    for (int k = 0; k < RACE_CASES; k++) begin
+      wait_settled(RACE_FIRST + k);
+      check_connection(RACE_FIRST + k, 2, $sformatf("resend behind a lone tail, case %0d", k));
+    end
+    for (int k = 0; k < RACE_CASES; k++) stream.push_back(RACE_FIRST + k);
+    retire_lists(stream);
+  endtask
+
   // BURSTS AND RECORD 4095
   function automatic int racing_id(int offset_index, int w);
     return 400 + WALKERS * offset_index + w;
@@ -2724,6 +2774,7 @@ module boninite_scb_tb;
       end
     end
     check_counters("after the state macro streams", 0);
+    resend_behind_tail();
 
     // every record outstanding, then record 4095 found and reused
     tickets.delete();
