@@ -46,7 +46,14 @@ module boninite_scb_tb;
   // accepting edge.
   localparam int LONE_PORT_BOUND = 16;
 
+  // Port bounds for walks and sends under load, set wide of the cycles they measure
+  localparam int STREAM_WALK_BOUND = 200;     // acknowledgment to loss request beside a send stream
+  localparam int DEBUG_WALK_BOUND = 40;       // the same beside a waiting state read
+  localparam int SEND_STALL_BOUND = 200;      // snd_ready low with a record free and no walk
+
   localparam int CALIBRATION_BASE = 1019;
+
+  localparam int WORKLOAD_TARGET = 990;       // sends per 1,000 cycles
 
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
@@ -169,6 +176,25 @@ module boninite_scb_tb;
   longint      ack_accepted[int];
   int          next_ticket = 1;
 
+  // The next directed acknowledgment is taken no sooner than ack_release_cycle, which the send
+  // with ack_release_ticket sets ack_release_delay cycles after its own.
+  longint      ack_release_cycle = 0;
+  int          ack_release_ticket = 0;
+  int          ack_release_delay = 0;
+
+  // send stream, offered whenever no directed send waits
+  typedef struct {
+    int unsigned psn;
+    longint      cycle;
+  } stream_send_t;
+
+  int           stream_ids[$];
+  bit           stream_uniform = 0;       // draw each connection instead of taking turns
+  int           stream_turn = 0;
+  int unsigned  stream_psn[NUM_CONNECTIONS];
+  stream_send_t stream_log[NUM_CONNECTIONS][$];
+  scb_ref_model::bench_random stream_random = null;
+
   // request port
   int          lrq_mode = 0;              // 0 ready, 1 held low, 2 random
   int          lrq_low_per_mille = 0;
@@ -194,6 +220,11 @@ module boninite_scb_tb;
 
   // Three cycles allow for a START that the walker lane does not take at once.
   localparam int ACK_LOW_LIMIT = 3;
+
+  // send watch
+  bit          stall_watch = 0;
+  int          stall_streak = 0;
+  bit          send_deadlock = 0;
 
   // walkers built, as the specification's section Size gives them
   localparam int WALKERS = 8;
@@ -256,7 +287,9 @@ module boninite_scb_tb;
       if (send_done) begin
         model.send(offered_send.id, offered_send.psn, offered_send.retx, offered_send.tag, cycle);
         if (traffic != null) traffic.accepted(offered_send, cycle);
-        if (offered_send_ticket != 0) send_accepted[offered_send_ticket] = cycle;
+        if (offered_send_ticket > 0) send_accepted[offered_send_ticket] = cycle;
+        if (offered_send_ticket < 0) stream_log[offered_send.id].push_back('{psn: offered_send.psn, cycle: cycle});
+        if (offered_send_ticket > 0 && offered_send_ticket == ack_release_ticket) ack_release_cycle = cycle + ack_release_delay;
         sends_accepted++;
         offering_send = 0;
       end
@@ -272,6 +305,20 @@ module boninite_scb_tb;
         offering_ack = 0;
       end
       if (request_done) take_request(lrq_data);
+
+      // A descriptor may wait long only while every record is outstanding or a walk may still
+      // free one.
+      if (stall_watch && snd_valid && snd_ready !== 1'b1) begin
+        stall_streak++;
+        if (stall_streak >= SEND_STALL_BOUND && !send_deadlock && model.outstanding < NUM_RECORDS
+            && cycle - last_ack_cycle > SEND_STALL_BOUND) begin
+          bench_fail($sformatf("snd_ready low for %0d cycles with %0d records free", SEND_STALL_BOUND,
+                               NUM_RECORDS - model.outstanding));
+          send_deadlock = 1;
+        end
+      end else begin
+        stall_streak = 0;
+      end
       if (!lrq_ready) model.lrq_last_low_cycle = cycle;
       model.lrq_held_low = (lrq_mode == 1) && (cycle - lrq_low_since > 64);
 
@@ -299,6 +346,17 @@ module boninite_scb_tb;
         offered_send = directed_sends.pop_front();
         offered_send_ticket = directed_send_tickets.pop_front();
         offering_send = 1;
+      end else if (stream_ids.size() != 0 && core_rst_n && judging) begin
+        if (stream_uniform) d.id = stream_ids[stream_random.below(stream_ids.size())];
+        else d.id = stream_ids[stream_turn % stream_ids.size()];
+        stream_turn++;
+        d.psn = stream_psn[d.id];
+        d.retx = 0;
+        d.tag = stream_psn[d.id] & 4'hF;
+        stream_psn[d.id] = psn_add(stream_psn[d.id], 1);
+        offered_send = d;
+        offered_send_ticket = -1;
+        offering_send = 1;
       end else if (traffic != null && core_rst_n && judging) begin
         if (traffic.next_send(cycle, d)) begin
           offered_send = d;
@@ -313,9 +371,11 @@ module boninite_scb_tb;
     // next acknowledgment
     if (!offering_ack) begin
       if (directed_acks.size() != 0) begin
-        offered_ack = directed_acks.pop_front();
-        offered_ack_ticket = directed_ack_tickets.pop_front();
-        offering_ack = 1;
+        if (cycle + 1 >= ack_release_cycle) begin
+          offered_ack = directed_acks.pop_front();
+          offered_ack_ticket = directed_ack_tickets.pop_front();
+          offering_ack = 1;
+        end
       end else if (traffic != null && core_rst_n && judging) begin
         if (traffic.next_ack(cycle, a)) begin
           offered_ack = a;
@@ -873,16 +933,16 @@ module boninite_scb_tb;
       bench_fail($sformatf("%s: connection %0d loss_recheck %0b, expected %0b", where, id, state.loss_recheck,
                            c.loss_recheck));
     end
+    if (c.retx_known && state.retx_on_list !== c.retx_on_list) begin
+      bench_fail($sformatf("%s: connection %0d retx_on_list %0b, expected %0b", where, id, state.retx_on_list,
+                           c.retx_on_list));
+    end
     if (count == 0) return;
     if (model.calibrated && c.nat_known && state.nat !== c.nat[20:0]) begin
       bench_fail($sformatf("%s: connection %0d nat %0d, expected %0d", where, id, state.nat, c.nat));
     end
     if (c.nap_known && state.nap !== c.nap[23:0]) begin
       bench_fail($sformatf("%s: connection %0d nap %06h, expected %06h", where, id, state.nap, c.nap));
-    end
-    if (c.retx_known && state.retx_on_list !== c.retx_on_list) begin
-      bench_fail($sformatf("%s: connection %0d retx_on_list %0b, expected %0b", where, id, state.retx_on_list,
-                           c.retx_on_list));
     end
 
     // list order from the head
@@ -930,22 +990,22 @@ module boninite_scb_tb;
     bit ready;
     ready = 1;
     for (int l = 0; l < 4; l++) begin
-      id = (word / 64) * 256 + (word % 64) * 4 + l;
+      id = deadline_connection(word, l);
       if (traffic != null) traffic.paused[id] = 1;
     end
     for (int l = 0; l < 4; l++) begin
-      id = (word / 64) * 256 + (word % 64) * 4 + l;
+      id = deadline_connection(word, l);
       wait_settled(id, 400, 1);
       ready = ready && quiet(id);
     end
     if (ready) debug_read(DEBUG_DEADLINE, word, data);
     for (int l = 0; l < 4; l++) begin
-      id = (word / 64) * 256 + (word % 64) * 4 + l;
+      id = deadline_connection(word, l);
       if (traffic != null) traffic.paused[id] = 0;
     end
     if (!ready) return;
     for (int l = 0; l < 4; l++) begin
-      id = (word / 64) * 256 + (word % 64) * 4 + l;
+      id = deadline_connection(word, l);
       c = model.connection[id];
       lane = data[16*l +: 16];
       if (lane[15] !== (c.armed && c.records.size() != 0)) begin
@@ -1104,6 +1164,51 @@ module boninite_scb_tb;
     wait_quiet();
   endtask
 
+  // SEND STREAM
+  // Callers set stream_psn of each connection first.
+  task automatic start_stream(int ids[$], bit uniform = 0);
+    foreach (ids[k]) stream_log[ids[k]].delete();
+    stream_uniform = uniform;
+    stream_turn = 0;
+    stream_ids = ids;
+  endtask
+
+  task automatic stop_stream(int limit = 20000);
+    int waited;
+    stream_ids.delete();
+    waited = 0;
+    while (offering_send && offered_send_ticket < 0 && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= limit) bench_fail("the last descriptor of a stream was not accepted");
+  endtask
+
+  // one acknowledgment for each connection that retires its whole list
+  task automatic retire_lists(int ids[$]);
+    int tickets[$];
+    longint when;
+    scb_ref_model::connection_model c;
+    int unsigned cum;
+    to_falling_edge();
+    foreach (ids[k]) begin
+      c = model.connection[ids[k]];
+      if (c.records.size() == 0) continue;
+      cum = c.records[0].psn;
+      foreach (c.records[j]) if (psn_before(cum, c.records[j].psn)) cum = c.records[j].psn;
+      tickets.push_back(queue_ack(ids[k], psn_add(cum, 1), 0, 0));
+    end
+    foreach (tickets[k]) wait_ack(tickets[k], when);
+    foreach (ids[k]) wait_settled(ids[k]);
+  endtask
+
+  function automatic longint request_cycle(int kind, int id, int unsigned psn);
+    foreach (request_log[i]) begin
+      if (request_log[i].kind == kind && request_log[i].id == id && request_log[i].psn == psn) return request_log[i].cycle;
+    end
+    return -1;
+  endfunction
+
   // RUN SELECTION
   initial begin : main
     int unsigned seed_value;
@@ -1111,6 +1216,7 @@ module boninite_scb_tb;
     seed_value = 1;
     if ($value$plusargs("seed=%d", seed_value)) seed = seed_value;
     random = new(seed);
+    stream_random = new(seed * 31 + 7);
     if ($value$plusargs("trace=%d", seed_value)) model.trace_id = seed_value;
     verbose = $test$plusargs("verbose");
     case (test_name)
@@ -1133,58 +1239,57 @@ module boninite_scb_tb;
 
   // WORKLOAD
   task automatic test_workload();
-    int chosen[$];
-    bit taken[int];
+    localparam int ONE_WAY = 150;
+    localparam int ACK_EVERY = 4;
+    localparam int WARM_UP = 4500;
+    localparam int WINDOW = 8000;
     int id;
+    int figure;
     longint window_start;
-    longint window_end;
     longint sends_start;
     longint acks_start;
     longint retired_start;
     longint losses_start;
-    longint span;
 
     watchdog_cycles = 60000;
     bring_up(RESET_WINDOW, 15, RESET_INIT);
     model.contention_cycles = 64;
 
-    // 256 active connections drawn uniformly, so four packets of one connection arrive within a
-    // round trip or two and the outstanding count stays far below 4,096
+    // every connection active and drawn uniformly for each send
+    // Every fourth cycle the next receiver in turn acknowledges what it has received, which is
+    // about four packets of its connection.
     traffic = new(seed * 7919 + 17, model);
     traffic.loss_per_mille = 10;
     traffic.send_per_mille = 1000;
-    traffic.ack_timeout = 600;
-    while (chosen.size() < 256) begin
-      id = random.below(CALIBRATION_BASE);
-      if (taken.exists(id)) continue;
-      taken[id] = 1;
-      chosen.push_back(id);
-      traffic.add_connection(id, 200, (chosen.size() % 8 == 0) ? 24'hFFFFE0 : random.below(32'h0100_0000), 4);
+    traffic.ack_every = ACK_EVERY;
+    for (id = 0; id < NUM_CONNECTIONS; id++) begin
+      traffic.add_connection(id, ONE_WAY, (id % 8 == 0) ? 24'hFFFFE0 : random.below(32'h0100_0000), 0);
     end
     traffic.sending = 1;
 
     // measurement window after the lists have filled
-    wait_cycles(1500);
+    wait_cycles(WARM_UP);
     window_start = cycle;
     sends_start = sends_accepted;
     acks_start = acks_accepted;
     retired_start = model.retired;
     losses_start = model.losses;
-    wait_cycles(8000);
-    window_end = cycle;
-    span = window_end - window_start;
-    $display("FIGURE sends_per_kcycle %0d", (sends_accepted - sends_start) * 1000 / span);
-    $display("FIGURE acks_per_kcycle %0d", (acks_accepted - acks_start) * 1000 / span);
-    $display("FIGURE retired_per_kcycle %0d", (model.retired - retired_start) * 1000 / span);
-    $display("FIGURE losses_per_kcycle %0d", (model.losses - losses_start) * 1000 / span);
+    wait_cycles(WINDOW);
+    figure = int'((sends_accepted - sends_start) * 1000 / (cycle - window_start));
+    $display("FIGURE sends_per_kcycle %0d", figure);
+    $display("FIGURE acks_per_kcycle %0d", (acks_accepted - acks_start) * 1000 / (cycle - window_start));
+    $display("FIGURE retired_per_kcycle %0d", (model.retired - retired_start) * 1000 / (cycle - window_start));
+    $display("FIGURE losses_per_kcycle %0d", (model.losses - losses_start) * 1000 / (cycle - window_start));
     workload_measured = 1;
+    if (figure < WORKLOAD_TARGET) begin
+      bench_fail($sformatf("workload: %0d sends per 1,000 cycles, target %0d", figure, WORKLOAD_TARGET));
+    end
 
+    // the receivers answer every cycle to drain
+    traffic.ack_every = 1;
     stop_traffic();
     check_counters("workload end");
-    for (int k = 0; k < 12; k++) begin
-      id = chosen[random.below(chosen.size())];
-      check_connection(id, 12, "workload end", 1);
-    end
+    for (int k = 0; k < 12; k++) check_connection(random.below(NUM_CONNECTIONS), 12, "workload end", 1);
     for (int k = 0; k < 4; k++) check_deadline_word(random.below(256), "workload end");
   endtask
 
@@ -1444,6 +1549,56 @@ module boninite_scb_tb;
     wait_quiet();
     check_connection(PROBE_AFTER, 4, "after the debug read across a fabric reset");
     check_counters("debug read across a fabric reset", 1);
+
+    // accesses at the first edges after a fabric reset
+    // A core register read and a DBG_ADDR write answer ERROR there, and the write is not
+    // stored. A configuration write is local and is stored.
+    note("first edges after a fabric reset");
+    expect_read(ADDR_FREE, 32'(NUM_RECORDS - model.outstanding), "FREE_COUNT before a fabric reset");
+    fab_reset_from_edge(0);
+    ahb_transfer(1'b0, ADDR_SENDS, '0, value, status, 1'b1);
+    if (status != AHB_ERROR) begin
+      bench_fail($sformatf("CNT_SENDS read at the first edge after a fabric reset: status %0d data %08h, expected an ERROR response",
+                           status, value));
+    end
+    wait_core_active();
+    model.set_config(RESET_WINDOW, RESET_MULT, RESET_INIT);
+    expect_read(ADDR_SENDS, 32'(model.sends), "CNT_SENDS after a fabric reset");
+    for (int edge_index = 0; edge_index < 2; edge_index++) begin
+      fab_reset_from_edge(edge_index);
+      ahb_transfer(1'b1, ADDR_DBG_ADDR, {18'd0, 2'(DEBUG_STATE), 12'(PROBE_AFTER)}, value, status, 1'b1);
+      if (status != AHB_ERROR) begin
+        bench_fail($sformatf("DBG_ADDR write at edge %0d after a fabric reset: status %0d, expected an ERROR response",
+                             edge_index + 1, status));
+      end
+      expect_read(ADDR_DBG_ADDR, 0, $sformatf("DBG_ADDR after a write at edge %0d after a fabric reset", edge_index + 1));
+      wait_core_active();
+      model.set_config(RESET_WINDOW, RESET_MULT, RESET_INIT);
+    end
+    fab_reset_from_edge(0);
+    ahb_transfer(1'b1, ADDR_WINDOW, 32'd48, value, status, 1'b1);
+    if (status != AHB_OKAY) bench_fail($sformatf("REORDER_WINDOW write at the first edge after a fabric reset: status %0d", status));
+    expect_read(ADDR_WINDOW, 48, "REORDER_WINDOW written at the first edge after a fabric reset");
+    wait_config_idle();
+    model.set_config(48, RESET_MULT, RESET_INIT);
+    gap_check(GAP_AFTER, 24'h125000, 56, 1, "window written at the first edge after a fabric reset");
+    configure(RESET_WINDOW, RESET_MULT, RESET_INIT);
+    check_counters("fab_reset end", 1);
+  endtask
+
+  // Fabric reset of five fabric cycles, the minimum on that clock's edges, released just after
+  // an edge. The caller's immediate transfer then has its address phase at the given edge
+  // (0 for the first edge at which fab_rst_n is high).
+  task automatic fab_reset_from_edge(int edge_index);
+    @(posedge fab_clk);
+    #(0.4);
+    fab_rst_n = 1'b0;
+    model.widen_config(RESET_MULT, RESET_INIT);
+    repeat (5) @(posedge fab_clk);
+    #(0.4);
+    fab_rst_n = 1'b1;
+    repeat (edge_index) @(posedge fab_clk);
+    if (edge_index != 0) #(0.4);
   endtask
 
   // RESETS AT MINIMUM LENGTH
@@ -1486,6 +1641,7 @@ module boninite_scb_tb;
     localparam int GAP_BASE = 900;
     logic [31:0] value;
     logic [31:0] written;
+    logic [31:0] earlier;
     int status;
     int gap_id;
     int unsigned gap_psn;
@@ -1582,6 +1738,33 @@ module boninite_scb_tb;
     calibrate_time();
     gap_check(gap_id + 2, gap_psn, 32, 0, "window after the read sweep");
 
+    // a core reset in each cycle of a state read: a write answered ERROR leaves DBG_ADDR alone
+    note("debug address sweep");
+    for (int offset = 0; offset < 12; offset++) begin
+      earlier = {18'd0, 2'(DEBUG_STATE), 12'(12'h100 + offset)};
+      written = {18'd0, 2'(DEBUG_STATE), 12'(12'h200 + offset)};
+      write_ok(ADDR_DBG_ADDR, earlier);
+      fork
+        ahb_write_word(ADDR_DBG_ADDR, written, status);
+        begin
+          do @(posedge fab_clk); while (!(ahb_sel && ahb_trans[1] && ahb_ready === 1'b1));
+          repeat (offset) @(posedge core_clk);
+          core_reset_pulse(RESET_MIN_CORE_EDGES);
+        end
+      join
+      read_ok(ADDR_DBG_ADDR, value);
+      if (status == AHB_ERROR && value !== earlier) begin
+        bench_fail($sformatf("DBG_ADDR reads %08h after a write answered ERROR, %0d core cycles before a core reset, expected %08h",
+                             value, offset, earlier));
+      end else if (status == AHB_OKAY && value !== written) begin
+        bench_fail($sformatf("DBG_ADDR reads %08h after a write answered OKAY, expected %08h", value, written));
+      end else if (status != AHB_OKAY && status != AHB_ERROR) begin
+        bench_fail($sformatf("DBG_ADDR write %0d core cycles before a core reset ended with status %0d", offset, status));
+      end
+      wait_core_active();
+    end
+    calibrate_time();
+
     // test mode passes the reset input to the logic without the synchronizer
     note("test mode");
     test_mode = 1'b1;
@@ -1629,7 +1812,7 @@ module boninite_scb_tb;
     int unsigned base;
     conn_state_t state;
 
-    watchdog_cycles = 90000;
+    watchdog_cycles = 150000;
 
     // The largest probe multiplier keeps every probe beyond the time the request port is closed.
     bring_up(RESET_WINDOW, 15, RESET_INIT);
@@ -1745,7 +1928,95 @@ module boninite_scb_tb;
     wait_quiet();
     check_connection(FIRST_ZERO, 4, "PSN 0 lost");
     check_connection(OUTAGE, 4, "outage");
+    check_counters("after the outage", 1);
+
+    configure(RESET_WINDOW, 15, RESET_INIT);
+    bursts_into_three_banks();
     check_counters("full end", 1);
+  endtask
+
+  // FREE RECORDS IN THREE BANKS
+  // After a core reset the allocator hands out fresh rows bank after bank, so four sends to
+  // every connection in turn leave each list in one bank. Freeing the lists of three banks
+  // leaves free records only there. Bursts over three of the freed connections then run while
+  // walks that retire nothing run on other lists, and after each burst no descriptor comes.
+  // An acknowledgment of each list must still empty it, and every descriptor must be taken
+  // while a record is free.
+  localparam int THREE_BANKS[3] = '{3, 4, 5};
+  localparam int LISTS_PER_BANK = 8;
+  localparam int BANK_BURSTS = 4;
+  localparam int BANK_BURST_SENDS = 24;
+  localparam int WALKED_LISTS = 8;
+
+  task automatic bursts_into_three_banks();
+    int ids[$];
+    int freed[$];
+    int burst[$];
+    int walked[$];
+    int tickets[$];
+    int unsigned next_psn[3];
+    int ticket;
+    int bank;
+    int first_bank;
+    longint when;
+    conn_state_t state;
+    note("bursts into three banks");
+    core_reset_pulse(RESET_MIN_CORE_EDGES);
+    after_core_reset("before the bursts into three banks");
+
+    to_falling_edge();
+    for (int j = 0; j < 4; j++) begin
+      for (int id = 0; id < NUM_CONNECTIONS; id++) ticket = queue_send(id, 24'h7C0000 + 4 * id + j, 0, j);
+    end
+    for (int id = 0; id < NUM_CONNECTIONS; id++) ids.push_back(id);
+    wait_send(ticket, when, 10000);
+    wait_cycles(64);
+    expect_read(ADDR_FREE, 0, "FREE_COUNT before the bursts into three banks");
+
+    // lists whose head and tail are in the chosen banks
+    read_state(0, state);
+    first_bank = int'(state.head[3:0]);
+    foreach (THREE_BANKS[b]) begin
+      bank = 0;
+      for (int id = (THREE_BANKS[b] - first_bank + 16) % 16; bank < LISTS_PER_BANK && id < NUM_CONNECTIONS; id += 16) begin
+        read_state(id, state);
+        if (state.head[3:0] != 4'(THREE_BANKS[b]) || state.tail[3:0] != 4'(THREE_BANKS[b])) continue;
+        freed.push_back(id);
+        bank++;
+      end
+    end
+    retire_lists(freed);
+    expect_read(ADDR_FREE, 32'(4 * freed.size()), "FREE_COUNT with free records in three banks");
+
+    burst = freed[0:2];
+    foreach (burst[k]) next_psn[k] = 24'h7D0000 + 24'h1000 * k;
+    stall_watch = 1;
+    for (int r = 0; r < BANK_BURSTS; r++) begin
+      walked.delete();
+      for (int id = 512 + WALKED_LISTS * r; walked.size() < WALKED_LISTS; id++) begin
+        if (!(id inside {freed})) walked.push_back(id);
+      end
+      tickets.delete();
+      to_falling_edge();
+      for (int k = 0; k < BANK_BURST_SENDS + r; k++) begin
+        tickets.push_back(queue_send(burst[k % 3], next_psn[k % 3], 0, k));
+        next_psn[k % 3]++;
+      end
+      foreach (walked[w]) void'(queue_ack(walked[w], 24'h7C0000 + 4 * walked[w], 0, 0));
+      while (!send_accepted.exists(tickets[tickets.size() - 1]) && !send_deadlock) begin
+        @(negedge core_clk);
+      end
+      if (send_deadlock) begin
+        bench_fail($sformatf("burst %0d into three banks stopped with records free, and only a reset starts the send path again", r));
+        finish_run();
+      end
+      wait_cycles(100);
+      retire_lists(burst);
+      foreach (burst[k]) check_connection(burst[k], 1, $sformatf("burst %0d into three banks acknowledged", r));
+      expect_read(ADDR_FREE, 32'(NUM_RECORDS - model.outstanding), $sformatf("FREE_COUNT after burst %0d into three banks", r));
+    end
+    stall_watch = 0;
+    retire_lists(ids);
   endtask
 
   // HOT CONNECTION
@@ -1764,6 +2035,8 @@ module boninite_scb_tb;
     longint when;
     int tickets[$];
     longint merge_cycles[$];
+    int macro_ids[$];
+    int streamed[$];
 
     watchdog_cycles = 60000;
     bring_up(RESET_WINDOW, 15, RESET_INIT);
@@ -1850,7 +2123,157 @@ module boninite_scb_tb;
     end
     for (int w = 0; w < WALKERS; w++) send_ack(follow_id(w), 24'h5A0000 + 64 * w + FOLLOW_RECORDS, 0, 0, when);
     for (int w = 0; w < WALKERS; w++) wait_settled(follow_id(w));
+    check_counters("after the follow-on entries", 0);
+
+    // walks beside send streams
+    // Each walk declares a loss, and the stream runs on until the loss is due. Connections of
+    // the hot run's traffic are left out, since a declared loss of theirs would be resent. The
+    // model allows each walk the bound before its START.
+    note("walks beside send streams");
+    configure(4, 15, RESET_INIT);
+    model.contention_cycles = STREAM_WALK_BOUND;
+    macro_ids_of(3, 17, macro_ids);
+    streamed = macro_ids[0:0];
+    walk_beside_stream(macro_ids[0], 24'h710000, streamed, "stream_own_walk");
+    streamed = macro_ids[1:8];
+    walk_beside_stream(macro_ids[0], 24'h720000, streamed, "stream_8_walk");
+    streamed = macro_ids[1:16];
+    walk_beside_stream(macro_ids[0], 24'h730000, streamed, "stream_16_walk");
+    model.contention_cycles = 64;
+
+    // walks and sends beside waiting state reads
+    note("state reads beside streams");
+    macro_ids_of(2, 1, streamed);
+    macro_ids_of(1, 1, macro_ids);
+    walk_beside_read(streamed[0], macro_ids[0], 24'h740000, 0, "read_free_walk");
+    walk_beside_read(streamed[0], macro_ids[0], 24'h750000, 1, "read_waiting_walk");
+    macro_ids_of(0, 4, streamed);
+    sends_beside_reads(streamed, 24'h760000, 1000);
+    configure(RESET_WINDOW, 15, RESET_INIT);
     check_counters("hot end", 0);
+  endtask
+
+  // Connections of one state macro from 600 on, outside the traffic
+  task automatic macro_ids_of(int macro, int count, output int ids[$]);
+    ids.delete();
+    for (int id = 600 + macro; ids.size() < count; id += 4) begin
+      if (traffic != null && traffic.owned[id]) continue;
+      ids.push_back(id);
+    end
+  endtask
+
+  // X holds an older record A and a newer B, ten ticks apart, so an acknowledgment of A's PSN
+  // with a range of B declares A lost under a window of 4 ticks.
+  task automatic prepare_pair(int id, int unsigned psn);
+    longint when;
+    send_packet(id, psn, 0, 4'h1, when);
+    wait_cycles(TICK_CYCLES * 10);
+    send_packet(id, psn + 1, 0, 4'h2, when);
+    wait_settled(id);
+  endtask
+
+  // Waits up to the bound for the loss of A, then for it at all.
+  task automatic loss_latency(int id, int unsigned psn, longint acked, int bound, string figure);
+    longint seen;
+    seen = -1;
+    while (seen < 0 && cycle <= acked + bound) begin
+      seen = request_cycle(KIND_LOSS_CODE, id, psn);
+      if (seen < 0) @(negedge core_clk);
+    end
+    if (seen < 0) begin
+      bench_fail($sformatf("%s: no loss request for connection %0d within %0d cycles of its acknowledgment", figure, id,
+                           bound));
+    end
+  endtask
+
+  task automatic loss_figure(int id, int unsigned psn, longint acked, string figure);
+    longint seen;
+    wait_request(KIND_LOSS_CODE, id, psn, 8000, seen);
+    $display("FIGURE %s_cycles %0d", figure, seen - acked);
+  endtask
+
+  // From cycle 0 a descriptor is offered every cycle to the stream, and at cycle 500 X is
+  // acknowledged. X belongs to the stream's state macro.
+  task automatic walk_beside_stream(int id, int unsigned psn, int stream[$], string figure);
+    int ticket;
+    longint start;
+    longint acked;
+    prepare_pair(id, psn);
+    foreach (stream[k]) stream_psn[stream[k]] = (stream[k] == id) ? psn + 2 : psn + 24'h100 * (k + 1);
+    start = cycle;
+    start_stream(stream);
+    wait_until_cycle(start + 498);
+    ticket = queue_ack(id, psn, psn + 1, 1);
+    wait_ack(ticket, acked);
+    loss_latency(id, psn, acked, STREAM_WALK_BOUND, figure);
+    stop_stream();
+    loss_figure(id, psn, acked, figure);
+    if (!(id inside {stream})) stream.push_back(id);
+    retire_lists(stream);
+    check_connection(id, 4, figure);
+  endtask
+
+  // The stream runs over S from cycle 0. At cycle 500 a state read of S starts, when asked for,
+  // and at cycle 700 X of another state macro is acknowledged.
+  task automatic walk_beside_read(int stream_id, int id, int unsigned psn, bit reading, string figure);
+    int ticket;
+    int status;
+    longint start;
+    longint acked;
+    int stream[$];
+    prepare_pair(id, psn);
+    stream_psn[stream_id] = psn + 24'h100;
+    start = cycle;
+    stream.push_back(stream_id);
+    start_stream(stream);
+    fork
+      if (reading) begin
+        wait_until_cycle(start + 500);
+        ahb_write_word(ADDR_DBG_ADDR, {18'd0, 2'(DEBUG_STATE), 12'(stream_id)}, status);
+        if (status != AHB_OKAY) bench_fail($sformatf("%s: state read of connection %0d gave status %0d", figure, stream_id, status));
+      end
+      begin
+        wait_until_cycle(start + 698);
+        ticket = queue_ack(id, psn, psn + 1, 1);
+        wait_ack(ticket, acked);
+        loss_latency(id, psn, acked, DEBUG_WALK_BOUND, figure);
+        stop_stream();
+      end
+    join
+    loss_figure(id, psn, acked, figure);
+    stream.push_back(id);
+    retire_lists(stream);
+    check_connection(id, 4, figure);
+  endtask
+
+  // A stream over four connections of one state macro keeps one send a cycle while their
+  // states are read back to back.
+  task automatic sends_beside_reads(int ids[$], int unsigned psn, int count);
+    int tickets[$];
+    int status;
+    longint first;
+    longint last;
+    bit sending;
+    to_falling_edge();
+    for (int k = 0; k < count; k++) tickets.push_back(queue_send(ids[k % 4], psn + k / 4, 0, k));
+    sending = 1;
+    fork
+      begin
+        wait_send(tickets[0], first);
+        wait_send(tickets[count - 1], last);
+        sending = 0;
+      end
+      for (int k = 0; sending; k++) begin
+        ahb_write_word(ADDR_DBG_ADDR, {18'd0, 2'(DEBUG_STATE), 12'(ids[k % 4])}, status);
+        if (status != AHB_OKAY) bench_fail($sformatf("state read of connection %0d gave status %0d", ids[k % 4], status));
+      end
+    join
+    $display("FIGURE reads_beside_sends_per_kcycle %0d", count * 1000 / (last - first + 1));
+    if (last - first + 1 > count + 2) begin
+      bench_fail($sformatf("%0d sends over four connections of state macro %0d took %0d cycles beside state reads, bound %0d",
+                           count, ids[0] % 4, last - first + 1, count + 2));
+    end
+    retire_lists(ids);
   endtask
 
   // RTT AND PROBES
@@ -1988,8 +2411,7 @@ module boninite_scb_tb;
 
   // PROBE DEADLINES
   task automatic test_deadline();
-    localparam int QUEUED = 12'h0B4;      // lane 0 of word 45, deadline macro 0
-    localparam int QUEUED_WORD = 45;
+    localparam int QUEUED = 12'h0B4;      // lane 1 of word 44, deadline macro 0
     localparam int STREAM_FIRST = 130;
     localparam int STREAM_COUNT = 25;
     localparam int ROUNDS = 11;
@@ -2002,8 +2424,9 @@ module boninite_scb_tb;
     longint acked;
     int id;
     int offset;
-    int rows[4] = '{30, 40, 55, 60};
+    int rows[4] = '{30, 41, 55, 60};      // lanes 2, 1, 3 and 0
     int unsigned head_psn;
+    bit words[int];
 
     watchdog_cycles = 60000;
     bring_up(RESET_WINDOW, RESET_MULT, 256);
@@ -2063,12 +2486,11 @@ module boninite_scb_tb;
     foreach (ys[k]) wait_request(KIND_PROBE_CODE, ys[k], 24'h600001 + 16 * k, 6000, when);
     foreach (all_ids[k]) wait_request(KIND_PROBE_CODE, all_ids[k], 24'h800000 + all_ids[k], 6000, when);
     wait_quiet();
-    for (int m = 0; m < 4; m++) begin
-      for (int r = 0; r < 4; r++) check_deadline_word(m * 64 + rows[r], "after probes");
-    end
-    for (int w = 0; w <= 24; w++) check_deadline_word(w, "after probes");
-    check_deadline_word(50, "after probes");
-    check_deadline_word(3 * 64 + 56, "after probes");
+    foreach (all_ids[k]) words[deadline_word_of(all_ids[k])] = 1;
+    foreach (xs[k]) words[deadline_word_of(xs[k])] = 1;
+    foreach (ys[k]) words[deadline_word_of(ys[k])] = 1;
+    words[deadline_word_of(12'h3E0)] = 1;
+    foreach (words[w]) check_deadline_word(w, "after probes");
 
     // commit rearm behind a send stream
     // The connection's own probe comes first, so the sweep's last disarm was for this lane. In
@@ -2092,7 +2514,7 @@ module boninite_scb_tb;
       end
       void'(queue_ack(QUEUED, head_psn + 1, 0, 0));
       foreach (tickets[k]) wait_send(tickets[k], when);
-      check_deadline_word(QUEUED_WORD, $sformatf("commit rearm in round %0d", round));
+      check_deadline_word(deadline_word_of(QUEUED), $sformatf("commit rearm in round %0d", round));
       head_psn++;
       send_packet(QUEUED, head_psn + 1, 1, 3, when);
     end
@@ -2100,7 +2522,116 @@ module boninite_scb_tb;
     for (int k = 0; k < STREAM_COUNT; k++) void'(queue_ack(STREAM_FIRST + k, 24'hE10000 + ROUNDS, 0, 0));
     send_ack(QUEUED, head_psn + 2, 0, 0, when);
     wait_quiet();
+    check_counters("after the commit rearms", 1);
+    stream_over_deadline_macro();
     check_counters("deadline end", 1);
+  endtask
+
+  // STREAM OVER ONE DEADLINE MACRO
+  // Connections 0 to 255 share deadline macro 0 and spread over the four state macros. Every
+  // fourth cycle one of them, in turn, is acknowledged up to what it sent 300 cycles before,
+  // so every send and every commit rearms a deadline in that macro.
+  localparam int MACRO_STREAM_TRIP = 300;
+  localparam int MACRO_STREAM_WARM_UP = 600;
+  localparam int MACRO_STREAM_WINDOW = 3000;
+
+  task automatic stream_over_deadline_macro();
+    int ids[$];
+    int id;
+    int figure;
+    int unsigned cum;
+    bit covered;
+    bit acking;
+    longint window_start;
+    longint sends_start;
+    note("stream over one deadline macro");
+    configure(RESET_WINDOW, 15, RESET_INIT);
+    for (id = 0; id < 256; id++) begin
+      ids.push_back(id);
+      stream_psn[id] = 24'h3A0000 + 24'h100 * id;
+    end
+    start_stream(ids, 1);
+    acking = 1;
+    fork
+      for (int turn = 0; acking; turn++) begin
+        wait_cycles(4);
+        id = turn % 256;
+        covered = 0;
+        while (stream_log[id].size() != 0 && stream_log[id][0].cycle <= cycle - MACRO_STREAM_TRIP) begin
+          cum = psn_add(stream_log[id][0].psn, 1);
+          void'(stream_log[id].pop_front());
+          covered = 1;
+        end
+        if (covered) void'(queue_ack(id, cum, 0, 0));
+      end
+      begin
+        wait_cycles(MACRO_STREAM_WARM_UP);
+        window_start = cycle;
+        sends_start = sends_accepted;
+        wait_cycles(MACRO_STREAM_WINDOW);
+        figure = int'((sends_accepted - sends_start) * 1000 / (cycle - window_start));
+        acking = 0;
+      end
+    join
+    $display("FIGURE deadline_macro_sends_per_kcycle %0d", figure);
+    if (figure < WORKLOAD_TARGET) begin
+      bench_fail($sformatf("stream over deadline macro 0: %0d sends per 1,000 cycles, target %0d", figure, WORKLOAD_TARGET));
+    end
+    while (directed_acks.size() != 0 || offering_ack) @(negedge core_clk);
+    stop_stream();
+    retire_lists(ids);
+    check_deadline_word(deadline_word_of(ids[0]), "after the stream over one deadline macro");
+    check_deadline_word(deadline_word_of(ids[255]), "after the stream over one deadline macro");
+  endtask
+
+  // RESEND BEHIND A LONE TAIL
+  // Each X holds record A (PSN 1000) from well before. With a stream on three other
+  // connections keeping the link port busy, a resend R (PSN 990) is taken for X, and one to
+  // three cycles later an acknowledgment of PSN 1000, which covers R and not A. R must be
+  // marked, its send time becomes the newest acknowledged one, and A is declared lost.
+  localparam int RACE_CASES = 40;
+  localparam int RACE_FIRST = 800;
+  localparam int RACE_STREAM[3] = '{900, 901, 902};
+
+  task automatic resend_behind_tail();
+    int ticket;
+    int ack_ticket;
+    int stream[$];
+    longint sent;
+    longint acked;
+    int delay;
+    note("resends behind a lone tail");
+    to_falling_edge();
+    for (int k = 0; k < RACE_CASES; k++) ticket = queue_send(RACE_FIRST + k, 1000, 0, k);
+    wait_send(ticket, sent);
+    wait_cycles(TICK_CYCLES * RESET_WINDOW + 200);
+    foreach (RACE_STREAM[k]) begin
+      stream.push_back(RACE_STREAM[k]);
+      stream_psn[RACE_STREAM[k]] = 24'h780000 + 24'h1000 * k;
+    end
+    start_stream(stream);
+    for (int k = 0; k < RACE_CASES; k++) begin
+      wait_cycles(6 + (7 * k) % 17);
+      delay = 1 + k % 3;
+      ticket = queue_send(RACE_FIRST + k, 990, 1, 4'hA);
+      ack_release_ticket = ticket;
+      ack_release_delay = delay;
+      ack_release_cycle = NEVER;
+      ack_ticket = queue_ack(RACE_FIRST + k, 1000, 0, 0);
+      wait_ack(ack_ticket, acked);
+      wait_send(ticket, sent);
+      if (acked - sent != delay) begin
+        bench_fail($sformatf("resend behind a lone tail, case %0d: acknowledgment taken %0d cycles after the resend, expected %0d",
+                             k, acked - sent, delay));
+      end
+    end
+    stop_stream();
+    for (int k = 0; k < RACE_CASES; k++) begin
+      wait_settled(RACE_FIRST + k);
+      check_connection(RACE_FIRST + k, 2, $sformatf("resend behind a lone tail, case %0d", k));
+    end
+    for (int k = 0; k < RACE_CASES; k++) stream.push_back(RACE_FIRST + k);
+    retire_lists(stream);
   endtask
 
   // BURSTS AND RECORD 4095
@@ -2243,6 +2774,7 @@ module boninite_scb_tb;
       end
     end
     check_counters("after the state macro streams", 0);
+    resend_behind_tail();
 
     // every record outstanding, then record 4095 found and reused
     tickets.delete();
@@ -2302,6 +2834,7 @@ module boninite_scb_tb;
     localparam int RETX_PLAIN = 500;
     localparam int RETX_RANGE = 501;
     localparam int NO_RETX = 502;
+    localparam int RETX_ALONE = 503;
     localparam int SHRINK = 520;
     localparam int LOST_TAIL = 530;
     localparam int UNLINKED = 540;
@@ -2367,6 +2900,13 @@ module boninite_scb_tb;
     wait_settled(RETX_PLAIN);
     check_connection(RETX_PLAIN, 4, "new list without resends");
     send_ack(RETX_PLAIN, 23, 0, 0, when);
+
+    // a resend alone on its list, then acknowledged
+    send_packet(RETX_ALONE, 60, 1, 6, when);
+    wait_cycles(40);
+    send_ack(RETX_ALONE, 61, 0, 0, when);
+    wait_settled(RETX_ALONE);
+    check_connection(RETX_ALONE, 4, "resend alone, acknowledged");
 
     // resends unlinked behind retained records, in every walker, while sends link
     // Each list repeats a new packet and two resends of older PSNs, and an acknowledgment that
@@ -2582,7 +3122,7 @@ module boninite_scb_tb;
         end
         default: begin
           id = traffic.active[random.below(traffic.active.size())];
-          check_deadline_word((id / 256) * 64 + (id % 256) / 4, "random");
+          check_deadline_word(deadline_word_of(id), "random");
         end
       endcase
       wait_cycles(random.between(10, 80));
