@@ -68,7 +68,6 @@ package scb_pkg;
     logic [RTTVAR_W-1:0] rttvar;
     logic                rtt_valid;
     logic                loss_recheck;
-    logic                clear_retx;
     logic                tail_check;   // empty the list if its tail is still tail_rec
     logic [REC_W-1:0]    tail_rec;
   } commit_t;

@@ -721,7 +721,6 @@ module scb_walker
   assign wl_commit.rttvar = rttvar_commit;
   assign wl_commit.rtt_valid = rtt_valid_start | sample_valid;
   assign wl_commit.loss_recheck = job_is_probe ? recheck_start : skipped;
-  assign wl_commit.clear_retx = 1'b0;
   assign wl_commit.tail_check = tail_check;
   assign wl_commit.tail_rec = read_rec;
   assign rq_valid = rq_valid_q;

@@ -265,7 +265,7 @@ module scb_write_buffer
       row_q <= (write_send[e] ? op_row[0] : '0) | (write_walker[e] ? op_row[1] : '0);
       list_valid_q <= write_send[e] | (write_walker[e] & source_listed & ~tail_same);
       retx_q <= (write_send[e] & ((source_listed & source_retx) | append_retx))
-              | (write_walker[e] & source_retx & ~commit.clear_retx);
+              | (write_walker[e] & source_retx & ~tail_same);
     end
 
     always_ff @(posedge tail_clk) begin
