@@ -88,11 +88,24 @@ module scb_state_pipe
   // An op that cannot enter stage 2 waits in them, and the lane takes nothing while one waits,
   // so an op in stage 2 also still finds its fields there.
   logic              hold_valid;
+  logic              w_take;
+  logic              w_take_debug;
   logic              w1_valid;
   logic [CONN_W-1:0] w1_conn;
 
-  assign w1_valid = hold_valid | (w_valid & w_ready);
+  assign w_take = w_valid & w_ready;
+  assign w_take_debug = w_take & (w_op == WOP_DEBUG);
+  assign w1_valid = hold_valid | (w_take & ~w_take_debug);
   assign w1_conn = hold_valid ? w2_conn : w_conn;
+
+  // DEBUG READ
+  // A debug read that cannot enter in the cycle it is taken waits in a flag of its own and not in the hold,
+  // so the lane goes on taking walker ops. It is in stage 1 again only in a cycle in which the lane offers nothing,
+  // and the arbiter then shows its fields on the lane.
+  logic debug_wait;
+  logic debug_go;
+
+  assign debug_go = w_take_debug | (debug_wait & ~hold_valid & ~w_valid);
 
   // WRITE BUFFERS
   logic [NUM_MACROS-1:0][1:0][WB_DEPTH-1:0] wb_look_match;
@@ -189,6 +202,8 @@ module scb_state_pipe
   logic s_read;
   logic w_port_free;
   logic w_fire;
+  logic s_bypass_here;
+  logic debug_fire;
 
   assign lanes_open = clear_done & dl_ready;
 
@@ -202,12 +217,23 @@ module scb_state_pipe
                 & ~(s_fire & s_hit & w_hit & (s_macro == w_macro))
                 & (w_hit | w_port_free);
 
+  // A debug read reads the SRAM only in a cycle that leaves the port idle, so a drain never waits for it.
+  // It writes nothing and raises no deadline event, so the deadline queues do not hold it.
+  // A hit shares the buffer's read port only with a send on the same connection, which reads the same entry.
+  // Otherwise it waits while its macro drains, so that its entry is still dirty in stage 2 and can drain there.
+  assign s_bypass_here = s_fire & s_hit & (s_macro == w_macro);
+  assign debug_fire = debug_go
+                    & (w_hit ? (s_bypass_here ? (s_conn == w1_conn) : ~wb_drain[w_macro])
+                             : ~(s_read & (s_macro == w_macro)) & ~wb_drain_valid[w_macro]);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       hold_valid <= 1'b0;
       w_ready <= 1'b0;
+      debug_wait <= 1'b0;
     end else begin
       hold_valid <= w1_valid & ~w_fire;
+      debug_wait <= (w_take_debug | debug_wait) & ~debug_fire;
       w_ready <= clear_done & ~(w1_valid & ~w_fire);
     end
   end
@@ -216,7 +242,7 @@ module scb_state_pipe
 
   scb_clock_gate u_w_take_gate (
     .clk     (clk),
-    .en      ((w_valid & w_ready) | rst),
+    .en      (w_take | debug_go | rst),
     .test_en (test_en),
     .gclk    (w_take_clk)
   );
@@ -240,7 +266,9 @@ module scb_state_pipe
     logic [ROW_W-1:0] addr;
 
     assign s_port = s_read & (s_macro == m);
-    assign w_port = w1_valid & lanes_open & (w_macro == m) & ~wb_nearly_full[m] & ~s_port;
+    assign w_port = (w_macro == m)
+                  & ~s_port
+                  & ((w1_valid & lanes_open & ~wb_nearly_full[m]) | (debug_go & ~wb_drain_valid[m]));
     assign wb_drain[m] = wb_drain_valid[m] & ~s_port & ~w_port;
 
     // The walker row is the default address, so the late walker-lane select only reaches ce.
@@ -277,7 +305,7 @@ module scb_state_pipe
       w2_valid <= 1'b0;
     end else begin
       s2_valid <= s_fire;
-      w2_valid <= w_fire;
+      w2_valid <= w_fire | debug_fire;
     end
   end
 
@@ -300,7 +328,7 @@ module scb_state_pipe
 
   scb_clock_gate u_w2_gate (
     .clk     (clk),
-    .en      (w_fire | rst),
+    .en      (w_fire | debug_fire | rst),
     .test_en (test_en),
     .gclk    (w2_clk)
   );
@@ -404,8 +432,9 @@ module scb_state_pipe
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(s2_valid && w2_valid && (s2_conn == w2_conn)));
+      assert (!(s2_valid && w2_valid && (w2_op != WOP_DEBUG) && (s2_conn == w2_conn)));
       assert (!(w2_writes && !w_cur.list_valid));
+      assert (!(w_take_debug && debug_wait));
     end
   end
 

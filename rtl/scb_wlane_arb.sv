@@ -73,6 +73,18 @@ module scb_wlane_arb
   assign wk_gnt = wk_sel & {NUM_WALKERS{w_ready}};
   assign dbg_gnt = dbg_sel & w_ready;
 
+  // DEBUG READ
+  // The pipeline can hold a taken debug read until the lane is idle, and then takes its fields from the lane.
+  logic [CONN_W-1:0] debug_conn;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      debug_conn <= '0;
+    end else if (dbg_gnt) begin
+      debug_conn <= dbg_conn;
+    end
+  end
+
   // LANE FIELDS
   // The walkers' fields are selected by the pick alone, and the dispatcher and debug read are put in front of them last.
   // The commit fields count only for a COMMIT and have a whole cycle, so they take a select of their own, which keeps their wide fanout off the pick.
@@ -113,7 +125,7 @@ module scb_wlane_arb
     end else if (!wk_any) begin
       w_op = WOP_DEBUG;
       w_id = WID_DEBUG;
-      w_conn = dbg_conn;
+      w_conn = dbg_valid ? dbg_conn : debug_conn;
     end
   end
 

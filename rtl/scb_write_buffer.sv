@@ -60,7 +60,7 @@ module scb_write_buffer
   end
 
   // READ PORT
-  // One read port serves the drain and the responses of a bypassing op. The pipeline never lets both lanes bypass from one buffer in a cycle.
+  // One read port serves the drain and the responses of a bypassing op. Both lanes bypass from one buffer in a cycle only when a debug read shares the send's entry.
   // While one lane does, only the entry it reads can drain, which is rare enough to cost nothing.
   logic [1:0]       bypass;
   logic [DEPTH-1:0] bypass_pick;
@@ -308,7 +308,7 @@ module scb_write_buffer
       assert (!(allocate[0] && allocate[1] && (free_pick[0] == free_pick[1])));
       assert (!bypass[0] || ((|(op_entry[0] & entry_valid)) && (bypass_row[0] == op_row[0])));
       assert (!bypass[1] || ((|(op_entry[1] & entry_valid)) && (bypass_row[1] == op_row[1])));
-      assert (!(bypass[0] && bypass[1]));
+      assert (!(bypass[0] && bypass[1]) || (op_entry[0] == op_entry[1]));
     end
   end
 
