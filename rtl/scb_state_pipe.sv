@@ -197,21 +197,30 @@ module scb_state_pipe
   // The walker lane waits when the send lane takes the SRAM port of its macro, and when both lanes would bypass from one write buffer, which has a single read port.
   // Two ops on one connection meet one of these two cases, so the walker lane waits a cycle and then sees the send's result.
   // A send that would hit a full buffer waits too, which keeps the lookup out of s_ready.
-  logic lanes_open;
-  logic s_fire;
-  logic s_read;
-  logic w_port_free;
-  logic w_fire;
-  logic s_bypass_here;
-  logic debug_fire;
+  logic       lanes_open;
+  logic       s_fire;
+  logic       s_read;
+  logic [3:0] lane_wait;      // cycles the walker op in stage 1 has been refused
+  logic       walker_turn;
+  logic       w_buffer_busy;
+  logic       w_port_free;
+  logic       w_fire;
+  logic       s_bypass_here;
+  logic       debug_fire;
 
   assign lanes_open = clear_done & dl_ready;
 
-  assign s_ready = lanes_open & ~wb_full[s_macro];
+  // A walker op refused for 15 cycles takes its macro from the send lane until it enters, and an op on the send's connection then goes first.
+  // The send lane waits for that macro whether its op hits or not, which keeps the lookup out of s_ready.
+  // The walker op waits only on a full buffer, which frees an entry within three cycles because no other op of the macro enters meanwhile.
+  assign walker_turn = &lane_wait;
+
+  assign s_ready = lanes_open & ~wb_full[s_macro] & ~(walker_turn & (s_macro == w2_conn[1:0]));
   assign s_fire = s_valid & s_ready;
   assign s_read = s_fire & ~s_hit;
 
-  assign w_port_free = ~wb_nearly_full[w_macro] & ~(s_read & (s_macro == w_macro));
+  assign w_buffer_busy = walker_turn ? wb_full[w_macro] : wb_nearly_full[w_macro];
+  assign w_port_free = ~w_buffer_busy & ~(s_read & (s_macro == w_macro));
   assign w_fire = w1_valid
                 & lanes_open
                 & ~(s_fire & s_hit & w_hit & (s_macro == w_macro))
@@ -231,10 +240,16 @@ module scb_state_pipe
       hold_valid <= 1'b0;
       w_ready <= 1'b0;
       debug_wait <= 1'b0;
+      lane_wait <= '0;
     end else begin
       hold_valid <= w1_valid & ~w_fire;
       debug_wait <= (w_take_debug | debug_wait) & ~debug_fire;
       w_ready <= clear_done & ~(w1_valid & ~w_fire);
+      if (!w1_valid || w_fire) begin
+        lane_wait <= '0;
+      end else if (!walker_turn) begin
+        lane_wait <= lane_wait + 1'b1;
+      end
     end
   end
 
@@ -256,7 +271,7 @@ module scb_state_pipe
 
   // SRAM PORTS
   // Port order is send read, walker read, drain. A full buffer wins the port because neither lane may read then.
-  // A buffer with two or fewer free entries already wins it from the walker lane, so that sends seldom find it full.
+  // A buffer with two or fewer free entries already wins it from the walker lane, so that sends seldom find it full, except in the walker's turn.
   // The walker lane reads whenever the port is left to it, before its hit and hold checks are known, to keep the lookup off the SRAM input path. Such a read is unused when the op hits or waits.
   for (genvar m = 0; m < NUM_MACROS; m++) begin : g_macro
     logic             s_port;
@@ -268,7 +283,7 @@ module scb_state_pipe
     assign s_port = s_read & (s_macro == m);
     assign w_port = (w_macro == m)
                   & ~s_port
-                  & ((w1_valid & lanes_open & ~wb_nearly_full[m]) | (debug_go & ~wb_drain_valid[m]));
+                  & ((w1_valid & lanes_open & ~(walker_turn ? wb_full[m] : wb_nearly_full[m])) | (debug_go & ~wb_drain_valid[m]));
     assign wb_drain[m] = wb_drain_valid[m] & ~s_port & ~w_port;
 
     // The walker row is the default address, so the late walker-lane select only reaches ce.

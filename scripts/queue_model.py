@@ -9,6 +9,7 @@ NUM_CONNECTIONS = 1024
 ACKED_FRACTION = 4          # one acknowledgment for every four sends
 ROUND_TRIP = 300            # cycles from a send to its acknowledgment
 WALK = 9                    # cycles from START to COMMIT of one walk
+TURN_WAIT = 15              # refused cycles after which a walker op takes its macro from the send lane
 
 APPEND = "append"
 START = "start"
@@ -59,6 +60,7 @@ def run(depth, cycles, warmup, seed, send_conns=None, walker_load=True):
     pending = collections.defaultdict(list)     # cycle to walker-lane ops that become due
     accepted = 0
     stream_index = 0
+    refused = 0                                 # cycles the walker op at the front has been refused
 
     for cycle in range(warmup + cycles):
         # OFFERED WORK
@@ -73,9 +75,10 @@ def run(depth, cycles, warmup, seed, send_conns=None, walker_load=True):
             walker_queue.append(op)
         walker_op = walker_queue[0] if walker_queue else None
         looked = {row_of(op[1]) for op in (send_op, walker_op) if op is not None}
+        turn = walker_op is not None and refused >= TURN_WAIT
 
-        # The walker lane is held when both lanes present one connection.
-        if walker_op is not None and walker_op[1] == send_op[1]:
+        # The walker lane is held when both lanes present one connection, except in its turn.
+        if walker_op is not None and walker_op[1] == send_op[1] and not turn:
             walker_op = None
 
         requests = [("send", send_op)]
@@ -93,6 +96,7 @@ def run(depth, cycles, warmup, seed, send_conns=None, walker_load=True):
         # Full counts every valid entry, a kept clean one included, and the row that stage 2 allocates now.
         # A send waits on a full buffer even when it hits, because the RTL keeps the lookup out of its ready.
         # A walker read waits from two free entries on, so that the drain keeps the buffer from filling.
+        # In the walker's turn the send lane waits for that macro, and the walker read waits only on a full buffer.
         clean = [[row for row, dirty in macro.entries.items() if not dirty] for macro in macros]
         enters = {}                                 # lane to whether its op reads the SRAM
         for index, macro in enumerate(macros):
@@ -106,6 +110,8 @@ def run(depth, cycles, warmup, seed, send_conns=None, walker_load=True):
                 if macro_of(conn) != index:
                     continue
                 if lane == "send":
+                    if turn and macro_of(walker_op[1]) == index:
+                        continue
                     if not full:
                         enters[lane] = not hit[lane]
                         send_bypass = hit[lane]
@@ -114,7 +120,7 @@ def run(depth, cycles, warmup, seed, send_conns=None, walker_load=True):
                     # The buffer has one read port for the bypasses of both lanes.
                     if not send_bypass:
                         enters[lane] = False
-                elif not nearly_full and port_free:
+                elif not (full if turn else nearly_full) and port_free:
                     enters[lane] = True
                     port_free = False
             if port_free:
@@ -136,6 +142,7 @@ def run(depth, cycles, warmup, seed, send_conns=None, walker_load=True):
                 walker_queue.popleft()
                 if op == START:
                     pending[cycle + WALK].append((COMMIT, conn))
+        refused = refused + 1 if walker_queue and "walker" not in enters else 0
 
         # STAGE 2 INSERTS
         written = [set() for _ in macros]
