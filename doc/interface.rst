@@ -7,7 +7,7 @@ Boninite-SCB takes send descriptors from the packet builder and acknowledgments 
 Ports
 =====
 
-All signals are sampled on the rising edge of their clock. Every output is driven from a flop, except that ``snd_ready``, ``ack_ready``, ``lrq_valid`` and ``ahb_readyout`` are also gated by their domain's reset.
+All signals are sampled on the rising edge of their clock. Every output is driven from a flop, except that ``snd_ready``, ``ack_ready`` and ``lrq_valid`` are also gated by their domain's reset, ``ahb_readyout`` is forced high from the assertion of a fabric reset until two ``fab_clk`` edges have seen it, and ``ahb_resp`` is held low while the slave is in reset.
 
 ================  ===  ====  ======  ==================================================================
 Port              Dir  Bits  Clock   Meaning
@@ -46,7 +46,7 @@ Streams
 
 A transfer on ``snd``, ``ack`` or ``lrq`` completes at a rising edge of ``core_clk`` at which valid and ready are both high. The sender keeps valid high and its data unchanged until the transfer completes. The block does so on ``lrq``, and expects it on ``snd`` and ``ack``.
 
-- ``snd_ready`` is low while the core is not active, while no free record is ready, and while the send path or the connection-state pipeline cannot take another descriptor. The last case includes the send-rate limitation given in the specification, section Write buffer depth.
+- ``snd_ready`` is low while the core is not active, while no free record is ready, and while the send path or the connection-state pipeline cannot take another descriptor. The last case includes the send-rate limitation given in the specification, section Write buffer depth, and the cycles in which a walker-lane operation that has waited 15 cycles takes its state macro from the sends (specification, section Bypass and hazards).
 - ``ack_ready`` is low while the core is not active, and while an acknowledgment is held in the input register because every walker is busy or because its merge was refused (the specification, section Merge rule).
 - ``lrq_valid`` is low while the core is not active. ``lrq_ready`` may stay low for any time, and the block keeps retiring records meanwhile.
 
@@ -254,7 +254,7 @@ Unused bits read 0. Other addresses in the window read 0 and ignore writes, and 
 Access timing and responses:
 
 - A transfer starts when ``ahb_sel``, ``ahb_trans[1]`` and ``ahb_ready`` are high at a rising edge of ``fab_clk``. The bus keeps ``ahb_ready`` low while this slave holds a data phase with ``ahb_readyout`` low.
-- Reads of STATUS, the configuration registers, DBG_ADDR and DBG_DATA complete with no wait state. A configuration write may take a wait state, and is held while a configuration handshake is in flight.
+- Reads of STATUS, the configuration registers, DBG_ADDR and DBG_DATA complete with no wait state, except in the first two cycles after a fabric reset (section Resets). A configuration write may take a wait state, and is held while a configuration handshake is in flight.
 - Registers marked core cross to the core domain. The slave inserts wait states until the core has answered.
 - A read of a core register, or a write of DBG_ADDR, while STATUS.core_active is 0 gets a two-cycle ERROR response (``ahb_resp`` high with ``ahb_readyout`` low, then both high). The same happens to such a transfer that is waiting when the core stops being active. A DBG_ADDR write answered with ERROR is not stored.
 
@@ -281,7 +281,7 @@ A write of DBG_ADDR reads one word of an internal memory into DBG_DATA0 to DBG_D
      - 128 bits
    * - 2
      - Deadline word
-     - Connection bits 9:2, in bits 7:0 (bits 11:8 must be zero)
+     - Word W = {C[9:4], C[1:0]} of connection C, in bits 7:0 (bits 11:8 must be zero)
      - 64 bits in DBG_DATA0 and DBG_DATA1, DBG_DATA2 and DBG_DATA3 read 0
    * - 3
      - Reserved
@@ -364,7 +364,7 @@ Connection state (128 bits):
      - spare
      - Zero.
 
-Deadline word (64 bits): the lane of connection C is bits 16L+15 to 16L, where L is C[1:0]. Bit 15 of a lane is the armed bit and bits 14:0 the deadline in units of 64 ticks. After the clearing sweep every field of the state and deadline memories reads zero.
+Deadline word (64 bits): word W holds the four connections C with {C[9:4], C[1:0]} = W, and the lane of C is bits 16L+15 to 16L, where L is C[3:2]. Bit 15 of a lane is the armed bit and bits 14:0 the deadline in units of 64 ticks. After the clearing sweep every field of the state and deadline memories reads zero.
 
 Resets
 ======
@@ -375,8 +375,8 @@ No port takes a transfer while the logic behind it is in reset.
 
 - When ``core_rst_n`` falls, ``snd_ready``, ``ack_ready`` and ``lrq_valid`` fall with it, without waiting for a clock edge. A testbench that asserts the reset between two edges of ``core_clk`` sees no transfer complete at the second edge. They stay low until the core is active again, as the specification describes in section Clearing sweep. A descriptor or acknowledgment offered in the first cycle after the reset waits until then.
 - After a core reset, FREE_COUNT reads 4,096, the counters read 0, every list is empty and every deadline is disarmed. Requests that were in the FIFO are dropped. Records outstanding before the reset are forgotten.
-- During a fabric reset the slave drives ``ahb_readyout`` high and ``ahb_resp`` low, as AHB-Lite requires of a slave in reset, and takes no action on transfers. Read data is undefined.
-- After a fabric reset the registers hold their reset values, and an access whose address phase is at the first rising edge of ``fab_clk`` at which ``fab_rst_n`` is high completes normally. Core registers answer ERROR until STATUS.core_active reads 1, which follows once the core has taken the reset-value configuration.
+- During a fabric reset the slave drives ``ahb_readyout`` high and ``ahb_resp`` low, as AHB-Lite requires of a slave in reset, and drops the transfer in flight. The bus must keep ``ahb_trans`` IDLE while ``fab_rst_n`` is low, as AHB-Lite requires of a master in reset. A transfer started later in the reset, or in the two cycles before a fabric reset is asserted again, holds ``ahb_readyout`` low for at most two cycles and is then dropped. Read data is undefined.
+- After a fabric reset the registers hold their reset values, and an access whose address phase is at the first rising edge of ``fab_clk`` at which ``fab_rst_n`` is high completes normally. An access whose address phase comes at the first or second such edge waits until the slave has left reset, with two or one wait states more than usual. Core registers answer ERROR until STATUS.core_active reads 1, which follows once the core has taken the reset-value configuration.
 
 Requests that meet
 ==================
@@ -402,7 +402,7 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - A probe and an acknowledgment for one connection
      - If a walker owns the connection when the probe job is dispatched, the probe is dropped and the walk's commit rearms the deadline. Otherwise the probe's walk and the acknowledgment's walk run one after the other.
    * - A debug read against traffic
-     - A debug read has the lowest priority at every resource and never holds traffic back. It returns the addressed word as it stands in one cycle between the DBG_ADDR write and its completion. A record read waits for a read-modify-write in flight on that row. A connection-state read includes every operation that entered the pipeline before it. A deadline word read shows the macro's contents and can miss a rearm still in the deadline write queue. Under heavy traffic a debug read can wait, with the AHB transfer in wait states.
+     - A debug read has the lowest priority at every resource and never holds traffic back. It returns the addressed word as it stands in one cycle between the DBG_ADDR write and its completion. A record read waits for a read-modify-write in flight on that row. A connection-state read includes every operation that entered the pipeline before it, and can include operations that entered after it. A deadline word read shows the macro's contents and can miss a rearm still in the deadline write queue. Under traffic a debug read waits, with the AHB transfer in wait states, and the wait has no bound. A state read waits for a cycle in which neither lane reads its macro and no drain is due, so under sends that alternate between two connections of one state macro, or cycle over more than seven of them, a state read of another connection of that macro completes only once the stream pauses. The AHB bus is held for that time, so software should make debug reads only where such streams cannot run.
    * - A counter read against increments
      - The value returned is the counter's value in one cycle while the read is in flight.
    * - An AHB write against a configuration handshake

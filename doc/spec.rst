@@ -77,7 +77,7 @@ Memories
      - ``fakeregfile_64x64``
      - 4
      - 8.36 x 28.0
-     - macro = connection bits 9:8, row = bits 7:2, lane = bits 1:0
+     - macro = connection bits 1:0, row = bits 9:4, lane = bits 3:2
 
 The record and connection-state layouts are given in the interface specification, section Debug reads, because a debug read returns them unchanged. A null next pointer is the record's own index, so a record that points to itself is the tail of its list or the last record of a free chain. We chose this over a null code because a 12-bit pointer has no spare value.
 
@@ -136,7 +136,7 @@ A grant is combinational in the request cycle. Read data from every bank is brou
 Connection-state pipeline
 =========================
 
-The state of connection C lives in macro C[1:0] at row C[9:2]. The pipeline has two lanes, each taking one operation a cycle. The send lane carries APPEND. The walker lane carries START, COMMIT and DEBUG from the dispatcher, the walkers and the debug read, in that priority, with the walkers in rotation.
+The state of connection C lives in macro C[1:0] at row C[9:2]. The pipeline has two lanes, each taking one operation a cycle. The send lane carries APPEND. The walker lane carries START, COMMIT and DEBUG from the dispatcher, the walkers and the debug read, in that priority, with the walkers in rotation. A debug read that cannot enter stage 2 in the cycle it is taken waits apart from the lane, which goes on taking walker operations, and goes to stage 1 again only in a cycle in which the lane offers nothing else.
 
 - Stage 1 accepts an operation and reads its row, unless the bypass hits.
 - Stage 2 computes the new state from the SRAM data or the bypass, answers the lane and inserts the result into the macro's write buffer.
@@ -166,11 +166,15 @@ An operation in stage 1 skips the SRAM read when an operation in stage 2 writes 
 
 An operation that skipped its read writes its result back into the entry that it read, and that entry computes APPEND or COMMIT from its own contents. An operation that read the SRAM takes a free entry, which computes the result from the read data. No entry takes data through the buffer's read port, which carries only the responses and the drains. This keeps the buffer's read select and its fan-out to every entry out of the stage 2 write path.
 
-When both lanes present one connection in stage 1 in the same cycle, the walker lane is held for one cycle and sees the send's result. Without this hold both lanes would compute from the same old state, and the later write would drop the other update. The pipeline model shows that failure when the hold is switched off.
+When both lanes present one connection in stage 1 in the same cycle, the walker lane is held for one cycle and sees the send's result, except in the walker operation's turn (below), when the send waits and sees the walker's result. Without this hold both lanes would compute from the same old state, and the later write would drop the other update. The pipeline model shows that failure when the hold is switched off.
 
 Each macro serves one access a cycle, in this order: the send lane's read, then the walker lane's read, then a drain of the write buffer. The buffer is full when it has no free entry, or one free entry while an APPEND or COMMIT in stage 2 that read the SRAM takes it. Every valid entry counts, including a clean one kept for a lookup.
 
 A full buffer takes the port and the send lane waits, whether its operation hits or not. Putting the lookup into the send lane's ready would lengthen the block's worst placed path, so a hit does not let a send through. A walker operation that needs a read waits while the send lane reads that macro, and also while the buffer has two or fewer free entries, which leaves the port to the drain before the sends find the buffer full. A walker operation that hits waits only when the send lane bypasses from the same buffer in that cycle, because the buffer has one read port for the bypasses of both lanes. The walker lane's read is issued whenever the port is left to it, before its hit is known, to keep the lookup off the SRAM address. A walker operation that hits then leaves the read unused, and the drain waits a cycle.
+
+These waits alone have no bound under a send stream that reads or bypasses on one macro in every cycle. A walker operation that has been refused for 15 cycles therefore has its turn until it enters. The send lane then waits for every operation on that macro, whether it hits or not, and a walker read waits only while the buffer is full. No other operation of the macro enters during the turn, so the buffer frees an entry within three cycles, and every START and COMMIT enters stage 2 at most 18 cycles after it reaches stage 1, not counting cycles in which the deadline queues hold both lanes.
+
+A debug read reads the SRAM only in a cycle in which neither lane reads the macro and the buffer has nothing to drain. A debug read that hits waits while the macro drains, and while the send lane bypasses from the same buffer, unless the send is on the same connection. Then both read one entry, and the debug read returns the state before that send.
 
 Writes to one row merge into one entry, and the buffer takes two inserts a cycle, one from each lane.
 
@@ -179,7 +183,7 @@ A COMMIT never finds an empty list, because only the walker that owns a connecti
 Write buffer depth
 ------------------
 
-A send stream that keeps reading one macro starves its write buffer, and each send then costs a read and a drain. We sized the buffers with a queue model of the pipeline, ``scripts/queue_model.py``. It follows the rules given under Bypass and hazards for the bypass, the merge, the port order, the full rule, the waits of both lanes and the drained entry kept for a lookup. It offers a send every cycle to a uniformly drawn connection, and a START and a COMMIT on the walker lane for every fourth send, nine cycles apart. It leaves out the walker lane's unused reads, the read port that a drain shares with a bypass, deadline back-pressure, bank conflicts and the free list. Run as ``python3 scripts/queue_model.py`` with its default settings, it takes about 15 seconds and prints:
+A send stream that keeps reading one macro starves its write buffer, and each send then costs a read and a drain. We sized the buffers with a queue model of the pipeline, ``scripts/queue_model.py``. It follows the rules given under Bypass and hazards for the bypass, the merge, the port order, the full rule, the waits of both lanes, the walker's turn and the drained entry kept for a lookup. It offers a send every cycle to a uniformly drawn connection, and a START and a COMMIT on the walker lane for every fourth send, nine cycles apart. It leaves out the walker lane's unused reads, the read port that a drain shares with a bypass, deadline back-pressure, bank conflicts and the free list. Run as ``python3 scripts/queue_model.py`` with its default settings, it takes about 15 seconds and prints:
 
 .. code-block:: text
 
@@ -188,15 +192,15 @@ A send stream that keeps reading one macro starves its write buffer, and each se
    50000 cycles after 2000 of warm-up, worst of 3 seeds.
 
    depth  sends per 1,000 cycles
-       2    900.3
-       3    957.5
-       4    974.2
-       5    984.3
-       6    991.0
-       7    994.5
-       8    996.9
-       9    998.0
-      10    998.8
+       2    882.0
+       3    956.9
+       4    972.8
+       5    984.2
+       6    990.4
+       7    994.3
+       8    996.6
+       9    997.9
+      10    998.7
 
    Sends cycling over K connections of one macro, depth 8, walker lane idle.
 
@@ -210,7 +214,7 @@ A send stream that keeps reading one macro starves its write buffer, and each se
       16    500.0
       64    500.0
 
-The workload target is 990 sends per 1,000 cycles. At the chosen depth of 8 the model gives 996.9, and it clears the target from a depth of 6. We keep 8 entries for two reasons. Bank conflicts of the new-record writes and deadline back-pressure come on top of the model, and the testbench's workload run measures 995 on the whole block at this depth. The depth also sets how many connections of one macro a send stream can cycle over at full rate, which is one fewer than the number of entries.
+The workload target is 990 sends per 1,000 cycles. At the chosen depth of 8 the model gives 996.6, and it clears the target from a depth of 6. We keep 8 entries for two reasons. Bank conflicts of the new-record writes and deadline back-pressure come on top of the model, and the testbench's workload run measures 995 on the whole block at this depth. The depth also sets how many connections of one macro a send stream can cycle over at full rate, which is one fewer than the number of entries.
 
 The remaining limitation is stated here for the scheduler. A stream of sends that cycles over more than 7 connections of one state macro (connections equal in bits 1:0) can be limited to one send every two cycles. Its rows fill the buffer, and because a send waits on a full buffer even when its row is held there, the drains evict rows that the following sends must read again. Up to 7 such connections, and any stream spread over the four macros, run at one send a cycle.
 
@@ -331,7 +335,7 @@ This is the usual estimator with gains of 1/8 and 1/4, where the variance uses t
 Probe timer
 ===========
 
-Each connection has a 16-bit deadline lane (an armed bit and 15 bits of time in units of 64 ticks), four lanes to a word of a two-port 64x64 macro with a bit write mask.
+Each connection has a 16-bit deadline lane (an armed bit and 15 bits of time in units of 64 ticks), four lanes to a word of a two-port 64x64 macro with a bit write mask. The deadline of connection C is in deadline macro C[1:0], the macro number of its state, at row C[9:4] and lane C[3:2]. A send stream spread over the four state macros therefore spreads its rearms over the four deadline macros, and a stream on one state macro writes few rows, which the queue merges.
 
 Rearm
 -----
@@ -354,7 +358,7 @@ Every deadline write goes through a write queue per macro (ten entries), each en
 Sweep and expiry
 ----------------
 
-The sweep reads one word a cycle, rotating over the four macros and then to the next row, so every connection is checked once every 256 cycles (64 ticks, one deadline unit). It judges the word in the cycle after the read. A lane has expired when it is armed and (now[20:6] - deadline) mod 2^15 is less than 2^14.
+The sweep reads one word a cycle, rotating over the four macros and then to the next row, so every connection is checked once every 256 cycles (64 ticks, one deadline unit). The word at sweep position W, with the macro in W[1:0] and the row in W[7:2], holds the connections C with {C[9:4], C[1:0]} = W. It judges the word in the cycle after the read. A lane has expired when it is armed and (now[20:6] - deadline) mod 2^15 is less than 2^14.
 
 A judgement is cancelled for a lane whose (macro, row, lane) is written in the cycle between the read and the judgement, or is held in that macro's write queue or its output register at judgement time. A rearm therefore always wins over a sweep that read the old value.
 
