@@ -174,7 +174,7 @@ module scb_send_path
   logic [LINK_DEPTH-1:0] next_link;
   logic                  next_link_valid;
   link_t                 next_entry;
-  logic [NUM_BANKS-1:0]  write_banks;    // banks of queued writes and the pick, a cycle old
+  logic [NUM_BANKS-1:0]  write_banks;    // banks of queued writes, a cycle old
   logic [NUM_BANKS-1:0]  next_bank;
   logic                  hold;
   logic                  load;
@@ -192,10 +192,12 @@ module scb_send_path
     end
   end
 
-  // A link whose bank has a queued or picked new record stays in next_link. Once granted, its RMW
-  // would refuse that write in the following cycle, and a refused write costs a send, while the
-  // link store has room for the wait.
-  assign hold = |(next_bank & (write_banks | pick));
+  // A link whose bank has a queued new record, or the record of a descriptor taken now, stays in
+  // next_link. Once granted, its RMW would refuse that write in the following cycle, and a refused
+  // write costs a send, while the link store has room for the wait. The pick counts only while a
+  // descriptor is taken, because it moves only then, and a link held on an idle pick would wait
+  // for the next descriptor.
+  assign hold = |(next_bank & (write_banks | ({NUM_BANKS{accept}} & pick)));
 
   assign ln_valid = offer_valid;
   assign ln_bank = offer.target[BANK_W-1:0];
@@ -228,7 +230,8 @@ module scb_send_path
   // A link chosen now reaches the port two cycles later at the earliest. It should avoid the bank of
   // the link just ahead of it, which an RMW will keep busy, and the banks of queued new records,
   // because port 0 wins there and a granted link would then block the write behind it.
-  // Every stored link is legal, so the two preferences only order the choice.
+  // Every stored link is legal, so the two preferences only order the choice. The pick's bank is
+  // avoided here even while no descriptor comes, because the next descriptor takes it.
   logic [NUM_BANKS-1:0]  queued_banks;
   logic [LINK_DEPTH-1:0] candidates;
   logic [LINK_DEPTH-1:0] clash;
@@ -347,7 +350,7 @@ module scb_send_path
       write_banks <= '0;
       link_banks <= '0;
     end else begin
-      write_banks <= queued_banks | pick;
+      write_banks <= queued_banks | ({NUM_BANKS{accept}} & pick);
       link_banks <= stored_banks
                   | ({NUM_BANKS{offer_valid}} & bank_bit(offer.target[BANK_W-1:0]))
                   | ({NUM_BANKS{rsp_link}} & bank_bit(arriving.target[BANK_W-1:0]));
