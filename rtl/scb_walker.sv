@@ -154,6 +154,8 @@ module scb_walker
   logic [REC_W-1:0]  unacked_rec;
   logic [REC_W-1:0]  unacked_prev;
   logic [TIME_W-1:0] unacked_limit;  // send time of the first unacknowledged record plus the window
+  logic [REC_W-1:0]  list_tail;      // tail that the pipeline last showed
+  logic              beyond_tail;    // the walk has passed that tail
 
   // VISIT
   visit_mode_t       visit_mode;
@@ -165,7 +167,11 @@ module scb_walker
   logic [TAG_W-1:0]  visit_tag;
   logic [TIME_W-1:0] now;            // own copy of the tick count
   logic [TIME_W-1:0] visit_rtt;
+  logic              visit_null;     // the next pointer is the record's own index
+  logic              visit_last;     // the record is list_tail
   logic              visit_tail;
+  logic              visit_link_due;
+  logic              visit_wait;
   logic              visit_acked;
   logic              visit_mark;
   logic              visit_unacked;
@@ -268,7 +274,14 @@ module scb_walker
   assign visit_rtt = now - visit_stime;
 
   assign mode_first = visit_mode == MODE_FIRST;
-  assign visit_tail = visit_next == visit_rec;
+  // A null pointer ends the list only at the tail that the walk knows, or beyond it. Anywhere else
+  // the append's link is still to be written, so the walk reads the record again and judges it once
+  // the link is there. A probe visit leaves this to the tail rule.
+  assign visit_null = visit_next == visit_rec;
+  assign visit_last = visit_rec == list_tail;
+  assign visit_tail = visit_null & (beyond_tail | visit_last);
+  assign visit_link_due = visit_null & ~visit_tail;
+  assign visit_wait = visit_link_due & (visit_mode != MODE_PROBE);
   assign visit_acked = psn_before(visit_psn, cum);
   assign before_end = psn_before(visit_psn, range_end);
   assign in_range = range_valid & ~psn_before(visit_psn, range_start) & before_end;
@@ -297,9 +310,10 @@ module scb_walker
   assign visit_declare = is_below & ~visit_record.sacked & ~visit_record.lost;
   assign second_continue = is_below & ~visit_tail;
 
-  // A re-read of the old tail goes on while it is still the tail, and a probe stops once it has moved on.
-  assign visit_continue = (mode_first & first_continue)
-                        | ((visit_mode == MODE_REREAD) & (visit_tail | ~job_is_probe))
+  // A re-read of the old tail waits for its link like any other, and a probe stops once the link is there.
+  assign visit_continue = visit_wait
+                        | (mode_first & first_continue)
+                        | ((visit_mode == MODE_REREAD) & ~job_is_probe)
                         | ((visit_mode == MODE_SECOND) & second_continue);
 
   // APPLY
@@ -326,8 +340,8 @@ module scb_walker
   assign decide_reread = decide & (visit_mode == MODE_REREAD);
   assign decide_second = decide & (visit_mode == MODE_SECOND);
   assign walk_on = decide & visit_continue;
-  assign request_due = decide_second & visit_declare;
-  assign apply = visit_pending & ~request_due & (~rq_valid_q | rq_gnt);
+  assign request_due = decide_second & visit_declare & ~visit_wait;
+  assign apply = visit_pending & ~visit_wait & ~request_due & (~rq_valid_q | rq_gnt);
   assign skip_now = rq_valid_q & ~rq_gnt & fifo_full;
   assign apply_first = apply & mode_first;
   assign apply_reread = apply & (visit_mode == MODE_REREAD);
@@ -347,7 +361,7 @@ module scb_walker
   logic              sample_valid_now;
 
   assign newest_pending = decide & visit_newest;
-  assign sample_pending = decide & visit_sample;
+  assign sample_pending = decide & visit_sample & ~visit_wait;
   assign newest_time_now = newest_pending ? visit_stime : newest_time;
   assign newest_psn_now = newest_pending ? visit_psn : newest_psn;
   assign sample_valid_now = sample_valid | sample_pending;
@@ -408,7 +422,7 @@ module scb_walker
           end
         end
         if (decide_reread) begin
-          if (!visit_tail) begin
+          if (!visit_wait) begin
             reread_next = 1'b0;
           end
           if (visit_continue) begin
@@ -459,7 +473,7 @@ module scb_walker
         if (rq_valid_q) begin
           if (rq_gnt) begin
             rq_valid_next = 1'b0;
-            tail_check_next = visit_tail;
+            tail_check_next = visit_null;
             walk_next = COMMIT;
           end else if (fifo_full) begin
             rq_valid_next = 1'b0;
@@ -534,7 +548,7 @@ module scb_walker
       end
     end
 
-    if (apply_reread & ~visit_tail) begin
+    if (apply_reread) begin
       push = 1'b1;
       push_entry.retired = ~job_is_probe;
     end
@@ -552,7 +566,7 @@ module scb_walker
       end
     end
 
-    if (apply_probe & ~visit_tail) begin
+    if (apply_probe & ~visit_null) begin
       push = 1'b1;
     end
   end
@@ -776,6 +790,16 @@ module scb_walker
     skipped <= skipped_next;
   end
 
+  // KNOWN TAIL
+  always_ff @(posedge clk) begin
+    if (start_response | tail_response) begin
+      list_tail <= rsp_state.tail;
+      beyond_tail <= 1'b0;
+    end else if (decide & visit_last & ~visit_null) begin
+      beyond_tail <= 1'b1;
+    end
+  end
+
   // CLOCK GATES
   logic job_clock;
   logic copy_clock;
@@ -906,7 +930,7 @@ module scb_walker
       sample_valid <= sample_valid_now;
     end
 
-    if ((apply_reread | apply_probe) & ~visit_tail) begin
+    if (apply_reread | (apply_probe & ~visit_null)) begin
       head <= visit_next;
     end
 
@@ -976,6 +1000,10 @@ module scb_walker
       end
       if (job_load) begin
         assert (!busy || done);
+      end
+      // A re-read of the old tail is applied only once its link is there.
+      if (apply_reread) begin
+        assert (!visit_null);
       end
       // The registered request matches the port registers behind it.
       assert (port_valid == (read_offer | present_write));
