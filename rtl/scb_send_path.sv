@@ -378,7 +378,10 @@ module scb_send_path
   end
 
   assign others = free_valid & ~pick;
-  assign spread = others & ~link_banks;
+  // A link that arrives now with none stored can go straight to its bank and hold it two cycles on, when the
+  // descriptor picked now writes its record, and link_banks does not show it yet. The grant is left out of the
+  // test to keep the bank arbiters off the pick.
+  assign spread = others & ~link_banks & ~({NUM_BANKS{rsp_link && !next_link_valid}} & bank_bit(arriving.target[BANK_W-1:0]));
   assign following = (|spread) ? first_after(spread, after) : first_after(others, after);
   assign following_valid = |others;
 
