@@ -79,7 +79,7 @@ Memories
      - 8.36 x 28.0
      - macro = connection bits 1:0, row = bits 9:4, lane = bits 3:2
 
-The record and connection-state layouts are given in the interface specification, section Debug reads, because a debug read returns them unchanged. A null next pointer is the record's own index, so a record that points to itself is the tail of its list or the last record of a free chain. We chose this over a null code because a 12-bit pointer has no spare value.
+The record and connection-state layouts are given in the interface specification, section Debug reads, because a debug read returns them unchanged. A null next pointer is the record's own index, so a record that points to itself is the tail of its list, the last record of a free chain, or an old tail whose link from an append is still waiting in the send path. We chose this over a null code because a 12-bit pointer has no spare value.
 
 The macros' Liberty views are typical only (218 ps clock to output, 50 ps setup and hold). Sign-off derates them by 10%, and every figure below that rests on them is an estimate. The kit's model of ``fakeregfile_64x64`` has the wrong ports, so we use our own simulation models of all three macros.
 
@@ -90,7 +90,7 @@ A descriptor is accepted in cycle 0, when ``snd_valid`` and ``snd_ready`` are bo
 
 The pipeline answers in cycle 2 with the old tail and whether the list was empty, and the answer is registered at the start of cycle 3. If the list was not empty, a set-next of the old tail to the new record enters the link store. A link goes out on crossbar port 1 only after its record's write has been granted, so a walker never follows a pointer to a record that has not been written. Links of different records are independent, so any stored link may go, oldest first among those allowed. In order, one refused link held up the rest and the port carried only about 0.9 links a cycle.
 
-The link store has ten slots. The link that goes to the port next is chosen a cycle ahead into a register, and the offer register loads it, so the choice never sits on a path through the queue contents. A link skips the bank of the link in flight, and it waits while its bank holds a queued or picked new-record write. A granted link keeps its bank busy in the next cycle, and in the workload most refused new-record writes were refused behind the send path's own link (111 of 132 in 8,000 cycles). The wait rule fills the store for longer, which is why it has ten slots and not eight.
+The link store has ten slots. The link that goes to the port next is chosen a cycle ahead into a register, and the offer register loads it, so the choice never sits on a path through the queue contents. A link skips the bank of the link in flight, and it waits while its bank holds a queued new-record write or the write of a descriptor taken in that cycle. The pick alone never holds a link, because it moves only when a descriptor is taken, so every link is written within a few cycles of the last descriptor. A granted link keeps its bank busy in the next cycle, and in the workload most refused new-record writes were refused behind the send path's own link (111 of 132 in 8,000 cycles). The wait rule fills the store for longer, which is why it has ten slots and not eight.
 
 The allocator's bank preference (banks with no pending link) and the link choice's bank preference (banks with no pending write) are registered a cycle ahead. A stale preference only reorders a choice, since the legality terms (a free record ready, the current pick, the bank of the link in flight) are always current. Bank vectors are built as one-hot decodes ORed together, and the rotation over banks is one prefix OR.
 
@@ -270,6 +270,8 @@ For a visited record X and the acknowledgment's cumulative PSN and range:
 - X is in the range when the range is not empty and (X.psn - start) mod 2^24 is less than its length.
 - X is newly acknowledged when it is acknowledged, or in the range and not yet marked selectively acknowledged.
 
+The walker keeps the tail that its START showed. A visited record whose next pointer is null is the tail only if it is that tail, or if the walk has already passed that tail. Any other record with a null pointer has an append's link still to be written. The walker does not judge it and reads it again, as under Tail rule, until the pointer changes, in both passes. A probe visit leaves this to the tail rule.
+
 First pass
 ----------
 
@@ -294,7 +296,7 @@ retx_on_list is set by an append of a retransmission and cleared only when the l
 Tail rule
 ---------
 
-A walker that retires a record whose next pointer is null commits first, with a tail check naming that record. If the pipeline still shows it as the tail, the list is empty and the record is released, which ends the job. Otherwise an append has linked a successor, or is about to. The walker reads the record again, repeating the read while its next pointer is still null, because the link may be held behind a busy bank. It then releases the record and goes on at the successor as if still at the head, and a later COMMIT follows.
+A walker that retires the tail at the head commits first, with a tail check naming that record. If the pipeline still shows it as the tail, the list is empty and the record is released, which ends the job. Otherwise an append has linked a successor, or is about to. The walker reads the record again, repeating the read while its next pointer is still null, because the link may be held behind a busy bank. It then releases the record and goes on at the successor as if still at the head, and a later COMMIT follows. The tail that the check's answer shows becomes the walker's tail.
 
 Second pass and loss
 --------------------
