@@ -237,6 +237,66 @@ run that shows it. Findings still open are also on the pending list.
      - Tree nets take the suffix ``_out``.
      - run 33
 
+Tests of the frozen RTL at its ports
+====================================
+
+Tests at the block's ports on the frozen RTL, with eight and four walkers, and a reading of the flow found the faults below after the first full passes. Each has a testbench case that fails on the frozen RTL and passes on the repaired RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 26 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A burst of descriptors to a few connections, then none. The set-next of an old tail waits in the send path while the allocator's pick is on its bank, and the pick moves only when a descriptor is taken, so the old tail points to itself while the state names the new tail. Near full, with free records only in the picked banks, the links fill the link store, appends stop and ``snd_ready`` stays low with records free (seen for 650,000 cycles).
+     - serious
+     - The pick holds a link only in a cycle in which a descriptor is taken, so every link is written within a few cycles of the last descriptor.
+     - full (bursts into three free banks, with a watch on ``snd_ready`` while records are free)
+   * - P2
+     - A descriptor every cycle to one connection of a state macro. A walker-lane operation that needs a read waits while the send lane reads the macro or the buffer is nearly full, and one that hits waits while the send lane bypasses, so the START of an acknowledgment waits until the scoreboard is full (3,515 cycles, and 5,521 over 8 or 16 connections of the macro).
+     - serious
+     - A walker-lane operation refused for 15 cycles has its turn: the send lane waits on that macro until it enters, at most 18 cycles after it reached stage 1.
+     - hot (walks beside streams over one, 8 and 16 connections of a macro)
+   * - P3
+     - A state read of a streaming connection waits in the walker lane's stage 1 and holds every START and COMMIT behind it, and its waiting read takes the port from the drain (a loss 3,314 cycles late).
+     - serious
+     - A debug read waits apart from the lane, enters only in a cycle in which the lane offers nothing else, and reads only a port cycle that nobody else uses. Its own wait has no bound, and the interface specification says so.
+     - hot (a walk beside a waiting state read; reads beside a four-connection stream)
+   * - P4
+     - A resend R is taken for connection X, whose list holds A, and an acknowledgment for X with cumulative PSN A's follows 1 to 3 cycles later. The walk reads A before A's link to R is written, takes A's null pointer as the end of the list and leaves R neither retired nor marked.
+     - serious
+     - The walker keeps the tail that its START showed and reads again a record with a null pointer that is not that tail. A START also waits for the APPEND of an earlier descriptor for its connection that the send path still holds.
+     - burst (40 resends behind a lone tail)
+   * - P5
+     - A descriptor every cycle to connections 0 to 255 with an acknowledgment every fourth cycle: every rearm lands on deadline macro 0 (connection bits 9:8), 1.25 writes a cycle against one, so 750 sends per 1,000 cycles.
+     - serious
+     - The deadline macro follows the state macro (connection bits 1:0, row bits 9:4, lane bits 3:2), so a stream spread over the state macros is spread over the deadline macros too.
+     - deadline (a stream over connections 0 to 255)
+   * - P6
+     - A resend to an empty connection, acknowledged: the list empties and retx_on_list stays set, because only a COMMIT field tied to 0 cleared it.
+     - minor
+     - The COMMIT whose tail check empties the list clears retx_on_list, and the unused field is removed.
+     - stop_rule, and the state check of every run
+   * - P7
+     - An AHB access at the first ``fab_clk`` edge at which ``fab_rst_n`` is high is taken as a local access with no wait state while the reset synchronizer is still high (a core register read answers OKAY with stale data), and a DBG_ADDR write answered with ERROR after a core reset is still stored.
+     - minor
+     - The slave decodes such an access and holds it with wait states until it leaves reset, and DBG_ADDR is written only when its write completes with OKAY.
+     - fab_reset and resets
+   * - P8
+     - The repair stages read the SDC before any parasitics, so the port budgets' reference register is chosen without wire delay, unlike sign-off.
+     - minor
+     - Every session that times or repairs reads its parasitics first.
+     - the next layout run
+   * - P9
+     - The workload run offered sends to 256 connections, while the specification's workload draws from all 1,024. On all 1,024 the frozen RTL gives 984 to 988 sends per 1,000 cycles, mostly record writes refused behind a link that went straight to its bank.
+     - serious
+     - The workload run draws from all 1,024 connections, and the allocator's pick avoids the bank of a link that arrives with none stored.
+     - workload
+
 ECO plan review
 ===============
 
