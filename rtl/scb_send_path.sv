@@ -180,6 +180,7 @@ module scb_send_path
   logic                  load;
   logic                  take;
   logic                  direct;
+  logic                  arrival_hold;
   logic                  link_push;
   logic                  linked;
 
@@ -199,6 +200,11 @@ module scb_send_path
   // for the next descriptor.
   assign hold = |(next_bank & (write_banks | ({NUM_BANKS{accept}} & pick)));
 
+  // A link that arrives with none stored waits by the same rule before it may go straight to the offer.
+  // Behind a write backlog the record of the descriptor taken now is written two cycles later, in the
+  // cycle that the link's RMW would hold its bank.
+  assign arrival_hold = |(bank_bit(arriving.target[BANK_W-1:0]) & (write_banks | ({NUM_BANKS{accept}} & pick)));
+
   assign ln_valid = offer_valid;
   assign ln_bank = offer.target[BANK_W-1:0];
   assign ln_row = offer.target[REC_W-1:BANK_W];
@@ -207,7 +213,7 @@ module scb_send_path
   assign linked = offer_valid && ln_gnt;
   assign load = !offer_valid || ln_gnt;
   assign take = load && next_link_valid && !hold;
-  assign direct = load && !next_link_valid && rsp_link;
+  assign direct = load && !next_link_valid && rsp_link && !arrival_hold;
   assign link_push = rsp_link && !direct;
 
   always_ff @(posedge clk) begin
@@ -263,8 +269,9 @@ module scb_send_path
                & ~({LINK_DEPTH{!next_link_valid && rsp_link}} & arrival_match);
   assign favoured = apart & clear;
 
-  // The arriving link is taken only when no stored one is left. It lands in the vacant slot.
-  assign arrival_next = rsp_link && next_link_valid;
+  // The arriving link is chosen only when no stored one is left, at once if it may not go straight to
+  // the offer. It lands in the vacant slot.
+  assign arrival_next = rsp_link && (next_link_valid || arrival_hold);
 
   always_comb begin
     if (|favoured) begin
