@@ -2128,17 +2128,19 @@ module boninite_scb_tb;
     // walks beside send streams
     // Each walk declares a loss, and the stream runs on until the loss is due. Connections of
     // the hot run's traffic are left out, since a declared loss of theirs would be resent. The
-    // model allows each walk the bound before its START.
+    // model allows each walk the bound before its START. Each walk has a connection of its own.
+    // On a reused connection the model takes the earlier walk and its retiring acknowledgment as a
+    // possible merge, and the SRTT range that follows opens the probe window at once.
     note("walks beside send streams");
     configure(4, 15, RESET_INIT);
     model.contention_cycles = STREAM_WALK_BOUND;
-    macro_ids_of(3, 17, macro_ids);
+    macro_ids_of(3, 19, macro_ids);
     streamed = macro_ids[0:0];
     walk_beside_stream(macro_ids[0], 24'h710000, streamed, "stream_own_walk");
     streamed = macro_ids[1:8];
-    walk_beside_stream(macro_ids[0], 24'h720000, streamed, "stream_8_walk");
+    walk_beside_stream(macro_ids[17], 24'h720000, streamed, "stream_8_walk");
     streamed = macro_ids[1:16];
-    walk_beside_stream(macro_ids[0], 24'h730000, streamed, "stream_16_walk");
+    walk_beside_stream(macro_ids[18], 24'h730000, streamed, "stream_16_walk");
     model.contention_cycles = 64;
 
     // walks and sends beside waiting state reads
