@@ -2844,6 +2844,7 @@ module boninite_scb_tb;
     localparam int UNLINK_TRIPLES = 16;
     localparam int LINK_ROUNDS = 12;
     localparam int LOST_WINDOW = 21'h180000;      // wraps the time compare
+    localparam int PROBE_CHAIN_LIMIT = 32000;     // ten probes of (15 x 32 + 191) ticks and their paths
     longint when;
     longint losses_before;
     longint fires[12];
@@ -2885,7 +2886,10 @@ module boninite_scb_tb;
     end
     wait_cycles(40);
     send_ack(NO_RETX, 40, 42, 2, when);
-    wait_settled(NO_RETX);
+
+    // The range gives an SRTT of about 32 ticks, so the ten records are probed one by one at
+    // 15 times that, and the connection settles only near the end of the chain.
+    wait_settled(NO_RETX, PROBE_CHAIN_LIMIT);
     check_connection(NO_RETX, 10, "stop after the selective range");
     send_ack(NO_RETX, 45, 0, 0, when);
     wait_settled(NO_RETX);
