@@ -321,6 +321,7 @@ module boninite_scb_tb;
       end
       if (!lrq_ready) model.lrq_last_low_cycle = cycle;
       model.lrq_held_low = (lrq_mode == 1) && (cycle - lrq_low_since > 64);
+      if (walkers_may_be_full()) model.walkers_full_cycle = cycle;
 
       // An acknowledgment for a connection without a walk may not wait while a walker is free. One
       // for a busy connection may wait when its ranges cannot merge.
@@ -443,6 +444,16 @@ module boninite_scb_tb;
       if (model.connection[i].busy_until >= cycle) busy++;
     end
     return busy < 6;
+  endfunction
+
+  // Connections with a walk that may still run, against the walkers built
+  function automatic bit walkers_may_be_full();
+    int busy;
+    busy = 0;
+    for (int i = 0; i < NUM_CONNECTIONS; i++) begin
+      if (model.connection[i].busy_until >= cycle) busy++;
+    end
+    return busy >= WALKERS;
   endfunction
 
   function automatic void note(string message);

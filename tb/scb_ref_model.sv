@@ -267,6 +267,7 @@ package scb_ref_model;
     bit          lrq_held_low;
     longint      lrq_last_low_cycle;
     int          trace_id;
+    longint      walkers_full_cycle;    // last cycle in which every walker may have been busy
 
     function new();
       foreach (connection[i]) connection[i] = new();
@@ -281,6 +282,7 @@ package scb_ref_model;
       lrq_held_low = 0;
       lrq_last_low_cycle = -NEVER;
       trace_id = -1;
+      walkers_full_cycle = -NEVER;
       clear_counts();
     endfunction
 
@@ -400,6 +402,13 @@ package scb_ref_model;
       c.units_hi = new_units_hi;
       c.fire_lo = new_fire_lo;
       c.fire_hi = new_fire_hi;
+    endfunction
+
+    // A probe job waits for a free walker, and the sweep holds behind it, so a cycle in which every
+    // walker may be busy moves the end of an open window by the sweep and the probe path.
+    function longint probe_latest(connection_model c);
+      if (c.fire_hi == NEVER || walkers_full_cycle < c.fire_lo - SWEEP_CYCLES) return c.fire_hi;
+      return max_of(c.fire_hi, walkers_full_cycle + SWEEP_CYCLES + PROBE_PATH_CYCLES + contention_cycles);
     endfunction
 
     function void disarm(connection_model c);
@@ -710,9 +719,9 @@ package scb_ref_model;
       end else if (cycle < c.fire_lo) begin
         bench_fail($sformatf("probe request for connection %0d at cycle %0d, before its deadline (earliest %0d)",
                              id, cycle, c.fire_lo));
-      end else if (path_clear && cycle > c.fire_hi) begin
+      end else if (path_clear && cycle > probe_latest(c)) begin
         bench_fail($sformatf("probe request for connection %0d at cycle %0d, after its window (latest %0d)",
-                             id, cycle, c.fire_hi));
+                             id, cycle, probe_latest(c)));
       end
       head = c.records[0];
       if (head.psn != psn || head.tag != tag) begin
@@ -755,9 +764,9 @@ package scb_ref_model;
           bench_fail($sformatf("bench: probe window of connection %0d opened with the request port held closed", i));
           c.fire_hi = NEVER;
         end
-        if (c.armed && c.records.size() != 0 && cycle > c.fire_hi && c.fire_hi != NEVER) begin
+        if (c.armed && c.records.size() != 0 && cycle > probe_latest(c) && c.fire_hi != NEVER) begin
           if (lrq_last_low_cycle < c.fire_lo - SWEEP_CYCLES) begin
-            bench_fail($sformatf("probe for connection %0d missing (window %0d..%0d)", i, c.fire_lo, c.fire_hi));
+            bench_fail($sformatf("probe for connection %0d missing (window %0d..%0d)", i, c.fire_lo, probe_latest(c)));
           end
           c.fire_hi = NEVER;
         end
