@@ -321,6 +321,7 @@ module boninite_scb_tb;
       end
       if (!lrq_ready) model.lrq_last_low_cycle = cycle;
       model.lrq_held_low = (lrq_mode == 1) && (cycle - lrq_low_since > 64);
+      if (walkers_may_be_full()) model.walkers_full_cycle = cycle;
 
       // An acknowledgment for a connection without a walk may not wait while a walker is free. One
       // for a busy connection may wait when its ranges cannot merge.
@@ -443,6 +444,16 @@ module boninite_scb_tb;
       if (model.connection[i].busy_until >= cycle) busy++;
     end
     return busy < 6;
+  endfunction
+
+  // Connections with a walk that may still run, against the walkers built
+  function automatic bit walkers_may_be_full();
+    int busy;
+    busy = 0;
+    for (int i = 0; i < NUM_CONNECTIONS; i++) begin
+      if (model.connection[i].busy_until >= cycle) busy++;
+    end
+    return busy >= WALKERS;
   endfunction
 
   function automatic void note(string message);
@@ -2128,17 +2139,19 @@ module boninite_scb_tb;
     // walks beside send streams
     // Each walk declares a loss, and the stream runs on until the loss is due. Connections of
     // the hot run's traffic are left out, since a declared loss of theirs would be resent. The
-    // model allows each walk the bound before its START.
+    // model allows each walk the bound before its START. Each walk has a connection of its own.
+    // On a reused connection the model takes the earlier walk and its retiring acknowledgment as a
+    // possible merge, and the SRTT range that follows opens the probe window at once.
     note("walks beside send streams");
     configure(4, 15, RESET_INIT);
     model.contention_cycles = STREAM_WALK_BOUND;
-    macro_ids_of(3, 17, macro_ids);
+    macro_ids_of(3, 19, macro_ids);
     streamed = macro_ids[0:0];
     walk_beside_stream(macro_ids[0], 24'h710000, streamed, "stream_own_walk");
     streamed = macro_ids[1:8];
-    walk_beside_stream(macro_ids[0], 24'h720000, streamed, "stream_8_walk");
+    walk_beside_stream(macro_ids[17], 24'h720000, streamed, "stream_8_walk");
     streamed = macro_ids[1:16];
-    walk_beside_stream(macro_ids[0], 24'h730000, streamed, "stream_16_walk");
+    walk_beside_stream(macro_ids[18], 24'h730000, streamed, "stream_16_walk");
     model.contention_cycles = 64;
 
     // walks and sends beside waiting state reads
@@ -2842,6 +2855,7 @@ module boninite_scb_tb;
     localparam int UNLINK_TRIPLES = 16;
     localparam int LINK_ROUNDS = 12;
     localparam int LOST_WINDOW = 21'h180000;      // wraps the time compare
+    localparam int PROBE_CHAIN_LIMIT = 32000;     // ten probes of (15 x 32 + 191) ticks and their paths
     longint when;
     longint losses_before;
     longint fires[12];
@@ -2883,7 +2897,10 @@ module boninite_scb_tb;
     end
     wait_cycles(40);
     send_ack(NO_RETX, 40, 42, 2, when);
-    wait_settled(NO_RETX);
+
+    // The range gives an SRTT of about 32 ticks, so the ten records are probed one by one at
+    // 15 times that, and the connection settles only near the end of the chain.
+    wait_settled(NO_RETX, PROBE_CHAIN_LIMIT);
     check_connection(NO_RETX, 10, "stop after the selective range");
     send_ack(NO_RETX, 45, 0, 0, when);
     wait_settled(NO_RETX);
