@@ -142,6 +142,10 @@ module boninite_scb #(
   logic [12:0]       free_count;
   logic              send_pulse;
   logic              stall_pulse;
+  logic [3:0][CONN_W-1:0] queue_conn;
+  logic [3:0]        append_wait;
+  logic [3:0]        taken_slot;
+  logic [CONN_W-1:0] taken_conn;
 
   scb_send_path u_send_path (
     .clk             (core_clk),
@@ -175,6 +179,10 @@ module boninite_scb #(
     .s_rsp_valid     (s_rsp_valid),
     .s_rsp_was_empty (s_rsp_was_empty),
     .s_rsp_old_tail  (s_rsp_old_tail),
+    .queue_conn      (queue_conn),
+    .append_wait     (append_wait),
+    .taken_slot      (taken_slot),
+    .taken_conn      (taken_conn),
     .free_count      (free_count),
     .send_pulse      (send_pulse),
     .stall_pulse     (stall_pulse)
@@ -346,6 +354,10 @@ module boninite_scb #(
     .ds_id            (ds_id),
     .ds_conn          (ds_conn),
     .ds_gnt           (ds_gnt),
+    .queue_conn       (queue_conn),
+    .append_wait      (append_wait),
+    .taken_slot       (taken_slot),
+    .taken_conn       (taken_conn),
     .wk_busy          (wk_busy),
     .wk_conn          (wk_conn),
     .wk_done          (wk_done),

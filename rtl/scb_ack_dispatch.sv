@@ -2,7 +2,8 @@
 module scb_ack_dispatch
   import scb_pkg::*;
 #(
-  parameter int NUM_WALKERS = 6
+  parameter int NUM_WALKERS = 6,
+  parameter int SEND_SLOTS = 4
 ) (
   input  logic                               clk,
   input  logic                               rst,
@@ -24,6 +25,12 @@ module scb_ack_dispatch
   output logic [WID_W-1:0]                   ds_id,
   output logic [CONN_W-1:0]                  ds_conn,
   input  logic                               ds_gnt,
+
+  // DESCRIPTORS AHEAD OF THEIR APPEND
+  input  logic [SEND_SLOTS-1:0][CONN_W-1:0]  queue_conn,
+  input  logic [SEND_SLOTS-1:0]              append_wait,
+  input  logic [SEND_SLOTS-1:0]              taken_slot,
+  input  logic [CONN_W-1:0]                  taken_conn,
 
   // WALKERS
   input  logic [NUM_WALKERS-1:0]             wk_busy,
@@ -71,18 +78,26 @@ module scb_ack_dispatch
   // FOLLOW-ON ENTRIES
   logic [NUM_WALKERS-1:0] follow_valid;
   ack_t [NUM_WALKERS-1:0] follow;
+  logic [NUM_WALKERS-1:0][SEND_SLOTS-1:0] follow_wait;
 
   // PROBE REGISTER
   logic              probe_valid;
   logic [CONN_W-1:0] probe_conn;
 
   // START QUEUE
-  logic [1:0]                   start_count;
+  logic [1:0]                   start_valid;
   logic [1:0][WID_W-1:0]        start_id;
   logic [1:0][CONN_W-1:0]       start_conn;
+  logic [1:0][SEND_SLOTS-1:0]   start_wait;     // descriptor slots whose APPEND goes first
+  logic                         start_older;    // slot of the older START
+  logic                         start_ready;    // a START is offered
+  logic                         start_pick;     // slot of the offered START
+  logic                         early_wait;     // the early START of the last cycle waits for an APPEND
   logic                         start_room;
+  logic                         start_slot;
 
-  assign start_room = ~start_count[1];
+  assign start_room = ~&start_valid;
+  assign start_slot = start_valid[0];
 
   // WALKER BUSY COPY
   // The walkers' busy outputs are decoded late from their state, so ownership uses a copy kept here.
@@ -108,7 +123,7 @@ module scb_ack_dispatch
     assign ack_owner[k] = (walker_busy[k] & (wk_conn[k] == in_ack.conn)) | follow_match[k];
     assign probe_owner[k] = (walker_busy[k] & (wk_conn[k] == probe_conn)) | (follow_valid[k] & (follow[k].conn == probe_conn))
                           | (early_load[k] & (in_ack.conn == probe_conn));
-    assign handover_ready[k] = follow_valid[k] & walker_idle[k];
+    assign handover_ready[k] = follow_valid[k] & walker_idle[k] & ~(|follow_wait[k]);
     assign walker_free[k] = walker_idle[k] & ~follow_valid[k] & ~early_load[k];
   end
 
@@ -292,6 +307,21 @@ module scb_ack_dispatch
                         & ~(probe_valid & (probe_conn == arriving.conn));
   assign early_next = (~in_valid | early_valid) & (skid_valid | accept) & arriving_clear & any_free & ~normal_push & start_room;
 
+  // APPEND ORDER
+  // A START waits until the APPEND of every descriptor for its connection taken up to its acknowledgment has reached
+  // the pipeline, because a walk that starts earlier ends at the old tail. Each START slot and follow-on entry keeps
+  // the descriptor slots that it waits for.
+  logic [SEND_SLOTS-1:0] wait_ack;         // for the acknowledgment in the input register
+  logic [SEND_SLOTS-1:0] wait_arriving;    // for the arriving one, with the descriptor taken now
+  logic                  taken_match;
+
+  assign taken_match = taken_conn == arriving.conn;
+
+  for (genvar i = 0; i < SEND_SLOTS; i++) begin : g_append_order
+    assign wait_ack[i] = append_wait[i] & (queue_conn[i] == in_ack.conn);
+    assign wait_arriving[i] = (append_wait[i] & (queue_conn[i] == arriving.conn)) | (taken_slot[i] & taken_match);
+  end
+
   // READY
   // The skid entry must not take an acknowledgment while the one ahead of it is held, so ready also drops
   // when the input register keeps its entry or takes one that may have to merge.
@@ -301,30 +331,48 @@ module scb_ack_dispatch
                    | (in_load & ((|arriving_follow) | (in_valid & (in_ack.conn == arriving.conn))));
 
   // START QUEUE
-  logic              start_push;
-  logic              start_pop;
-  logic              start_slot;
-  logic [CONN_W-1:0] push_conn;
+  // A START that waits for an APPEND stays in its slot, and the START in the other slot goes ahead of it.
+  // The offered slot and its valid come from flops, so the lane sees no compare.
+  logic                  start_push;
+  logic                  start_pop;
+  logic [CONN_W-1:0]     push_conn;
+  logic [SEND_SLOTS-1:0] push_wait;
+  logic                  push_held;
+  logic [1:0]            start_written;
+  logic [1:0]            start_valid_next;
+  logic [1:0]            ready_next;
+  logic                  older_next;
 
   assign start_push = early_next | normal_push;
   assign start_pop = ds_gnt;
-  assign start_slot = start_count[0] & ~start_pop;
   assign push_conn = normal_push ? (ack_job ? in_ack.conn : probe_conn) : arriving.conn;
+  assign push_wait = normal_push ? (wait_ack & {SEND_SLOTS{ack_fresh}}) : wait_arriving;
+  assign push_held = ack_fresh & (|wait_ack);
 
-  assign ds_valid = |start_count;
-  assign ds_id = start_id[0];
-  assign ds_conn = start_conn[0];
+  // An early START counts as ready here, which keeps the acknowledgment input off start_ready. If it waits for an
+  // APPEND, early_wait holds the lane offer for one cycle, and its slot's wait bits hold it from then on.
+  for (genvar k = 0; k < 2; k++) begin : g_start
+    assign start_written[k] = start_room & (start_slot == 1'(k));
+    assign start_valid_next[k] = start_written[k] ? start_push : start_valid[k] & ~(start_pop & (start_pick == 1'(k)));
+    assign ready_next[k] = start_written[k] ? start_push & ~push_held
+                                            : start_valid_next[k] & ~(|(start_wait[k] & append_wait));
+  end
 
-  // The free slot is written in every cycle with room, and only the count says whether it holds a START.
+  assign older_next = start_room ? ~start_slot : start_older;
+
+  assign ds_valid = start_ready & ~early_wait;
+  assign ds_id = start_id[start_pick];
+  assign ds_conn = start_conn[start_pick];
+
+  // The free slot is written in every cycle with room, and only its valid flag says whether it holds a START.
   // This keeps the early start, which is decided late from the acknowledgment input, off the slot registers.
   always_ff @(posedge clk) begin
-    if (start_pop) begin
-      start_id[0] <= start_id[1];
-      start_conn[0] <= start_conn[1];
-    end
     if (start_room) begin
       start_id[start_slot] <= free_id;
       start_conn[start_slot] <= push_conn;
+    end
+    for (int k = 0; k < 2; k++) begin
+      start_wait[k] <= start_written[k] ? push_wait : start_wait[k] & append_wait;
     end
   end
 
@@ -338,7 +386,11 @@ module scb_ack_dispatch
       merge_checked <= 1'b0;
       follow_valid <= '0;
       probe_valid <= 1'b0;
-      start_count <= '0;
+      start_valid <= '0;
+      start_older <= 1'b0;
+      start_ready <= 1'b0;
+      start_pick <= 1'b0;
+      early_wait <= 1'b0;
       walker_busy <= '0;
     end else begin
       in_valid <= in_valid_next;
@@ -348,7 +400,11 @@ module scb_ack_dispatch
       merge_checked <= waiting & ~in_taken;
       follow_valid <= (follow_valid & ~handover_load) | insert | merge;
       probe_valid <= (probe_valid & ~probe_taken) | (pj_valid & ~probe_valid);
-      start_count <= start_count + {1'b0, start_push} - {1'b0, start_pop};
+      start_valid <= start_valid_next;
+      start_older <= older_next;
+      start_ready <= |ready_next;
+      start_pick <= ready_next[1] & (~ready_next[0] | older_next);
+      early_wait <= early_next & (|wait_arriving);
       walker_busy <= (walker_busy & ~wk_done) | (job_load & walker_idle);
     end
   end
@@ -400,6 +456,7 @@ module scb_ack_dispatch
     logic follow_clock;
     logic take_ack;
     ack_t entry;
+    logic [SEND_SLOTS-1:0] entry_wait;
 
     assign take_ack = ~(follow_valid[k] & merge_checked & merge_fits) | handover_select[k];
 
@@ -418,6 +475,13 @@ module scb_ack_dispatch
     end
 
     assign follow[k] = entry;
+
+    // A merge adds the slots that the later acknowledgment waits for.
+    always_ff @(posedge clk) begin
+      entry_wait <= (entry_wait & append_wait & {SEND_SLOTS{~insert[k]}}) | (wait_ack & {SEND_SLOTS{insert[k] | merge[k]}});
+    end
+
+    assign follow_wait[k] = entry_wait;
   end
 
   // ASSERTIONS
@@ -431,7 +495,10 @@ module scb_ack_dispatch
       if (early_valid) begin
         assert (((early_walker & wk_busy & ~wk_done) == '0) && !owned);
       end
-      assert (start_count != 2'd3);
+      // The offered START waits for no APPEND.
+      if (ds_valid) begin
+        assert (start_valid[start_pick] && (start_wait[start_pick] == '0));
+      end
       assert (walker_busy == wk_busy);
     end
   end

@@ -44,6 +44,12 @@ module scb_send_path
   input  logic                            s_rsp_was_empty,
   input  logic [REC_W-1:0]                s_rsp_old_tail,
 
+  // DESCRIPTORS AHEAD OF THEIR APPEND
+  output logic [3:0][CONN_W-1:0]          queue_conn,
+  output logic [3:0]                      append_wait,     // slot holds a descriptor still to append after this cycle
+  output logic [3:0]                      taken_slot,
+  output logic [CONN_W-1:0]               taken_conn,
+
   // COUNTS
   output logic [12:0]                     free_count,
   output logic                            send_pulse,
@@ -551,6 +557,15 @@ module scb_send_path
       snd_ready <= core_active && room && bank_next;
     end
   end
+
+  // DESCRIPTORS FOR THE DISPATCHER
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue_view
+    assign queue_conn[i] = queue[i].conn;
+    assign append_wait[i] = (3'(PTR_W'(i - append_ptr)) < append_count) && !(appended && append_ptr == PTR_W'(i));
+    assign taken_slot[i] = accept && tail_ptr == PTR_W'(i);
+  end
+
+  assign taken_conn = incoming.conn;
 
   // FREE COUNT AND PULSES
   // The releases are summed into a register first, because they come from flops in banks up to
