@@ -391,8 +391,8 @@ Where two requests can meet on one address or resource, the outcome is as follow
      - Outcome
    * - A send and a walker on one record
      - A send never waits for a walker. When a walk reaches the tail while a descriptor for the same connection is appended, the order in which the walker's commit and the append reach the connection-state pipeline decides. If the commit is first, the list empties and the send starts a new list. If the append is first, the walker waits for the link to be written and goes on to the new record, which it judges by the same acknowledgment. Both outcomes are correct, and the testbench must accept either.
-   * - A send and an acknowledgment for one connection in one cycle
-     - Both reach the connection-state pipeline in one cycle. The walker's operation is held one cycle and sees the send's result. No update is lost.
+   * - A send and an acknowledgment for one connection, the send first or in the same cycle
+     - The acknowledgment's START waits until the APPEND of every descriptor for that connection taken up to and in the acknowledgment's cycle has reached the connection-state pipeline, so the walk sees those records and judges them by the acknowledgment. When both reach the pipeline in one cycle, the walker's operation is held one cycle and sees the send's result. No update is lost.
    * - SET_NEXT against SET_FLAGS on one record
      - The bank performs them one after the other, each as a read and a write, so the record ends with both the new next pointer and the new flags whichever goes first. The order is free.
    * - A rearm against the sweep on one deadline word

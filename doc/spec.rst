@@ -90,7 +90,7 @@ A descriptor is accepted in cycle 0, when ``snd_valid`` and ``snd_ready`` are bo
 
 The pipeline answers in cycle 2 with the old tail and whether the list was empty, and the answer is registered at the start of cycle 3. If the list was not empty, a set-next of the old tail to the new record enters the link store. A link goes out on crossbar port 1 only after its record's write has been granted, so a walker never follows a pointer to a record that has not been written. Links of different records are independent, so any stored link may go, oldest first among those allowed. In order, one refused link held up the rest and the port carried only about 0.9 links a cycle.
 
-The link store has ten slots. The link that goes to the port next is chosen a cycle ahead into a register, and the offer register loads it, so the choice never sits on a path through the queue contents. A link skips the bank of the link in flight, and it waits while its bank holds a queued new-record write or the write of a descriptor taken in that cycle. The pick alone never holds a link, because it moves only when a descriptor is taken, so every link is written within a few cycles of the last descriptor. A granted link keeps its bank busy in the next cycle, and in the workload most refused new-record writes were refused behind the send path's own link (111 of 132 in 8,000 cycles). The wait rule fills the store for longer, which is why it has ten slots and not eight.
+The link store has ten slots. The link that goes to the port next is chosen a cycle ahead into a register, and the offer register loads it, so the choice never sits on a path through the queue contents. A link skips the bank of the link in flight, and it waits while its bank holds a queued new-record write or the write of a descriptor taken in that cycle. The pick alone never holds a link, because it moves only when a descriptor is taken, so every link is written within a few cycles of the last descriptor. A link that arrives with none stored waits by the same rule before it goes straight to the offer register. A granted link keeps its bank busy in the next cycle, so the allocator's pick also avoids the bank of a link that arrives with none stored. In the workload the remaining refused new-record writes are behind walkers' SET_FLAGS, and none are behind the send path's own links. The wait rule fills the store for longer, which is why it has ten slots and not eight.
 
 The allocator's bank preference (banks with no pending link) and the link choice's bank preference (banks with no pending write) are registered a cycle ahead. A stale preference only reorders a choice, since the legality terms (a free record ready, the current pick, the bank of the link in flight) are always current. Bank vectors are built as one-hot decodes ORed together, and the rotation over banks is one prefix OR.
 
@@ -222,6 +222,8 @@ Acknowledgment dispatch
 =======================
 
 An acknowledgment is accepted in cycle 0 and sits in the input register in cycle 1. If no walker owns its connection and a walker is free, the dispatcher assigns the lowest-numbered free walker and sends the START on the walker lane from the input register in the same cycle. The dispatcher has the walker lane's first priority. If the START is not taken, it is retried in the next cycle.
+
+A START waits while the send path still holds a descriptor for its connection that was taken up to and in the acknowledgment's cycle and has not reached the pipeline as an APPEND. The send path shows the connection of each of its four descriptor slots and which of them still wait. Each START and each follow-on entry keeps the slots that it waits for, from a compare made when it is queued, and the two START slots are offered in either order, so a waiting START never holds the other. A follow-on entry is handed over only once it waits for nothing.
 
 A walker owns a connection while it walks it and while it holds it in its follow-on entry. An acknowledgment for an owned connection goes to the owner's follow-on entry if that is empty, or else is merged into it. When a walker's job ends, it takes its follow-on job and sends that START itself.
 
