@@ -1,0 +1,55 @@
+================================================
+Run 34: the repaired RTL through the tree stage
+================================================
+
+Run 34 lays out the RTL repaired at df27a72 (review table, section Tests of the frozen RTL at its
+ports) from an empty build folder, with the flow of this commit, in which every session that
+times or repairs reads its parasitics before the SDC. It was run to judge the repairs at
+placement and at the tree stage. Synthesis to the tree stage ran at 6 and 4 threads in
+``/var/cache/boninite/s13``; the global-route stage was still running when this record was
+written, and detailed routing, the ECO rounds, the final stage and sign-off were not run.
+
+.. image:: figures/place_34.png
+
+Synthesis gives 105,287 standard cells against 104,128 on 337063f (state pipeline 17,798, send
+path 5,662, dispatcher 6,446, deadlines 11,788). Placement has 44.1% density in the hub and
+37.0% at the west end, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 337063f (runs 17, 32, 33)
+     - df27a72 (run 34)
+   * - Setup at SS at placement, ideal clocks
+     - -3.2 ps (11 endpoints)
+     - -1.4 ps (3 endpoints), core-to-fabric debug data
+   * - Tree stage, core_clk skew and latest register at SS (global routes)
+     - 62.5 ps, 497.7 ps
+     - 57.2 ps, 488.7 ps
+   * - Tree stage, setup at SS after its repairs
+     - -44.9 ps (87 endpoints)
+     - -54.7 ps (36 endpoints, TNS -0.55 ns), hold met
+   * - Global route, before its repairs
+     - -146.0 ps (1,137), hold FF -30.1 ps (14), overflow 0
+     - -141.2 ps (810, TNS -18.5 ns), hold FF -32.9 ps (95), overflow 0
+
+From ``6_cts/timing_summary.rpt`` and ``7_groute/timing_global_route.rpt``:
+
+.. code-block:: text
+
+   ss  setup  core_clk WNS    -54.7 ps  TNS     -554.2 ps  failing endpoints 36
+   ff  hold   core_clk WNS      0.0 ps  TNS        0.0 ps  failing endpoints 0
+   pass 1, before its repairs
+   ss  setup  core_clk WNS   -141.2 ps  TNS   -18509.5 ps  failing endpoints 810
+   ff  hold   core_clk WNS    -32.9 ps  TNS     -900.3 ps  failing endpoints 95
+
+The repairs add no path that limits placed timing. The new paths that were named for a check
+(the allocator's pick from the arriving link's bank, the direct link's hold, the walker's tail
+compare and the START's wait on the send path's slots) are not among the failing endpoints at
+placement. The tree stage took 3,468 s, against about 2,100 s for run 32 at the same thread
+count.
+
+Not run or not checked: the global-route stage's repairs to their end, detailed routing, the
+routed timing and everything after it. Skew and insertion are still over the specification's
+targets.

@@ -10,7 +10,16 @@ behaviour in `doc/interface.rst`.
 ![Final layout, run 28](runs/figures/final_28.png)
 
 **Status: not signed off (SIGNOFF FAIL in the latest run, with only open items behind it).** The
-RTL is frozen at 337063f, with the outline fixed at 583.200 x 116.640 um (die 587.520 x 120.960
+RTL was frozen at 337063f and has since been repaired at df27a72 for faults that tests at the
+ports found (review table, section Tests of the frozen RTL at its ports): a link held on the
+allocator's pick, walks starved by send streams and by waiting debug reads, a walk that ended at
+an old tail, a START that overtook an earlier APPEND, one deadline macro taking the rearms of
+connections 0 to 255, retx_on_list left set, and the AHB slave's first cycles after a fabric
+reset and DBG_ADDR on ERROR. The testbench has a case for each, failing on 337063f and passing on
+df27a72, and its workload run now draws from all 1,024 connections. The repaired RTL has been
+synthesized, placed and given its clock tree (run 34, flow of this commit); it has not been routed
+or signed off, so every routed and sign-off figure below is still of run 28, on 337063f. The
+outline is fixed at 583.200 x 116.640 um (die 587.520 x 120.960
 um, 48.00% utilization, 5:1). The latest full sign-off, run 28, is of the frozen RTL with the flow
 of 6443ce4: run 23's routed database through two ECO rounds (the second repairs the first's routed
 result on its own extraction, func mode and then shift-mode hold) and the final stage. The command
@@ -30,7 +39,7 @@ kit-update ECO has been run, routed and signed off as its own level on run 28's 
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS at placement, 5% OCV, core_clk 1.111 ns | within 5% of the period (WNS >= -56 ps) | -3.2 ps, TNS -18 ps, 11 endpoints, ideal clocks (met) | run 17, 337063f (RTL), 5944f27 |
+| Setup at SS at placement, 5% OCV, core_clk 1.111 ns | within 5% of the period (WNS >= -56 ps) | -1.4 ps, TNS -3.0 ps, 3 endpoints, ideal clocks (met); run 17 on 337063f: -3.2 ps | run 34, df27a72 |
 | Setup at SS, routed, extracted | WNS >= 0 | -223.9 ps, TNS -29.9 ns, 800 endpoints; TT -89.3 ps (6), FF -14.5 ps (1), both SRAM paths (sign-off; missed, listed; estimates, since the macros' timing is typical only with a 10% derate). -118.5 ps after the second ECO round's repairs, before its routing (own extraction). Run 25: -257.5 ps | run 28, 337063f, 6443ce4 |
 | Hold at SS, TT and FF | met | func and shift alike: -23.6 ps at SS (2 endpoints), -27.4 ps at TT (2), -27.4 ps at FF (6), all from one walker register's output into scan inputs (sign-off; missed, listed; estimates, as for setup). Run 25: shift -73.9 ps at 149 endpoints | run 28, 337063f, 6443ce4 |
 | Static IR drop per rail | <= 2% | 1.20% VDD, 1.34% VSS with the plan's bump feed (sign-off; met) | run 28, 337063f, 6443ce4 |
@@ -38,13 +47,13 @@ kit-update ECO has been run, routed and signed off as its own level on run 28's 
 | Slew and capacitance | kit limits (320 ps at SS) | 534 pins over at SS (worst 709.5 ps), 334 at TT, 332 at FF; 1 pin over its capacitance (sign-off; missed, listed). Run 25: 711 at SS | run 28, 337063f, 6443ce4 |
 | Clock-pin slew at TT | <= 60 ps | 92.0 ps, 22 of 15,001 pins over (sign-off; missed, listed). Designed tree: 51.1 ps at the tree stage, not routed (run 29) | run 28, 337063f |
 | Port registers from the mean clock arrival | <= 55.6 ps | 68.0 ps at SS, 1 of 945 over (u_req_fifo.full_reg) (sign-off; missed, listed) | run 28, 337063f |
-| Register clock skew and insertion at SS (specification, section Clocks and modes) | <= 50 ps, <= 400 ps | core_clk 182.8 ps and 699.2 ps; fab_clk 66.4 ps and 632.8 ps (project's clock check; missed, listed). Designed tree at global route: 62.5 ps of skew, latest register 497.7 ps (run 32, 9a694f4; run 29's tree: 101.8 ps) | run 28, 337063f |
-| Sends accepted per 1,000 cycles, workload | >= 990 | 995 | run 28 (sign-off bench), 337063f |
+| Register clock skew and insertion at SS (specification, section Clocks and modes) | <= 50 ps, <= 400 ps | core_clk 182.8 ps and 699.2 ps; fab_clk 66.4 ps and 632.8 ps (project's clock check; missed, listed). Designed tree at global route: 62.5 ps of skew, latest register 497.7 ps (run 32, 9a694f4; run 29's tree: 101.8 ps); on df27a72 at the tree stage's global routes 57.2 ps and 488.7 ps (run 34) | run 28, 337063f |
+| Sends accepted per 1,000 cycles, workload over all 1,024 connections | >= 990 | 997 (the same run gives 987 on 337063f) | bench, df27a72 |
 | Lone acknowledgment, state update and release | <= 10 cycles | 10 cycles for a record alone and 10 for a record with a successor (met, at the bound) | `make check-bench-bounds`, run 28 |
 | Next record read of a walker | <= 2 cycles | 2 cycles at most over the workload's reads, and an RTL assertion held in all twelve runs | `make check-bench-bounds`, run 28 |
 | SLVT share of instances | <= 25% | 3.72% (5,226 of 140,588 standard-cell instances) in the final database | run 28, 337063f |
 | Utilization at floorplan | 48% | 48.00% (core 583.2 x 116.6 um, fixed at freeze); 53.78% in the final database | run 28, 337063f |
-| Standard cells | about 48,000 | 104,128 at synthesis, eight walkers (plan corrected in the specification, section Size) | run 28, 337063f |
+| Standard cells | about 48,000 | 105,287 at synthesis, eight walkers (plan corrected in the specification, section Size); 104,128 on 337063f | run 34, df27a72 |
 | Banned cells of the kit update (exposure) | counted | 23,391 at synthesis; 22,887 on the final database (12,981 INVx1, 9,851 four-input AOI and OAI, 55 SLVT XOR and XNOR) | run 15 (synthesis), run 28 (final), 337063f |
 | Kit-update ECO: banned cells | 0 | 0 of 22,887 banned instances left (project's check; met) | run 31, 9696d65 and 76044fe, on run 28's final database |
 | Kit-update ECO: changes beyond the one-for-one swaps | <= 8% | 1.34% (1,890 of 140,588 start instances; project's check; met) | run 31 |
@@ -60,7 +69,7 @@ Closed:
 - RTL of every unit at full size, frozen at 337063f, and the self-checking testbench with its
   reference model. Bench, coverage, mutants, gate-level simulation, equivalence and crossings
   pass at sign-off (run 28).
-- The workload's send rate (995 per 1,000 cycles against 990).
+- The workload's send rate over all 1,024 connections (997 per 1,000 cycles against 990, df27a72).
 - The chase and lone-acknowledgment bounds, measured by a harness outside the sign-off bench
   (`make check-bench-bounds`).
 - Placed timing at SS (run 17).
@@ -79,7 +88,24 @@ Closed:
   its sign-off level `signoff/boninite_scb_eco.toml` and its own checks with failing cases
   (`make eco-checks`).
 
-Open (each also in `signoff/pending`):
+Open (each also in `signoff/pending`, except the first six, which no sign-off check measures):
+- The repaired RTL (df27a72) has been laid out only through the tree stage (run 34); routing, the
+  ECO rounds, the final stage and sign-off have not been run on it, so the routed and sign-off
+  figures above are of 337063f.
+- One part of a new bench case does not fail on 337063f: a four-connection stream with
+  back-to-back state reads runs at 1,000 sends per 1,000 cycles on both RTLs; the lower rate that
+  the case was written for was not reproduced.
+- The pipeline model has not been extended with the walker turn, the START's wait for earlier
+  APPENDs or the walker's tail test against its START's tail; it still models the earlier rules.
+- A debug read's wait has no bound under sends that keep its state macro's port busy, and the AHB
+  bus is held meanwhile (interface specification, Requests that meet).
+- A unit bench of the deadline queues shows that a one-a-cycle stream over a few connections of
+  one state macro, with COMMITs to other connections of that macro one cycle in four, would need
+  14 queue entries instead of 10 to keep one send a cycle; the whole block has not been run on
+  that pattern since the walker turn went in.
+- An AHB transfer started while `fab_rst_n` is low (which AHB-Lite forbids a master) or in the two
+  cycles before a fabric reset is asserted again holds `ahb_readyout` low for up to two cycles and
+  is dropped (interface specification, Resets).
 - Setup at SS misses by 223.9 ps (run 28). The worst path is a walker's write-lane request into
   the enable of the state pipeline's clock gate `u_w2_gate`, whose clock arrives about 140 ps
   before the launching register's. Each ECO round's repairs reach about -118 ps, and its routing
@@ -105,7 +131,7 @@ Open (each also in `signoff/pending`):
   loads, and routing cost 195 ps of setup against its figures; the ECO has no repair on its routed
   database yet. The hand-off views of the ECO database are built (`make eco-kit`) but not kept in
   `views/`.
-- Size: 104,128 cells against the requirements' estimate of 48,000. The specification (section
+- Size: 105,287 cells (run 34; 104,128 on 337063f) against the requirements' estimate of 48,000. The specification (section
   Size) corrects the plan to about 104,000 with eight walkers; the size limit of 96,000 is a
   ceiling, which the size check allows 1.5 times.
 - Three mutants of the 30 survive, none of which changes anything the specification defines at
