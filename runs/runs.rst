@@ -361,11 +361,11 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - 68,024
    * - 34
      - df27a72 (repaired RTL), flow of this commit, from an empty build folder
-     - tree stage; global route started
+     - global route with repairs
      - 105,287 at synthesis
-     - -1.4 at placement; -54.7 after the tree stage; -141.2 at global route before repair
-     - -0.003; -0.55; -18.5
-     - met at FF after the tree stage; -32.9 at global route
+     - -1.4 at placement; -54.7 after the tree stage; -141.2 at global route before repair; -36.3 after its repairs
+     - -0.003; -0.55; -18.5; -0.17
+     - met at FF after the tree stage and after the global-route repairs
      - 0
      - not run
      - 68,024

@@ -17,7 +17,8 @@ an old tail, a START that overtook an earlier APPEND, one deadline macro taking 
 connections 0 to 255, retx_on_list left set, and the AHB slave's first cycles after a fabric
 reset and DBG_ADDR on ERROR. The testbench has a case for each, failing on 337063f and passing on
 df27a72, and its workload run now draws from all 1,024 connections. The repaired RTL has been
-synthesized, placed and given its clock tree (run 34, flow of this commit); it has not been routed
+synthesized, placed, given its clock tree and globally routed with repairs (run 34: setup at SS
+-36.3 ps at 12 endpoints and hold met on its global routes); it has not been routed in detail
 or signed off, so every routed and sign-off figure below is still of run 28, on 337063f. The
 outline is fixed at 583.200 x 116.640 um (die 587.520 x 120.960
 um, 48.00% utilization, 5:1). The latest full sign-off, run 28, is of the frozen RTL with the flow
@@ -89,7 +90,7 @@ Closed:
   (`make eco-checks`).
 
 Open (each also in `signoff/pending`, except the first six, which no sign-off check measures):
-- The repaired RTL (df27a72) has been laid out only through the tree stage (run 34); routing, the
+- The repaired RTL (df27a72) has been laid out only through the global-route stage (run 34); routing, the
   ECO rounds, the final stage and sign-off have not been run on it, so the routed and sign-off
   figures above are of 337063f.
 - One part of a new bench case does not fail on 337063f: a four-connection stream with
