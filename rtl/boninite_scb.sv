@@ -53,19 +53,22 @@ module boninite_scb #(
   // RESETS
   logic core_rst;
   logic fab_rst;
+  logic fab_rst_held;
 
   scb_reset_sync u_core_rst (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
-    .rst       (core_rst)
+    .rst       (core_rst),
+    .held      ()
   );
 
   scb_reset_sync u_fab_rst (
     .clk       (fab_clk),
     .rst_n_in  (fab_rst_n),
     .test_mode (test_mode),
-    .rst       (fab_rst)
+    .rst       (fab_rst),
+    .held      (fab_rst_held)
   );
 
   // TIME
@@ -527,6 +530,7 @@ module boninite_scb #(
   scb_ahb_slave u_ahb_slave (
     .clk          (fab_clk),
     .rst          (fab_rst),
+    .rst_held     (fab_rst_held),
     .test_en          (scan_en),
     .ahb_sel      (ahb_sel),
     .ahb_addr     (ahb_addr),

@@ -4,6 +4,7 @@ module scb_ahb_slave
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_held,   // fab_rst_n is low, or was low at the last edge
   input  logic         test_en,
 
   // AHB-LITE
@@ -240,9 +241,10 @@ module scb_ahb_slave
     end
   end
 
-  // The flops take a reset only at an edge, and its assertion can miss the first, so a ready OKAY is forced until two edges have seen it.
+  // The flops take a reset only at an edge and start at any value, so a ready OKAY is forced from the reset's assertion until the
+  // first edge after its release, from the synchronizer's cleared first stage. A transfer whose address phase is at that edge waits.
   // ahb_resp stays low while rst is high, so an ERROR decoded in the first cycle after a fabric reset starts one cycle later.
-  assign ahb_readyout = readyout_q | (rst & ~reset_taken);
+  assign ahb_readyout = readyout_q | rst_held;
   assign ahb_resp = resp_q & ~rst;
 
   // REGISTER WRITES

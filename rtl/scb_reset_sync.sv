@@ -3,7 +3,8 @@ module scb_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst
+  output logic rst,
+  output logic held    // rst_n_in is low, or was low at the last edge
 );
 
   // These two flops are the only ones in the design with an asynchronous reset.
@@ -22,5 +23,8 @@ module scb_reset_sync (
 
   // Scan bypasses the stages so that the tester controls reset directly.
   assign rst = test_mode ? ~rst_n_in : ~sync_stage2;
+
+  // The first stage is cleared while the input is low, so this depends on no flop's power-up value.
+  assign held = ~sync_stage1;
 
 endmodule

@@ -58,8 +58,8 @@ module boninite_scb_tb;
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
   logic fab_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic fab_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic fab_rst_n = 1'b1;
   real  core_period = 1.111;
   real  fab_period = 2.000;
   real  fab_phase = 0.37;
@@ -107,6 +107,20 @@ module boninite_scb_tb;
 
   // single slave, so the bus ready is the slave's own
   assign ahb_ready = ahb_readyout;
+
+  // A slave keeps HREADYOUT high and HRESP low at every rising edge of fab_clk while fab_rst_n is
+  // low (interface specification, Resets; AMBA AHB-Lite, Reset), from the first assertion on, the
+  // power-up reset included, whatever state the flops start in.
+  bit fab_reset_asserted = 0;
+
+  always @(negedge fab_rst_n) fab_reset_asserted = 1;
+
+  always @(posedge fab_clk) begin
+    if (fab_reset_asserted && !fab_rst_n) begin
+      if (ahb_readyout !== 1'b1) bench_fail($sformatf("ahb_readyout is %b at a fab_clk edge during a fabric reset", ahb_readyout));
+      if (ahb_resp !== 1'b0) bench_fail($sformatf("ahb_resp is %b at a fab_clk edge during a fabric reset", ahb_resp));
+    end
+  end
 
   boninite_scb dut (
     .core_clk     (core_clk),
@@ -1064,7 +1078,10 @@ module boninite_scb_tb;
     if (phase < 0.1 || phase > fab_period - 0.1) #(0.2);
   endtask
 
+  // The resets fall just after time 0, before the first clock edge, so that the synchronizers'
+  // asynchronous clear acts as it does for a reset held low from power-up.
   task automatic power_up(int edges);
+    if ($realtime < 0.01) #(0.01);
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
     repeat (4) @(posedge core_clk);
