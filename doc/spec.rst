@@ -216,7 +216,7 @@ A send stream that keeps reading one macro starves its write buffer, and each se
 
 The workload target is 990 sends per 1,000 cycles. At the chosen depth of 8 the model gives 996.6, and it clears the target from a depth of 6. We keep 8 entries for two reasons. Bank conflicts of the new-record writes and deadline back-pressure come on top of the model, and the testbench's workload run, over all 1,024 connections, measures 997 on the whole block at this depth. The depth also sets how many connections of one macro a send stream can cycle over at full rate, which is one fewer than the number of entries.
 
-The remaining limitation is stated here for the scheduler. A stream of sends that cycles over more than 7 connections of one state macro (connections equal in bits 1:0) can be limited to one send every two cycles. Its rows fill the buffer, and because a send waits on a full buffer even when its row is held there, the drains evict rows that the following sends must read again. Up to 7 such connections, and any stream spread over the four macros, run at one send a cycle.
+The remaining limitation is stated here for the scheduler. A stream of sends that cycles over more than 7 connections of one state macro (connections equal in bits 1:0) can be limited to one send every two cycles. Its rows fill the buffer, and because a send waits on a full buffer even when its row is held there, the drains evict rows that the following sends must read again. Up to 7 such connections, and any stream spread over the four macros, run at one send a cycle while the walker lane has no operation of that macro. Each walker-lane operation of that macro that takes its turn holds such a stream for at least a cycle (Bypass and hazards). With an acknowledgment every fourth cycle, retiring nothing, for another connection of that macro that has records, tests at the ports with 8 and 4 walkers gave 943, 941 to 942, 936 to 938, 926 to 933 and 875 sends per 1,000 cycles for 1, 2, 3, 4 and 7 connections, each refused cycle in a walker turn. With the acknowledgments for a connection of another macro, every such stream ran at 1,000. These tests are not among the testbench's runs.
 
 Acknowledgment dispatch
 =======================

@@ -100,10 +100,6 @@ Open (each also in `signoff/pending`, except the first six, which no sign-off ch
   APPENDs or the walker's tail test against its START's tail; it still models the earlier rules.
 - A debug read's wait has no bound under sends that keep its state macro's port busy, and the AHB
   bus is held meanwhile (interface specification, Requests that meet).
-- A unit bench of the deadline queues shows that a one-a-cycle stream over a few connections of
-  one state macro, with COMMITs to other connections of that macro one cycle in four, would need
-  14 queue entries instead of 10 to keep one send a cycle; the whole block has not been run on
-  that pattern since the walker turn went in.
 - An AHB transfer started while `fab_rst_n` is low (which AHB-Lite forbids a master) or in the two
   cycles before a fabric reset is asserted again holds `ahb_readyout` low for up to two cycles and
   is dropped (interface specification, Resets).
