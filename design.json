@@ -65,7 +65,7 @@
       "+test=workload",
       "+test=lone",
       "+test=core_reset",
-      "+test=fab_reset",
+      "+test=fab_reset +verilator+rand+reset+2 +verilator+seed+14",
       "+test=resets",
       "+test=full",
       "+test=hot",

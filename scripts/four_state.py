@@ -26,12 +26,14 @@ def main():
     output = icarus(args.work, sources, "four_state_tb", plusargs, args.timeout)
 
     lines = [line for line in output.splitlines() if line.split(" ")[0] in
-             ("RESET", "ACTIVE", "NOT", "UNKNOWN", "CHECKED", "FOUR-STATE")]
+             ("RESET", "ACTIVE", "NOT", "UNKNOWN", "UNDER", "CHECKED", "FOUR-STATE")]
     for line in lines:
         print(line)
     for line in lines:
         if line.startswith("UNKNOWN "):
             print(f"FAIL {line.split()[1]} is unknown after reset")
+        if line.startswith("UNDER RESET"):
+            print("FAIL ahb_readyout or ahb_resp wrong under fab_rst_n")
         if line.startswith("NOT ACTIVE"):
             print("FAIL the core did not become active")
     print(f"{os.path.basename(netlist)} simulated in {time.time() - start:.0f} s")

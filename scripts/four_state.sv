@@ -75,9 +75,14 @@ module four_state_tb;
     if (RESET_FABRIC_CYCLES * FABRIC_PERIOD > reset_length) begin
       reset_length = RESET_FABRIC_CYCLES * FABRIC_PERIOD;
     end
+    core_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    // The resets fall just after time 0, before the first clock edge, as a reset held low from
+    // power-up does for the synchronizers' asynchronous clear.
+    #0.01;
     core_rst_n = never_reset == "core_rst_n";
     fab_rst_n = never_reset == "fab_rst_n";
-    #(reset_length);
+    #(reset_length - 0.01);
     checking = 1'b1;
     #0.1;
     core_rst_n = 1'b1;
@@ -114,6 +119,19 @@ module four_state_tb;
     end
   end
 
+  // During the fabric reset, from its first edge, the slave drives ahb_readyout high and ahb_resp
+  // low (interface specification, Resets), whatever state the flops start in.
+  int reset_misses = 0;
+
+  always @(posedge fab_clk) begin
+    if (!fab_rst_n && (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0)) begin
+      if (reset_misses == 0) begin
+        $display("RESET MISS ahb_readyout %b ahb_resp %b at %.3f ns, under fab_rst_n", ahb_readyout, ahb_resp, $realtime);
+      end
+      reset_misses++;
+    end
+  end
+
   task automatic report(input int index, input string name);
     if (unknown_count[index] > 0) begin
       $display("UNKNOWN %s from %.3f ns, at %0d edges", name, first_unknown[index], unknown_count[index]);
@@ -143,6 +161,10 @@ module four_state_tb;
     report(0, "lrq_valid");
     report(4, "ahb_readyout");
     report(3, "ahb_resp");
+    if (reset_misses > 0) begin
+      $display("UNDER RESET ahb_readyout or ahb_resp wrong at %0d fab_clk edges", reset_misses);
+      failures++;
+    end
     $display("CHECKED up to %.3f ns", $realtime);
     if (failures == 0) begin
       $display("FOUR-STATE PASS");

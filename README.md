@@ -100,9 +100,9 @@ Open (each also in `signoff/pending`, except the first six, which no sign-off ch
   APPENDs or the walker's tail test against its START's tail; it still models the earlier rules.
 - A debug read's wait has no bound under sends that keep its state macro's port busy, and the AHB
   bus is held meanwhile (interface specification, Requests that meet).
-- An AHB transfer started while `fab_rst_n` is low (which AHB-Lite forbids a master) or in the two
-  cycles before a fabric reset is asserted again holds `ahb_readyout` low for up to two cycles and
-  is dropped (interface specification, Resets).
+- An AHB transfer whose address phase is at the last edge before a fabric reset's release, while
+  `fab_rst_n` is low (which AHB-Lite forbids a master), leaves `ahb_readyout` low at the second
+  edge after the release (interface specification, Resets).
 - Setup at SS misses by 223.9 ps (run 28). The worst path is a walker's write-lane request into
   the enable of the state pipeline's clock gate `u_w2_gate`, whose clock arrives about 140 ps
   before the launching register's. Each ECO round's repairs reach about -118 ps, and its routing
