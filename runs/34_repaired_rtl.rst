@@ -2,8 +2,10 @@
 Run 34: the repaired RTL through the tree stage
 ================================================
 
-Run 34 lays out the RTL repaired at df27a72 (review table, section Tests of the frozen RTL at its
-ports) from an empty build folder, with the flow of this commit, in which every session that
+Run 34 lays out the RTL of 408370f, an intermediate state of the repairs (review table, section
+Tests of the frozen RTL at its ports): its synthesis key matches that commit's RTL files, so it
+has neither the send path's wait for an arriving link (48abee9) nor the START's wait for earlier
+APPENDs (e7e76e2) of df27a72. It was laid out from an empty build folder, with the flow of this commit, in which every session that
 times or repairs reads its parasitics before the SDC. It was run to judge the repairs at
 placement, at the tree stage and at global route. Synthesis to the global-route stage ran at 6
 and 4 threads in ``/var/cache/boninite/s13``; detailed routing, the ECO rounds, the final stage and
@@ -20,7 +22,7 @@ path 5,662, dispatcher 6,446, deadlines 11,788). Placement has 44.1% density in 
 
    * - Figure
      - 337063f (runs 17, 32, 33)
-     - df27a72 (run 34)
+     - 408370f (run 34)
    * - Setup at SS at placement, ideal clocks
      - -3.2 ps (11 endpoints)
      - -1.4 ps (3 endpoints), core-to-fabric debug data

@@ -360,7 +360,7 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - not run
      - 68,024
    * - 34
-     - df27a72 (repaired RTL), flow of this commit, from an empty build folder
+     - 408370f (part of the repairs; its synthesis key matches that commit's RTL), flow of this commit, from an empty build folder
      - global route with repairs
      - 105,287 at synthesis
      - -1.4 at placement; -54.7 after the tree stage; -141.2 at global route before repair; -36.3 after its repairs

@@ -10,13 +10,14 @@ behaviour in `doc/interface.rst`.
 ![Final layout, run 28](runs/figures/final_28.png)
 
 **Status: not signed off (SIGNOFF FAIL in the latest run, with only open items behind it).** The
-RTL was frozen at 337063f and has since been repaired at df27a72 for faults that tests at the
-ports found (review table, section Tests of the frozen RTL at its ports): a link held on the
-allocator's pick, walks starved by send streams and by waiting debug reads, a walk that ended at
-an old tail, a START that overtook an earlier APPEND, one deadline macro taking the rearms of
-connections 0 to 255, retx_on_list left set, and the AHB slave's first cycles after a fabric
-reset and DBG_ADDR on ERROR. The testbench has a case for each, failing on 337063f and passing on
-df27a72, and its workload run now draws from all 1,024 connections. The repaired RTL has been
+RTL was frozen at 337063f and has since been repaired for faults that tests at the ports found
+(review table, section Tests of the frozen RTL at its ports): a link held on the allocator's pick,
+walks starved by send streams and by waiting debug reads, a walk that ended at an old tail, a
+START that overtook an earlier APPEND, one deadline macro taking the rearms of connections 0 to
+255, retx_on_list left set, the AHB slave's first cycles after a fabric reset and DBG_ADDR on
+ERROR (df27a72), and `ahb_readyout` at power-up under a fabric reset (9078c54, the last RTL
+change). The testbench has a case for each, failing on the RTL before its repair and passing
+now, and its workload run now draws from all 1,024 connections. The repaired RTL has been
 synthesized, placed, given its clock tree and globally routed with repairs (run 34: setup at SS
 -36.3 ps at 12 endpoints and hold met on its global routes); it has not been routed in detail
 or signed off, so every routed and sign-off figure below is still of run 28, on 337063f. The
