@@ -369,3 +369,13 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - 0
      - not run
      - 68,024
+   * - 35
+     - 9078c54 (every repair since 337063f), flow of run 34, from an empty build folder
+     - global route with repairs
+     - 105,853 at synthesis
+     - -11.8 at placement; -29.1 after the tree stage; -229.1 at global route before repair; -62.0 after its repairs
+     - -0.14; -1.07; -84.8; -1.96
+     - FF -49.8 after the tree stage; met at FF after the global-route repairs
+     - 0
+     - not run
+     - 68,024

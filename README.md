@@ -17,10 +17,11 @@ START that overtook an earlier APPEND, one deadline macro taking the rearms of c
 255, retx_on_list left set, the AHB slave's first cycles after a fabric reset and DBG_ADDR on
 ERROR (df27a72), and `ahb_readyout` at power-up under a fabric reset (9078c54, the last RTL
 change). The testbench has a case for each, failing on the RTL before its repair and passing
-now, and its workload run now draws from all 1,024 connections. The repaired RTL has been
-synthesized, placed, given its clock tree and globally routed with repairs (run 34: setup at SS
--36.3 ps at 12 endpoints and hold met on its global routes); it has not been routed in detail
-or signed off, so every routed and sign-off figure below is still of run 28, on 337063f. The
+now, and its workload run now draws from all 1,024 connections. The RTL with every repair
+(9078c54) has been synthesized, placed, given its clock tree and globally routed with repairs
+(run 35: setup at SS -62.0 ps at 139 endpoints and hold met on its global routes); it has not
+been routed in detail or signed off, so every routed and sign-off figure below is still of run
+28, on 337063f. The
 outline is fixed at 583.200 x 116.640 um (die 587.520 x 120.960
 um, 48.00% utilization, 5:1). The latest full sign-off, run 28, is of the frozen RTL with the flow
 of 6443ce4: run 23's routed database through two ECO rounds (the second repairs the first's routed
@@ -41,7 +42,7 @@ kit-update ECO has been run, routed and signed off as its own level on run 28's 
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS at placement, 5% OCV, core_clk 1.111 ns | within 5% of the period (WNS >= -56 ps) | -1.4 ps, TNS -3.0 ps, 3 endpoints, ideal clocks (met); run 17 on 337063f: -3.2 ps | run 34, df27a72 |
+| Setup at SS at placement, 5% OCV, core_clk 1.111 ns | within 5% of the period (WNS >= -56 ps) | -11.8 ps, TNS -0.14 ns, 29 endpoints, ideal clocks (met); run 17 on 337063f: -3.2 ps | run 35, 9078c54 |
 | Setup at SS, routed, extracted | WNS >= 0 | -223.9 ps, TNS -29.9 ns, 800 endpoints; TT -89.3 ps (6), FF -14.5 ps (1), both SRAM paths (sign-off; missed, listed; estimates, since the macros' timing is typical only with a 10% derate). -118.5 ps after the second ECO round's repairs, before its routing (own extraction). Run 25: -257.5 ps | run 28, 337063f, 6443ce4 |
 | Hold at SS, TT and FF | met | func and shift alike: -23.6 ps at SS (2 endpoints), -27.4 ps at TT (2), -27.4 ps at FF (6), all from one walker register's output into scan inputs (sign-off; missed, listed; estimates, as for setup). Run 25: shift -73.9 ps at 149 endpoints | run 28, 337063f, 6443ce4 |
 | Static IR drop per rail | <= 2% | 1.20% VDD, 1.34% VSS with the plan's bump feed (sign-off; met) | run 28, 337063f, 6443ce4 |
@@ -49,19 +50,19 @@ kit-update ECO has been run, routed and signed off as its own level on run 28's 
 | Slew and capacitance | kit limits (320 ps at SS) | 534 pins over at SS (worst 709.5 ps), 334 at TT, 332 at FF; 1 pin over its capacitance (sign-off; missed, listed). Run 25: 711 at SS | run 28, 337063f, 6443ce4 |
 | Clock-pin slew at TT | <= 60 ps | 92.0 ps, 22 of 15,001 pins over (sign-off; missed, listed). Designed tree: 51.1 ps at the tree stage, not routed (run 29) | run 28, 337063f |
 | Port registers from the mean clock arrival | <= 55.6 ps | 68.0 ps at SS, 1 of 945 over (u_req_fifo.full_reg) (sign-off; missed, listed) | run 28, 337063f |
-| Register clock skew and insertion at SS (specification, section Clocks and modes) | <= 50 ps, <= 400 ps | core_clk 182.8 ps and 699.2 ps; fab_clk 66.4 ps and 632.8 ps (project's clock check; missed, listed). Designed tree at global route: 62.5 ps of skew, latest register 497.7 ps (run 32, 9a694f4; run 29's tree: 101.8 ps); on df27a72 at the tree stage's global routes 57.2 ps and 488.7 ps (run 34) | run 28, 337063f |
-| Sends accepted per 1,000 cycles, workload over all 1,024 connections | >= 990 | 997 (the same run gives 987 on 337063f) | bench, df27a72 |
+| Register clock skew and insertion at SS (specification, section Clocks and modes) | <= 50 ps, <= 400 ps | core_clk 182.8 ps and 699.2 ps; fab_clk 66.4 ps and 632.8 ps (project's clock check; missed, listed). Designed tree at global route: 62.5 ps of skew, latest register 497.7 ps (run 32, 9a694f4; run 29's tree: 101.8 ps); on 9078c54 at the tree stage's global routes 60.3 ps and 492.8 ps (run 35) | run 28, 337063f |
+| Sends accepted per 1,000 cycles, workload over all 1,024 connections | >= 990 | 997 (the same run gives 987 on 337063f) | bench, 3e71e96 (RTL of 9078c54) |
 | Lone acknowledgment, state update and release | <= 10 cycles | 10 cycles for a record alone and 10 for a record with a successor (met, at the bound) | `make check-bench-bounds`, run 28 |
 | Next record read of a walker | <= 2 cycles | 2 cycles at most over the workload's reads, and an RTL assertion held in all twelve runs | `make check-bench-bounds`, run 28 |
 | SLVT share of instances | <= 25% | 3.72% (5,226 of 140,588 standard-cell instances) in the final database | run 28, 337063f |
 | Utilization at floorplan | 48% | 48.00% (core 583.2 x 116.6 um, fixed at freeze); 53.78% in the final database | run 28, 337063f |
-| Standard cells | about 48,000 | 105,287 at synthesis, eight walkers (plan corrected in the specification, section Size); 104,128 on 337063f | run 34, df27a72 |
+| Standard cells | about 48,000 | 105,853 at synthesis, eight walkers (plan corrected in the specification, section Size); 104,128 on 337063f | run 35, 9078c54 |
 | Banned cells of the kit update (exposure) | counted | 23,391 at synthesis; 22,887 on the final database (12,981 INVx1, 9,851 four-input AOI and OAI, 55 SLVT XOR and XNOR) | run 15 (synthesis), run 28 (final), 337063f |
 | Kit-update ECO: banned cells | 0 | 0 of 22,887 banned instances left (project's check; met) | run 31, 9696d65 and 76044fe, on run 28's final database |
 | Kit-update ECO: changes beyond the one-for-one swaps | <= 8% | 1.34% (1,890 of 140,588 start instances; project's check; met) | run 31 |
 | Kit-update ECO: every target above, on the updated kit | met | not met, SIGNOFF FAIL of the level `boninite_scb_eco`: setup SS -381.9 ps (1,272 endpoints), TT -120.9 ps, FF -41.2 ps; hold -7.3 / -32.1 / -46.1 ps at SS / TT / FF (timing figures are estimates, as above); slew at 1,208 pins at SS; clock-pin slew 98.9 ps at TT; one router violation (M3 spacing); IR 1.23% and 1.34%, DRC, LVS, equivalence, frozen ports, pins, outline and clock tree pass (listed) | run 31 |
 | Testbench coverage | >= 90% | lines 98.4%, branches 97.1% (sign-off coverage check passes) | run 28, 337063f |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff mutants check, df27a72 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff mutants check, 3e71e96 (RTL of 9078c54) |
 
 ## What is closed and what is open
 
@@ -71,7 +72,7 @@ Closed:
 - RTL of every unit at full size, frozen at 337063f, and the self-checking testbench with its
   reference model. Bench, coverage, mutants, gate-level simulation, equivalence and crossings
   pass at sign-off (run 28).
-- The workload's send rate over all 1,024 connections (997 per 1,000 cycles against 990, df27a72).
+- The workload's send rate over all 1,024 connections (997 per 1,000 cycles against 990, RTL of 9078c54).
 - The chase and lone-acknowledgment bounds, measured by a harness outside the sign-off bench
   (`make check-bench-bounds`).
 - Placed timing at SS (run 17).
@@ -90,10 +91,12 @@ Closed:
   its sign-off level `signoff/boninite_scb_eco.toml` and its own checks with failing cases
   (`make eco-checks`).
 
-Open (each also in `signoff/pending`, except the first six, which no sign-off check measures):
-- The repaired RTL (df27a72) has been laid out only through the global-route stage (run 34); routing, the
-  ECO rounds, the final stage and sign-off have not been run on it, so the routed and sign-off
-  figures above are of 337063f.
+Open (each also in `signoff/pending`, except the first five, which no sign-off check measures):
+- The RTL with every repair (9078c54) has been laid out only through the global-route stage (run
+  35, setup at SS -62.0 ps at 139 endpoints on global routes, 138 pins over the slew limit); its
+  worst paths are the START's wait on the send path's slots, from the acknowledgment input.
+  Routing, the ECO rounds, the final stage and sign-off have not been run on it, so the routed
+  and sign-off figures above are of 337063f.
 - One part of a new bench case does not fail on 337063f: a four-connection stream with
   back-to-back state reads runs at 1,000 sends per 1,000 cycles on both RTLs; the lower rate that
   the case was written for was not reproduced.
@@ -112,11 +115,11 @@ Open (each also in `signoff/pending`, except the first six, which no sign-off ch
 - Hold misses by up to 27.4 ps, in func and shift alike, on one walker register's output into scan
   inputs after the second round's routing.
 - Clock tree: skew and insertion far over the specification's targets, clock-pin slew at 22
-  pins, one port register. The designed tree keeps 62.5 ps of skew at global route (run 32) but
-  its latest register arrives at 497.7 ps, and it has not been routed.
-- The global-route stage (run 33) ends at setup -67.2 ps on its global routes, over the 65 ps
-  margin that it aims at, with 101 pins over the slew limit. Its database has not been routed in
-  detail, so what it loses to the extracted wires is not measured.
+  pins, one port register. The designed tree keeps 60.3 ps of skew at the tree stage's global
+  routes (run 35) but its latest register arrives at 492.8 ps, and it has not been routed.
+- The global-route stage (run 35) ends at setup -62.0 ps on its global routes, with 138 pins
+  over the slew limit. Its database has not been routed in detail, so what it loses to the
+  extracted wires is not measured.
 - Floorplan: each bank's arbiter and engine cells are placed in the hub, 100 to 250 um from their
   macro. Fences for them stopped the global placer (run 26).
 - Slew at 534 pins at SS (run 28). The global-route stage now repairs to an 80 um wire length,
@@ -129,10 +132,10 @@ Open (each also in `signoff/pending`, except the first six, which no sign-off ch
   loads, and routing cost 195 ps of setup against its figures; the ECO has no repair on its routed
   database yet. The hand-off views of the ECO database are built (`make eco-kit`) but not kept in
   `views/`.
-- Size: 105,287 cells (run 34; 104,128 on 337063f) against the requirements' estimate of 48,000. The specification (section
+- Size: 105,853 cells (run 35; 104,128 on 337063f) against the requirements' estimate of 48,000. The specification (section
   Size) corrects the plan to about 104,000 with eight walkers; the size limit of 96,000 is a
   ceiling, which the size check allows 1.5 times.
-- Three mutants of the 30 survive on df27a72 (mutants check passes, 27 of 30 and 18 of 20): a lost
+- Three mutants of the 30 survive on the RTL of 9078c54 (mutants check passes, 27 of 30 and 18 of 20): a lost
   merge in a deadline queue (the newer value still lands last), a deadline read enable whose extra
   reads no output uses, and in the dispatcher an inverted early-load term of a walker's idle test.
   Two of the 20 control mutants survive: the AHB slave's read request for any debug kind, and the
