@@ -80,9 +80,12 @@ Closed:
   clock tree, routing, ECO and final stages under make, each keyed on the content of its inputs.
 - Power grid, static IR drop, DRC, LVS and the router's checker at sign-off (run 28).
 - The project's own checks, each with a failing case that CI runs: scan shift in all eight chains,
-  four-state, SLVT share, utilization, banned cells, register clock skew and insertion against the
-  specification's targets, and the chase and lone bounds. In run 28 all pass except the clock
-  check, which fails on the tree's skew and insertion.
+  four-state (known outputs after the resets, and `ahb_readyout` high and `ahb_resp` low at every
+  fabric edge under `fab_rst_n`), SLVT share, utilization, banned cells, register clock skew and
+  insertion against the specification's targets, and the chase and lone bounds. In run 28 all
+  pass except the clock check, which fails on the tree's skew and insertion. The four-state
+  check's test under `fab_rst_n` came later and has run on synthesized netlists only: it fails on
+  that of 21a821c and passes on that of 9078c54 (run 35).
 - Hand-off views of the signed-off level (`make views`; LEF, Liberty at SS, TT and FF and the SDC
   of each mode kept in `views/`, which sign-off's rebuilt check compares), and reports by database
   (`make reports`: timing by mode and corner, cell use, sign-off's IR excerpt, pins).
