@@ -6,9 +6,9 @@ Run 35 lays out the RTL of 9078c54, which holds every repair since 337063f (revi
 section Tests of the frozen RTL at its ports, P1 to P10), from an empty build folder with the
 flow of run 34 (the keys of every flow file match). Synthesis to the global-route stage ran at 4
 threads in ``/var/cache/boninite/s14``. Detailed routing of the global-route stage's database (12
-threads) was still running when the session ended: 87,636 violations after its first
-iteration, 2,997 after the ninth and 1,268 after the eleventh (2 h into the stage, the last
-figure read before the session's stop, which ends the run), so there is no routed database. The ECO rounds, the final stage and sign-off were
+threads) was still running when the session ended: 87,636 violations after iteration 0, 2,997
+after iteration 8 and 1,268 after iteration 11 in the router's numbering (2 h into the stage, the
+last figure read before the session's stop, which ends the run), so there is no routed database. The ECO rounds, the final stage and sign-off were
 not run.
 
 .. image:: figures/place_35.png

@@ -371,7 +371,7 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - 68,024
    * - 35
      - 9078c54 (every repair since 337063f), flow of run 34, from an empty build folder
-     - global route with repairs; detailed routing unfinished (1,268 violations after 11 iterations)
+     - global route with repairs; detailed routing unfinished (1,268 violations after iteration 11 of the router's numbering)
      - 105,853 at synthesis
      - -11.8 at placement; -29.1 after the tree stage; -229.1 at global route before repair; -62.0 after its repairs
      - -0.14; -1.07; -84.8; -1.96
