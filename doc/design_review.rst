@@ -286,11 +286,6 @@ Tests at the block's ports on the frozen RTL, with eight and four walkers, and a
      - minor
      - The slave decodes such an access and holds it with wait states until it leaves reset, and DBG_ADDR is written only when its write completes with OKAY.
      - fab_reset and resets
-   * - P10
-     - Power-up with ``fab_rst_n`` low and the flops at random values. The repair of P7 forced ``ahb_readyout`` high only until two edges had seen the reset, counted by two flops without a reset, so at power-up they could already read two edges and ``ahb_readyout`` was low at the first edge (2 of 32 random starts in the fab_reset run). This fault came with the repaired RTL, not the frozen one.
-     - minor
-     - ``ahb_readyout`` is forced high from the reset synchronizer's first stage, which the reset clears, until the first edge after the release.
-     - fab_reset (random power-up state, seed 14), which fails on the RTL before the mend, and the four-state check, which sees ``ahb_readyout`` unknown under the reset on that RTL's netlist
    * - P8
      - The repair stages read the SDC before any parasitics, so the port budgets' reference register is chosen without wire delay, unlike sign-off.
      - minor
@@ -301,6 +296,11 @@ Tests at the block's ports on the frozen RTL, with eight and four walkers, and a
      - serious
      - The workload run draws from all 1,024 connections, and the allocator's pick avoids the bank of a link that arrives with none stored.
      - workload
+   * - P10
+     - Power-up with ``fab_rst_n`` low and the flops at random values. The repair of P7 forced ``ahb_readyout`` high only until two edges had seen the reset, counted by two flops without a reset, so at power-up they could already read two edges and ``ahb_readyout`` was low at the first edge (2 of 32 random starts in the fab_reset run). This fault came with the repaired RTL, not the frozen one.
+     - minor
+     - ``ahb_readyout`` is forced high from the reset synchronizer's first stage, which the reset clears, until the first edge after the release.
+     - fab_reset (random power-up state, seed 14), which fails on the RTL before the mend, and the four-state check, which sees ``ahb_readyout`` unknown under the reset on that RTL's netlist
 
 ECO plan review
 ===============
