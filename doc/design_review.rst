@@ -290,7 +290,7 @@ Tests at the block's ports on the frozen RTL, with eight and four walkers, and a
      - The repair stages read the SDC before any parasitics, so the port budgets' reference register is chosen without wire delay, unlike sign-off.
      - minor
      - Every session that times or repairs reads its parasitics first.
-     - the next layout run
+     - run 35, through the global-route stage (its routed stages not yet run)
    * - P9
      - The workload run offered sends to 256 connections, while the specification's workload draws from all 1,024. On all 1,024 the frozen RTL gives 984 to 988 sends per 1,000 cycles, mostly record writes refused behind a link that went straight to its bank.
      - serious

@@ -6,16 +6,17 @@ Run 35 lays out the RTL of 9078c54, which holds every repair since 337063f (revi
 section Tests of the frozen RTL at its ports, P1 to P10), from an empty build folder with the
 flow of run 34 (the keys of every flow file match). Synthesis to the global-route stage ran at 4
 threads in ``/var/cache/boninite/s14``. Detailed routing of the global-route stage's database (12
-threads) was still running when the session ended: 87,636 violations after iteration 0, 2,997
-after iteration 8 and 1,268 after iteration 11 in the router's numbering (2 h into the stage, the
-last figure read before the session's stop, which ends the run), so there is no routed database. The ECO rounds, the final stage and sign-off were
-not run.
+threads) was stopped unfinished before the landing, 2 h into the stage, during iteration 12 in
+the router's numbering: 87,636 violations after iteration 0, 2,997 after iteration 8 and 1,268
+after iteration 11. There is no routed database. The ECO rounds, the final stage and sign-off
+were not run.
 
 .. image:: figures/place_35.png
 
 Synthesis gives 105,853 standard cells, against 105,287 for run 34 (the RTL of 408370f). The
 dispatcher grows from 6,446 to 6,798 cells and from 764 to 807 flops with the START's wait for
-earlier APPENDs, the send path from 5,662 to 5,823 with the arriving link's wait. Placement has
+earlier APPENDs, the send path from 5,662 to 5,823 with the arriving link's wait and the slot
+ports that the START's wait reads. Placement has
 44.4% density in the hub and 37.6% at the west end.
 
 .. list-table::
@@ -67,8 +68,7 @@ The two worst are the START's wait on the send path's slots (e7e76e2), which run
 have: the acknowledgment's connection arrives at the port 445 ps after the reference register's
 clock and is compared with the connections of the send path's queued slots (``wait_ack``,
 ``push_held``) through 14 logic levels, behind a buffer of 87 ps that the hold repair put on
-that input net. The tree stage took
-2,839 s and the global-route stage 6,644 s.
+that input net. The tree stage took 2,839 s and the global-route stage 6,644 s.
 
 Not run or not checked: the routed timing and everything after it, so what the extracted wires
 take from these figures is not measured; skew and insertion are still over the specification's
