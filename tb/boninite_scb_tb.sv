@@ -26,6 +26,7 @@ module boninite_scb_tb;
   localparam int DEBUG_RECORD = 0;
   localparam int DEBUG_STATE = 1;
   localparam int DEBUG_DEADLINE = 2;
+  localparam int DEBUG_RESERVED = 3;
 
   localparam int AHB_OKAY = 0;
   localparam int AHB_ERROR = 1;
@@ -1404,6 +1405,28 @@ module boninite_scb_tb;
     check_connection(LONG, 100, "lone");
     check_connection(WAITING, 4, "lone");
     check_counters("lone", 0);
+    reserved_debug_kind(LONG);
+  endtask
+
+  // A DBG_ADDR write of the reserved kind is stored and reads nothing, so DBG_DATA keeps the
+  // words of the state read before it. The wait gives a read that was started wrongly time to
+  // cross to the core and back.
+  task automatic reserved_debug_kind(int id);
+    logic [127:0] kept;
+    logic [31:0] reserved;
+    logic [31:0] status_word;
+    debug_read(DEBUG_STATE, id, kept);
+    if (kept[127:96] == 0) bench_fail($sformatf("state read of connection %0d left DBG_DATA3 at zero", id));
+    reserved = {18'd0, 2'(DEBUG_RESERVED), 12'(id)};
+    write_ok(ADDR_DBG_ADDR, reserved);
+    expect_read(ADDR_DBG_ADDR, reserved, "DBG_ADDR after a write of the reserved kind");
+    wait_cycles(64);
+    for (int w = 0; w < 4; w++) begin
+      expect_read(ADDR_DBG_DATA0 + 12'(4 * w), kept[32*w +: 32], $sformatf("DBG_DATA%0d after a write of the reserved kind", w));
+    end
+    read_ok(ADDR_STATUS, status_word);
+    if (status_word !== 32'h1) bench_fail($sformatf("STATUS reads %08h after a write of the reserved kind", status_word));
+    expect_read(ADDR_SENDS, 32'(model.sends), "CNT_SENDS after a write of the reserved kind");
   endtask
 
   // CORE RESET ALONE
@@ -2436,7 +2459,76 @@ module boninite_scb_tb;
     send_ack(IDLE, psn + 10, 0, 0, when);
     wait_settled(IDLE);
     check_connection(IDLE, 4, "after idle gap");
+    tail_rule_samples();
     check_counters("rtt end", 1);
+  endtask
+
+  // TAIL RULE AND THE FIRST SAMPLE
+  // A lone record X is acknowledged and a send to its connection is taken a few cycles later, so
+  // the append reaches the pipeline between the walk's START and its tail-check COMMIT, and the
+  // walker reads X again before it goes on at the new record. Each connection is fresh and quiet,
+  // so walker 0 takes the walk, and X gives the first RTT sample. That sample belongs to X's own
+  // deciding cycle, six cycles after the acknowledgment, and the re-read must not take another.
+  // Two more cycles allow for the link's read-modify-write on X's bank.
+  localparam int TAIL_RACE_FIRST = 200;
+  localparam int TAIL_RACE_OFFSETS = 8;
+  localparam int TAIL_RACE_PHASES = 3;
+  localparam int TAIL_RACE_TRIP = 120;
+  localparam int TAIL_RACE_DECIDE_LAST = 8;
+
+  task automatic tail_rule_samples();
+    int id;
+    int ticket;
+    int unsigned psn;
+    int unsigned stime;
+    longint sent;
+    longint acked;
+    longint when;
+    longint sample_lo;
+    longint sample_hi;
+    int send_ticket;
+    string where;
+    conn_state_t state;
+    record_t record;
+    note("tail rule and the first sample");
+    for (int k = 0; k < TAIL_RACE_OFFSETS * TAIL_RACE_PHASES; k++) begin
+      id = TAIL_RACE_FIRST + k;
+      psn = 24'h5E0000 + 16 * k;
+      send_packet(id, psn, 0, k, sent);
+      stime = model.connection[id].records[0].stime;
+      wait_until_cycle(sent + TAIL_RACE_TRIP + k / TAIL_RACE_OFFSETS);
+      to_falling_edge();
+      ticket = queue_ack(id, psn + 1, 0, 0);
+      wait_cycles(k % TAIL_RACE_OFFSETS);
+      send_ticket = queue_send(id, psn + 1, 0, 4'hF);
+      wait_ack(ticket, acked);
+      wait_send(send_ticket, sent);
+      where = $sformatf("tail rule with a send %0d cycles after the acknowledgment", sent - acked);
+      wait_cycles(40);
+
+      // The new record's deadline follows the short first sample, so the list is read and
+      // emptied before its probe can come.
+      read_state(id, state);
+      sample_lo = time_sub(model.tick_at(acked + 2), stime);
+      sample_hi = time_sub(model.tick_at(acked + TAIL_RACE_DECIDE_LAST), stime);
+      if (state.rtt_valid !== 1'b1 || longint'(state.srtt) < (sample_lo << 3) || longint'(state.srtt) > (sample_hi << 3)) begin
+        bench_fail($sformatf("%s: rtt_valid %0b srtt %0d, expected %0d..%0d", where, state.rtt_valid, state.srtt,
+                             sample_lo << 3, sample_hi << 3));
+      end
+      if (state.list_valid !== 1'b1 || state.head !== state.tail) begin
+        bench_fail($sformatf("%s: list_valid %0b head %0d tail %0d, expected the new record alone", where,
+                             state.list_valid, state.head, state.tail));
+      end else begin
+        read_record(state.head, record);
+        if (record.psn !== 24'(psn + 1) || record.next !== state.head || record.sacked || record.lost) begin
+          bench_fail($sformatf("%s: head holds PSN %06h next %0d flags %0b%0b, expected PSN %06h alone", where,
+                               record.psn, record.next, record.sacked, record.lost, psn + 1));
+        end
+      end
+      send_ack(id, psn + 2, 0, 0, when);
+    end
+    for (int k = 0; k < TAIL_RACE_OFFSETS * TAIL_RACE_PHASES; k++) wait_settled(TAIL_RACE_FIRST + k);
+    expect_read(ADDR_FREE, 32'(NUM_RECORDS - model.outstanding), "FREE_COUNT after the tail rule cases");
   endtask
 
   // PROBE DEADLINES
