@@ -2073,6 +2073,7 @@ module boninite_scb_tb;
   // HOT CONNECTION
   localparam int FOLLOW_RECORDS = 24;
   localparam int FOLLOW_LENGTHS[WALKERS] = '{11, 13, 14, 7, 13, 14, 7, 11};
+  localparam int ALL_WALKERS_BOUND = 4 * WALKERS;
 
   // lists of the follow-on case, clear of the hot run's traffic (every fifth connection)
   function automatic int follow_id(int w);
@@ -2086,6 +2087,7 @@ module boninite_scb_tb;
     longint when;
     int tickets[$];
     longint merge_cycles[$];
+    longint follow_cycles[$];
     int macro_ids[$];
     int streamed[$];
 
@@ -2167,7 +2169,18 @@ module boninite_scb_tb;
     for (int w = 0; w < WALKERS; w++) begin
       tickets.push_back(queue_ack(follow_id(w), 24'h5A0008 + 64 * w, 24'h5A0009 + 64 * w, FOLLOW_LENGTHS[w]));
     end
-    foreach (tickets[k]) wait_ack(tickets[k], when);
+    foreach (tickets[k]) begin
+      wait_ack(tickets[k], when);
+      follow_cycles.push_back(when);
+    end
+
+    // Each walk runs the whole list, two cycles a record. Every acknowledgment is taken before any
+    // walk can end only if each walker took a first one and holds the second in its entry.
+    $display("FIGURE all_walkers_ack_cycles %0d", follow_cycles[2 * WALKERS - 1] - follow_cycles[0]);
+    if (follow_cycles[2 * WALKERS - 1] - follow_cycles[0] > ALL_WALKERS_BOUND) begin
+      bench_fail($sformatf("%0d acknowledgments for %0d idle connections took %0d cycles, bound %0d", 2 * WALKERS, WALKERS,
+                           follow_cycles[2 * WALKERS - 1] - follow_cycles[0], ALL_WALKERS_BOUND));
+    end
     for (int w = 0; w < WALKERS; w++) wait_settled(follow_id(w));
     for (int w = 0; w < WALKERS; w++) begin
       check_connection(follow_id(w), FOLLOW_RECORDS, $sformatf("follow-on entry %0d", w));
