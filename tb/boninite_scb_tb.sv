@@ -2659,6 +2659,7 @@ module boninite_scb_tb;
     wait_quiet();
     check_counters("after the commit rearms", 1);
     stream_over_deadline_macro();
+    merges_beside_sends();
     check_counters("deadline end", 1);
   endtask
 
@@ -2717,6 +2718,82 @@ module boninite_scb_tb;
     retire_lists(ids);
     check_deadline_word(deadline_word_of(ids[0]), "after the stream over one deadline macro");
     check_deadline_word(deadline_word_of(ids[255]), "after the stream over one deadline macro");
+  endtask
+
+  // DEADLINE MERGES BESIDE A SEND STREAM
+  // Every connection here is in deadline macro 0, and every packet is a resend, so no probe comes.
+  // X's lone record is acknowledged at cycle 0 and Z is acknowledged at cycle -2 without retiring
+  // anything. V takes two sends and X one just after its acknowledgment, so X's commit rearms its
+  // deadline while the rearm of X's append still waits in the queue behind Z's, and the two merge.
+  // A stream over three more connections follows, and commits of Y1 and Y2 join it. Counted with
+  // that merge, the queue keeps the six free entries that it needs and never holds the pipeline,
+  // and no walker operation of the macro waits for a turn, so every descriptor is taken at once.
+  // The queue's entries are used in rotation, so filler sends between the cases move the entry in
+  // which the merge happens. Each group of ten cases adds a fixed number of fillers, from one to
+  // four, so at least one group steps by a count prime to ten and meets every entry.
+  localparam int MERGE_FIRST = 512;
+  localparam int MERGE_FILLER = 1016;
+  localparam int MERGE_STREAM_SENDS = 12;
+  localparam int MERGE_STREAM_START = 6;
+  localparam int MERGE_GROUPS = 4;
+
+  task automatic merges_beside_sends();
+    int x;
+    int y1;
+    int y2;
+    int z;
+    int v;
+    int stream[3];
+    int ids[$];
+    int round;
+    int unsigned psn;
+    longint when;
+    longint start;
+    longint stalls_before;
+    note("deadline merges beside a send stream");
+    psn = 24'h3C0000;
+    round = 0;
+    for (int fill = 1; fill <= MERGE_GROUPS; fill++) begin
+      for (int repeat_index = 0; repeat_index < 10; repeat_index++) begin
+        x = MERGE_FIRST + 32 * (round % 15);
+        y1 = x + 4;
+        y2 = x + 8;
+        z = x + 12;
+        v = x + 16;
+        for (int k = 0; k < 3; k++) stream[k] = x + 20 + 4 * k;
+        for (int e = 0; e < fill; e++) begin
+          send_packet(MERGE_FILLER, psn, 1, 0, when);
+          psn++;
+          wait_cycles(3);
+        end
+        send_packet(x, psn, 1, 1, when);
+        send_packet(z, psn + 1, 1, 2, when);
+        send_packet(y1, psn + 1, 1, 2, when);
+        send_packet(y2, psn + 1, 1, 2, when);
+        wait_cycles(60);
+        start = cycle + 20;
+        stalls_before = stalls_since_release;
+        for (int t = -2; t < MERGE_STREAM_START + MERGE_STREAM_SENDS; t++) begin
+          wait_until_cycle(start + t - 1);
+          if (t == -2) void'(queue_ack(z, psn + 1, 0, 0));
+          if (t == 0) void'(queue_ack(x, psn + 1, 0, 0));
+          if (t == 0) void'(queue_ack(y1, psn + 1, 0, 0));
+          if (t == 1) void'(queue_ack(y2, psn + 1, 0, 0));
+          if (t == 4 || t == 5) void'(queue_send(v, psn + 2 + t, 1, 4));
+          if (t == 5) void'(queue_send(x, psn + 2, 1, 3));
+          if (t >= MERGE_STREAM_START) void'(queue_send(stream[(t - MERGE_STREAM_START) % 3], psn + 3 + t, 1, 5));
+        end
+        wait_cycles(40);
+        if (stalls_since_release != stalls_before) begin
+          bench_fail($sformatf("deadline merges beside a send stream, round %0d: descriptors waited %0d cycles", round,
+                               stalls_since_release - stalls_before));
+        end
+        ids = '{x, y1, y2, z, v, stream[0], stream[1], stream[2], MERGE_FILLER};
+        retire_lists(ids);
+        psn += 64;
+        round++;
+      end
+    end
   endtask
 
   // RESEND BEHIND A LONE TAIL
