@@ -61,8 +61,8 @@ kit-update ECO has been run, routed and signed off as its own level on run 28's 
 | Kit-update ECO: banned cells | 0 | 0 of 22,887 banned instances left (project's check; met) | run 31, 9696d65 and 76044fe, on run 28's final database |
 | Kit-update ECO: changes beyond the one-for-one swaps | <= 8% | 1.34% (1,890 of 140,588 start instances; project's check; met) | run 31 |
 | Kit-update ECO: every target above, on the updated kit | met | not met, SIGNOFF FAIL of the level `boninite_scb_eco`: setup SS -381.9 ps (1,272 endpoints), TT -120.9 ps, FF -41.2 ps; hold -7.3 / -32.1 / -46.1 ps at SS / TT / FF (timing figures are estimates, as above); slew at 1,208 pins at SS; clock-pin slew 98.9 ps at TT; one router violation (M3 spacing); IR 1.23% and 1.34%, DRC, LVS, equivalence, frozen ports, pins, outline and clock tree pass (listed) | run 31 |
-| Testbench coverage | >= 90% | lines 98.4%, branches 97.1% (sign-off coverage check passes) | run 28, 337063f |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff mutants check, 3e71e96 (RTL of 9078c54) |
+| Testbench coverage | >= 90% | lines 98.9%, branches 97.7% (sign-off coverage check passes) | signoff coverage check, 83d16fe (RTL of 9078c54) |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff mutants check, 83d16fe (RTL of 9078c54) |
 
 ## What is closed and what is open
 
@@ -138,11 +138,16 @@ Open (each also in `signoff/pending`, except the first five, which no sign-off c
 - Size: 105,853 cells (run 35; 104,128 on 337063f) against the requirements' estimate of 48,000. The specification (section
   Size) corrects the plan to about 104,000 with eight walkers; the size limit of 96,000 is a
   ceiling, which the size check allows 1.5 times.
-- Three mutants of the 30 survive on the RTL of 9078c54 (mutants check passes, 27 of 30 and 18 of 20): a lost
-  merge in a deadline queue (the newer value still lands last), a deadline read enable whose extra
-  reads no output uses, and in the dispatcher an inverted early-load term of a walker's idle test.
-  Two of the 20 control mutants survive: the AHB slave's read request for any debug kind, and the
-  walker's tail-rule branch on an empty response. None has a better test yet.
+- One mutant of the 30 survives (mutants check at 83d16fe, 29 of 30 and 20 of 20): deadline macro 1's
+  read enable stuck on, so that it is read whenever another deadline macro is. Its data is selected
+  only in the cycle after its own read, and a read of another macro moves that select away, so no
+  output can show it; we wrote no test for it. The tool sets such reads aside only when its
+  analysis ends, which it does not on this design.
+- The deadline run's merge check expects no send to wait while a commit's rearm merges into a
+  queued rearm beside a send stream. The specification gives the queue's free entries, not that
+  figure; the check rests on our reading that the queue then keeps its six free entries and that
+  no walker operation waits for a turn, so a later change of the pipeline's timing could fail it
+  without a fault.
 - A send stream that cycles over more than 7 connections of one state macro can be limited to one
   send every two cycles. The specification (section Write buffer depth) states this limit and its cause,
   and the queue model follows the RTL's rules. The bench checks four and sixteen connections.
