@@ -1,15 +1,14 @@
-=====================================================
-Run 35: every repair since 337063f, to global route
-=====================================================
+=========================================================
+Run 35: every repair since 337063f, routed and repaired
+=========================================================
 
 Run 35 lays out the RTL of 9078c54, which holds every repair since 337063f (review table,
 section Tests of the frozen RTL at its ports, P1 to P10), from an empty build folder with the
-flow of run 34 (the keys of every flow file match). Synthesis to the global-route stage ran at 4
-threads in ``/var/cache/boninite/s14``. Detailed routing of the global-route stage's database (12
-threads) was stopped unfinished before the landing, 2 h into the stage, during iteration 12 in
-the router's numbering: 87,636 violations after iteration 0, 2,997 after iteration 8 and 1,268
-after iteration 11. There is no routed database. The ECO rounds, the final stage and sign-off
-were not run.
+flow of run 34 (the keys of every flow file match). Every stage ran in
+``/var/cache/boninite/s14``, at 4 threads and 12 for detailed routing. A first detailed routing
+of the global-route stage's database was stopped unfinished during its iteration 12; it was
+started again from the same database and ran to its end. The ECO's two rounds followed, as in
+run 28. Sign-off has not run on this layout.
 
 .. image:: figures/place_35.png
 
@@ -70,6 +69,70 @@ clock and is compared with the connections of the send path's queued slots (``wa
 ``push_held``) through 14 logic levels, behind a buffer of 87 ps that the hold repair put on
 that input net. The tree stage took 2,839 s and the global-route stage 6,644 s.
 
-Not run or not checked: the routed timing and everything after it, so what the extracted wires
-take from these figures is not measured; skew and insertion are still over the specification's
-targets.
+Routing and the ECO rounds
+==========================
+
+Detailed routing (12 threads) ran again on the global-route stage's database, from its start,
+and ended after its 15 iterations (0 to 14 in the router's numbering) with 679 violations and
+no antenna violation. The ECO's two rounds then ran as in run 28.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (run time)
+     - Run 35
+   * - Detailed routing (9,454 s, 12 threads)
+     - violations after iterations 0, 3, 8, 11, 13 and 14: 74,917, 9,660, 2,984, 1,244, 814,
+       679; peak 29.1 GB
+   * - Shift-mode hold repair (200 s)
+     - -34.2 ps at SS (124 endpoints) and -42.8 ps at FF (170) to met; 45 hold buffers
+   * - Func repair (756 s)
+     - setup at SS -200.1 ps (1,094 endpoints, TNS -43.5 ns) to -56.5 ps (61, TNS -0.62 ns);
+       hold met before and after; 1,329 cells resized (1,227 of them Vt only), 63 slew buffers,
+       77 pin swaps
+   * - Routing of 4,013 changed nets and 15,846 scan nets (2,541 s, 12 threads)
+     - violations after each iteration 51,385, 4,856, 2,920, 359, 114, 39, 8, 4, 3, 3, 3, 1, 1,
+       1; setup at SS -193.7 ps (630 endpoints, TNS -20.5 ns), hold met, on its own extraction
+   * - Second round, func repair (1,393 s, SS, TT and FF loaded)
+     - setup at SS -193.7 ps to -102.2 ps (50 endpoints, TNS -1.10 ns); hold met at SS, TT and
+       FF before and after; 1,504 cells resized (1,261 Vt only), 160 pin swaps, 20 slew buffers,
+       4 clones
+   * - Second round, shift-mode hold (275 s)
+     - met at SS, TT and FF before the repair; 8 hold buffers inside the 10 ps hold margin
+   * - Second round, routing of the changed nets and the scan nets (12 threads)
+     - 56,564 violations after iteration 0 and 5,138 after iteration 1; stopped by DRT-1231 at
+       ``u_core_regs.read_index[0]_reg/D`` at the start of iteration 2, after 41 minutes, and
+       started again with that net's wires removed; stopped unfinished for the landing
+
+From ``7_eco/timing_eco.rpt`` and ``7_eco_route/timing_7_eco_route.rpt``:
+
+.. code-block:: text
+
+   before repair
+   ss  setup  core_clk WNS   -200.1 ps  TNS   -43494.8 ps  failing endpoints 1094
+   after repair (extracted wires, incremental global routes on changed nets)
+   ss  setup  core_clk WNS    -56.5 ps  TNS     -615.6 ps  failing endpoints 61
+   after routing the changed nets (own extraction)
+   ss  setup  core_clk WNS   -193.7 ps  TNS   -20502.4 ps  failing endpoints 630
+
+Detailed routing takes about 140 ps from the global-route stage's -62.0 ps, and again from the
+first round's repairs, as in runs 25 and 28. On the first round's routed database (an own
+OpenROAD session at SS on its extraction), the worst endpoints are the pins of the state
+macros (89 of the 630, the address of macros 0 and 2 the worst), the pins of the record banks' macros (165,
+the write data of banks 13 to 15 at the east end the worst), the write buffers' entry flags (61)
+and the dispatcher's START queue (``start_pick`` at -100.2 ps). The worst path runs from walker 3's write-lane request through the
+write-lane arbiter (an AO32x2 with 31.7 fF and 163.5 ps of slew, then an AND4x2 with 124.9 ps)
+into state macro 0's address (-193.7 ps). The second runs from the send path's ``offer`` register
+to bank 15's write data through a chain of six buffers over the strip, one of which
+(``wire38589``, a BUFx6f driving 26.7 fF) takes 187.3 ps. The repairs count such buffers'
+nets on global routes, and 1,227 of the first round's 1,329 resized cells only changed Vt yet
+lost their wires all the same, so 4,013 nets were routed again.
+
+The first round's shift-mode repair now reads the clock-gate Liberty copies, so it times the
+gated registers as well, and the second round's shift-mode stage found no hold miss before its
+repair (run 28: -73.9 ps at SS at 147 endpoints there).
+
+Not run or not checked: the second round's routing, the final stage, the hand-off views and
+sign-off of this layout, and the kit-update ECO on it. The routed figures above are the flow's own,
+at SS and FF on its own extraction, not sign-off's. Skew and insertion were not measured after
+the tree stage.

@@ -371,11 +371,11 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - 68,024
    * - 35
      - 9078c54 (every repair since 337063f), flow of run 34, from an empty build folder
-     - global route with repairs; detailed routing unfinished (1,268 violations after iteration 11 of the router's numbering)
+     - detailed routing, the first ECO round and the second round's repairs; the second round's routing stopped unfinished for the landing
      - 105,853 at synthesis
-     - -11.8 at placement; -29.1 after the tree stage; -229.1 at global route before repair; -62.0 after its repairs
-     - -0.14; -1.07; -84.8; -1.96
-     - FF -49.8 after the tree stage; met at FF after the global-route repairs
+     - -11.8 at placement; -29.1 after the tree stage; -229.1 at global route before repair; -62.0 after its repairs; -200.1 routed; -56.5 after the first ECO round's repairs; -193.7 after its routing; -102.2 after the second round's repairs
+     - -0.14; -1.07; -84.8; -1.96; -43.5; -0.62; -20.5; -1.10
+     - FF -49.8 after the tree stage; met at FF after the global-route repairs; routed shift mode -34.2 at SS and -42.8 at FF, met after its repair; func met at SS, TT and FF after each ECO stage
      - 0
-     - not run
+     - 679 after detailed routing; 1 after the first ECO round's routing
      - 68,024

@@ -18,10 +18,11 @@ START that overtook an earlier APPEND, one deadline macro taking the rearms of c
 ERROR (df27a72), and `ahb_readyout` at power-up under a fabric reset (9078c54, the last RTL
 change). The testbench has a case for each, failing on the RTL before its repair and passing
 now, and its workload run now draws from all 1,024 connections. The RTL with every repair
-(9078c54) has been synthesized, placed, given its clock tree and globally routed with repairs
-(run 35: setup at SS -62.0 ps at 139 endpoints and hold met on its global routes); it has not
-been routed in detail or signed off, so every routed and sign-off figure below is still of run
-28, on 337063f. The
+(9078c54) has been laid out through detailed routing, the first ECO round and the second round's
+repairs (run 35: setup at SS -193.7 ps at 630 endpoints after the first round's routing and
+-102.2 ps at 50 after the second round's repairs, hold met, on the flow's own extraction). The
+second round's routing, the final stage and sign-off have not run on it, so every sign-off figure
+below is still of run 28, on 337063f. The
 outline is fixed at 583.200 x 116.640 um (die 587.520 x 120.960
 um, 48.00% utilization, 5:1). The latest full sign-off, run 28, is of the frozen RTL with the flow
 of 6443ce4: run 23's routed database through two ECO rounds (the second repairs the first's routed
@@ -95,11 +96,11 @@ Closed:
   (`make eco-checks`).
 
 Open (each also in `signoff/pending`, except the first five, which no sign-off check measures):
-- The RTL with every repair (9078c54) has been laid out only through the global-route stage (run
-  35, setup at SS -62.0 ps at 139 endpoints on global routes, 138 pins over the slew limit); its
-  worst paths are the START's wait on the send path's slots, from the acknowledgment input.
-  Routing, the ECO rounds, the final stage and sign-off have not been run on it, so the routed
-  and sign-off figures above are of 337063f.
+- The RTL with every repair (9078c54) has been laid out through the second ECO round's repairs
+  (run 35, setup at SS -102.2 ps at 50 endpoints on its own extraction, hold met). The second
+  round's routing was stopped unfinished for the landing, and the final stage, the views,
+  sign-off and the kit-update ECO have not run on it, so the sign-off figures above are of
+  337063f.
 - One part of a new bench case does not fail on 337063f: a four-connection stream with
   back-to-back state reads runs at 1,000 sends per 1,000 cycles on both RTLs; the lower rate that
   the case was written for was not reproduced.
@@ -120,15 +121,15 @@ Open (each also in `signoff/pending`, except the first five, which no sign-off c
 - Clock tree: skew and insertion far over the specification's targets, clock-pin slew at 22
   pins, one port register. The designed tree keeps 60.3 ps of skew at the tree stage's global
   routes (run 35) but its latest register arrives at 492.8 ps, and it has not been routed.
-- The global-route stage (run 35) ends at setup -62.0 ps on its global routes, with 138 pins
-  over the slew limit. Its database has not been routed in detail, so what it loses to the
-  extracted wires is not measured.
+- Detailed routing takes about 140 ps of setup from each stage before it (run 35: -62.0 ps at
+  global route to -200.1 ps routed, and -56.5 ps after the first ECO round's repairs to -193.7 ps
+  after its routing). The worst paths run over the strip into the state macros' addresses and the
+  east banks' write data, through buffers whose nets the repairs count on global routes, and
+  cells that only changed Vt lose their wires and are routed again.
 - Floorplan: each bank's arbiter and engine cells are placed in the hub, 100 to 250 um from their
   macro. Fences for them stopped the global placer (run 26).
 - Slew at 534 pins at SS (run 28). The global-route stage now repairs to an 80 um wire length,
   from run 24's final database; not yet measured on routed wires.
-- The first ECO round's shift-mode stage now reads the clock-gate Liberty copies without the
-  when condition, as the second round does; not yet run.
 - The kit-update ECO (run 31, on run 28's final database, which is not signed off): no banned cell
   and 1.34% changed, but setup, hold, slew, clock-pin slew and one router violation miss on the
   updated kit, each worse than run 28 except hold at SS. Its repair runs before routing on lumped
