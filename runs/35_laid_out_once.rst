@@ -104,6 +104,11 @@ no antenna violation. The ECO's two rounds then ran as in run 28.
        ``u_core_regs.read_index[0]_reg/D`` at the start of iteration 2, after 41 minutes, and
        started again with that net's wires removed; stopped unfinished for the landing
 
+.. image:: figures/eco_route_35.png
+
+The first round's routed database, cells and macros, west end on the left. The hub with the
+state macros is in the middle and the east bank group (banks 8 to 15) on the right.
+
 From ``7_eco/timing_eco.rpt`` and ``7_eco_route/timing_7_eco_route.rpt``:
 
 .. code-block:: text
