@@ -95,7 +95,7 @@ Closed:
   its sign-off level `signoff/boninite_scb_eco.toml` and its own checks with failing cases
   (`make eco-checks`).
 
-Open (each also in `signoff/pending`, except the first five, which no sign-off check measures):
+Open (the misses that sign-off or the project's own checks measure are also in `signoff/pending`):
 - The RTL with every repair (9078c54) has been laid out through the second ECO round's repairs
   (run 35, setup at SS -102.2 ps at 50 endpoints on its own extraction, hold met). The second
   round's routing was stopped unfinished for the landing, and the final stage, the views,
