@@ -100,9 +100,11 @@ no antenna violation. The ECO's two rounds then ran as in run 28.
    * - Second round, shift-mode hold (275 s)
      - met at SS, TT and FF before the repair; 8 hold buffers inside the 10 ps hold margin
    * - Second round, routing of the changed nets and the scan nets (12 threads)
-     - 56,564 violations after iteration 0 and 5,138 after iteration 1; stopped by DRT-1231 at
-       ``u_core_regs.read_index[0]_reg/D`` at the start of iteration 2, after 41 minutes, and
-       started again with that net's wires removed; stopped unfinished for the landing
+     - 56,564 violations after iteration 0 and 5,138 after iteration 1, then stopped by DRT-1231
+       at ``u_core_regs.read_index[0]_reg/D`` at the start of iteration 2, about 40 minutes in.
+       The stage removed that net's wires and started again: 61,739 and 10,263, then DRT-1231 at
+       ``u_ahb_slave.core_rdata[8]_reg/D`` 30% into iteration 2. The third start reached 65,985
+       after iteration 0, and we stopped it for the landing, about 80 minutes into the stage
 
 .. image:: figures/eco_route_35.png
 
@@ -137,7 +139,13 @@ The first round's shift-mode repair now reads the clock-gate Liberty copies, so 
 gated registers as well, and the second round's shift-mode stage found no hold miss before its
 repair (run 28: -73.9 ps at SS at 147 endpoints there).
 
-Not run or not checked: the second round's routing, the final stage, the hand-off views and
+Each start of the second round's routing costs its pin access and two iterations (25 to 40
+minutes) before the next DRT-1231, and the stage allows ten. Both stops were at a register's D
+pin. Whether the round had changed those nets, and which of its edits left the wires' ends
+without an access point, was not looked into. The first round's routing, on the same kind
+of database, met no such stop.
+
+Not run or not checked: the second round's routing to its end, the final stage, the hand-off views and
 sign-off of this layout, and the kit-update ECO on it. The routed figures above are the flow's own,
 at SS and FF on its own extraction, not sign-off's. Skew and insertion were not measured after
 the tree stage.

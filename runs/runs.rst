@@ -371,7 +371,7 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - 68,024
    * - 35
      - 9078c54 (every repair since 337063f), flow of run 34, from an empty build folder
-     - detailed routing, the first ECO round and the second round's repairs; the second round's routing stopped unfinished for the landing
+     - detailed routing, the first ECO round and the second round's repairs; the second round's routing stopped twice by DRT-1231 and then by hand, unfinished, for the landing
      - 105,853 at synthesis
      - -11.8 at placement; -29.1 after the tree stage; -229.1 at global route before repair; -62.0 after its repairs; -200.1 routed; -56.5 after the first ECO round's repairs; -193.7 after its routing; -102.2 after the second round's repairs
      - -0.14; -1.07; -84.8; -1.96; -43.5; -0.62; -20.5; -1.10

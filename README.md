@@ -98,7 +98,8 @@ Closed:
 Open (the misses that sign-off or the project's own checks measure are also in `signoff/pending`):
 - The RTL with every repair (9078c54) has been laid out through the second ECO round's repairs
   (run 35, setup at SS -102.2 ps at 50 endpoints on its own extraction, hold met). The second
-  round's routing was stopped unfinished for the landing, and the final stage, the views,
+  round's routing stopped twice on DRT-1231 (a pin without an access point, at two registers'
+  D pins) and restarted, and was stopped unfinished for the landing; the final stage, the views,
   sign-off and the kit-update ECO have not run on it, so the sign-off figures above are of
   337063f.
 - One part of a new bench case does not fail on 337063f: a four-connection stream with
