@@ -74,7 +74,8 @@ Routing and the ECO rounds
 
 Detailed routing (12 threads) ran again on the global-route stage's database, from its start,
 and ended after its 15 iterations (0 to 14 in the router's numbering) with 679 violations and
-no antenna violation. The ECO's two rounds then ran as in run 28.
+no antenna violation. The ECO's two rounds of run 28 followed, and the second round's routing
+did not finish.
 
 .. list-table::
    :header-rows: 1
@@ -132,8 +133,8 @@ write-lane arbiter (an AO32x2 with 31.7 fF and 163.5 ps of slew, then an AND4x2 
 into state macro 0's address (-193.7 ps). The second runs from the send path's ``offer`` register
 to bank 15's write data through a chain of six buffers over the strip, one of which
 (``wire38589``, a BUFx6f driving 26.7 fF) takes 187.3 ps. The repairs count such buffers'
-nets on global routes, and 1,227 of the first round's 1,329 resized cells only changed Vt yet
-lost their wires all the same, so 4,013 nets were routed again.
+nets on global routes. 1,227 of the first round's 1,329 resized cells only changed Vt, and 4,013
+nets had no wires after its repairs; in run 28 the nets of such cells lost their wires as well.
 
 The first round's shift-mode repair now reads the clock-gate Liberty copies, so it times the
 gated registers as well, and the second round's shift-mode stage found no hold miss before its

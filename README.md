@@ -126,7 +126,8 @@ Open (the misses that sign-off or the project's own checks measure are also in `
   global route to -200.1 ps routed, and -56.5 ps after the first ECO round's repairs to -193.7 ps
   after its routing). The worst paths run over the strip into the state macros' addresses and the
   east banks' write data, through buffers whose nets the repairs count on global routes, and
-  cells that only changed Vt lose their wires and are routed again.
+  each round routes some thousands of nets again (4,013 in run 35's first round), among them
+  those of cells that only changed Vt (run 28).
 - Floorplan: each bank's arbiter and engine cells are placed in the hub, 100 to 250 um from their
   macro. Fences for them stopped the global placer (run 26).
 - Slew at 534 pins at SS (run 28). The global-route stage now repairs to an 80 um wire length,
