@@ -2745,54 +2745,51 @@ module boninite_scb_tb;
     int v;
     int stream[3];
     int ids[$];
-    int round;
+    int fill;
     int unsigned psn;
     longint when;
     longint start;
     longint stalls_before;
     note("deadline merges beside a send stream");
     psn = 24'h3C0000;
-    round = 0;
-    for (int fill = 1; fill <= MERGE_GROUPS; fill++) begin
-      for (int repeat_index = 0; repeat_index < 10; repeat_index++) begin
-        x = MERGE_FIRST + 32 * (round % 15);
-        y1 = x + 4;
-        y2 = x + 8;
-        z = x + 12;
-        v = x + 16;
-        for (int k = 0; k < 3; k++) stream[k] = x + 20 + 4 * k;
-        for (int e = 0; e < fill; e++) begin
-          send_packet(MERGE_FILLER, psn, 1, 0, when);
-          psn++;
-          wait_cycles(3);
-        end
-        send_packet(x, psn, 1, 1, when);
-        send_packet(z, psn + 1, 1, 2, when);
-        send_packet(y1, psn + 1, 1, 2, when);
-        send_packet(y2, psn + 1, 1, 2, when);
-        wait_cycles(60);
-        start = cycle + 20;
-        stalls_before = stalls_since_release;
-        for (int t = -2; t < MERGE_STREAM_START + MERGE_STREAM_SENDS; t++) begin
-          wait_until_cycle(start + t - 1);
-          if (t == -2) void'(queue_ack(z, psn + 1, 0, 0));
-          if (t == 0) void'(queue_ack(x, psn + 1, 0, 0));
-          if (t == 0) void'(queue_ack(y1, psn + 1, 0, 0));
-          if (t == 1) void'(queue_ack(y2, psn + 1, 0, 0));
-          if (t == 4 || t == 5) void'(queue_send(v, psn + 2 + t, 1, 4));
-          if (t == 5) void'(queue_send(x, psn + 2, 1, 3));
-          if (t >= MERGE_STREAM_START) void'(queue_send(stream[(t - MERGE_STREAM_START) % 3], psn + 3 + t, 1, 5));
-        end
-        wait_cycles(40);
-        if (stalls_since_release != stalls_before) begin
-          bench_fail($sformatf("deadline merges beside a send stream, round %0d: descriptors waited %0d cycles", round,
-                               stalls_since_release - stalls_before));
-        end
-        ids = '{x, y1, y2, z, v, stream[0], stream[1], stream[2], MERGE_FILLER};
-        retire_lists(ids);
-        psn += 64;
-        round++;
+    for (int round = 0; round < 10 * MERGE_GROUPS; round++) begin
+      fill = 1 + round / 10;
+      x = MERGE_FIRST + 32 * (round % 15);
+      y1 = x + 4;
+      y2 = x + 8;
+      z = x + 12;
+      v = x + 16;
+      for (int k = 0; k < 3; k++) stream[k] = x + 20 + 4 * k;
+      for (int e = 0; e < fill; e++) begin
+        send_packet(MERGE_FILLER, psn, 1, 0, when);
+        psn++;
+        wait_cycles(3);
       end
+      send_packet(x, psn, 1, 1, when);
+      send_packet(z, psn + 1, 1, 2, when);
+      send_packet(y1, psn + 1, 1, 2, when);
+      send_packet(y2, psn + 1, 1, 2, when);
+      wait_cycles(60);
+      start = cycle + 20;
+      stalls_before = stalls_since_release;
+      for (int t = -2; t < MERGE_STREAM_START + MERGE_STREAM_SENDS; t++) begin
+        wait_until_cycle(start + t - 1);
+        if (t == -2) void'(queue_ack(z, psn + 1, 0, 0));
+        if (t == 0) void'(queue_ack(x, psn + 1, 0, 0));
+        if (t == 0) void'(queue_ack(y1, psn + 1, 0, 0));
+        if (t == 1) void'(queue_ack(y2, psn + 1, 0, 0));
+        if (t == 4 || t == 5) void'(queue_send(v, psn + 2 + t, 1, 4));
+        if (t == 5) void'(queue_send(x, psn + 2, 1, 3));
+        if (t >= MERGE_STREAM_START) void'(queue_send(stream[(t - MERGE_STREAM_START) % 3], psn + 3 + t, 1, 5));
+      end
+      wait_cycles(40);
+      if (stalls_since_release != stalls_before) begin
+        bench_fail($sformatf("deadline merges beside a send stream, round %0d: descriptors waited %0d cycles", round,
+                             stalls_since_release - stalls_before));
+      end
+      ids = '{x, y1, y2, z, v, stream[0], stream[1], stream[2], MERGE_FILLER};
+      retire_lists(ids);
+      psn += 64;
     end
   endtask
 
