@@ -11,6 +11,5 @@ within 1% or 0.5 ps).
 | `boninite_scb_SS.lib`, `_TT.lib`, `_FF.lib` | `write_timing_model` in `flow/views.tcl`, one session for each corner with only that corner's Liberty, on the `func` SDC without its driving cells and on the corner's SPEF |
 | `boninite_scb_func.sdc`, `_shift.sdc` | `write_sdc` in `flow/views.tcl`, one session for each mode at SS, with the SPEF read before the SDC so that the port budgets take their reference registers on the extracted tree |
 
-The files in `boninite_scb/` were built from the final database of run 28 (frozen RTL 337063f,
-flow 6443ce4, two ECO rounds), which is not signed off. They must be built again from the
-signed-off database.
+The files in `boninite_scb/` were built from the final database of run 35 (RTL of 9078c54, the
+flow's first ECO round), which is not signed off.
