@@ -8,7 +8,8 @@ flow of run 34 (the keys of every flow file match). Every stage ran in
 ``/var/cache/boninite/s14``, at 4 threads and 12 for detailed routing. A first detailed routing
 of the global-route stage's database was stopped unfinished during its iteration 12; it was
 started again from the same database and ran to its end. The ECO's two rounds followed, as in
-run 28. Sign-off has not run on this layout.
+run 28. The second round's routing did not finish (run 36), so the final stage and sign-off ran
+on the first round's routed database, which is now the flow's default.
 
 .. image:: figures/place_35.png
 
@@ -146,7 +147,69 @@ pin. Whether the round had changed those nets, and which of its edits left the w
 without an access point, was not looked into. The first round's routing, on the same kind
 of database, met no such stop.
 
-Not run or not checked: the second round's routing to its end, the final stage, the hand-off views and
-sign-off of this layout, and the kit-update ECO on it. The routed figures above are the flow's own,
-at SS and FF on its own extraction, not sign-off's. Skew and insertion were not measured after
-the tree stage.
+Final stage and sign-off
+========================
+
+The final stage (685 s) read the first round's routed database (``make final ECO=1``), and the
+views were built and kept from it. ``signoff run signoff/boninite_scb.toml --record`` then ran on
+it in ``/var/cache/boninite/s14`` (lines condensed below), and ``make own-checks ECO=1`` beside it.
+
+.. image:: figures/final_35.png
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, design, size, structure, bench (16 of 16), equiv, placement
+   FAIL  crossings    7 of 8 items passed
+   PASS  coverage, mutants (survivor 12 as before), gatesim (24 of 24), rtl, grid, drc, lvs, macros
+   OPEN  electrical   1 of 13 items passed   slew 443 / 152 / 130 pins at SS / TT / FF, capacitance 2 pins
+   PASS  parasitics
+   OPEN  slack        41 of 42 items passed   setup func SS -0.19367 ns, 630 of 33850 endpoints miss
+   PASS  corners, power, constrained
+   FAIL  clocks       13 of 14 items passed   nothing fails under the pending row boninite_scb:clocks
+   PASS  exceptions, sdc, ir
+
+The run was stopped for the landing while its routing check was still running, after 88
+minutes, so it gave no verdict and ``runs/signoff.csv`` was not renewed. Setup at TT and FF,
+hold at every corner in both modes, clock-pin slew and the port registers pass. The clocks
+check's only failure is run 28's pending row, which is removed.
+
+The crossings check fails on the repair of 9078c54. ``ahb_readyout`` is forced high by
+``held``, the inverted first stage of the fabric reset's synchronizer, and that stage may go
+metastable when ``fab_rst_n`` is released close to a ``fab_clk`` edge. The output then carries
+the first stage's state before the second stage has resolved it:
+
+.. code-block:: text
+
+   fail reset/fab_rst_n: fab_rst_n to u_fab_rst.sync_stage1_reg: stage 1 of 2 (u_fab_rst.sync_stage1_reg)
+   must feed one flip-flop of its own clock and nothing else, and feeds ahb_readyout, u_fab_rst.sync_stage2_reg
+
+The project's own checks on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift, all eight chains
+     - passed (2,121 or 2,122 flops in each core chain, 311 in the fabric chain)
+   * - Four-state simulation
+     - passed
+   * - SLVT share
+     - 4.61% (6,516 of 141,357 standard-cell instances), passed
+   * - Utilization
+     - 48.31% at the floorplan, 54.03% at the final stage, passed
+   * - Banned cells of the kit update (exposure)
+     - 23,420 (13,124 INVx1, 6,585 AOI22, 2,137 OAI22, 1,474 AOI211, 100 SLVT XOR and XNOR)
+   * - Register clock skew and insertion, SS
+     - core_clk 75.2 ps and 557.7 ps, fab_clk 19.0 ps and 507.9 ps, failed (targets 50 ps and 400 ps)
+   * - Register clock skew and insertion, FF
+     - core_clk 87.5 ps and 406.2 ps, failed; fab_clk 10.4 ps and 316.2 ps
+   * - Chase and lone-acknowledgment bounds
+     - 2 cycles, 10 and 10 cycles, passed
+
+Against run 28's final database (run 23's tree), the designed tree takes the register skew at SS
+from 182.8 ps to 75.2 ps and the latest register from 699.2 ps to 557.7 ps.
+
+Not run or not checked: the second round's routing to its end, the kit-update ECO on this layout
+and the sign-off of its level. The routed figures in the tables above the final stage are the
+flow's own, at SS and FF on its own extraction.

@@ -371,11 +371,21 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - 68,024
    * - 35
      - 9078c54 (every repair since 337063f), flow of run 34, from an empty build folder
-     - detailed routing, the first ECO round and the second round's repairs; the second round's routing stopped twice by DRT-1231 and then by hand, unfinished, for the landing
+     - final stage and sign-off on the first ECO round's routed database (stopped before its routing check: crossings fail, setup at SS and slew open, the rest passed); the second round's routing stopped twice by DRT-1231 and then by hand, unfinished
      - 105,853 at synthesis
      - -11.8 at placement; -29.1 after the tree stage; -229.1 at global route before repair; -62.0 after its repairs; -200.1 routed; -56.5 after the first ECO round's repairs; -193.7 after its routing; -102.2 after the second round's repairs
      - -0.14; -1.07; -84.8; -1.96; -43.5; -0.62; -20.5; -1.10
      - FF -49.8 after the tree stage; met at FF after the global-route repairs; routed shift mode -34.2 at SS and -42.8 at FF, met after its repair; func met at SS, TT and FF after each ECO stage
      - 0
      - 679 after detailed routing; 1 after the first ECO round's routing
+     - 68,024
+   * - 36
+     - 9a2956c (wires cleared within 3 um of the second round's added cells, reverted in 6f661e7) on run 35's second-round database
+     - the second ECO round's routing, ended with 7,237 violations
+     - 105,853 at synthesis
+     - -162.0 after the second round's routing (own extraction of a database with violations)
+     - -23.9
+     - FF -7.4 (78 endpoints)
+     - 0
+     - 7,237 after 15 iterations
      - 68,024
