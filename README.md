@@ -9,7 +9,7 @@ behaviour in `doc/interface.rst`.
 
 ![Final layout, run 35](runs/figures/final_35.png)
 
-**Status: not signed off (SIGNOFF FAIL in run 35).** The RTL was frozen at 337063f and has since
+**Status: not signed off (run 35's sign-off run was stopped before its verdict, with crossings failing).** The RTL was frozen at 337063f and has since
 been repaired for faults that tests at the ports found (review table, section Tests of the frozen
 RTL at its ports): a link held on the allocator's pick, walks starved by send streams and by
 waiting debug reads, a walk that ended at an old tail, a START that overtook an earlier APPEND,
@@ -19,11 +19,14 @@ power-up under a fabric reset (9078c54, the last RTL change). The testbench has 
 failing on the RTL before its repair and passing now. The RTL with every repair (9078c54) is laid
 out in run 35 with the designed tree and the global-route stage: detailed routing, one ECO round
 and the final stage (`make final`, whose default is now the first ECO round, since the second
-round's routing ended with 7,237 violations in run 36). Sign-off of that database gives
-a run that we stopped for the landing while its routing check was still running, so it has no verdict: 23 checks pass (among them bench, equivalence, gate-level simulation, DRC, LVS, the grid and static IR drop), crossings fail, slack and electrical are open on the pending list, and clocks failed only on run 28's pending row, which had nothing left under it and is removed. The crossings check fails on the last repair: `ahb_readyout` is forced from the
-first stage of the fabric reset's synchronizer, which may be metastable after the release. This
-fault is open. The figures below are of run 35 unless named. `runs/signoff.csv` was not renewed and still holds
-run 28's figures. The outline is fixed at 583.200 x 116.640 um (die 587.520 x 120.960 um, 48%
+round's routing ended with 7,237 violations in run 36). We stopped the sign-off run of that
+database while its routing check was still running, so it gave no verdict. By then 23 checks
+passed (among them bench, equivalence, gate-level simulation, DRC, LVS, the grid and static IR
+drop), slack and electrical were open on the pending list, and clocks failed only on run 28's
+pending row, which had nothing left under it and is removed. The crossings check fails on the
+last repair: `ahb_readyout` is forced from the first stage of the fabric reset's synchronizer,
+which may be metastable after the release. This fault is open. The figures below are of run 35
+unless named. `runs/signoff.csv` was not renewed and still holds run 28's figures. The outline is fixed at 583.200 x 116.640 um (die 587.520 x 120.960 um, 48%
 utilization, 5:1). The runs are described in `runs/runs.rst`.
 
 The kit-update ECO has been run, routed and signed off as its own level only on run 28's final
@@ -93,6 +96,8 @@ Open (the misses that sign-off or the project's own checks measure are also in `
   pins twice (run 35), and with the wires near its added cells cleared it ended with 7,237
   violations in the north of the hub (run 36). The final database is the first round's.
 - The kit-update ECO has not run on run 35's final database.
+- Run 35's sign-off run was stopped before its routing check ended, so the router's checker and
+  the verdict on this database are not known, and `runs/signoff.csv` still holds run 28's figures.
 - One part of a new bench case does not fail on 337063f: a four-connection stream with
   back-to-back state reads runs at 1,000 sends per 1,000 cycles on both RTLs; the lower rate that
   the case was written for was not reproduced.
