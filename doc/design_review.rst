@@ -25,7 +25,7 @@ First review
      - With all 4,096 records outstanding the scheduler cannot send and holds ``lrq_ready`` low. Walkers waiting to declare losses fill up, ``ack_ready`` falls, and no record is ever freed.
      - serious
      - Walkers never wait on the request FIFO. When it is full they skip their declarations and set loss recheck.
-     - full
+     - full (losses skipped, and a probe due while the FIFO is full)
    * - R3
      - A fabric reset leaves a written reorder window in place, because the register's clock gate is closed during the reset. Counters and idle walkers keep stale state the same way.
      - serious

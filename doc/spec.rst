@@ -925,6 +925,6 @@ The project's own checks on the ECO's final files (``make eco-checks``) are thes
 Verification
 ============
 
-The testbench is written from this specification and the interface specification, by someone other than the RTL's author, and checks every output against a reference model. Its twelve runs are workload, lone, core_reset, fab_reset (from a random power-up state: Verilator's random reset, seed 14), resets, full, hot, rtt, deadline, burst, stop_rule and random (seed 1). The workload run prints ``FIGURE sends_per_kcycle``, which is held to the workload target under Write buffer depth, and gives the activity for power. The design review lists which run covers each fault found in the plan. The hot run also checks that eight acknowledgments for idle connections and their eight followers are all taken before any of the walks can end, so that every walker is used. The lone run checks that a DBG_ADDR write of the reserved kind leaves DBG_DATA unchanged, and the rtt run that a walk whose tail check finds an append takes its RTT sample from the tail's own visit. The deadline run checks that a send stream in deadline macro 0 is never held when a commit's rearm merges into the queued rearm of its connection's append.
+The testbench is written from this specification and the interface specification, by someone other than the RTL's author, and checks every output against a reference model. Its twelve runs are workload, lone, core_reset, fab_reset (from a random power-up state: Verilator's random reset, seed 14), resets, full, hot, rtt, deadline, burst, stop_rule and random (seed 1). The workload run prints ``FIGURE sends_per_kcycle``, which is held to the workload target under Write buffer depth, and gives the activity for power. The design review lists which run covers each fault found in the plan. The hot run also checks that eight acknowledgments for idle connections and their eight followers are all taken before any of the walks can end, so that every walker is used. The lone run checks that a DBG_ADDR write of the reserved kind leaves DBG_DATA unchanged, and the rtt run that a walk whose tail check finds an append takes its RTT sample from the tail's own visit. The deadline run checks that a send stream in deadline macro 0 is never held when a commit's rearm merges into the queued rearm of its connection's append. The full run also lets a probe fall due while loss requests fill the request FIFO, and checks that the probe comes one initial timeout after that, with the port open.
 
 The message model and the pipeline model check the protocol and the pipeline's ordering, and their findings and the decisions they forced are recorded with them. Each counterexample becomes a directed testbench case.

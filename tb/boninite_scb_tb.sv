@@ -1983,7 +1983,62 @@ module boninite_scb_tb;
 
     configure(RESET_WINDOW, 15, RESET_INIT);
     bursts_into_three_banks();
+    check_counters("after the bursts into three banks", 1);
+
+    probe_with_fifo_full();
     check_counters("full end", 1);
+  endtask
+
+  // PROBE WITH THE REQUEST FIFO FULL
+  // After a core reset no connection has an RTT sample. Loss requests fill the FIFO with the port
+  // closed, and a connection then reaches its initial timeout. Its probe job must commit the
+  // state unchanged, which rearms the deadline, so the probe comes one timeout later with the
+  // port open, and not when it opens.
+  localparam int SKIP_ID = 700;
+  localparam int unsigned SKIP_PSN = 24'h7E1000;
+  localparam int SKIP_INIT = 400;
+
+  task automatic probe_with_fifo_full();
+    int ids[$];
+    int tickets[$];
+    int ticket;
+    longint when;
+    longint skip_end;
+    note("probe with the request FIFO full");
+    core_reset_pulse(RESET_MIN_CORE_EDGES);
+    after_core_reset("before the probe with the FIFO full");
+
+    // each filler list loses its second packet, sent a reorder window before its third
+    foreach (FILL_IDS[k]) ids.push_back(FILL_IDS[k]);
+    for (int j = 0; j < 3; j++) begin
+      to_falling_edge();
+      foreach (ids[k]) ticket = queue_send(ids[k], 24'h7E0000 + j, 0, j);
+      wait_send(ticket, when, 2000);
+      wait_cycles(TICK_CYCLES * RESET_WINDOW * 2);
+    end
+    lrq_mode = 1;
+    wait_cycles(100);
+    to_falling_edge();
+    foreach (ids[k]) tickets.push_back(queue_ack(ids[k], 24'h7E0001, 24'h7E0002, 1));
+    foreach (tickets[k]) wait_ack(tickets[k], when, 2000);
+    wait_cycles(300);
+    if (model.fifo_expected != FIFO_DEPTH) bench_fail($sformatf("bench: %0d losses queued, expected %0d", model.fifo_expected, FIFO_DEPTH));
+
+    // the probe is due while the FIFO is full
+    configure(RESET_WINDOW, 15, SKIP_INIT);
+    send_packet(SKIP_ID, SKIP_PSN, 0, 4'h7, when);
+    skip_end = model.probe_latest(model.connection[SKIP_ID]);
+    wait_until_cycle(skip_end + 64);
+    if (model.connection[SKIP_ID].fire_lo <= skip_end) bench_fail("bench: the model kept the probe window of the full FIFO");
+    lrq_mode = 0;
+    foreach (ids[k]) wait_request(KIND_LOSS_CODE, ids[k], 24'h7E0001, 500, when);
+    wait_request(KIND_PROBE_CODE, SKIP_ID, SKIP_PSN, TICK_CYCLES * SKIP_INIT * 2, when);
+    if (count_requests(KIND_PROBE_CODE, SKIP_ID, SKIP_PSN) > 1) bench_fail("more than one probe after a full FIFO");
+    check_connection(SKIP_ID, 1, "probe after a full FIFO");
+
+    retire_lists(ids);
+    wait_quiet();
+    configure(RESET_WINDOW, 15, RESET_INIT);
   endtask
 
   // FREE RECORDS IN THREE BANKS

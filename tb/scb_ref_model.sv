@@ -748,6 +748,19 @@ package scb_ref_model;
       c.busy_until = max_of(c.busy_until, cycle);
     endfunction
 
+    // A probe job that finds the request FIFO full commits the state unchanged, and that COMMIT,
+    // somewhere in the old window, rearms the deadline. Loss requests alone must fill the FIFO,
+    // since the model does not count the probes that it holds.
+    function void probe_skipped(connection_model c);
+      longint first_cycle;
+      longint last_cycle;
+      first_cycle = c.fire_lo;
+      last_cycle = probe_latest(c);
+      disarm(c);
+      rearm(c, first_cycle, last_cycle);
+      c.busy_until = max_of(c.busy_until, last_cycle);
+    endfunction
+
     // CHECKS OVER TIME
     function void check_overdue(longint cycle);
       connection_model c;
@@ -761,8 +774,12 @@ package scb_ref_model;
           end
         end
         if (lrq_held_low && c.armed && c.records.size() != 0 && cycle > c.fire_lo && c.fire_hi != NEVER) begin
-          bench_fail($sformatf("bench: probe window of connection %0d opened with the request port held closed", i));
-          c.fire_hi = NEVER;
+          if (fifo_expected >= FIFO_DEPTH) begin
+            probe_skipped(c);
+          end else begin
+            bench_fail($sformatf("bench: probe window of connection %0d opened with the request port held closed", i));
+            c.fire_hi = NEVER;
+          end
         end
         if (c.armed && c.records.size() != 0 && cycle > probe_latest(c) && c.fire_hi != NEVER) begin
           if (lrq_last_low_cycle < c.fire_lo - SWEEP_CYCLES) begin
