@@ -299,8 +299,8 @@ Tests at the block's ports on the frozen RTL, with eight and four walkers, and a
    * - P10
      - Power-up with ``fab_rst_n`` low and the flops at random values. The repair of P7 forced ``ahb_readyout`` high only until two edges had seen the reset, counted by two flops without a reset, so at power-up they could already read two edges and ``ahb_readyout`` was low at the first edge (2 of 32 random starts in the fab_reset run). This fault came with the repaired RTL, not the frozen one.
      - minor
-     - ``ahb_readyout`` is forced high from the reset synchronizer's first stage, which the reset clears, until the first edge after the release.
-     - fab_reset (random power-up state, seed 14), which fails on the RTL before the mend, and the four-state check, which sees ``ahb_readyout`` unknown under the reset on that RTL's netlist
+     - ``ahb_readyout`` is forced high by ``fab_rst_n`` itself while it is low, and two edges under the reset set the slave's ready flop, which keeps the port high until the first edge after the release. The synchronizer's first stage feeds only its second stage, because it can be metastable after the release.
+     - fab_reset (random power-up state, seed 14), which fails on the RTL before the mend; the four-state check, which sees ``ahb_readyout`` unknown under the reset on that RTL's netlist; and sign-off's crossings check, which fails when the port is forced from the first stage
 
 ECO plan review
 ===============

@@ -141,7 +141,7 @@ The chip must deliver the block's inputs and take its outputs within the externa
 
 In run 25b at SS, for example, a ``snd_data`` bit must reach its pin within about 560.8 + 445 = 1,005.8 ps of a ``core_clk`` edge at the block's clock pin, and must not change until about 560.8 ps after that edge. At FF the second figure is about 372.0 ps. The SDC view names the register nearest the mean as the reference of each clock, so the exact figures are that register's arrival.
 
-``snd_ready``, ``ack_ready`` and ``lrq_valid`` have a path from ``core_rst_n``, and ``ahb_readyout`` and ``ahb_resp`` from ``fab_rst_n``, through the asynchronous clear of the reset synchronizer, because they drop as soon as their reset is asserted. Chip timing must treat these as asynchronous paths from the reset pins. The block bounds each reset's paths by one period of its domain and checks no hold on them.
+``snd_ready``, ``ack_ready`` and ``lrq_valid`` have a path from ``core_rst_n``, and ``ahb_resp`` from ``fab_rst_n``, through the asynchronous clear of the reset synchronizer, because they drop as soon as their reset is asserted. ``ahb_readyout`` has a combinational path from ``fab_rst_n``, which holds it high while the reset is low. Chip timing must treat these as asynchronous paths from the reset pins. The block bounds each reset's paths by one period of its domain and checks no hold on them.
 
 Resets
 ======

@@ -7,7 +7,7 @@ Boninite-SCB takes send descriptors from the packet builder and acknowledgments 
 Ports
 =====
 
-All signals are sampled on the rising edge of their clock. Every output is driven from a flop, except that ``snd_ready``, ``ack_ready`` and ``lrq_valid`` are also gated by their domain's reset, ``ahb_readyout`` is forced high from the assertion of a fabric reset until the first ``fab_clk`` edge after its release, and ``ahb_resp`` is held low while the slave is in reset.
+All signals are sampled on the rising edge of their clock. Every output is driven from a flop, except that ``snd_ready``, ``ack_ready`` and ``lrq_valid`` are also gated by their domain's reset, ``ahb_readyout`` is forced high while ``fab_rst_n`` is low, and ``ahb_resp`` is held low while the slave is in reset.
 
 ================  ===  ====  ======  ==================================================================
 Port              Dir  Bits  Clock   Meaning
@@ -375,7 +375,7 @@ No port takes a transfer while the logic behind it is in reset.
 
 - When ``core_rst_n`` falls, ``snd_ready``, ``ack_ready`` and ``lrq_valid`` fall with it, without waiting for a clock edge. A testbench that asserts the reset between two edges of ``core_clk`` sees no transfer complete at the second edge. They stay low until the core is active again, as the specification describes in section Clearing sweep. A descriptor or acknowledgment offered in the first cycle after the reset waits until then.
 - After a core reset, FREE_COUNT reads 4,096, the counters read 0, every list is empty and every deadline is disarmed. Requests that were in the FIFO are dropped. Records outstanding before the reset are forgotten.
-- During a fabric reset the slave drives ``ahb_readyout`` high and ``ahb_resp`` low, as AHB-Lite requires of a slave in reset. The bus must keep ``ahb_trans`` IDLE while ``fab_rst_n`` is low, as AHB-Lite requires of a master in reset. ``ahb_readyout`` is high at every edge while ``fab_rst_n`` is low, whatever state the flops started in, because it is forced from the reset synchronizer's first stage, which the reset clears. A transfer in flight at the assertion, or started while ``fab_rst_n`` is low, completes OKAY and has no effect. One whose address phase is at the last edge before the release leaves ``ahb_readyout`` low at the second edge after it. Read data is undefined.
+- During a fabric reset the slave drives ``ahb_readyout`` high and ``ahb_resp`` low, as AHB-Lite requires of a slave in reset. The bus must keep ``ahb_trans`` IDLE while ``fab_rst_n`` is low, as AHB-Lite requires of a master in reset. ``ahb_readyout`` is high at every edge while ``fab_rst_n`` is low, whatever state the flops started in, because ``fab_rst_n`` forces it high without passing through a flop. A transfer in flight at the assertion, or started while ``fab_rst_n`` is low, completes OKAY and has no effect. One whose address phase is at the last edge before the release is held with ``ahb_readyout`` low at the first two edges after it. Read data is undefined.
 - After a fabric reset the registers hold their reset values, and an access whose address phase is at the first rising edge of ``fab_clk`` at which ``fab_rst_n`` is high completes normally. An access whose address phase comes at the first or second such edge waits until the slave has left reset, with two or one wait states more than usual. Core registers answer ERROR until STATUS.core_active reads 1, which follows once the core has taken the reset-value configuration.
 
 Requests that meet

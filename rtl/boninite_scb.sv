@@ -53,14 +53,14 @@ module boninite_scb #(
   // RESETS
   logic core_rst;
   logic fab_rst;
-  logic fab_rst_held;
+  logic fab_rst_asserted;
 
   scb_reset_sync u_core_rst (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
     .rst       (core_rst),
-    .held      ()
+    .asserted  ()
   );
 
   scb_reset_sync u_fab_rst (
@@ -68,7 +68,7 @@ module boninite_scb #(
     .rst_n_in  (fab_rst_n),
     .test_mode (test_mode),
     .rst       (fab_rst),
-    .held      (fab_rst_held)
+    .asserted  (fab_rst_asserted)
   );
 
   // TIME
@@ -530,7 +530,7 @@ module boninite_scb #(
   scb_ahb_slave u_ahb_slave (
     .clk          (fab_clk),
     .rst          (fab_rst),
-    .rst_held     (fab_rst_held),
+    .rst_asserted (fab_rst_asserted),
     .test_en          (scan_en),
     .ahb_sel      (ahb_sel),
     .ahb_addr     (ahb_addr),

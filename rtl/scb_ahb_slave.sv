@@ -4,7 +4,7 @@ module scb_ahb_slave
 (
   input  logic         clk,
   input  logic         rst,
-  input  logic         rst_held,   // fab_rst_n is low, or was low at the last edge
+  input  logic         rst_asserted,   // fab_rst_n is low
   input  logic         test_en,
 
   // AHB-LITE
@@ -241,10 +241,10 @@ module scb_ahb_slave
     end
   end
 
-  // The flops take a reset only at an edge and start at any value, so a ready OKAY is forced from the reset's assertion until the
-  // first edge after its release, from the synchronizer's cleared first stage. A transfer whose address phase is at that edge waits.
+  // The flops take a reset only at an edge and start at any value, so a ready OKAY is forced while fab_rst_n is low. Two edges
+  // under the reset set readyout_q, which then holds the port high until the first edge after the release.
   // ahb_resp stays low while rst is high, so an ERROR decoded in the first cycle after a fabric reset starts one cycle later.
-  assign ahb_readyout = readyout_q | rst_held;
+  assign ahb_readyout = readyout_q | rst_asserted;
   assign ahb_resp = resp_q & ~rst;
 
   // REGISTER WRITES

@@ -4,7 +4,7 @@ module scb_reset_sync (
   input  logic rst_n_in,
   input  logic test_mode,
   output logic rst,
-  output logic held    // rst_n_in is low, or was low at the last edge
+  output logic asserted    // rst_n_in is low
 );
 
   // These two flops are the only ones in the design with an asynchronous reset.
@@ -24,7 +24,7 @@ module scb_reset_sync (
   // Scan bypasses the stages so that the tester controls reset directly.
   assign rst = test_mode ? ~rst_n_in : ~sync_stage2;
 
-  // The first stage is cleared while the input is low, so this depends on no flop's power-up value.
-  assign held = ~sync_stage1;
+  // Taken from the pin, not from the first stage, which may be metastable after the release and feeds only the second.
+  assign asserted = ~rst_n_in;
 
 endmodule
