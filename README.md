@@ -9,24 +9,27 @@ behaviour in `doc/interface.rst`.
 
 ![Final layout, run 35](runs/figures/final_35.png)
 
-**Status: not signed off (run 35's sign-off run was stopped before its verdict, with crossings failing).** The RTL was frozen at 337063f and has since
+**Status: not signed off. The last RTL change (50bfb34) is not laid out to the end yet, and run 35's sign-off run on the RTL before it was stopped before its verdict.** The RTL was frozen at 337063f and has since
 been repaired for faults that tests at the ports found (review table, section Tests of the frozen
 RTL at its ports): a link held on the allocator's pick, walks starved by send streams and by
 waiting debug reads, a walk that ended at an old tail, a START that overtook an earlier APPEND,
 one deadline macro taking the rearms of connections 0 to 255, retx_on_list left set, the AHB
 slave's first cycles after a fabric reset and DBG_ADDR on ERROR (df27a72), and `ahb_readyout` at
-power-up under a fabric reset (9078c54, the last RTL change). The testbench has a case for each,
-failing on the RTL before its repair and passing now. The RTL with every repair (9078c54) is laid
-out in run 35 with the designed tree and the global-route stage: detailed routing, one ECO round
+power-up under a fabric reset (9078c54), and the forcing term of that repair, which now comes from
+`fab_rst_n` itself instead of the first stage of its synchronizer (50bfb34, the last RTL change).
+The testbench has a case for each but the last, failing on the RTL before its repair and passing
+now. The last is held by sign-off's crossings check, which fails on the synthesized netlist of the
+RTL before it and passes on that of 50bfb34. The RTL of 9078c54 is laid out in run 35 with the designed tree and the global-route stage: detailed routing, one ECO round
 and the final stage (`make final`, whose default is now the first ECO round, since the second
 round's routing ended with 7,237 violations in run 36). We stopped the sign-off run of that
 database while its routing check was still running, so it gave no verdict. By then 23 checks
 passed (among them bench, equivalence, gate-level simulation, DRC, LVS, the grid and static IR
 drop), slack and electrical were open on the pending list, and clocks failed only on run 28's
-pending row, which had nothing left under it and is removed. The crossings check fails on the
-last repair: `ahb_readyout` is forced from the first stage of the fabric reset's synchronizer,
-which may be metastable after the release. This fault is open. The figures below are of run 35
-unless named. `runs/signoff.csv` was not renewed and still holds run 28's figures. The outline is fixed at 583.200 x 116.640 um (die 587.520 x 120.960 um, 48%
+pending row, which had nothing left under it and is removed. The crossings check failed on the
+forcing term that 50bfb34 mends. Run 37 lays out 50bfb34 from an empty build folder with the flow
+of run 35 and had not reached detailed routing's end when this was written, so it has no sign-off
+yet. The figures below are of run 35 (RTL 9078c54, which differs from 50bfb34 only in that forcing
+term) unless named. `runs/signoff.csv` was not renewed and still holds run 28's figures. The outline is fixed at 583.200 x 116.640 um (die 587.520 x 120.960 um, 48%
 utilization, 5:1). The runs are described in `runs/runs.rst`.
 
 The kit-update ECO has been run, routed and signed off as its own level only on run 28's final
@@ -64,7 +67,8 @@ Closed:
 - Protocol models of the messages and of the connection-state pipeline (`make model`).
 - RTL of every unit at full size, frozen at 337063f, and the self-checking testbench with its
   reference model. Bench, coverage, mutants, gate-level simulation and equivalence pass at
-  sign-off on the RTL of 9078c54 (run 35). Crossings fail on it (open, below).
+  sign-off on the RTL of 9078c54 (run 35). Crossings failed there and pass on the synthesized
+  netlist of 50bfb34, on which the bench (12 of 12 runs) and the four-state check also pass.
 - The workload's send rate over all 1,024 connections (997 per 1,000 cycles against 990, RTL of 9078c54).
 - The chase and lone-acknowledgment bounds, measured by a harness outside the sign-off bench
   (`make check-bench-bounds`).
@@ -88,10 +92,9 @@ Closed:
   (`make eco-checks`).
 
 Open (the misses that sign-off or the project's own checks measure are also in `signoff/pending`):
-- Crossings (sign-off, run 35): the repair of 9078c54 forces `ahb_readyout` from `held`, the
-  inverted first stage of the fabric reset's synchronizer (`u_fab_rst.sync_stage1_reg`). That stage
-  can be metastable after `fab_rst_n` is released near a `fab_clk` edge, and it feeds the output
-  before the second stage. No mend has been made or tested yet.
+- The RTL of 50bfb34 has no final database and no sign-off: run 37 (`make final` from an empty
+  build folder) was still running at the end of this work. Run 35's database carries 9078c54, whose
+  forcing of `ahb_readyout` from the fabric reset synchronizer's first stage fails crossings.
 - The second ECO round's routing on 9078c54 did not finish: it stopped on DRT-1231 at register D
   pins twice (run 35), and with the wires near its added cells cleared it ended with 7,237
   violations in the north of the hub (run 36). The final database is the first round's.
@@ -106,8 +109,8 @@ Open (the misses that sign-off or the project's own checks measure are also in `
 - A debug read's wait has no bound under sends that keep its state macro's port busy, and the AHB
   bus is held meanwhile (interface specification, Requests that meet).
 - An AHB transfer whose address phase is at the last edge before a fabric reset's release, while
-  `fab_rst_n` is low (which AHB-Lite forbids a master), leaves `ahb_readyout` low at the second
-  edge after the release (interface specification, Resets).
+  `fab_rst_n` is low (which AHB-Lite forbids a master), is held with `ahb_readyout` low at the first
+  two edges after the release (interface specification, Resets).
 - Setup at SS misses by 193.7 ps at 630 of 33,850 endpoints, TNS -20.5 ns (sign-off, run 35). The
   worst path is walker 3's write-lane request through the write-lane arbiter into state macro 0's
   address. Setup at TT and FF and hold at every corner are met.
