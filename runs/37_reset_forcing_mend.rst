@@ -82,3 +82,6 @@ flow of run 35 (``make final``, first ECO round by default), at the flow's fixed
    * - Global-route overflow
      - 0
      - 0
+
+The run stopped before detailed routing ended, and its build folder was not kept. Run 38 repeats
+it with the same flow.

@@ -391,11 +391,21 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - 68,024
    * - 37
      - 50bfb34 (the fabric reset's forcing term from the pin), flow of run 35, from an empty build folder
-     - global-route stage, still running when this row was written; no routed database or sign-off
+     - stopped before detailed routing ended; the build folder was not kept, and run 38 repeats the run
      - 105,878 at synthesis
      - -7.4 at placement; -11.8 after the tree stage; -247.5 at global route before repair
      - -0.04; -0.03; -60.1
      - FF -40.5 after the tree stage
+     - 0
+     - not run
+     - 68,024
+   * - 38
+     - 50bfb34, flow of run 35 (no flow file changed since run 37), from an empty build folder
+     - detailed routing, ended by the landing before it finished; no routed database or sign-off
+     - 105,854 at synthesis
+     - -7.4 at placement; -11.8 after the tree stage; -247.5 at global route before repair
+     - -0.04; -0.03; -60.1
+     - FF -40.5 after the tree stage; FF -41.4 at global route before repair
      - 0
      - not run
      - 68,024

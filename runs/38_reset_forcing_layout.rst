@@ -1,0 +1,45 @@
+===========================================================
+Run 38: layout of 50bfb34 from an empty build folder, again
+===========================================================
+
+Run 37 laid out 50bfb34 (``ahb_readyout`` forced by ``fab_rst_n`` itself) and stopped before its
+detailed routing ended. Its build folder was not kept, so run 38 starts the same flow again from
+an empty folder (``make final``, first ECO round by default, 4 threads and 12 for detailed
+routing). No file of the flow, RTL or constraints changed since run 37.
+
+Stage times:
+
+::
+
+    1_synth 116 s
+    2_floorplan 20 s
+    3_pdn 117 s
+    4_place 1141 s
+    5_scan 15 s
+    6_cts 2108 s
+
+Every figure that run 37 reached came out the same in run 38, as expected at fixed thread counts.
+Synthesis gives 105,854 standard cells by unit (``cells_by_unit.rpt``), one more than 9078c54; run
+37's record counted the 24 macros in its 105,878.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 37
+     - Run 38
+   * - Setup at SS, placement (ideal clocks)
+     - -7.4 ps, TNS -0.04 ns, 9 endpoints
+     - -7.4 ps, TNS -36.7 ps, 9 endpoints
+   * - Setup at SS after the tree stage
+     - -11.8 ps, 5 endpoints
+     - -11.8 ps, TNS -30.8 ps, 5 endpoints (before its repairs -397.5 ps, 1,378 endpoints)
+   * - Hold after the tree stage
+     - FF -40.5 ps, 10 endpoints
+     - FF -40.5 ps (10 endpoints), SS -1.0 ps (3)
+   * - Setup at SS at global route, before its repairs
+     - -247.5 ps, TNS -60.1 ns, 1,466 endpoints
+     - -247.5 ps, TNS -60.1 ns, 1,466 endpoints; hold FF -41.4 ps (50)
+   * - Global-route overflow
+     - 0
+     - 0

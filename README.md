@@ -9,28 +9,18 @@ behaviour in `doc/interface.rst`.
 
 ![Final layout, run 35](runs/figures/final_35.png)
 
-**Status: not signed off. The last RTL change (50bfb34) is not laid out to the end yet, and run 35's sign-off run on the RTL before it was stopped before its verdict.** The RTL was frozen at 337063f and has since
-been repaired for faults that tests at the ports found (review table, section Tests of the frozen
-RTL at its ports): a link held on the allocator's pick, walks starved by send streams and by
-waiting debug reads, a walk that ended at an old tail, a START that overtook an earlier APPEND,
-one deadline macro taking the rearms of connections 0 to 255, retx_on_list left set, the AHB
-slave's first cycles after a fabric reset and DBG_ADDR on ERROR (df27a72), and `ahb_readyout` at
-power-up under a fabric reset (9078c54), and the forcing term of that repair, which now comes from
-`fab_rst_n` itself instead of the first stage of its synchronizer (50bfb34, the last RTL change).
-The testbench has a case for each but the last, failing on the RTL before its repair and passing
-now. The last is held by sign-off's crossings check, which fails on the synthesized netlist of the
-RTL before it and passes on that of 50bfb34. The RTL of 9078c54 is laid out in run 35 with the designed tree and the global-route stage: detailed routing, one ECO round
-and the final stage (`make final`, whose default is now the first ECO round, since the second
-round's routing ended with 7,237 violations in run 36). We stopped the sign-off run of that
-database while its routing check was still running, so it gave no verdict. By then 23 checks
-passed (among them bench, equivalence, gate-level simulation, DRC, LVS, the grid and static IR
-drop), slack and electrical were open on the pending list, and clocks failed only on run 28's
-pending row, which had nothing left under it and is removed. The crossings check failed on the
-forcing term that 50bfb34 mends. Run 37 lays out 50bfb34 from an empty build folder with the flow
-of run 35 and had not reached detailed routing's end when this was written, so it has no sign-off
-yet. The figures below are of run 35 (RTL 9078c54, which differs from 50bfb34 only in that forcing
-term) unless named. `runs/signoff.csv` was not renewed and still holds run 28's figures. The outline is fixed at 583.200 x 116.640 um (die 587.520 x 120.960 um, 48%
-utilization, 5:1). The runs are described in `runs/runs.rst`.
+**Status: not signed off. The last RTL change (50bfb34) is laid out in run 38 up to detailed routing; its ECO round, final stage, hand-off views and sign-off have not run. The last finished layout is run 35 (RTL 9078c54), whose sign-off run was stopped before its verdict.**
+The RTL was frozen at 337063f and then repaired for the faults that the review table lists under
+Tests of the frozen RTL at its ports (P1 to P10). 50bfb34 takes the forcing of `ahb_readyout`
+under a fabric reset from `fab_rst_n` itself, where 9078c54 took it from the first stage of the
+reset's synchronizer, which fails sign-off's crossings check. The crossings check passes on the
+synthesized netlist of 50bfb34, and the bench, coverage and mutants pass on its RTL. Run 38 lays
+50bfb34 out from an empty build folder with the flow of run 35, and its figures up to the tree
+stage equal those of run 37, which was lost before detailed routing ended. The figures below are
+of run 35 (RTL 9078c54, which differs from 50bfb34 only in that forcing term) unless they name
+another run. `runs/signoff.csv` still holds run 28's figures. The outline is fixed at
+583.200 x 116.640 um (die 587.520 x 120.960 um, 48% utilization, 5:1). The runs are described in
+`runs/runs.rst`.
 
 The kit-update ECO has been run, routed and signed off as its own level only on run 28's final
 database (frozen RTL 337063f; run 31, SIGNOFF FAIL with 26 checks passed; its misses are listed).
@@ -38,7 +28,7 @@ It has not run on run 35.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS at placement, 5% OCV, core_clk 1.111 ns | within 5% of the period (WNS >= -56 ps) | -11.8 ps, TNS -0.14 ns, 29 endpoints, ideal clocks (met); run 17 on 337063f: -3.2 ps | run 35, 9078c54 |
+| Setup at SS at placement, 5% OCV, core_clk 1.111 ns | within 5% of the period (WNS >= -56 ps) | -7.4 ps, TNS -0.04 ns, 9 endpoints, ideal clocks (met); run 35 on 9078c54: -11.8 ps | run 38, 50bfb34 |
 | Setup at SS, routed, extracted | WNS >= 0 | -193.7 ps, TNS -20.5 ns, 630 of 33,850 endpoints; TT and FF met (sign-off; missed, listed; estimates, since the macros' timing is typical only with a 10% derate). Run 28 on 337063f: -223.9 ps | run 35, 9078c54 |
 | Hold at SS, TT and FF | met | met in func and shift at every corner (sign-off; estimates, as for setup). Run 28: -27.4 ps | run 35, 9078c54 |
 | Static IR drop per rail | <= 2% | passes at sign-off with the plan's bump feed (the per-rail figures were not read before the run was stopped); run 28: 1.20% VDD, 1.34% VSS | run 35, 9078c54 |
@@ -52,13 +42,13 @@ It has not run on run 35.
 | Next record read of a walker | <= 2 cycles | 2 cycles at most over the workload's reads, and an RTL assertion held in all twelve runs | `make check-bench-bounds`, run 35 |
 | SLVT share of instances | <= 25% | 4.61% (6,516 of 141,357 standard-cell instances) in the final database | run 35, 9078c54 |
 | Utilization at floorplan | 48% | 48.31% at the floorplan by the project's check (core 583.2 x 116.6 um, fixed at freeze); 54.03% in the final database | run 35, 9078c54 |
-| Standard cells | about 48,000 | 105,853 at synthesis, eight walkers (plan corrected in the specification, section Size); 104,128 on 337063f | run 35, 9078c54 |
+| Standard cells | about 48,000 | 105,854 at synthesis, eight walkers (plan corrected in the specification, section Size); 105,853 on 9078c54 | run 38, 50bfb34 |
 | Banned cells of the kit update (exposure) | counted | 23,420 on the final database (13,124 INVx1, 6,585 AOI22, 2,137 OAI22, 1,474 AOI211, 100 SLVT XOR and XNOR); 22,887 on run 28's | run 35, 9078c54 |
 | Kit-update ECO: banned cells | 0 | 0 of 22,887 banned instances left (project's check; met) | run 31, 9696d65 and 76044fe, on run 28's final database |
 | Kit-update ECO: changes beyond the one-for-one swaps | <= 8% | 1.34% (1,890 of 140,588 start instances; project's check; met) | run 31 |
 | Kit-update ECO: every target above, on the updated kit | met | not met, SIGNOFF FAIL of the level `boninite_scb_eco`: setup SS -381.9 ps (1,272 endpoints), TT -120.9 ps, FF -41.2 ps; hold -7.3 / -32.1 / -46.1 ps at SS / TT / FF (timing figures are estimates, as above); slew at 1,208 pins at SS; clock-pin slew 98.9 ps at TT; one router violation (M3 spacing); IR 1.23% and 1.34%, DRC, LVS, equivalence, frozen ports, pins, outline and clock tree pass (listed) | run 31 |
-| Testbench coverage | >= 90% | lines 98.9%, branches 97.7% (sign-off coverage check passes) | run 35's sign-off, RTL of 9078c54 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor: mutant 12, listed below) | run 35's sign-off, RTL of 9078c54 |
+| Testbench coverage | >= 90% | lines 99.1%, branches 97.9% (sign-off coverage check passes) | sign-off's coverage check on the RTL of 50bfb34 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor: mutant 12, listed below) | sign-off's mutants check on the RTL of 50bfb34 |
 
 ## What is closed and what is open
 
@@ -68,7 +58,8 @@ Closed:
 - RTL of every unit at full size, frozen at 337063f, and the self-checking testbench with its
   reference model. Bench, coverage, mutants, gate-level simulation and equivalence pass at
   sign-off on the RTL of 9078c54 (run 35). Crossings failed there and pass on the synthesized
-  netlist of 50bfb34, on which the bench (12 of 12 runs) and the four-state check also pass.
+  netlist of 50bfb34, on which the four-state check also passes; sign-off's bench, coverage and
+  mutants pass on the RTL of 50bfb34.
 - The workload's send rate over all 1,024 connections (997 per 1,000 cycles against 990, RTL of 9078c54).
 - The chase and lone-acknowledgment bounds, measured by a harness outside the sign-off bench
   (`make check-bench-bounds`).
@@ -92,9 +83,10 @@ Closed:
   (`make eco-checks`).
 
 Open (the misses that sign-off or the project's own checks measure are also in `signoff/pending`):
-- The RTL of 50bfb34 has no final database and no sign-off: run 37 (`make final` from an empty
-  build folder) was still running at the end of this work. Run 35's database carries 9078c54, whose
-  forcing of `ahb_readyout` from the fabric reset synchronizer's first stage fails crossings.
+- The RTL of 50bfb34 has no final database and no sign-off. Run 38 (`make final` from an empty
+  build folder) was in detailed routing when this work landed, and the landing ends it. Run 35's
+  database carries 9078c54, whose forcing of `ahb_readyout` from the fabric reset synchronizer's
+  first stage fails crossings, and the hand-off views in `views/` are built from it.
 - The second ECO round's routing on 9078c54 did not finish: it stopped on DRT-1231 at register D
   pins twice (run 35), and with the wires near its added cells cleared it ended with 7,237
   violations in the north of the hub (run 36). The final database is the first round's.
