@@ -17,6 +17,7 @@ Stage times:
     4_place 1141 s
     5_scan 15 s
     6_cts 2108 s
+    7_groute 6983 s
 
 Every figure that run 37 reached came out the same in run 38, as expected at fixed thread counts.
 Synthesis gives 105,854 standard cells by unit (``cells_by_unit.rpt``), one more than 9078c54; run
@@ -43,3 +44,16 @@ Synthesis gives 105,854 standard cells by unit (``cells_by_unit.rpt``), one more
    * - Global-route overflow
      - 0
      - 0
+   * - Setup at SS at global route, after its two repair passes
+     - not reached
+     - -92.7 ps, TNS -2.15 ns, 94 endpoints (pass 2 started at -183.7 ps, 604 endpoints); hold met
+       at SS and FF; 72 pins over the slew limit (worst 403.0 ps at ``u_wlane_arb.c1160/A``)
+
+After the global-route stage the worst setup paths run from walker 7's state register into the
+enable of the acknowledgment dispatcher's input clock gate and its copies (-92.7 ps to -66.1 ps).
+Run 35 ended that stage at -62.0 ps with 139 endpoints and 138 pins over the slew limit, so this
+netlist starts detailed routing 31 ps worse at the worst endpoint with fewer endpoints and pins
+failing. The design area at the end of the stage is 36,976 um2 (54% utilization).
+
+Detailed routing (12 threads) began at 09:24 and its first iteration left 89,423 violations, where
+run 35's left 74,917.

@@ -403,9 +403,9 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - 50bfb34, flow of run 35 (no flow file changed since run 37), from an empty build folder
      - detailed routing, ended by the landing before it finished; no routed database or sign-off
      - 105,854 at synthesis
-     - -7.4 at placement; -11.8 after the tree stage; -247.5 at global route before repair
-     - -0.04; -0.03; -60.1
-     - FF -40.5 after the tree stage; FF -41.4 at global route before repair
+     - -7.4 at placement; -11.8 after the tree stage; -247.5 at global route before repair; -92.7 after its repairs
+     - -0.04; -0.03; -60.1; -2.15
+     - FF -40.5 after the tree stage; FF -41.4 at global route before repair, met after its repairs
      - 0
      - not run
      - 68,024
