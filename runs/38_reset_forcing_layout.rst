@@ -55,5 +55,15 @@ Run 35 ended that stage at -62.0 ps with 139 endpoints and 138 pins over the sle
 netlist starts detailed routing 31 ps worse at the worst endpoint with fewer endpoints and pins
 failing. The design area at the end of the stage is 36,976 um2 (54% utilization).
 
-Detailed routing (12 threads) began at 09:24 and its first iteration left 89,423 violations, where
-run 35's left 74,917.
+Detailed routing (12 threads) began at 09:24. It ran slower than run 35's and left more
+violations at each point, and the landing ended it during iteration 13 of 14, about 2 hours 40
+minutes in, so run 38 has no routed database:
+
+::
+
+    iteration  0     1     2     6     7     8     9    10    11    12
+    run 38  89,423 37,010 35,485 5,312 4,796 4,146 3,392 2,331 1,707 1,404
+    run 35  74,917 (0), 9,660 (3), 2,984 (8), 1,244 (11), 814 (13), 679 (14)
+
+Not run: the end of detailed routing, the ECO round, the final stage, the hand-off views and
+sign-off.

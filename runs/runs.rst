@@ -401,11 +401,11 @@ tree (ideal clocks). Hold, overflow and DRC need later stages and are left empty
      - 68,024
    * - 38
      - 50bfb34, flow of run 35 (no flow file changed since run 37), from an empty build folder
-     - detailed routing, ended by the landing before it finished; no routed database or sign-off
+     - detailed routing, ended by the landing in iteration 13 of 14 (1,404 violations after iteration 12); no routed database or sign-off
      - 105,854 at synthesis
      - -7.4 at placement; -11.8 after the tree stage; -247.5 at global route before repair; -92.7 after its repairs
      - -0.04; -0.03; -60.1; -2.15
      - FF -40.5 after the tree stage; FF -41.4 at global route before repair, met after its repairs
      - 0
-     - not run
+     - 1,404 after iteration 12 of detailed routing, unfinished
      - 68,024

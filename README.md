@@ -9,7 +9,7 @@ behaviour in `doc/interface.rst`.
 
 ![Final layout, run 35](runs/figures/final_35.png)
 
-**Status: not signed off. The last RTL change (50bfb34) is laid out in run 38 up to detailed routing; its ECO round, final stage, hand-off views and sign-off have not run. The last finished layout is run 35 (RTL 9078c54), whose sign-off run was stopped before its verdict.**
+**Status: not signed off. The last RTL change (50bfb34) is laid out in run 38 into detailed routing, which the landing ended in its iteration 13 of 14; its routing, ECO round, final stage, hand-off views and sign-off have not run. The last finished layout is run 35 (RTL 9078c54), whose sign-off run was stopped before its verdict.**
 The RTL was frozen at 337063f and then repaired for the faults that the review table lists under
 Tests of the frozen RTL at its ports (P1 to P10). 50bfb34 takes the forcing of `ahb_readyout`
 under a fabric reset from `fab_rst_n` itself, where 9078c54 took it from the first stage of the
@@ -84,7 +84,8 @@ Closed:
 
 Open (the misses that sign-off or the project's own checks measure are also in `signoff/pending`):
 - The RTL of 50bfb34 has no final database and no sign-off. Run 38 (`make final` from an empty
-  build folder) was in detailed routing when this work landed, and the landing ends it. Run 35's
+  build folder) was in detailed routing (1,404 violations after iteration 12 of 14, global-route
+  stage at -92.7 ps) when this work landed, and the landing ends it. Run 35's
   database carries 9078c54, whose forcing of `ahb_readyout` from the fabric reset synchronizer's
   first stage fails crossings, and the hand-off views in `views/` are built from it.
 - The second ECO round's routing on 9078c54 did not finish: it stopped on DRT-1231 at register D
