@@ -7,6 +7,10 @@ detailed routing ended. Its build folder was not kept, so run 38 starts the same
 an empty folder (``make final``, first ECO round by default, 4 threads and 12 for detailed
 routing). No file of the flow, RTL or constraints changed since run 37.
 
+Placement (``make place-image``), macros in purple, west end on the left:
+
+.. image:: figures/place_38.png
+
 Stage times:
 
 ::
@@ -61,8 +65,8 @@ minutes in, so run 38 has no routed database:
 
 ::
 
-    iteration  0     1     2     6     7     8     9    10    11    12
-    run 38  89,423 37,010 35,485 5,312 4,796 4,146 3,392 2,331 1,707 1,404
+    iteration  0      1      2      3      4     5     6     7     8     9     10    11    12
+    run 38  89,423 37,010 35,485 11,986 8,040 6,245 5,312 4,796 4,146 3,392 2,331 1,707 1,404
     run 35  74,917 (0), 9,660 (3), 2,984 (8), 1,244 (11), 814 (13), 679 (14)
 
 Not run: the end of detailed routing, the ECO round, the final stage, the hand-off views and
